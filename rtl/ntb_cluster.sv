@@ -1,0 +1,87 @@
+module ntb_cluster
+  import ntb_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         apb_pclk,
+  input  logic         apb_presetn,
+
+  // ports 0 to 3
+  input  logic         ing0_valid,
+  output logic         ing0_ready,
+  input  logic         ing0_sop,
+  input  logic [255:0] ing0_data,
+  output logic         ing0_fc_valid,
+  output logic [1:0]   ing0_fc_cls,
+  output logic [4:0]   ing0_fc_data,
+  output logic         egr0_valid,
+  input  logic         egr0_ready,
+  output logic         egr0_sop,
+  output logic         egr0_eop,
+  output logic [255:0] egr0_data,
+  input  logic [2:0]   crd0_hdr,
+  input  logic [23:0]  crd0_data,
+
+  input  logic         ing1_valid,
+  output logic         ing1_ready,
+  input  logic         ing1_sop,
+  input  logic [255:0] ing1_data,
+  output logic         ing1_fc_valid,
+  output logic [1:0]   ing1_fc_cls,
+  output logic [4:0]   ing1_fc_data,
+  output logic         egr1_valid,
+  input  logic         egr1_ready,
+  output logic         egr1_sop,
+  output logic         egr1_eop,
+  output logic [255:0] egr1_data,
+  input  logic [2:0]   crd1_hdr,
+  input  logic [23:0]  crd1_data,
+
+  input  logic         ing2_valid,
+  output logic         ing2_ready,
+  input  logic         ing2_sop,
+  input  logic [255:0] ing2_data,
+  output logic         ing2_fc_valid,
+  output logic [1:0]   ing2_fc_cls,
+  output logic [4:0]   ing2_fc_data,
+  output logic         egr2_valid,
+  input  logic         egr2_ready,
+  output logic         egr2_sop,
+  output logic         egr2_eop,
+  output logic [255:0] egr2_data,
+  input  logic [2:0]   crd2_hdr,
+  input  logic [23:0]  crd2_data,
+
+  input  logic         ing3_valid,
+  output logic         ing3_ready,
+  input  logic         ing3_sop,
+  input  logic [255:0] ing3_data,
+  output logic         ing3_fc_valid,
+  output logic [1:0]   ing3_fc_cls,
+  output logic [4:0]   ing3_fc_data,
+  output logic         egr3_valid,
+  input  logic         egr3_ready,
+  output logic         egr3_sop,
+  output logic         egr3_eop,
+  output logic [255:0] egr3_data,
+  input  logic [2:0]   crd3_hdr,
+  input  logic [23:0]  crd3_data,
+
+  // APB
+  input  logic         apb_psel,
+  input  logic         apb_penable,
+  input  logic         apb_pwrite,
+  input  logic [11:0]  apb_paddr,
+  input  logic [31:0]  apb_pwdata,
+  output logic [31:0]  apb_prdata,
+  output logic         apb_pready,
+  output logic         apb_pslverr,
+
+  // scan
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic [15:0]  scan_in,
+  output logic [15:0]  scan_out
+);
+
+endmodule

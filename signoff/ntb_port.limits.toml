@@ -1,0 +1,31 @@
+# ntb_port: the NTB port partition, hardened once and placed four times
+kind = "block"
+kit = "asap7"
+cells = 48000                  # twice the 24,000-cell estimate; size allows 1.5 times this
+
+[limits]
+ir_drop_pct = 0.75             # the partition's share of the 3% per rail; the top holds 2.25%
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+corner = "SS"
+macro_mw = { fakeram_256x128 = 3.0, fakeram7_64x256 = 2.5 }
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.8888             # 1.125 GHz
+uncertainty_ns = [0.010, 0.027]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0               # scan shift at 100 MHz
+uncertainty_ns = [0.010, 0.027]
+
+[[goal]]
+figure = "bench_sustained_beats_per_cycle"
+min = 1.0
