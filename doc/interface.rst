@@ -226,6 +226,8 @@ Egress credits count from zero after reset, and the crossbar grants its initial 
 
 The beats of a TLP leave in order, header first, and TLPs are not interleaved.
 
+While ``egr_valid`` is low, ``egr_sop``, ``egr_eop`` and ``egr_data`` keep the values of the last beat offered, and are zero from reset until the first beat. Likewise ``ing_fc_cls`` and ``ing_fc_data`` keep their last values while ``ing_fc_valid`` is low, and the ``mreq_`` fields while ``mreq_valid`` is low.
+
 Ordering
 --------
 
@@ -446,7 +448,7 @@ The APB port is an APB3 completer on ``apb_pclk`` with ``apb_paddr[11:0]`` and 3
      - core
      - Requester-ID map, entry ``paddr[10:2]``. Bits 15:0 are used, bits 31:16 are stored.
 
-An access to a core-domain register waits, with ``apb_pready`` low, until the core has carried it out. It completes with ``apb_pslverr`` low if and only if it took effect. While the core domain is in reset an access to a core-domain register completes with ``apb_pslverr`` high and no effect. Descriptors and map entries keep their contents through either reset, since the SRAMs are not reset.
+``apb_prdata`` is zero except in the cycle that completes a read, ``apb_pslverr`` is low except in the cycle that completes an access with an error, and ``apb_pready`` is low outside the access phase. An access to a core-domain register waits, with ``apb_pready`` low, until the core has carried it out. It completes with ``apb_pslverr`` low if and only if it took effect. While the core domain is in reset an access to a core-domain register completes with ``apb_pslverr`` high and no effect. Descriptors and map entries keep their contents through either reset, since the SRAMs are not reset.
 
 Requests that meet
 ------------------

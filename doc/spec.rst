@@ -1,0 +1,161 @@
+Ambato-NTB specification
+========================
+
+Ambato-NTB is the receive side of four non-transparent ports of a PCIe Gen5 switch. Each port takes TLPs from its transaction layer, translates address and requester ID through a small translation cache, parks TLPs that miss until a shared walker fills the cache, and releases TLPs to the crossbar in PCIe order under the crossbar's credits. It is built in ASAP7 at 1.125 GHz (888.8 ps) in two levels: the port partition ``ntb_port``, hardened once and placed four times as ``u_port0`` to ``u_port3``, and the top ``ntb_cluster``. The ports and registers are specified in :doc:`interface`, and this chapter describes how the design meets them.
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (plan)
+     - Memories
+   * - partition
+     - ``ntb_port``
+     - ``u_port0`` to ``u_port3``
+     - 24,000 each
+     - four fakeram_256x128 (data), one fakeram7_64x256 (headers)
+   * - top
+     - ``ntb_cluster``
+     - top
+     - 15,000 of its own
+     - eight fakeram_256x128 (descriptors), two fakeram7_256x32 (requester-ID map)
+
+Every SRAM, clock gate and synchronizer stands behind a wrapper: ``ntb_sram_256x128``, ``ntb_sram_64x256``, ``ntb_sram_256x32``, ``ntb_clock_gate``, ``ntb_sync`` and ``ntb_reset_sync``. The SRAMs have a typical Liberty view only, so their timing carries a 10% derate and every figure that rests on them is an estimate. The kit's Verilog for fakeram7_64x256 is an empty stub, and the kit's other models OR a write into the old word, so the project simulates all three from its own models in ``tb/models``.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode (``func``)
+     - Shift mode (``shift``)
+   * - ``clk``
+     - 888.8 ps
+     - 10 ns
+   * - ``apb_pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+``func`` holds ``scan_en`` and ``test_mode`` low and ``shift`` holds both high. Uncertainty is 27 ps for setup and 10 ps for hold in both modes, with 5% OCV early and late. Setup is signed off at SS (0.63 V, 100 C), and hold at SS and FF.
+
+Each clock domain has its own reset, active low and asynchronous at the top's pins, synchronized once at the top with asynchronous assertion and synchronous release. ``test_mode`` bypasses both synchronizers so that scan controls the resets. The synchronized core reset reaches the walker and each partition through one pipeline flop each, so all of them leave reset in the same cycle. Every flop except the synchronizers' stages resets synchronously, because the kit's scan flops have no reset pin. The only other flops without reset are the APB command, address and data registers and the descriptor staging registers, which must survive a reset of either domain (R7).
+
+A reset of the core domain alone clears the four ports, the walker, the caches and every held TLP and credit, and sets ``CTRL`` to 1 and ``WALKS`` to 0. The transaction layers and the crossbar are expected to reset with it, since they share ``clk`` and the credits held on both sides are dropped. Descriptors and map entries stay in their SRAMs. A reset of the APB domain alone ends any APB access in flight and leaves traffic running. :doc:`interface` gives the outcome of an APB access that either reset meets.
+
+Partition
+---------
+
+Units
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``ntb_ing_parse``
+     - Registers the ingress stream at the port, splits header beats from data beats, extracts class, key, RO and IDO, assigns the sequence numbers, and paces back-to-back header beats through a short header queue.
+   * - ``ntb_xlat_cache``
+     - ``CACHE_ENTRIES`` fully associative entries keyed by kind, function, window and page. The compare takes one cycle and registers the matched entry's data in that cycle, and the translation follows in the next.
+   * - ``ntb_data_buf``
+     - The four 256x128 SRAMs as one store of 256 words of 512 bits (two beats each). Write and read phases alternate cycle by cycle.
+   * - ``ntb_hdr_store``
+     - The 64x256 SRAM holding one header per slot, with the same alternating phases. Each header is written once.
+   * - ``ntb_order_lists``
+     - A 64-entry next-pointer array in flops, with a head and tail for each class queue, and the 16 replay entries linked as one replay list per class.
+   * - ``ntb_release``
+     - The one-cycle release decision.
+   * - ``ntb_credit``
+     - Egress credit counters per class, loaded from ``crd_`` inputs registered at the north edge, and the flow-control credit returns on ``ing_fc_*``.
+   * - ``ntb_egress``
+     - Reads the chosen header and its data words, applies a replayed TLP's translation as the header is read, and drives ``egr_*`` from registers.
+   * - ``ntb_miss_if``
+     - Sends one request per missing key on ``mreq_`` within its two request credits, and writes fills and invalidates from ``mfill_`` into the cache.
+
+Division of space and credits
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Header slots, data words and replay entries are divided among the three classes, so that no class can take the space that another class needs to pass it (R4). The split follows the traffic: posted writes carry most of the data, non-posted requests carry at most one double word, and completions return read data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Header slots
+     - Data words
+     - Replay entries
+     - Header credits
+     - Data credits
+   * - posted
+     - 28 (slots 0 to 27)
+     - 128, used as a ring
+     - 6
+     - 28
+     - 428
+   * - non-posted
+     - 16 (slots 28 to 43)
+     - 16, one per slot
+     - 5
+     - 16
+     - 16
+   * - completion
+     - 20 (slots 44 to 63)
+     - 112, used as a ring
+     - 5
+     - 20
+     - 388
+
+A data credit is 16 bytes and a word is 64 bytes, so a TLP of ``c`` data credits takes ``ceil(c / 4)`` words and loses up to three credits in its last word. With ``H`` header slots and ``W`` words a class therefore advertises ``4W - 3H`` data credits, and any mix of at most ``H`` TLPs within those credits fits in ``W`` words. Each TLP returns exactly the data credits it took. Non-posted TLPs carry at most one double word and one credit, so the non-posted class advertises one data credit per slot.
+
+Credits cover space and not rate. Replay entries are not counted in the credits: a miss that finds no free replay entry of its class waits untranslated in its class queue, as described below, so credits never depend on the number of misses in flight.
+
+The header store takes one header every two cycles. The link can deliver header-only TLPs faster than that for a short burst (a memory read takes about 24 bytes of the 28 that the link carries per core cycle), so the parser holds headers in a short queue and lowers ``ing_ready`` in some cycles of such a burst. One header every two cycles is still sustained, and a stream whose header beats are two or more cycles apart is never stalled.
+
+Ordering
+^^^^^^^^
+
+:doc:`interface` gives the ordering table with the rule of the PCIe Base Specification behind each entry. The design keeps posted TLPs in arrival order and completions in arrival order, lets a non-posted TLP or a completion pass an older posted TLP only with RO set and ``CTRL.ro_enable`` high, and lets non-posted TLPs pass each other and pass nothing else that holds them. No state of the non-posted class holds back a posted TLP or a completion.
+
+Each TLP records two sequence numbers when its header beat is taken: ``pseq``, the number of posted TLPs taken before it (for a posted TLP, its own number), and for a completion ``cseq``, likewise among completions. Counters ``p_dep`` and ``c_dep`` count posted TLPs and completions that have left. Because posted TLPs leave in arrival order, an older posted TLP is still held exactly when ``pseq`` differs from ``p_dep``, and a posted TLP may leave only when the two are equal. Completions use ``cseq`` and ``c_dep`` the same way. The difference ``pseq - p_dep`` is at most the number of posted TLPs held, which the 28 posted slots bound, and likewise 20 for completions. Six bits therefore compare correctly modulo 64, however long a TLP is held, and no flow-control credit is withheld to bound a span (R13). A sequence number in a plan that allowed posted TLPs to be held back by a non-posted TLP would need an ever wider counter, which this rule avoids.
+
+Misses and replay
+^^^^^^^^^^^^^^^^^
+
+A miss allocates its cache entry at once and marks it pending, and the port sends one request for the key. A later TLP with the same key waits on the pending entry without a second request (R5). A pending entry, and an entry whose data a TLP in the lookup pipeline has still to take, is never chosen for replacement, so a fill never overwrites an entry between a hit's compare and its translation (R2). The request carries the entry number, and the fill writes that entry.
+
+The missing TLP parks in a replay entry of its class and joins that class's replay list, which keeps arrival order. The replay entry holds the header slot, the cache entry it waits on and, once the fill arrives, the translated page and requester ID. Its header was written once, untranslated, and egress applies the translation as it reads the header (R12). A hit's header is written already translated.
+
+When a miss finds no free replay entry of its class, or no cache entry it may allocate, or an untranslated TLP already in its class queue, it joins its class queue marked untranslated. An untranslated TLP at the head of its class queue is looked up again in a cycle when ingress does not use the lookup port, and then parks or proceeds as a hit. While a class queue holds an untranslated TLP, later misses of that class queue untranslated too, so each replay list stays in arrival order. This never stalls ingress and never holds back another class.
+
+Release
+^^^^^^^
+
+The release decision takes one cycle, so that a class can drain back to back. It reads the three class heads and the three replay heads, checks each candidate's translation, ordering and egress credits, chooses one by round robin across classes (a filled non-posted replay head before the non-posted class head), consumes its credits and advances that list's head. The first version of this logic that passes the partition bench is kept unchanged as the cycle-match reference, and the version that is placed is restructured for timing (next-head lookahead, precomputed blocking and credit flags) and must match the reference in every output in every cycle on the sustained workload.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``ntb_walker``
+     - A two-entry miss queue per port, round-robin arbitration, descriptor read (bank = window, address = function), requester-ID map read, translation and fill back to the requesting port. One miss is accepted per cycle.
+   * - ``ntb_desc_mem``
+     - Eight 256x128 SRAMs holding 2,048 descriptors of 128 bits, eight per function.
+   * - ``ntb_rid_map``
+     - Two 256x32 SRAMs holding the 512-entry requester-ID map, entry (kind, function).
+   * - ``ntb_apb_regs``
+     - The APB registers in the ``apb_pclk`` domain, and the request and acknowledge handshake that carries core-domain accesses across.
+
+The walker takes APB accesses to the SRAMs in idle cycles, and gives APB at most one cycle in four while misses are waiting, so neither side starves. The SRAMs have no write mask, so APB stages a whole descriptor in four registers and commits it in one write. A descriptor commit sends an invalidate of that function and window to all four ports through the fill path, behind the fills already sent, and a map write sends an invalidate of every window of that function and kind. A walk that read the descriptor or map entry before the write is done again, so the fill that follows an invalidate carries the new contents (R6).
+
+Each channel between a partition and the walker has one pipeline flop at the top in each direction, placed in the south channel.
