@@ -222,9 +222,9 @@ Egress stream
      - 24
      - Bits ``8k+7:8k`` return that many egress data credits of class ``k``.
 
-Egress credits count from zero after reset, and the crossbar grants its initial credits on ``crd_*`` like any later return. A TLP leaves only when its class holds one header credit and its data credits, which it then consumes. The counters hold up to 255 header and 4,095 data credits per class, and the crossbar never grants more. A credit returned in cycle ``t`` can be used by a TLP whose header beat appears from cycle ``t + 3``.
+Egress credits count from zero after reset, and the crossbar grants its initial credits on ``crd_*`` like any later return. A TLP leaves only when its class holds one header credit and its data credits, which it then consumes. The counters hold up to 255 header and 4,095 data credits per class, and the crossbar never grants more. A TLP's header beat never appears before the credits that it consumes have been returned.
 
-The beats of a TLP leave in order, header first, and TLPs are not interleaved.
+The beats of a TLP leave in order, header first, and TLPs are not interleaved. ``egr_valid`` may be low between beats of one TLP.
 
 While ``egr_valid`` is low, ``egr_sop``, ``egr_eop`` and ``egr_data`` keep the values of the last beat offered, and are zero from reset until the first beat. Likewise ``ing_fc_cls`` and ``ing_fc_data`` keep their last values while ``ing_fc_valid`` is low, and the ``mreq_`` fields while ``mreq_valid`` is low.
 
@@ -255,7 +255,7 @@ TLPs of one port leave in an order that the table allows. The row is the later T
 
 "Always can pass" means that no state of the non-posted class stops the other TLP: a non-posted TLP that waits for egress credits or for a fill holds back no posted TLP and no completion.
 
-Each TLP carries a sequence number of its posted TLPs, and completions also one of their own class. At most 28 posted TLPs and 20 completions are held at once, so the distance between the oldest held and the youngest number is below 64 and six bits compare correctly without any limit on how long a TLP is held. Credits are never withheld to bound this distance.
+No flow-control credit is ever withheld to bound how long a TLP may be held or how many TLPs may pass it.
 
 Latency
 -------

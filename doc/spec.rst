@@ -123,7 +123,9 @@ Ordering
 
 :doc:`interface` gives the ordering table with the rule of the PCIe Base Specification behind each entry. The design keeps posted TLPs in arrival order and completions in arrival order, lets a non-posted TLP or a completion pass an older posted TLP only with RO set and ``CTRL.ro_enable`` high, and lets non-posted TLPs pass each other and pass nothing else that holds them. No state of the non-posted class holds back a posted TLP or a completion.
 
-Each TLP records two sequence numbers when its header beat is taken: ``pseq``, the number of posted TLPs taken before it (for a posted TLP, its own number), and for a completion ``cseq``, likewise among completions. Counters ``p_dep`` and ``c_dep`` count posted TLPs and completions that have left. Because posted TLPs leave in arrival order, an older posted TLP is still held exactly when ``pseq`` differs from ``p_dep``, and a posted TLP may leave only when the two are equal. Completions use ``cseq`` and ``c_dep`` the same way. The difference ``pseq - p_dep`` is at most the number of posted TLPs held, which the 28 posted slots bound, and likewise 20 for completions. Six bits therefore compare correctly modulo 64, however long a TLP is held, and no flow-control credit is withheld to bound a span (R13). A sequence number in a plan that allowed posted TLPs to be held back by a non-posted TLP would need an ever wider counter, which this rule avoids.
+Each TLP records two sequence numbers when its header beat is taken: ``pseq``, the number of posted TLPs taken before it (for a posted TLP, its own number), and for a completion ``cseq``, likewise among completions. Counters ``p_dep`` and ``c_dep`` count the posted TLPs and completions that have left. Posted TLPs leave in arrival order, so a posted TLP may leave only when its ``pseq`` equals ``p_dep``. A non-posted TLP or a completion has no older posted TLP left once ``p_dep`` has reached its ``pseq``. Younger posted TLPs may pass it and carry ``p_dep`` further, so each held TLP keeps a clear bit that is set in the first cycle in which ``p_dep`` equals its ``pseq`` and stays set. At most one posted TLP leaves per cycle, so ``p_dep`` cannot step over a ``pseq`` unseen. Completions use ``cseq`` and ``c_dep`` in the same way among themselves.
+
+While a TLP's clear bit is low, ``pseq - p_dep`` lies between 1 and the number of posted TLPs held, which the 28 posted slots bound (20 completion slots bound ``cseq - c_dep``). Six bits therefore compare correctly modulo 64 however long a TLP is held, and no flow-control credit is withheld to bound a span (R13).
 
 Misses and replay
 ^^^^^^^^^^^^^^^^^

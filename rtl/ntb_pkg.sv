@@ -78,4 +78,40 @@ package ntb_pkg;
     return has_data ? rounded[LEN_W:3] : 4'd0;
   endfunction
 
+  // class ranges of header slots, data words and replay entries
+  localparam int P_SLOT_BASE     = 0;
+  localparam int NP_SLOT_BASE    = P_SLOTS;
+  localparam int CPL_SLOT_BASE   = P_SLOTS + NP_SLOTS;
+  localparam int P_WORD_BASE     = 0;
+  localparam int CPL_WORD_BASE   = P_WORDS;
+  localparam int NP_WORD_BASE    = P_WORDS + CPL_WORDS;
+  localparam int P_REPLAY_BASE   = 0;
+  localparam int NP_REPLAY_BASE  = P_REPLAY;
+  localparam int CPL_REPLAY_BASE = P_REPLAY + NP_REPLAY;
+
+  // data credits of one TLP, 0 to 16
+  localparam int TLP_CRD_W  = 5;
+
+  // cache key of a header beat
+  function automatic logic [KEY_W-1:0] header_key(input logic [255:0] header);
+    logic kind;
+    kind = header[H_CLS_LO +: 2] == CLS_CPL;
+    return {kind,
+            header[H_FUNC_LO +: FUNC_W],
+            kind ? {WIN_W{1'b0}} : header[H_WIN_LO +: WIN_W],
+            kind ? {PAGE_W{1'b0}} : header[H_PAGE_LO +: PAGE_W]};
+  endfunction
+
+  // translated header: requester ID always, address page for requests only
+  function automatic logic [255:0] translate_header(input logic [255:0] header,
+                                                    input logic [TR_PAGE_W-1:0] page,
+                                                    input logic [RID_W-1:0] rid);
+    logic [255:0] result;
+    result = header;
+    result[H_RID_LO +: RID_W] = rid;
+    if (header[H_CLS_LO +: 2] != CLS_CPL)
+      result[H_PAGE_LO +: TR_PAGE_W] = page;
+    return result;
+  endfunction
+
 endpackage

@@ -1,0 +1,97 @@
+module ntb_credit
+  import ntb_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+
+  // egress credit returns
+  input  logic [2:0]                         crd_hdr,
+  input  logic [23:0]                        crd_data,
+
+  // consumption by the release
+  input  logic [2:0]                         release_take,
+  input  logic [2:0][TLP_CRD_W-1:0]          release_need,
+
+  output logic [2:0][CRD_HDR_W-1:0]          credit_hdr,
+  output logic [2:0][CRD_DATA_W-1:0]         credit_data,
+
+  // TLPs that have left
+  input  logic                               done_valid,
+  input  logic [1:0]                         done_cls,
+  input  logic [TLP_CRD_W-1:0]               done_credits,
+
+  output logic                               ing_fc_valid,
+  output logic [1:0]                         ing_fc_cls,
+  output logic [4:0]                         ing_fc_data
+);
+
+  // north edge registers
+  logic [2:0]  return_hdr;
+  logic [23:0] return_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_hdr  <= '0;
+      return_data <= '0;
+    end else begin
+      return_hdr  <= crd_hdr;
+      return_data <= crd_data;
+    end
+  end
+
+  // counters; both sums are formed before the release decides
+  logic [2:0][CRD_HDR_W-1:0]  hdr_kept;
+  logic [2:0][CRD_HDR_W-1:0]  hdr_taken;
+  logic [2:0][CRD_DATA_W-1:0] data_kept;
+  logic [2:0][CRD_DATA_W-1:0] data_taken;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      hdr_kept[c]   = credit_hdr[c] + CRD_HDR_W'(return_hdr[c]);
+      hdr_taken[c]  = hdr_kept[c] - CRD_HDR_W'(1);
+      data_kept[c]  = credit_data[c] + CRD_DATA_W'(return_data[8*c +: 8]);
+      data_taken[c] = data_kept[c] - CRD_DATA_W'(release_need[c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_hdr  <= '0;
+      credit_data <= '0;
+    end else begin
+      for (int c = 0; c < 3; c++) begin
+        credit_hdr[c]  <= release_take[c] ? hdr_taken[c] : hdr_kept[c];
+        credit_data[c] <= release_take[c] ? data_taken[c] : data_kept[c];
+      end
+    end
+  end
+
+  // flow-control returns to the link
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ing_fc_valid <= 1'b0;
+      ing_fc_cls   <= '0;
+      ing_fc_data  <= '0;
+    end else begin
+      ing_fc_valid <= done_valid;
+      if (done_valid) begin
+        ing_fc_cls  <= done_cls;
+        ing_fc_data <= done_credits;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int c = 0; c < 3; c++) begin
+        assert (!release_take[c] || (credit_hdr[c] != '0 && credit_data[c] >= CRD_DATA_W'(release_need[c])))
+          else $error("egress credits of class %0d below zero", c);
+        assert ({1'b0, credit_hdr[c]} + (CRD_HDR_W + 1)'(return_hdr[c]) <= (CRD_HDR_W + 1)'(255))
+          else $error("egress header credits of class %0d above 255", c);
+        assert ({1'b0, credit_data[c]} + (CRD_DATA_W + 1)'(return_data[8*c +: 8]) <= (CRD_DATA_W + 1)'(4095))
+          else $error("egress data credits of class %0d above 4095", c);
+      end
+    end
+  end
+
+endmodule
