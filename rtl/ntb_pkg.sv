@@ -68,14 +68,14 @@ package ntb_pkg;
   function automatic logic [4:0] data_credits(input logic has_data, input logic [LEN_W-1:0] len_dw);
     logic [LEN_W:0] rounded;
     rounded = {1'b0, len_dw} + (LEN_W + 1)'(3);
-    return has_data ? rounded[LEN_W:2] : 5'd0;
+    return has_data ? rounded[LEN_W-1:2] : 5'd0;
   endfunction
 
   // data beats (32 bytes each) of a payload of len_dw double words
   function automatic logic [3:0] data_beats(input logic has_data, input logic [LEN_W-1:0] len_dw);
     logic [LEN_W:0] rounded;
     rounded = {1'b0, len_dw} + (LEN_W + 1)'(7);
-    return has_data ? rounded[LEN_W:3] : 4'd0;
+    return has_data ? rounded[LEN_W-1:3] : 4'd0;
   endfunction
 
   // class ranges of header slots, data words and replay entries
