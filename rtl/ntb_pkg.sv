@@ -1,7 +1,7 @@
 package ntb_pkg;
 
   // sizing
-  localparam int CACHE_ENTRIES = 16;
+  localparam int CACHE_ENTRIES = 19;
   localparam int ENTRY_W       = 5;
 
   localparam int HDR_SLOTS     = 64;
