@@ -1,0 +1,19 @@
+FLOW_HOME ?= /opt/orfs/flow
+
+# synthesis
+SYNTH_THREADS := 8
+SYNTH := gatesyn tools/synth.tcl
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+SYNTH_SUMMARY := -e 'FLOW-040' -e '^cells'
+
+# place and route
+PNR := laypnr -exit -no_init
+
+# simulation
+SIM := poppy sim
+
+# equivalence
+EQUIV_THREADS := 3
+EQUIV := bash tools/eqcheck.sh
+EQUIV_INPUTS := tools/eqcheck.sh tools/eqcheck.yaml.in
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
