@@ -1,0 +1,96 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := synth
+
+include tools/tools.mk
+-include flow/flow.mk
+-include tb/tb.mk
+-include model/model.mk
+
+LEVELS := ntb_port ntb_cluster
+SIGNOFF := signoff
+SIGNOFF_CORES := 3
+
+# the RTL of a level, in the order its design file gives
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# A stage runs again only when the content of its inputs changes or an output
+# is missing. Dates are not used, because build/ outlives the checkout.
+# $(call stale,STAMP,INPUTS,OUTPUTS,WORDS) sets $sum and succeeds when the
+# stage must run; WORDS are the command and tool versions.
+stale = sum=$$({ cat $(2); echo '$(4)'; } | sha256sum | cut -d' ' -f1); \
+	! [ "$$(cat $(1) 2>/dev/null)" = "$$sum" ] $(foreach output,$(3),|| ! [ -s $(output) ])
+
+# synthesis
+.PHONY: synth $(LEVELS:%=synth-%)
+synth: $(LEVELS:%=synth-%)
+
+$(LEVELS:%=synth-%): synth-%:
+	@mkdir -p build/$*/synth
+	@inputs="$(call rtl_files,$*) constraints/$*/func.sdc tools/synth.tcl tools/tools.mk"; \
+	if $(call stale,build/$*/synth/stamp,$$inputs,build/$*/synth/$*.v,$(SYNTH) $(SYNTH_THREADS) $(SYNTH_VERSION)); then \
+	  echo "synthesis of $*"; \
+	  rm -f build/$*/synth/stamp; \
+	  $(SYNTH) $* build/$*/synth constraints/$*/func.sdc $(SYNTH_THREADS) $(call rtl_files,$*) \
+	    > build/$*/synth/synth.log 2>&1 || { tail -20 build/$*/synth/synth.log; exit 1; }; \
+	  cp constraints/$*/func.sdc build/$*/synth/$*.sdc; \
+	  echo $$sum > build/$*/synth/stamp; \
+	else \
+	  echo "synthesis of $*: inputs unchanged"; \
+	fi
+	@grep -h $(SYNTH_SUMMARY) build/$*/synth/synth.log | cut -c1-200
+
+# equivalence of the last netlist of the CI flow with the RTL
+PLACED_NETLIST_ntb_port ?= build/ntb_port/place/ntb_port.v
+
+.PHONY: equiv-ntb_port
+equiv-ntb_port:
+	@[ -s $(PLACED_NETLIST_ntb_port) ] || { echo "no placed netlist $(PLACED_NETLIST_ntb_port)"; exit 1; }
+	@inputs="$(call rtl_files,ntb_port) $(PLACED_NETLIST_ntb_port) build/ntb_port/synth/stamp $(EQUIV_INPUTS) tools/tools.mk"; \
+	if $(call stale,build/ntb_port/equiv.stamp,$$inputs,,$(EQUIV) $(EQUIV_THREADS) $(EQUIV_VERSION)); then \
+	  rm -f build/ntb_port/equiv.stamp; \
+	  EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV) ntb_port $(PLACED_NETLIST_ntb_port) build/ntb_port/synth/stages \
+	    build/ntb_port/equiv $(call rtl_files,ntb_port) && echo $$sum > build/ntb_port/equiv.stamp; \
+	else \
+	  echo "equivalence of ntb_port: inputs unchanged, last run passed"; \
+	fi
+
+# constraints and taps before routing: the partition on the DEF that CI
+# places, the top on its synthesized netlist
+EARLY_DESIGN_ntb_port ?= build/ntb_port/place/ntb_port.def
+EARLY_DESIGN_ntb_cluster ?= build/ntb_cluster/synth/ntb_cluster.v
+
+.PHONY: early $(LEVELS:%=early-%)
+early: $(LEVELS:%=early-%)
+
+$(LEVELS:%=early-%): early-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(EARLY_DESIGN_$*) --out build/$*/early
+
+# sign-off groups that CI runs on every landing
+CI_SIGNOFF_CHECKS := lock,design,bench
+
+.PHONY: ci-signoff $(LEVELS:%=ci-signoff-%)
+ci-signoff: $(LEVELS:%=ci-signoff-%)
+
+$(LEVELS:%=ci-signoff-%): ci-signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) --out build/$*/ci-signoff
+
+# CI runs every step, also after a failure, and counts the results
+FLOORPLAN_CHECK ?= check-floorplan-ntb_port
+CI_STEPS := $(LEVELS:%=ci-signoff-%) $(LEVELS:%=synth-%) place-ntb_port equiv-ntb_port \
+	$(LEVELS:%=early-%) $(FLOORPLAN_CHECK)
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "== $$step passed in $$((SECONDS - start)) s"; \
+	  else \
+	    failed=$$((failed + 1)); missed="$$missed $$step"; echo "== $$step FAILED in $$((SECONDS - start)) s"; \
+	  fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

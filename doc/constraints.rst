@@ -1,0 +1,146 @@
+Timing constraints
+==================
+
+Each level has one constraint file per mode, ``func`` and ``shift``, in ``constraints/ntb_port`` and ``constraints/ntb_cluster``. Times are in ps and capacitances in fF. The files are arranged by clock and then by interface, and every exception carries its reason in a comment above it.
+
+Clocks and margins
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk``
+     - 888.8 ps
+     - 10 ns
+   * - ``apb_pclk``
+     - ``apb_pclk`` (top only)
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+Both modes use an uncertainty of 27 ps for setup and 10 ps for hold, and derates of 5% early and late on cell and net delays. The SRAMs (fakeram_256x128, fakeram7_64x256 and fakeram7_256x32) have a typical view only, so their cell delays are derated by 10% instead. Every input is driven by BUFx4_ASAP7_75t_L and every output carries 10 fF, at both levels. At the partition these stand for the top's channel buffers.
+
+``func`` holds ``scan_en`` and ``test_mode`` at 0, and ``shift`` holds both at 1. In ``func`` the scan inputs are held at 0 as well, because no register captures them while ``scan_en`` is low. In ``shift`` every port has a budget of 4 ns in either direction against its own clock.
+
+Port budgets
+------------
+
+Every port delay counts from the mean clock arrival at the registers of its own level, as the budgets are agreed with chip integration. The clock insertion delay is therefore not charged to a budget. Before the clock tree is built the delays count from the ideal clock. Minimum delays are 0 at every port of both levels.
+
+The top's budgets are fixed by the specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay
+   * - ``ing<p>_*``
+     - ``clk``
+     - 310 ps
+   * - ``egr<p>_*``, ``crd<p>_*``
+     - ``clk``
+     - 445 ps
+   * - ``apb_*``
+     - ``apb_pclk``
+     - 4 ns
+
+The partition's budgets are derived from them. Three figures enter the derivation:
+
+* The top path between a top pin and the partition pin above or below it is 40 ps: the port buffer that the top places at the pin, and under 30 um of wire in the south channel or the north strip.
+* The path between a partition pin and the top's pipeline flop is 150 ps, for up to 200 um of buffered wire between the outermost partition and the central column. A flop placed next to the partition pin shortens it. The flop adds 60 ps of clock-to-output delay or 40 ps of setup at SS.
+* The top's own registers and the partitions' registers are clocked within one window of 100 ps, so the mean arrival of one level can lie up to 50 ps from that of the other. This allowance is added to every partition budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Direction
+     - Far end
+     - Far end (ps)
+     - Top path (ps)
+     - Clock allowance (ps)
+     - Budget (ps)
+   * - ``ing_valid``, ``ing_sop``, ``ing_data``
+     - in
+     - top pin
+     - 310
+     - 40
+     - 50
+     - 400
+   * - ``ing_ready``, ``ing_fc_*``
+     - out
+     - top pin
+     - 310
+     - 40
+     - 50
+     - 400
+   * - ``egr_ready``, ``crd_hdr``, ``crd_data``
+     - in
+     - top pin
+     - 445
+     - 40
+     - 50
+     - 535
+   * - ``egr_valid``, ``egr_sop``, ``egr_eop``, ``egr_data``
+     - out
+     - top pin
+     - 445
+     - 40
+     - 50
+     - 535
+   * - ``rst_n``, ``mreq_credit``, ``mfill_*``, ``cfg_ro_enable``
+     - in
+     - pipeline flop, clock-to-output
+     - 60
+     - 150
+     - 50
+     - 260
+   * - ``mreq_*`` outputs, ``scan_out``
+     - out
+     - pipeline flop, setup
+     - 40
+     - 150
+     - 50
+     - 240
+
+The chain outputs are budgeted like the miss requests, since they run in the same channel to the top's chains or pins. After uncertainty, the partition keeps 461 ps for an ingress path, 327 ps for an egress path and over 600 ps for a path to or from the top's pipeline flops.
+
+Hold across the boundary depends on the real offset between the two levels' clocks, which only the flat timing of both levels shows. Hold misses there are repaired in the top's channel buffers, since the partition is placed four times.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Exception
+     - Reason
+   * - both
+     - ``func``
+     - ``scan_en``, ``scan_in`` and ``test_mode`` at 0
+     - Functional mode. No register captures scan data, and both resets pass their synchronizers.
+   * - both
+     - ``shift``
+     - ``scan_en`` and ``test_mode`` at 1
+     - Shift mode. The tester drives both resets past their synchronizers.
+   * - top
+     - ``func``
+     - ``rst_n`` and ``apb_presetn`` bounded to one period of their clock, hold not checked
+     - Both pins are asynchronous and reach only the clear pins of their synchronizers.
+   * - top
+     - both
+     - ``apb_pclk`` to ``clk`` and back bounded to 888.8 ps, hold not checked
+     - The request and acknowledge pass two-flop synchronizers, and the words they qualify are held until the far side takes them. The bound lets the held words settle before the synchronized request selects them.
+   * - top
+     - ``func``
+     - no path to ``scan_out``
+     - The chain outputs carry no functional value, and the specification gives them no budget in this mode. ``shift`` times them.
+
+The crossings themselves are listed for sign-off in ``signoff/ntb_cluster.toml``.
