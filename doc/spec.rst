@@ -161,3 +161,79 @@ Top
 The walker takes APB accesses to the SRAMs in idle cycles, and gives APB at most one cycle in four while misses are waiting, so neither side starves. The SRAMs have no write mask, so APB stages a whole descriptor in four registers and commits it in one write. A descriptor commit sends an invalidate of that function and window to all four ports through the fill path, behind the fills already sent, and a map write sends an invalidate of every window of that function and kind. A walk that read the descriptor or map entry before the write is done again, so the fill that follows an invalidate carries the new contents (R6).
 
 Each channel between a partition and the walker has one pipeline flop at the top in each direction, placed in the south channel.
+
+APB handshake
+^^^^^^^^^^^^^
+
+An APB access to a core-domain register raises a request flop in the APB domain. The command, address and data were loaded into registers without reset on the edge that raised it, and the core captures them, with the staged descriptor, on the first ``clk`` edge on which it sees the synchronized request while idle. The core answers with ``ack`` (done, with effect) or ``err`` (refused, no effect), each crossing back through its own two-flop synchronizer, and both clear only when the core sees the request low again.
+
+The core decides the outcome of an access that a core reset meets on the first edge at which the walker's reset is low. The SRAM enables are gated by that reset, so no write lands on or after that edge, and a flag records whether the access's own SRAM write has already landed. On that edge ``ack`` is set if the write landed and ``err`` otherwise. ``ack`` and ``err`` are the only core-domain control flops without reset: a reset of one cycle right after the write would otherwise clear ``ack`` before the APB domain could see it, and the rule that ``apb_pslverr`` is low exactly when the access took effect could not hold. While ``err`` is set the core captures nothing, so a refused access never runs after the reset ends, and an access that arrives while the core is in reset gets ``err`` on the first edge its request is seen. The APB domain takes whichever synchronized answer rises first. ``STATUS`` bit 0 is the synchronized inverse of a core flop that is high while the core runs, and plays no part in the handshake.
+
+A reset of the APB domain alone drops the request at its first ``apb_pclk`` edge. If the core had captured the access, it carries it out in full from its own registers and raises no ``ack`` once the request is gone. Otherwise nothing happens. The next access is launched only when the synchronized ``busy``, ``ack`` and ``err`` all read low, which they can only do once the previous access has drained. This relies on an APB reset lasting at least two ``apb_pclk`` periods, which are longer than the three ``clk`` cycles the core needs to see a request fall.
+
+Local registers (``ID``, ``STATUS``, ``DESC_DATA0`` to ``DESC_DATA3``) answer without wait states. A core-domain access takes five to six ``apb_pclk`` cycles. An unaligned address, a write to a read-only register and a read of ``DESC_CMD`` complete with ``apb_pslverr``. Unused bits of ``CTRL`` and ``DESC_CMD`` writes are ignored.
+
+Latency
+-------
+
+The SRAM phases alternate from reset. Even cycles carry the ingress lookup, the header read and the data write. Odd cycles carry the header write, the data read and the lookup of untranslated queue heads. A hit therefore takes eight or nine cycles from ``ing_`` to ``egr_``, depending on the phase in which its header beat arrives.
+
+.. list-table:: Hit, header beat taken in cycle 0
+   :header-rows: 1
+
+   * - Cycle
+     - Header taken in an odd cycle
+     - Header taken in an even cycle
+   * - 1
+     - port register; compare (even); slot, words and sequence numbers assigned
+     - port register (odd); into the header queue
+   * - 2
+     - header written (odd); list push, straight to the head of an empty list
+     - compare from the queue (even)
+   * - 3
+     - release decision
+     - header write and list push
+   * - 4
+     - egress command; data word read (odd)
+     - release decision
+   * - 5
+     - header read (even)
+     - egress command
+   * - 6
+     - header captured, replay translation applied
+     - header read
+   * - 7
+     - loaded into the ``egr_`` registers
+     - header captured
+   * - 8
+     - ``egr_valid`` high
+     - loaded into the ``egr_`` registers
+   * - 9
+     -
+     - ``egr_valid`` high
+
+A miss sends its request on ``mreq_`` in cycle 3. With an idle walker the fill comes back as below, counted from the cycle ``t`` in which ``mreq_valid`` leaves the partition.
+
+.. list-table:: Fill, idle walker
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - t + 1
+     - channel flop at the top; request written into the port's queue
+   * - t + 2
+     - queue head wins the round robin and is registered; credit returned
+   * - t + 3
+     - descriptor bank (enable by window) and map SRAM read
+   * - t + 4
+     - SRAM data selected and registered
+   * - t + 5
+     - 43-bit add, registered into the fill register
+   * - t + 6
+     - fill register drives the channel flops
+   * - t + 7
+     - fill valid at the partition's ``mfill_`` inputs
+   * - t + 8
+     - fill registered in the partition; cache entry and waiting replay entry written at the end of the cycle
+
+The fill bound of the requirements (10 cycles) is met with two cycles to spare. The parked TLP is released two cycles after the fill arrives and its header beat appears five or six cycles later, so a miss takes at most 21 cycles from ``ing_`` to ``egr_`` with an idle walker, against the bound of 26 in :doc:`interface`. With all four ports missing at once the fill takes up to 12 cycles.
