@@ -1,0 +1,106 @@
+proc stage_dir {stage} {
+  set dir $::env(FLOW_RESULTS)/$stage
+  file mkdir $dir
+  return $dir
+}
+
+proc save_stage {stage} {
+  set dir [stage_dir $stage]
+  set name [[ord::get_db_block] getName]
+  write_db $dir/$name.odb
+  write_def $dir/$name.def
+  write_verilog $dir/$name.v
+}
+
+proc report_stage_timing {stage {step ""}} {
+  set dir [stage_dir $stage]
+  set name [expr {$step eq "" ? "" : "${step}_"}]
+  report_tns -digits 1 > $dir/${name}timing.rpt
+  report_wns -digits 1 >> $dir/${name}timing.rpt
+  report_worst_slack -max -digits 1 >> $dir/${name}timing.rpt
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -format full_clock_expanded \
+    -digits 1 > $dir/${name}paths.rpt
+  report_design_area > $dir/${name}area.rpt
+}
+
+# A constraint that matches nothing stops the flow: the object queries are made strict while the SDC is read.
+proc read_constraints {files} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::lenient_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::lenient_QUERY {*}$args]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        error "QUERY $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {
+    foreach file $files {
+      read_sdc $file
+    }
+  } message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::lenient_$query ::$query
+  }
+  if {$failed} {
+    error $message
+  }
+}
+
+proc check_unconstrained {} {
+  with_output_to_variable text {check_setup -unconstrained_endpoints}
+  if {[string trim $text] ne ""} {
+    error "constraints leave endpoints open: [string trim $text]"
+  }
+}
+
+# every macro placed and fixed, inside the die, and clear of the others
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro [$inst getName] is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+        [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      error "macro [$inst getName] lies outside the die"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "macros [$inst getName] and [$other getName] overlap"
+      }
+    }
+    lappend macros $inst
+  }
+}
+
+# every supply pin of every instance on a supply net
+proc check_supplies {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    error "[llength $open] supply pins are open, such as [lrange $open 0 4]"
+  }
+}

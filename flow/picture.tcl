@@ -1,0 +1,52 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef [glob $platform_dir/lef/fakeram*.lef] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set area [list [expr {[$die xMin] / 1000.0 - 1}] [expr {[$die yMin] / 1000.0 - 1}] \
+            [expr {[$die xMax] / 1000.0 + 1}] [expr {[$die yMax] / 1000.0 + 1}]]
+set out $::env(PICTURE_PNG)
+
+# cells coloured by the module that holds them, one highlight group per name prefix
+set prefixes [expr {[info exists ::env(PICTURE_GROUPS)] ? $::env(PICTURE_GROUPS) : ""}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set group 0
+  foreach prefix $prefixes {
+    if {[string match $prefix* $name]} {
+      gui::highlight_inst $name [expr {$group % 8}]
+      break
+    }
+    incr group
+  }
+}
+
+# placement: cells, macros and pins, without the wires of the grid
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Instances/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+save_image -area $area -resolution 0.1 $out.png
+save_image -area $area -resolution 0.4 ${out}_small.png
+
+# power grid: the M5 and M6 straps over the SRAMs
+gui::clear_highlights -1
+gui::set_display_controls "Instances/*" visible false
+gui::set_display_controls "Instances/Macro" visible true
+gui::set_display_controls "Nets/Power" visible true
+gui::set_display_controls "Nets/Ground" visible true
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/M4" visible true
+gui::set_display_controls "Layers/M5" visible true
+gui::set_display_controls "Layers/M6" visible true
+save_image -area $area -resolution 0.1 ${out}_grid.png
+
+exit
