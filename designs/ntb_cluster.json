@@ -27,17 +27,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888},
-    {"port": "apb_pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": false}],
-  "bench": null,
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ntb_tb",
+    "files": [
+      "tb/ntb_ref_model.sv",
+      "tb/ntb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=ordering",
+      "+test=credits",
+      "+test=fill_race",
+      "+test=walks",
+      "+test=rewrite",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=headers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/spec.rst",
-  "model": null,
-  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram7_256x32", "ntb_port"],
+  "model": "tb/ntb_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram7_256x32",
+    "ntb_port"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/ntb_cluster/func.sdc"]},
-  "goal": {"figure": "bench_sustained_beats_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/ntb_cluster/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_beats_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

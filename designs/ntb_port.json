@@ -17,14 +17,72 @@
     "rtl/ntb_port.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ntb_tb",
+    "files": [
+      "rtl/ntb_sram_256x32.sv",
+      "rtl/ntb_sync.sv",
+      "rtl/ntb_reset_sync.sv",
+      "rtl/ntb_walker.sv",
+      "rtl/ntb_desc_mem.sv",
+      "rtl/ntb_rid_map.sv",
+      "rtl/ntb_apb_regs.sv",
+      "rtl/ntb_apb_core.sv",
+      "rtl/ntb_cluster.sv",
+      "tb/ntb_ref_model.sv",
+      "tb/ntb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=ordering",
+      "+test=credits",
+      "+test=fill_race",
+      "+test=walks",
+      "+test=rewrite",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=headers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_port0"
+  },
   "spec": "doc/spec.rst",
-  "model": null,
-  "macros": ["fakeram_256x128", "fakeram7_64x256"],
+  "model": "tb/ntb_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ntb_port/setup.tcl", "sdc": ["constraints/ntb_port/func.sdc"]},
-  "goal": {"figure": "bench_sustained_beats_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ntb_port/setup.tcl",
+    "sdc": [
+      "constraints/ntb_port/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_beats_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

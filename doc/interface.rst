@@ -471,7 +471,7 @@ Requests that meet
    * - APB access to the core domain when ``rst_n`` asserts (R7)
      - If the core carried the access out before its reset, it completes without error. Otherwise it completes with ``apb_pslverr`` and had no effect.
    * - APB access in flight when ``apb_presetn`` asserts (R7)
-     - The access ends with the APB reset. A write whose request the core had already taken is carried out in full, from registers that the APB reset does not clear. Otherwise it has no effect. No partial descriptor is ever written.
+     - The access ends with the APB reset. The request stays raised until the first ``apb_pclk`` edge of the reset, and a write whose request the core captures by then is carried out in full, from registers that the APB reset does not clear. Otherwise it has no effect. No partial descriptor is ever written.
    * - ``rst_n`` alone
      - The ports, walker and caches reset, with every held TLP and credit dropped. ``CTRL`` returns to 1 and ``WALKS`` to 0. The APB domain keeps running, and descriptors and map entries keep their contents.
    * - ``apb_presetn`` alone

@@ -48,6 +48,11 @@ load_ff = 10.0
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# the top's bench runs the whole cluster, so the top's SRAMs need their models here too
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
