@@ -8,7 +8,7 @@ include tools/tools.mk
 
 LEVELS := ntb_port ntb_cluster
 SIGNOFF := signoff
-SIGNOFF_CORES := 3
+SIGNOFF_CORES := 4
 
 # the RTL of a level, in the order its design file gives
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -66,7 +66,7 @@ $(LEVELS:%=early-%): early-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(EARLY_DESIGN_$*) --out build/$*/early
 
 # sign-off groups that CI runs on every landing
-CI_SIGNOFF_CHECKS := lock,design,bench
+CI_SIGNOFF_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci-signoff $(LEVELS:%=ci-signoff-%)
 ci-signoff: $(LEVELS:%=ci-signoff-%)
