@@ -57,7 +57,7 @@ equiv-ntb_port:
 # constraints and taps before routing: the partition on the DEF that CI
 # places, the top on its synthesized netlist
 EARLY_DESIGN_ntb_port ?= build/ntb_port/place/ntb_port.def
-EARLY_DESIGN_ntb_cluster ?= build/ntb_cluster/synth/ntb_cluster.v
+EARLY_DESIGN_ntb_cluster ?= build/ntb_cluster/place/ntb_cluster.def
 
 .PHONY: early $(LEVELS:%=early-%)
 early: $(LEVELS:%=early-%)
@@ -75,8 +75,8 @@ $(LEVELS:%=ci-signoff-%): ci-signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) --out build/$*/ci-signoff
 
 # CI runs every step, also after a failure, and counts the results
-FLOORPLAN_CHECK ?= check-floorplan-ntb_port
-CI_STEPS := $(LEVELS:%=ci-signoff-%) $(LEVELS:%=synth-%) place-ntb_port equiv-ntb_port \
+FLOORPLAN_CHECK ?= check-floorplan-ntb_port check-floorplan-ntb_cluster
+CI_STEPS := $(LEVELS:%=ci-signoff-%) $(LEVELS:%=synth-%) place-ntb_port equiv-ntb_port place-ntb_cluster \
 	$(LEVELS:%=early-%) $(FLOORPLAN_CHECK)
 
 .PHONY: ci

@@ -4,6 +4,11 @@ NTB_PORT_NETLIST ?= build/ntb_port/synth/ntb_port.v
 NTB_PORT_SDC ?= constraints/ntb_port/func.sdc
 NTB_PORT_BUILD ?= build/ntb_port
 NTB_PORT_SYNTH ?= synth-ntb_port
+NTB_PORT_VIEWS ?= $(NTB_PORT_BUILD)/views
+NTB_CLUSTER_NETLIST ?= build/ntb_cluster/synth/ntb_cluster.v
+NTB_CLUSTER_SDC ?= constraints/ntb_cluster/func.sdc
+NTB_CLUSTER_BUILD ?= build/ntb_cluster
+NTB_CLUSTER_SYNTH ?= synth-ntb_cluster
 
 FLOW_LIB = $(sort $(wildcard flow/lib/*.tcl))
 
@@ -15,12 +20,14 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# $(call run_stage,SCRIPT,RESULTS,NETLIST,SDC,MORE_ENVIRONMENT,LOG_NAME)
 define run_stage
 	@mkdir -p $(@D)
-	FLOW_THREADS=$(FLOW_THREADS) FLOW_RESULTS=$(NTB_PORT_BUILD) FLOW_NETLIST=$(NTB_PORT_NETLIST) \
-	  FLOW_SDC='$(NTB_PORT_SDC)' $(PNR) $(1) > $(@D)/run.log 2>&1 || { rm -f $@; tail -20 $(@D)/run.log; exit 1; }
+	FLOW_THREADS=$(FLOW_THREADS) FLOW_RESULTS=$(2) FLOW_NETLIST=$(3) FLOW_SDC='$(4)' $(5) $(PNR) $(1) \
+	  > $(@D)/$(or $(6),run).log 2>&1 || { rm -f $@; tail -20 $(@D)/$(or $(6),run).log; exit 1; }
 endef
 
+# partition
 $(NTB_PORT_BUILD)/floorplan/inputs.sha: $(FLOW_LIB) flow/ntb_port/setup.tcl flow/ntb_port/floorplan.tcl \
     flow/ntb_port/pdn.tcl flow/ntb_port/pins.tcl $(NTB_PORT_NETLIST) $(NTB_PORT_SDC) FORCE
 	$(stamp)
@@ -28,14 +35,13 @@ $(NTB_PORT_BUILD)/floorplan/inputs.sha: $(FLOW_LIB) flow/ntb_port/setup.tcl flow
 $(NTB_PORT_NETLIST): $(NTB_PORT_SYNTH) ;
 
 $(NTB_PORT_BUILD)/floorplan/ntb_port.odb: $(NTB_PORT_BUILD)/floorplan/inputs.sha
-	$(call run_stage,flow/ntb_port/floorplan.tcl)
+	$(call run_stage,flow/ntb_port/floorplan.tcl,$(NTB_PORT_BUILD),$(NTB_PORT_NETLIST),$(NTB_PORT_SDC))
 
-$(NTB_PORT_BUILD)/place/inputs.sha: $(NTB_PORT_BUILD)/floorplan/inputs.sha flow/ntb_port/place.tcl \
-    flow/ntb_port/pins.tcl FORCE
+$(NTB_PORT_BUILD)/place/inputs.sha: $(NTB_PORT_BUILD)/floorplan/inputs.sha flow/ntb_port/place.tcl FORCE
 	$(stamp)
 
 $(NTB_PORT_BUILD)/place/ntb_port.odb: $(NTB_PORT_BUILD)/place/inputs.sha | $(NTB_PORT_BUILD)/floorplan/ntb_port.odb
-	$(call run_stage,flow/ntb_port/place.tcl)
+	$(call run_stage,flow/ntb_port/place.tcl,$(NTB_PORT_BUILD),$(NTB_PORT_NETLIST),$(NTB_PORT_SDC))
 
 floorplan-ntb_port: $(NTB_PORT_BUILD)/floorplan/ntb_port.odb
 place-ntb_port: $(NTB_PORT_BUILD)/place/ntb_port.odb
@@ -53,5 +59,60 @@ pictures-ntb_port: $(NTB_PORT_BUILD)/place/ntb_port.odb
 	  PICTURE_GROUPS='$(NTB_PORT_MODULES)' \
 	  $(OPENROAD) -gui -no_splash flow/picture.tcl > $(NTB_PORT_BUILD)/place/picture.log 2>&1
 
-.PHONY: floorplan-ntb_port place-ntb_port check-floorplan-ntb_port pictures-ntb_port FORCE
+# The partition's abstract and timing views, from its placed database. Each corner's view is written in a session
+# of its own with that corner alone loaded.
+NTB_PORT_CORNERS = SS TT FF
+
+$(NTB_PORT_VIEWS)/inputs.sha: $(NTB_PORT_BUILD)/place/inputs.sha $(FLOW_LIB) flow/ntb_port/abstract.tcl \
+    flow/ntb_port/timing_model.tcl $(NTB_PORT_SDC) FORCE
+	$(stamp)
+
+$(NTB_PORT_VIEWS)/ntb_port.lef: $(NTB_PORT_VIEWS)/inputs.sha | $(NTB_PORT_BUILD)/place/ntb_port.odb
+	$(call run_stage,flow/ntb_port/abstract.tcl,$(NTB_PORT_BUILD),,$(NTB_PORT_SDC),FLOW_VIEW=$@,lef)
+
+$(NTB_PORT_VIEWS)/ntb_port_%.lib: $(NTB_PORT_VIEWS)/inputs.sha | $(NTB_PORT_BUILD)/place/ntb_port.odb
+	$(call run_stage,flow/ntb_port/timing_model.tcl,$(NTB_PORT_BUILD),,$(NTB_PORT_SDC),FLOW_CORNER=$* FLOW_VIEW=$@,$*)
+
+views-ntb_port: $(NTB_PORT_VIEWS)/ntb_port.lef $(NTB_PORT_CORNERS:%=$(NTB_PORT_VIEWS)/ntb_port_%.lib)
+
+# top
+NTB_CLUSTER_ENV = FLOW_PARTITION_VIEWS=$(NTB_PORT_VIEWS)
+
+$(NTB_CLUSTER_BUILD)/floorplan/inputs.sha: $(FLOW_LIB) flow/ntb_cluster/setup.tcl flow/ntb_cluster/floorplan.tcl \
+    flow/ntb_cluster/pdn.tcl flow/ntb_cluster/pins.tcl $(NTB_CLUSTER_NETLIST) $(NTB_CLUSTER_SDC) \
+    $(NTB_PORT_VIEWS)/ntb_port.lef $(NTB_PORT_VIEWS)/ntb_port_SS.lib FORCE
+	$(stamp)
+
+$(NTB_CLUSTER_NETLIST): $(NTB_CLUSTER_SYNTH) ;
+
+$(NTB_CLUSTER_BUILD)/floorplan/ntb_cluster.odb: $(NTB_CLUSTER_BUILD)/floorplan/inputs.sha
+	$(call run_stage,flow/ntb_cluster/floorplan.tcl,$(NTB_CLUSTER_BUILD),$(NTB_CLUSTER_NETLIST),$(NTB_CLUSTER_SDC),\
+	  $(NTB_CLUSTER_ENV))
+
+$(NTB_CLUSTER_BUILD)/place/inputs.sha: $(NTB_CLUSTER_BUILD)/floorplan/inputs.sha flow/ntb_cluster/place.tcl FORCE
+	$(stamp)
+
+$(NTB_CLUSTER_BUILD)/place/ntb_cluster.odb: $(NTB_CLUSTER_BUILD)/place/inputs.sha \
+    | $(NTB_CLUSTER_BUILD)/floorplan/ntb_cluster.odb
+	$(call run_stage,flow/ntb_cluster/place.tcl,$(NTB_CLUSTER_BUILD),$(NTB_CLUSTER_NETLIST),$(NTB_CLUSTER_SDC),\
+	  $(NTB_CLUSTER_ENV))
+
+floorplan-ntb_cluster: $(NTB_CLUSTER_BUILD)/floorplan/ntb_cluster.odb
+place-ntb_cluster: $(NTB_CLUSTER_BUILD)/place/ntb_cluster.odb
+
+# floorplan and scan targets on the placed top
+check-floorplan-ntb_cluster: $(NTB_CLUSTER_BUILD)/place/ntb_cluster.odb
+	CHECK_DEF=$(NTB_CLUSTER_BUILD)/place/ntb_cluster.def CHECK_PARTITION_LEF=$(NTB_PORT_VIEWS)/ntb_port.lef \
+	  $(OPENROAD) -no_splash -exit tests/check_floorplan_top.tcl
+
+NTB_CLUSTER_GROUPS = u_walker u_apb_regs u_apb_core port_mfill walk_mreq input output
+
+pictures-ntb_cluster: $(NTB_CLUSTER_BUILD)/place/ntb_cluster.odb
+	@mkdir -p runs/ntb_cluster
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(NTB_CLUSTER_BUILD)/place/ntb_cluster.def PICTURE_PNG=runs/ntb_cluster/place \
+	  PICTURE_LEFS=$(NTB_PORT_VIEWS)/ntb_port.lef PICTURE_GROUPS='$(NTB_CLUSTER_GROUPS)' PICTURE_GRID_LAYERS='M7 M8 M9' \
+	  $(OPENROAD) -gui -no_splash flow/picture.tcl > $(NTB_CLUSTER_BUILD)/place/picture.log 2>&1
+
+.PHONY: floorplan-ntb_port place-ntb_port check-floorplan-ntb_port pictures-ntb_port views-ntb_port \
+  floorplan-ntb_cluster place-ntb_cluster check-floorplan-ntb_cluster pictures-ntb_cluster FORCE
 FORCE:

@@ -6,6 +6,11 @@ foreach vt {R L SL} {
 foreach lef [glob $platform_dir/lef/fakeram*.lef] {
   read_lef $lef
 }
+if {[info exists ::env(PICTURE_LEFS)]} {
+  foreach lef $::env(PICTURE_LEFS) {
+    read_lef $lef
+  }
+}
 read_def $::env(PICTURE_DEF)
 
 set block [ord::get_db_block]
@@ -37,16 +42,17 @@ gui::set_display_controls "Misc/Scale bar" visible true
 save_image -area $area -resolution 0.1 $out.png
 save_image -area $area -resolution 0.4 ${out}_small.png
 
-# power grid: the M5 and M6 straps over the SRAMs
+# power grid, by default the M5 and M6 straps over the SRAMs
 gui::clear_highlights -1
 gui::set_display_controls "Instances/*" visible false
 gui::set_display_controls "Instances/Macro" visible true
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M4" visible true
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M6" visible true
+set grid_layers [expr {[info exists ::env(PICTURE_GRID_LAYERS)] ? $::env(PICTURE_GRID_LAYERS) : {M4 M5 M6}}]
+foreach layer $grid_layers {
+  gui::set_display_controls "Layers/$layer" visible true
+}
 save_image -area $area -resolution 0.1 ${out}_grid.png
 
 exit

@@ -2,25 +2,7 @@ set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/ntb_p
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
 set flow_dir [expr {[info exists ::env(CHECK_FLOW)] ? $::env(CHECK_FLOW) : "flow/ntb_port"}]
 
-set passed 0
-set failed 0
-
-proc result {name ok detail} {
-  global passed failed
-  if {$ok} {
-    incr passed
-    puts "PASS $name: $detail"
-  } else {
-    incr failed
-    puts "FAIL $name: $detail"
-  }
-}
-
-proc finish {} {
-  global passed failed
-  puts "$passed passed, $failed failed"
-  exit [expr {$failed > 0}]
-}
+source [file join [file dirname [info script]] floorplan_common.tcl]
 
 if {![file exists $def]} {
   result layout 0 "$def is missing"
@@ -43,21 +25,6 @@ set die [$block getDieArea]
 lassign [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] \
           [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] die_x0 die_y0 die_x1 die_y1
 set die_middle [expr {($die_x0 + $die_x1) / 2}]
-
-proc box_um {box} {
-  global dbu
-  return [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
-            [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
-}
-
-# gap between two boxes, 0 where they touch or overlap
-proc box_gap {a b} {
-  lassign $a ax0 ay0 ax1 ay1
-  lassign $b bx0 by0 bx1 by1
-  set dx [expr {max(0.0, max($bx0 - $ax1, $ax0 - $bx1))}]
-  set dy [expr {max(0.0, max($by0 - $ay1, $ay0 - $by1))}]
-  return [expr {hypot($dx, $dy)}]
-}
 
 set macros {}
 set cells {}
@@ -99,48 +66,6 @@ result utilization [expr {$utilization >= [lindex $range 0] && $utilization <= [
 
 # SRAMs: data SRAMs in a west stack turned R180 and an east stack mirrored MX, each flush with its edge, and the
 # header SRAM mirrored MX in the spine
-proc signal_pin_box {inst} {
-  set x0 1e9
-  set y0 1e9
-  set x1 -1e9
-  set y1 -1e9
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
-      continue
-    }
-    lassign [box_um [$iterm getBBox]] a b c d
-    set x0 [expr {min($x0, $a)}]
-    set y0 [expr {min($y0, $b)}]
-    set x1 [expr {max($x1, $c)}]
-    set y1 [expr {max($y1, $d)}]
-  }
-  return [list $x0 $y0 $x1 $y1]
-}
-
-proc pin_side {inst} {
-  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-  lassign [signal_pin_box $inst] px0 py0 px1 py1
-  if {$px1 <= $x0 + 0.1} { return west }
-  if {$px0 >= $x1 - 0.1} { return east }
-  if {$py1 <= $y0 + 0.1} { return south }
-  if {$py0 >= $y1 - 0.1} { return north }
-  return mixed
-}
-
-# mean height of a bus's pins, to tell which way read and write data face
-proc bus_centre_y {inst bus} {
-  set sum 0.0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    if {[string match "$bus\\\[*" [[$iterm getMTerm] getName]]} {
-      lassign [box_um [$iterm getBBox]] x0 y0 x1 y1
-      set sum [expr {$sum + ($y0 + $y1) / 2}]
-      incr count
-    }
-  }
-  return [expr {$count ? $sum / $count : 0.0}]
-}
-
 set data_rams {}
 set header_rams {}
 foreach inst $macros {
@@ -227,10 +152,11 @@ foreach inst [$block getInsts] {
 }
 result placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
 
-# pins: every signal port on its edge, the clock in the middle of the south edge
+# pins: every signal port fixed on its edge, the clock in the middle of the south edge
 set south_patterns {ing_* mreq_* mfill_* cfg_* rst_n scan_* clk}
 set north_patterns {egr_* crd_*}
 set misplaced {}
+set loose {}
 set pin_count 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -250,6 +176,9 @@ foreach bterm [$block getBTerms] {
     lappend misplaced "$name unplaced"
     continue
   }
+  if {[$bterm getFirstPinPlacementStatus] ne "FIRM"} {
+    lappend loose $name
+  }
   lassign [box_um [$bterm getBBox]] x0 y0 x1 y1
   set side ""
   if {abs($y0 - $die_y0) < 0.001} { set side south }
@@ -267,6 +196,8 @@ foreach bterm [$block getBTerms] {
 }
 result pin_sides [expr {[llength $misplaced] == 0}] \
   "$pin_count signal pins, [llength $misplaced] off their edge [lrange $misplaced 0 4]"
+result pins_fixed [expr {$pin_count > 0 && [llength $loose] == 0}] \
+  "[llength $loose] of $pin_count signal pins not fixed [lrange $loose 0 4]"
 result clock_pin [expr {[info exists clock_x] && abs($clock_x - $die_middle) <= 1.0}] \
   [expr {[info exists clock_x] ? [format "clk at x %.3f, middle %.3f" $clock_x $die_middle] : "clk not found"}]
 
@@ -296,73 +227,11 @@ foreach net [$block getNets] {
 }
 result layout_layers [expr {[llength $high] == 0}] "[llength $high] shapes above $top_layer [lrange $high 0 3]"
 
-set settings 0
-set bad_settings {}
-foreach file [glob -nocomplain $flow_dir/*.tcl] {
-  set channel [open $file]
-  set number 0
-  while {[gets $channel line] >= 0} {
-    incr number
-    if {![regexp {^\s*set_routing_layers\s} $line]} {
-      continue
-    }
-    incr settings
-    set ranges [regexp -all -inline {(?:-signal|-clock)\s+(M\d)-(M\d)} $line]
-    if {[llength $ranges] == 0} {
-      lappend bad_settings "[file tail $file]:$number unparsed"
-    }
-    foreach {all low high} $ranges {
-      if {[[$tech findLayer $high] getRoutingLevel] > $top_level} {
-        lappend bad_settings "[file tail $file]:$number reaches $high"
-      }
-    }
-  }
-  close $channel
-}
+lassign [flow_layer_settings $flow_dir $top_layer] settings bad_settings
 result flow_layers [expr {$settings > 0 && [llength $bad_settings] == 0}] \
   "$settings set_routing_layers lines in $flow_dir, [llength $bad_settings] beyond $top_layer $bad_settings"
 
 # scan: every register a scan flop, eight chains from scan_in to scan_out, every enable on scan_en
-proc is_buffer {inst} {
-  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
-}
-
-# loads of a net seen through buffers and inverters
-proc net_loads {net} {
-  set loads {}
-  set ports {}
-  set todo [list $net]
-  set seen {}
-  while {[llength $todo] > 0} {
-    set todo [lassign $todo current]
-    if {[dict exists $seen [$current getName]]} {
-      continue
-    }
-    dict set seen [$current getName] 1
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_buffer $inst]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend todo [$out getNet]
-          }
-        }
-      } else {
-        lappend loads $iterm
-      }
-    }
-    foreach bterm [$current getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        lappend ports [$bterm getName]
-      }
-    }
-  }
-  return [list $loads $ports]
-}
-
 set scan_flops {}
 set plain {}
 set gates {}

@@ -51,3 +51,75 @@ proc port_names {patterns} {
   }
   return $names
 }
+
+# A flat netlist names only a block's registers. Its other cells are taken as those that drive nothing but the block's
+# registers and one another, which is the logic ahead of those registers.
+proc exclusive_fanin {members} {
+  set inside {}
+  foreach inst $members {
+    dict set inside [$inst getName] 1
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {[dict exists $inside [$inst getName]] || [$master isSequential] || [$master getType] ne "CORE"} {
+        continue
+      }
+      set loads 0
+      set only_members 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+          continue
+        }
+        if {[llength [$net getBTerms]] > 0} {
+          set only_members 0
+        }
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            incr loads
+            if {![dict exists $inside [[$load getInst] getName]]} {
+              set only_members 0
+            }
+          }
+        }
+      }
+      if {$only_members && $loads > 0} {
+        dict set inside [$inst getName] 1
+        lappend members $inst
+        set changed 1
+      }
+    }
+  }
+  return $members
+}
+
+# a fence of one or more boxes, in microns, that holds the named registers and the logic ahead of them
+proc fence_block {name boxes patterns} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[matches_any [string map {\\ {}} [$inst getName]] $patterns]} {
+      lappend registers $inst
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "fence $name: no instance matches $patterns"
+  }
+  set members [exclusive_fanin $registers]
+  set region [odb::dbRegion_create $block $name]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts "fence $name: [llength $registers] registers and [expr {[llength $members] - [llength $registers]}] other cells"
+}

@@ -1,15 +1,17 @@
-# SDFH has the same QN polarity as DFFHQN, so each flop keeps its function and only gains SE and SI
-proc swap_scan_flops {enable_port} {
+# SDFH has the same QN polarity as DFFHQN, so each flop keeps its function and only gains SE and SI. Registers whose
+# names match an exempt pattern keep their master and stay off the chains.
+proc swap_scan_flops {enable_port {exempt {}}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set enable [[$block findBTerm $enable_port] getNet]
   set swapped 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} $master -> drive vt]} {
+    set name [$inst getName]
+    if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} $master -> drive vt] ||
+        [matches_any [string map {\\ {}} $name] $exempt]} {
       continue
     }
-    set name [$inst getName]
     set nets {}
     foreach pin {D CLK QN} {
       lappend nets $pin [[$inst findITerm $pin] getNet]
@@ -26,10 +28,16 @@ proc swap_scan_flops {enable_port} {
   }
 
   set left 0
+  set kept 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isSequential] && ![string match SDFH* [$master getName]] &&
-        ![string match ICG* [$master getName]] && [$master getType] ne "BLOCK"} {
+    if {![$master isSequential] || [string match SDFH* [$master getName]] ||
+        [string match ICG* [$master getName]] || [$master getType] eq "BLOCK"} {
+      continue
+    }
+    if {[matches_any [string map {\\ {}} [$inst getName]] $exempt]} {
+      incr kept
+    } else {
       puts "scan: [$inst getName] ([$master getName]) has no scan twin"
       incr left
     }
@@ -37,8 +45,17 @@ proc swap_scan_flops {enable_port} {
   if {$left > 0} {
     error "scan: $left registers have no scan twin"
   }
-  puts "scan: $swapped flops swapped"
+  puts "scan: $swapped flops swapped, $kept exempt registers kept"
   return $swapped
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc inst_centre {inst} {

@@ -50,10 +50,36 @@ proc read_constraints {files} {
   }
 }
 
-proc check_unconstrained {} {
-  with_output_to_variable text {check_setup -unconstrained_endpoints}
-  if {[string trim $text] ne ""} {
-    error "constraints leave endpoints open: [string trim $text]"
+# Scan inputs of flops that no chain reaches yet are open, and are left out only where the caller allows it.
+proc check_unconstrained {{allow_open_scan_inputs 0}} {
+  with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
+  set open_inputs {}
+  if {$allow_open_scan_inputs} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      set iterm [$inst findITerm SI]
+      if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+        dict set open_inputs "[string map {\\ {}} [$inst getName]]/SI" 1
+      }
+    }
+  }
+  set open_scan 0
+  set left {}
+  foreach line [split $text \n] {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match "Warning:*" $pin]} {
+      continue
+    }
+    if {[dict exists $open_inputs $pin]} {
+      incr open_scan
+    } else {
+      lappend left $pin
+    }
+  }
+  if {[llength $left] > 0} {
+    error "constraints leave [llength $left] endpoints open, such as [lrange $left 0 4]"
+  }
+  if {$open_scan > 0} {
+    puts "constraints: $open_scan scan inputs are open until the chains are stitched"
   }
 }
 
@@ -103,4 +129,18 @@ proc check_supplies {} {
   if {[llength $open] > 0} {
     error "[llength $open] supply pins are open, such as [lrange $open 0 4]"
   }
+}
+
+proc read_file_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc write_file_text {path text} {
+  file mkdir [file dirname $path]
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
 }

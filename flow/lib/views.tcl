@@ -1,6 +1,6 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
-proc read_views {macros corners} {
+proc read_layouts {macros} {
   global platform_dir
 
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -10,6 +10,12 @@ proc read_views {macros corners} {
   foreach macro $macros {
     read_lef $platform_dir/lef/$macro.lef
   }
+}
+
+proc read_views {macros corners} {
+  global platform_dir
+
+  read_layouts $macros
 
   # the kit dates each cell group apart
   set groups {SIMPLE 211120 INVBUF 220122 AO 211120 OA 211120 SEQ 220123}

@@ -6,10 +6,11 @@ set_dont_use $dont_use
 read_constraints $::env(FLOW_SDC)
 set_wire_values
 
-# Die and core coincide, so that the top abuts its channels directly. The 93.2 by 177.1 um leave 9,334 um2 beside
-# the SRAMs, of which the routed cell area is to take 54%.
-set die_width [expr {1726 * 0.054}]
-set die_height [expr {656 * 0.27}]
+# Die and core coincide, so that the top abuts its channels directly. The 85.1 by 194.1 um leave 9,347 um2 beside
+# the SRAMs, of which the routed cell area is to take 54%. The width is a multiple of 0.432 um, so that copies at the
+# top stand on the same M3 and M5 tracks and site grid.
+set die_width [expr {1576 * 0.054}]
+set die_height [expr {719 * 0.27}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
@@ -41,7 +42,10 @@ set header_x [expr {$spine_x1 - 7.0 - $header_width}]
 if {$header_x - $spine_x0 < 10.0} {
   error "the header SRAM's pin channel is [expr {$header_x - $spine_x0}] um wide"
 }
-set header_y 54.0
+
+# At 11.4 um the pin channel crowds where the header's pins meet the pins of the west SRAMs. Of the heights tried
+# from 40 to 110 um, the global route estimate was least crowded with the header 100 um up.
+set header_y 100.0
 set header_box [place_sram $header_ram $header_x $header_y MX]
 
 # rows: a 2 um keep-out around every SRAM, and none at all in the channels beside the header SRAM

@@ -6,10 +6,9 @@ read_constraints $::env(FLOW_SDC)
 set_wire_values
 set_routing_layers -signal M2-M6 -clock M4-M6
 
-# first placement with the pins free, to order the scan chains and then the pins
-global_placement -skip_io -density 0.6
+# first placement to order the scan chains
+global_placement -density 0.6
 stitch_scan_chains 8 scan_in scan_out
-source [file join [file dirname [info script]] pins.tcl]
 
 global_placement -timing_driven -routability_driven -density 0.6
 estimate_parasitics -placement
@@ -33,6 +32,11 @@ check_unconstrained
 save_stage place
 report_stage_timing place
 
-# congestion estimate only; the routing stage routes afresh
+# Congestion estimate only; the routing stage routes afresh. The router writes the report only where it finds
+# congestion, so an old one is removed first.
+set congestion [stage_dir place]/congestion.rpt
+file delete $congestion
 set_global_routing_layer_adjustment M2-M6 0.25
-global_route -allow_congestion -congestion_report_file [stage_dir place]/congestion.rpt
+global_route -allow_congestion -congestion_report_file $congestion
+set crowded [expr {[file exists $congestion] ? [regexp -all {violation type} [read_file_text $congestion]] : 0}]
+puts "place: $crowded gcell edges over their adjusted capacity"

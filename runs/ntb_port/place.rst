@@ -212,3 +212,27 @@ Not yet checked
 - The global route was a congestion estimate after placement, without the clock tree.
 - Static IR drop of the grid was not analysed.
 - All figures that involve the SRAMs rest on their typical-only Liberty views and are estimates.
+
+Re-shaped for the top
+---------------------
+
+At 93.2 um wide the four partitions made a top of 2.32:1, against the requirements' outline of about 2:1. The partition was then made 85.104 by 194.13 um with the same area beside the SRAMs (9,347 um2, so the routed estimate of 5,027 um2 lands at 53.8%), and the header SRAM moved to 100 um up, where the global route estimate was least crowded. The derivation and the sweep of widths are in ``runs/ntb_cluster/place.rst``. The pictures above are of the re-shaped partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 93.204 um wide
+     - 85.104 um wide
+   * - Worst slack after legalization
+     - +3.0 ps
+     - -35.1 ps
+   * - Worst slack after the setup repair
+     - +49.1 ps
+     - +61.9 ps
+   * - Crowded gcell edges (all with free tracks)
+     - 2
+     - 11
+   * - SLVT cells
+     - 2.2%
+     - 10.7%

@@ -1,0 +1,48 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $::env(FLOW_RESULTS)/floorplan/ntb_cluster.odb
+set_dont_use $dont_use
+read_constraints $::env(FLOW_SDC)
+set_wire_values
+
+# The partitions route M1 to M6, so the top crosses them on M7 alone.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# a buffer at each port, placed in the channel between the pin and the partition
+buffer_ports
+
+global_placement -timing_driven -routability_driven -density 0.6
+
+# The fences have placed the APB block and the walker. They go before repair, whose buffers join no fence and would
+# be pushed out of it, far from the cells they serve.
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+report_stage_timing place legal
+
+repair_timing -setup
+detailed_placement
+
+global_connect
+check_placement
+check_macros
+check_supplies
+estimate_parasitics -placement
+check_unconstrained 1
+
+save_stage place
+report_stage_timing place
+
+# Congestion estimate only; the routing stage routes afresh. The router writes the report only where it finds
+# congestion, so an old one is removed first.
+set congestion [stage_dir place]/congestion.rpt
+file delete $congestion
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -allow_congestion -congestion_report_file $congestion
+set crowded [expr {[file exists $congestion] ? [regexp -all {violation type} [read_file_text $congestion]] : 0}]
+puts "place: $crowded gcell edges over their adjusted capacity"
