@@ -1,5 +1,4 @@
 # testbench of ntb_cluster in the simulator
-SIM ?= poppy sim
 
 TB_BUILD := build/tb
 TB_DESIGN := designs/ntb_cluster.json
