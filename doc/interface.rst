@@ -179,7 +179,7 @@ Every TLP is translated through the port's cache of ``CACHE_ENTRIES`` entries, k
 
 ``base`` is bits 63:0 of the descriptor, and the sum is taken modulo 2\ :sup:`43`. Address bits 20:0 and every other header field and data beat leave unchanged.
 
-A TLP whose key is in the cache is a hit. Otherwise it misses, and the walker at the top reads the descriptor and map and fills the cache. The walker sees exactly one request per missing key while the key's entry is pending: later TLPs with the same key wait on that entry. An entry that is pending, or whose data a TLP in the lookup pipeline still has to take, is never replaced. Which entry is replaced otherwise is free.
+A TLP whose key is in the cache is a hit. Otherwise it misses, and the walker at the top reads the descriptor and map and fills the cache. The walker sees exactly one request per missing key while the key's entry is pending: later TLPs with the same key wait on that entry. An entry that is pending, or whose data a TLP in the lookup pipeline still has to take, is never replaced. A miss takes an invalid entry while there is one, so a port that has seen at most ``CACHE_ENTRIES`` keys since its reset or its last invalidate walks each key once. Otherwise the entries that may be replaced take turns (round robin).
 
 A miss parks in a replay entry of its class, which later receives the translation from the fill. When its class has no free replay entry, or when every cache entry is pending, the TLP waits untranslated in its class's queue and is looked up again when it reaches the head of that queue. Neither case stalls ingress or stops another class.
 
@@ -231,7 +231,7 @@ While ``egr_valid`` is low, ``egr_sop``, ``egr_eop`` and ``egr_data`` keep the v
 Ordering
 --------
 
-TLPs of one port leave in an order that the table allows. The row is the later TLP, the column the earlier one, both counted by when their header beats were taken on ``ing_``. The sources are the rules of the PCIe Base Specification's ordering table; where that table leaves a choice, the design's choice is given.
+TLPs of one port leave in an order that the table allows. Where TLPs of several classes may leave, the classes take turns (round robin), and within the non-posted class a filled parked TLP goes before a hit. The row is the later TLP, the column the earlier one, both counted by when their header beats were taken on ``ing_``. The sources are the rules of the PCIe Base Specification's ordering table; where that table leaves a choice, the design's choice is given.
 
 .. list-table::
    :header-rows: 1

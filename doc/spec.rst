@@ -237,3 +237,115 @@ A miss sends its request on ``mreq_`` in cycle 3. With an idle walker the fill c
      - fill registered in the partition; cache entry and waiting replay entry written at the end of the cycle
 
 The fill bound of the requirements (10 cycles) is met with two cycles to spare. The parked TLP is released two cycles after the fill arrives and its header beat appears five or six cycles later, so a miss takes at most 21 cycles from ``ing_`` to ``egr_`` with an idle walker, against the bound of 26 in :doc:`interface`. With all four ports missing at once the fill takes up to 12 cycles.
+
+Floorplan
+---------
+
+The floorplan follows the data flow: ingress enters on the south edge, next to the transaction layers, and egress and credits leave on the north edge toward the crossbar. Sizes below are derived from the first synthesis and placement (``runs/sizing.rst``, ``runs/ntb_port/place.rst``, ``runs/ntb_cluster/place.rst``), and every figure that rests on the SRAMs' typical-only views is an estimate.
+
+Partition
+^^^^^^^^^
+
+The partition's utilization is standard-cell area, taps included and fill and decap excluded, over core area less SRAM area, and is 54% on the routed partition. The core is sized from the routed area, not the synthesized one (R8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Area (um2)
+     - Source
+   * - Synthesized cells (24,048)
+     - 3,628
+     - synthesis
+   * - Scan flops (7,414 swaps)
+     - 541
+     - SDFHx1 against DFFHQNx1
+   * - Taps, placement repair and buffers
+     - 348
+     - first placement
+   * - Clock tree
+     - 50
+     - estimate, about 370 leaf buffers
+   * - Hold buffers on the SRAMs' 816 inputs
+     - 270
+     - estimate, five delay cells an input
+   * - Hold buffers in the chains and repair after the tree
+     - 190
+     - estimate
+   * - Routed
+     - 5,027
+     -
+
+Flops are 58% of the cell area, so scan alone adds 15% and the routed area is 1.39 times the synthesized one. At 54% the routed cells need 9,309 um2 beside the SRAMs (7,174 um2). The partition is 85.104 by 194.13 um, which gives 9,347 um2. Its height is set by the two 84 um data SRAMs of a stack and a strip above them, and its width by the spine, which must hold the 33.25 um header SRAM with at least 10 um free on its pin side (R9). The width was chosen so that four partitions and the column make a die of about 2:1 (``runs/ntb_cluster/place.rst``).
+
+The data SRAMs stand in two stacks of two along the west and east edges, flush with the core edge, with their pins facing the spine. The west stack is turned R180 and the east stack mirrored MX, so that write data and address pins face south and read data pins north. The SRAM pair that holds bits 127:0 of each beat is on the west. The header SRAM stands in the spine 100 um up, mirrored MX with its pins facing west, with an 11.4 um pin channel and a 7 um channel behind it, neither with rows. The placer puts the parser, cache and miss interface south of it and the order lists, release logic, credit and egress registers north of it. All pins are on the south and north edges and are placed once by rule and then fixed: on the south edge ``ing_data[127:0]``, the controls, the miss, fill, reset, configuration and scan pins with ``clk`` in the middle, then ``ing_data[255:128]``; on the north edge the egress data by halves with the credits in the middle. The grid has M1 and M2 rails, M5 straps on a 4.32 um pitch and M6 straps on an 8.64 um pitch, which are the partition's supply pins. Signals route on M1 to M6.
+
+Top
+^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Die
+     - 452.304 by 226.53 um (2.0:1)
+   * - Partitions
+     - four of 85.104 by 194.13 um in one row, on the 4.32 um strap pitch
+   * - Plain channels between blocks
+     - 1.296 um, without cells (limit 12 um)
+   * - South channel
+     - 24.03 um
+   * - North strip
+     - 8.37 um
+   * - Column
+     - 106.704 um, with two logic strips of 19.912 um
+
+``u_port0`` and ``u_port1`` stand west of the central column and ``u_port2`` and ``u_port3`` east of it. Each partition's ingress pins stand on the die's south edge directly under its own pins, and its egress and credit pins on the north edge over them, on the same layers. The south channel holds the ingress port buffers and carries everything that runs east and west: the clock trunk from the south-west corner, the miss and fill buses to the column, the reset, the configuration bus and scan (R17). The north strip holds the egress and credit port buffers. The column holds four stacks of two descriptor SRAMs facing the two logic strips, in which the walker sits, with the requester-ID SRAMs upright in the strips and the APB block at the column's south end. APB and scan pins are on the west edge at the south end. The partitions use M1 to M6, so the top crosses them only on M7, which runs north and south. The top routes signals on M1 to M7 and uses M8 and M9 for power.
+
+Clock and power
+---------------
+
+The core clock enters at the south-west corner, where the switch's clock spine ends. A trunk runs in the south channel to a tap under the column, and a balanced tree goes from there to the four partitions' clock pins and the column's sinks, so that ``u_port3`` is not served last. Insertion delay is at most 595 ps to every flop, partitions included, and skew at most 100 ps. The budget is a partition tree of at most 250 ps from its pin and a top tree of at most 300 ps to the partition pins. The top's own flops and SRAM clock pins are delayed into the same 100 ps window as the partitions' flops, using the partitions' insertion delay from their timing views (R18). SRAM clock pins hang on the register tree, not on a macro tree of their own.
+
+The top's grid uses M7 to reach the partitions' M6 supply straps (all 180 of them have vias up to it), and M8 and M9 straps of 1.6 um, with each net's M9 straps 25 um apart. Bumps feed M9 on a 50 um grid per rail (45 for the supply, 36 for ground), given to sign-off as pad-wide sources on the M9 straps (R11). Static IR drop is at most 3% per rail over both levels: 0.75% is allotted to a partition and 2.25% to the top, and the project's script adds the two. For IR analysis each 256x128 draws 3 mW, each 64x256 2.5 mW and each 256x32 1 mW.
+
+Late change
+-----------
+
+The late change lets a posted hit with IDO set pass the parked posted misses when all of them share one bus number that differs from its own. It is made once in the routed partition database, with SRAMs, pins and the clock tree frozen and at most 150 cells added or moved. New flops join an existing clock leaf and scan chain. The base revision and the changed one are both delivered, and the cycle-match test applies to the base revision only (R16).
+
+Verification
+------------
+
+The top-level testbench (``tb/ntb_tb.sv``) is written from :doc:`interface` and checks every port against a reference model of the port and walker (``tb/ntb_ref_model.sv``). It has twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Purpose
+   * - ``workload``
+     - sustained workload on all four ports: all hits, then misses and replays at the link rate; prints ``FIGURE sustained_beats_per_cycle`` and gives the activity for power
+   * - ``latency``
+     - hit and miss latency bounds
+   * - ``ordering``
+     - every class pair behind parked misses, with RO and ``ro_enable`` on and off (R1)
+   * - ``credits``
+     - a posted TLP held while hundreds of relaxed completions pass (R13), then non-posted credits held at zero (R4)
+   * - ``fill_race``
+     - fills and hits meeting on a full cache (R2)
+   * - ``walks``
+     - page-opening bursts counted through ``WALKS`` (R5), and a request and a completion of one function in window 7 (R3)
+   * - ``rewrite``
+     - descriptor and map rewrites with misses in flight (R6)
+   * - ``core_reset``
+     - ``rst_n`` alone in mid-traffic and during APB accesses, and an access in the first cycle after it (R7)
+   * - ``apb_reset``
+     - ``apb_presetn`` alone in the same cases (R7)
+   * - ``headers``
+     - back-to-back header-only TLPs and payloads that are not multiples of 64 bytes
+   * - ``random`` (two seeds)
+     - random traffic on all ports
+
+The partition is tested where it stands, through the top's bench. The ordering and replay rules are model-checked in Murphi (:doc:`models`), and the restructured release logic is compared with the first frozen version cycle for cycle on the sustained workload.
