@@ -5,6 +5,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include tb/tb.mk
 -include model/model.mk
+-include tests/cycle_match/cycle_match.mk
 
 LEVELS := ntb_port ntb_cluster
 SIGNOFF := signoff
@@ -76,7 +77,7 @@ $(LEVELS:%=ci-signoff-%): ci-signoff-%:
 
 # CI runs every step, also after a failure, and counts the results
 FLOORPLAN_CHECK ?= check-floorplan-ntb_port check-floorplan-ntb_cluster
-CI_STEPS := $(LEVELS:%=ci-signoff-%) $(LEVELS:%=synth-%) place-ntb_port equiv-ntb_port place-ntb_cluster \
+CI_STEPS := $(LEVELS:%=ci-signoff-%) cycle-match $(LEVELS:%=synth-%) place-ntb_port equiv-ntb_port place-ntb_cluster \
 	$(LEVELS:%=early-%) $(FLOORPLAN_CHECK)
 
 .PHONY: ci

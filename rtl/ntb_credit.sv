@@ -8,12 +8,19 @@ module ntb_credit
   input  logic [2:0]                         crd_hdr,
   input  logic [23:0]                        crd_data,
 
-  // consumption by the release
+  // consumption by the release, from a class head or a replay head
   input  logic [2:0]                         release_take,
-  input  logic [2:0][TLP_CRD_W-1:0]          release_need,
+  input  logic [2:0]                         release_from_replay,
+  input  logic [2:0][TLP_CRD_W-1:0]          class_credits,
+  input  logic [2:0][TLP_CRD_W-1:0]          replay_credits,
 
+  // counters, and their values after this cycle for each outcome of the release
   output logic [2:0][CRD_HDR_W-1:0]          credit_hdr,
   output logic [2:0][CRD_DATA_W-1:0]         credit_data,
+  output logic [2:0][CRD_HDR_W-1:0]          credit_hdr_kept,
+  output logic [2:0][CRD_DATA_W-1:0]         credit_data_kept,
+  output logic [2:0][CRD_DATA_W-1:0]         credit_data_class,
+  output logic [2:0][CRD_DATA_W-1:0]         credit_data_replay,
 
   // TLPs that have left
   input  logic                               done_valid,
@@ -39,18 +46,17 @@ module ntb_credit
     end
   end
 
-  // counters; both sums are formed before the release decides
-  logic [2:0][CRD_HDR_W-1:0]  hdr_kept;
+  // counters; every sum is formed before the release decides, which then
+  // only selects one
   logic [2:0][CRD_HDR_W-1:0]  hdr_taken;
-  logic [2:0][CRD_DATA_W-1:0] data_kept;
-  logic [2:0][CRD_DATA_W-1:0] data_taken;
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      hdr_kept[c]   = credit_hdr[c] + CRD_HDR_W'(return_hdr[c]);
-      hdr_taken[c]  = hdr_kept[c] - CRD_HDR_W'(1);
-      data_kept[c]  = credit_data[c] + CRD_DATA_W'(return_data[8*c +: 8]);
-      data_taken[c] = data_kept[c] - CRD_DATA_W'(release_need[c]);
+      credit_hdr_kept[c]    = credit_hdr[c] + CRD_HDR_W'(return_hdr[c]);
+      hdr_taken[c]          = credit_hdr_kept[c] - CRD_HDR_W'(1);
+      credit_data_kept[c]   = credit_data[c] + CRD_DATA_W'(return_data[8*c +: 8]);
+      credit_data_class[c]  = credit_data_kept[c] - CRD_DATA_W'(class_credits[c]);
+      credit_data_replay[c] = credit_data_kept[c] - CRD_DATA_W'(replay_credits[c]);
     end
   end
 
@@ -60,8 +66,13 @@ module ntb_credit
       credit_data <= '0;
     end else begin
       for (int c = 0; c < 3; c++) begin
-        credit_hdr[c]  <= release_take[c] ? hdr_taken[c] : hdr_kept[c];
-        credit_data[c] <= release_take[c] ? data_taken[c] : data_kept[c];
+        credit_hdr[c] <= release_take[c] ? hdr_taken[c] : credit_hdr_kept[c];
+        if (!release_take[c])
+          credit_data[c] <= credit_data_kept[c];
+        else if (release_from_replay[c])
+          credit_data[c] <= credit_data_replay[c];
+        else
+          credit_data[c] <= credit_data_class[c];
       end
     end
   end
@@ -84,7 +95,9 @@ module ntb_credit
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int c = 0; c < 3; c++) begin
-        assert (!release_take[c] || (credit_hdr[c] != '0 && credit_data[c] >= CRD_DATA_W'(release_need[c])))
+        assert (!release_take[c] || (credit_hdr[c] != '0 && credit_data[c] >= CRD_DATA_W'(release_from_replay[c]
+                                                                                     ? replay_credits[c]
+                                                                                     : class_credits[c])))
           else $error("egress credits of class %0d below zero", c);
         assert ({1'b0, credit_hdr[c]} + (CRD_HDR_W + 1)'(return_hdr[c]) <= (CRD_HDR_W + 1)'(255))
           else $error("egress header credits of class %0d above 255", c);

@@ -60,6 +60,20 @@ module ntb_order_lists
   output logic [2:0][TR_PAGE_W-1:0]          replay_page,
   output logic [2:0][RID_W-1:0]              replay_rid,
 
+  // head records of the next cycle, if the head stays and if it advances
+  output logic [2:0][SEQ_W-1:0]              class_stay_pseq,
+  output logic [2:0][SEQ_W-1:0]              class_stay_cseq,
+  output logic [2:0][TLP_CRD_W-1:0]          class_stay_credits,
+  output logic [2:0][SEQ_W-1:0]              class_next_pseq,
+  output logic [2:0][SEQ_W-1:0]              class_next_cseq,
+  output logic [2:0][TLP_CRD_W-1:0]          class_next_credits,
+  output logic [2:0][SEQ_W-1:0]              replay_stay_pseq,
+  output logic [2:0][SEQ_W-1:0]              replay_stay_cseq,
+  output logic [2:0][TLP_CRD_W-1:0]          replay_stay_credits,
+  output logic [2:0][SEQ_W-1:0]              replay_next_pseq,
+  output logic [2:0][SEQ_W-1:0]              replay_next_cseq,
+  output logic [2:0][TLP_CRD_W-1:0]          replay_next_credits,
+
   output logic [2:0]                         replay_free,
   output logic [2:0]                         untranslated_any
 );
@@ -76,12 +90,28 @@ module ntb_order_lists
   logic [HDR_SLOTS-1:0] slot_ro;
   logic [HDR_SLOTS-1:0] slot_clear;
   logic [HDR_SLOTS-1:0] slot_untranslated;
+  logic [HDR_SLOTS-1:0] slot_clear_next;
 
-  // class lists
+  // class lists, with the slot behind the head kept in a register
   logic [2:0]               list_valid;
   logic [2:0][SLOT_W-1:0]   list_head;
   logic [2:0][SLOT_W-1:0]   list_tail;
+  logic [2:0][SLOT_W-1:0]   head_next;
   logic [2:0][UNTR_W-1:0]   untranslated_count;
+
+  // class head records
+  logic [2:0]                head_untranslated;
+  logic [2:0][SEQ_W-1:0]     head_pseq;
+  logic [2:0][SEQ_W-1:0]     head_cseq;
+  logic [2:0]                head_clear;
+  logic [2:0]                head_ro;
+  logic [2:0][TLP_CRD_W-1:0] head_credits;
+
+  // replay head records
+  logic [2:0]                replay_head_filled;
+  logic [2:0]                replay_head_clear;
+  logic [2:0]                replay_head_ro;
+  logic [2:0][TLP_CRD_W-1:0] replay_head_credits;
 
   // replay rings
   logic [2:0][2:0]          ring_head;
@@ -122,34 +152,171 @@ module ntb_order_lists
     end
   end
 
-  // class lists
+  localparam int SLOT_BASE [3]  = '{P_SLOT_BASE, NP_SLOT_BASE, CPL_SLOT_BASE};
+  localparam int SLOT_COUNT [3] = '{P_SLOTS, NP_SLOTS, CPL_SLOTS};
+
+  // the record behind the head, read through the registered next pointer;
+  // the slots match one at a time, so the reads are ored
+  logic [2:0]                single;
+  logic [2:0][SLOT_W-1:0]    behind_next;
+  logic [2:0]                behind_untranslated;
+  logic [2:0][SEQ_W-1:0]     behind_pseq;
+  logic [2:0][SEQ_W-1:0]     behind_cseq;
+  logic [2:0]                behind_clear;
+  logic [2:0]                behind_ro;
+  logic [2:0][TLP_CRD_W-1:0] behind_credits;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      single[c]              = list_head[c] == list_tail[c];
+      behind_next[c]         = '0;
+      behind_untranslated[c] = 1'b0;
+      behind_pseq[c]         = '0;
+      behind_cseq[c]         = '0;
+      behind_clear[c]        = 1'b0;
+      behind_ro[c]           = 1'b0;
+      behind_credits[c]      = '0;
+      for (int s = SLOT_BASE[c]; s < SLOT_BASE[c] + SLOT_COUNT[c]; s++) begin
+        behind_next[c]         |= head_next[c] == SLOT_W'(s) ? next_slot[s] : '0;
+        behind_untranslated[c] |= head_next[c] == SLOT_W'(s) && slot_untranslated[s];
+        behind_pseq[c]         |= head_next[c] == SLOT_W'(s) ? slot_pseq[s] : '0;
+        behind_cseq[c]         |= head_next[c] == SLOT_W'(s) ? slot_cseq[s] : '0;
+        behind_clear[c]        |= head_next[c] == SLOT_W'(s) && slot_clear_next[s];
+        behind_ro[c]           |= head_next[c] == SLOT_W'(s) && slot_ro[s];
+        behind_credits[c]      |= head_next[c] == SLOT_W'(s) ? slot_credits[s] : '0;
+      end
+    end
+  end
+
+  // head records of the next cycle: the head stays (or an empty list takes
+  // the arrival), or it advances (to the slot behind it, or to the arrival)
+  logic [2:0]                stay_untranslated;
+  logic [2:0]                stay_clear;
+  logic [2:0]                stay_ro;
+  logic [2:0]                next_untranslated;
+  logic [2:0]                next_clear;
+  logic [2:0]                next_ro;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      if (list_valid[c]) begin
+        stay_untranslated[c]  = head_untranslated[c];
+        class_stay_pseq[c]    = head_pseq[c];
+        class_stay_cseq[c]    = head_cseq[c];
+        stay_clear[c]         = head_clear[c] || head_pseq[c] == p_dep;
+        stay_ro[c]            = head_ro[c];
+        class_stay_credits[c] = head_credits[c];
+      end else begin
+        stay_untranslated[c]  = push_untranslated;
+        class_stay_pseq[c]    = push_pseq;
+        class_stay_cseq[c]    = push_cseq;
+        stay_clear[c]         = push_pseq == p_dep;
+        stay_ro[c]            = push_ro;
+        class_stay_credits[c] = push_credits;
+      end
+      if (single[c]) begin
+        next_untranslated[c]  = push_untranslated;
+        class_next_pseq[c]    = push_pseq;
+        class_next_cseq[c]    = push_cseq;
+        next_clear[c]         = push_pseq == p_dep;
+        next_ro[c]            = push_ro;
+        class_next_credits[c] = push_credits;
+      end else begin
+        next_untranslated[c]  = behind_untranslated[c];
+        class_next_pseq[c]    = behind_pseq[c];
+        class_next_cseq[c]    = behind_cseq[c];
+        next_clear[c]         = behind_clear[c];
+        next_ro[c]            = behind_ro[c];
+        class_next_credits[c] = behind_credits[c];
+      end
+    end
+  end
+
+  // class lists; the release decision only selects among values formed
+  // from registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       list_valid         <= '0;
       list_head          <= '0;
       list_tail          <= '0;
+      head_next          <= '0;
       untranslated_count <= '0;
     end else begin
       for (int c = 0; c < 3; c++) begin
         if (list_push[c]) begin
           list_tail[c] <= push_slot;
-          if (!list_valid[c] || (list_pop[c] && list_head[c] == list_tail[c]))
+          if (!list_valid[c] || (list_pop[c] && single[c]))
             list_head[c] <= push_slot;
           else if (list_pop[c])
-            list_head[c] <= next_slot[list_head[c]];
+            list_head[c] <= head_next[c];
           list_valid[c] <= 1'b1;
         end else if (list_pop[c]) begin
-          if (list_head[c] == list_tail[c])
+          if (single[c])
             list_valid[c] <= 1'b0;
           else
-            list_head[c] <= next_slot[list_head[c]];
+            list_head[c] <= head_next[c];
         end
+        if (list_pop[c])
+          head_next[c] <= (list_push[c] && head_next[c] == list_tail[c]) ? push_slot : behind_next[c];
+        else if (list_push[c] && single[c])
+          head_next[c] <= push_slot;
         untranslated_count[c] <= untranslated_count[c] + UNTR_W'(untranslated_inc[c]) - UNTR_W'(untranslated_dec[c]);
       end
     end
   end
 
-  // next pointers and slot records
+  for (genvar c = 0; c < 3; c++) begin : g_head
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_untranslated[c] <= 1'b0;
+        head_pseq[c]         <= '0;
+        head_credits[c]      <= '0;
+      end else if (list_pop[c]) begin
+        head_untranslated[c] <= next_untranslated[c];
+        head_pseq[c]         <= class_next_pseq[c];
+        head_credits[c]      <= class_next_credits[c];
+      end else begin
+        head_untranslated[c] <= stay_untranslated[c];
+        head_pseq[c]         <= class_stay_pseq[c];
+        head_credits[c]      <= class_stay_credits[c];
+      end
+    end
+
+    if (c != CLS_P) begin : g_ordered
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          head_clear[c] <= 1'b0;
+          head_ro[c]    <= 1'b0;
+        end else if (list_pop[c]) begin
+          head_clear[c] <= next_clear[c];
+          head_ro[c]    <= next_ro[c];
+        end else begin
+          head_clear[c] <= stay_clear[c];
+          head_ro[c]    <= stay_ro[c];
+        end
+      end
+    end else begin : g_posted
+      assign head_clear[c] = 1'b0;
+      assign head_ro[c]    = 1'b0;
+    end
+
+    if (c == CLS_CPL) begin : g_cpl
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          head_cseq[c] <= '0;
+        else if (list_pop[c])
+          head_cseq[c] <= class_next_cseq[c];
+        else
+          head_cseq[c] <= class_stay_cseq[c];
+      end
+    end else begin : g_request
+      assign head_cseq[c] = '0;
+    end
+  end
+
+  // The pointer of the tail is written on every arrival. When the list is
+  // empty, or its only TLP leaves in this cycle, the old tail has left the
+  // list, and its pointer is written again before it is next read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < HDR_SLOTS; s++) begin
@@ -160,7 +327,7 @@ module ntb_order_lists
       slot_untranslated <= '0;
     end else begin
       for (int c = 0; c < 3; c++)
-        if (list_push[c] && list_valid[c] && !(list_pop[c] && list_head[c] == list_tail[c]))
+        if (list_push[c])
           next_slot[list_tail[c]] <= push_slot;
       if (push_valid) begin
         slot_pseq[push_slot]         <= push_pseq;
@@ -173,6 +340,8 @@ module ntb_order_lists
   // ordering against posted TLPs: set once no older posted TLP is held
   for (genvar s = 0; s < HDR_SLOTS; s++) begin : g_slot
     if (s >= NP_SLOT_BASE) begin : g_ordered
+      assign slot_clear_next[s] = slot_clear[s] || slot_pseq[s] == p_dep;
+
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           slot_ro[s]    <= 1'b0;
@@ -185,8 +354,9 @@ module ntb_order_lists
         end
       end
     end else begin : g_posted
-      assign slot_ro[s]    = 1'b0;
-      assign slot_clear[s] = 1'b0;
+      assign slot_ro[s]         = 1'b0;
+      assign slot_clear[s]      = 1'b0;
+      assign slot_clear_next[s] = 1'b0;
     end
 
     if (s >= CPL_SLOT_BASE) begin : g_cpl
@@ -366,52 +536,144 @@ module ntb_order_lists
     end
   end
 
-  // heads; each class reads only its own slots and replay entries
-  localparam int SLOT_BASE [3]  = '{P_SLOT_BASE, NP_SLOT_BASE, CPL_SLOT_BASE};
-  localparam int SLOT_COUNT [3] = '{P_SLOTS, NP_SLOTS, CPL_SLOTS};
+  // Replay heads of the next cycle. An arrival into a ring of no entry
+  // becomes its head, and one into a ring of one entry follows the head.
+  // Otherwise the heads are entries already held, of which only the clear
+  // and filled bits can change.
+  logic [2:0]                replay_stay_filled;
+  logic [2:0]                replay_stay_clear;
+  logic [2:0]                replay_stay_ro;
+  logic [2:0]                replay_next_filled;
+  logic [2:0]                replay_next_clear;
+  logic [2:0]                replay_next_ro;
+  logic [2:0][2:0]           ring_after;
+  logic [2:0]                after_filled;
+  logic [2:0]                after_clear;
+  logic [2:0]                after_ro;
+  logic [2:0][ENTRY_W-1:0]   after_wait;
+  logic [2:0][SEQ_W-1:0]     after_pseq;
+  logic [2:0][SEQ_W-1:0]     after_cseq;
+  logic [2:0][TLP_CRD_W-1:0] after_credits;
+  logic [2:0][ENTRY_W-1:0]   replay_wait;
+  logic                      arrival_filled;
 
+  always_comb begin
+    arrival_filled = entry_filled_in || (fill_valid && entry_wait_in == fill_entry);
+    for (int c = 0; c < 3; c++) begin
+      ring_after[c]    = ring_next(ring_head[c], REPLAY_SIZE[c]);
+      replay_wait[c]   = '0;
+      after_filled[c]  = 1'b0;
+      after_clear[c]   = 1'b0;
+      after_ro[c]      = 1'b0;
+      after_wait[c]    = '0;
+      after_pseq[c]    = '0;
+      after_cseq[c]    = '0;
+      after_credits[c] = '0;
+      for (int k = 0; k < REPLAY_SIZE[c]; k++) begin
+        replay_wait[c]   |= ring_head[c] == 3'(k) ? entry_wait[REPLAY_BASE[c] + k] : '0;
+        after_filled[c]  |= ring_after[c] == 3'(k) && entry_filled[REPLAY_BASE[c] + k];
+        after_clear[c]   |= ring_after[c] == 3'(k) && entry_clear[REPLAY_BASE[c] + k];
+        after_ro[c]      |= ring_after[c] == 3'(k) && entry_ro[REPLAY_BASE[c] + k];
+        after_wait[c]    |= ring_after[c] == 3'(k) ? entry_wait[REPLAY_BASE[c] + k] : '0;
+        after_pseq[c]    |= ring_after[c] == 3'(k) ? entry_pseq[REPLAY_BASE[c] + k] : '0;
+        after_cseq[c]    |= ring_after[c] == 3'(k) ? entry_cseq[REPLAY_BASE[c] + k] : '0;
+        after_credits[c] |= ring_after[c] == 3'(k) ? entry_credits[REPLAY_BASE[c] + k] : '0;
+      end
+
+      if (ring_count[c] == 3'd0) begin
+        replay_stay_filled[c]  = arrival_filled;
+        replay_stay_clear[c]   = entry_clear_in;
+        replay_stay_ro[c]      = entry_ro_in;
+        replay_stay_pseq[c]    = entry_pseq_in;
+        replay_stay_cseq[c]    = entry_cseq_in;
+        replay_stay_credits[c] = entry_credits_in;
+      end else begin
+        replay_stay_filled[c]  = replay_head_filled[c] || (fill_valid && replay_wait[c] == fill_entry);
+        replay_stay_clear[c]   = replay_head_clear[c] || replay_pseq[c] == p_dep;
+        replay_stay_ro[c]      = replay_head_ro[c];
+        replay_stay_pseq[c]    = replay_pseq[c];
+        replay_stay_cseq[c]    = replay_cseq[c];
+        replay_stay_credits[c] = replay_head_credits[c];
+      end
+
+      if (ring_count[c] == 3'd1) begin
+        replay_next_filled[c]  = arrival_filled;
+        replay_next_clear[c]   = entry_clear_in;
+        replay_next_ro[c]      = entry_ro_in;
+        replay_next_pseq[c]    = entry_pseq_in;
+        replay_next_cseq[c]    = entry_cseq_in;
+        replay_next_credits[c] = entry_credits_in;
+      end else begin
+        replay_next_filled[c]  = after_filled[c] || (fill_valid && after_wait[c] == fill_entry);
+        replay_next_clear[c]   = after_clear[c] || after_pseq[c] == p_dep;
+        replay_next_ro[c]      = after_ro[c];
+        replay_next_pseq[c]    = after_pseq[c];
+        replay_next_cseq[c]    = after_cseq[c];
+        replay_next_credits[c] = after_credits[c];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 3; c++) begin : g_replay_head
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        replay_head_filled[c]  <= 1'b0;
+        replay_head_credits[c] <= '0;
+      end else if (ring_pop[c]) begin
+        replay_head_filled[c]  <= replay_next_filled[c];
+        replay_head_credits[c] <= replay_next_credits[c];
+      end else begin
+        replay_head_filled[c]  <= replay_stay_filled[c];
+        replay_head_credits[c] <= replay_stay_credits[c];
+      end
+    end
+
+    if (c != CLS_P) begin : g_ordered
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          replay_head_clear[c] <= 1'b0;
+          replay_head_ro[c]    <= 1'b0;
+        end else if (ring_pop[c]) begin
+          replay_head_clear[c] <= replay_next_clear[c];
+          replay_head_ro[c]    <= replay_next_ro[c];
+        end else begin
+          replay_head_clear[c] <= replay_stay_clear[c];
+          replay_head_ro[c]    <= replay_stay_ro[c];
+        end
+      end
+    end else begin : g_posted
+      assign replay_head_clear[c] = 1'b0;
+      assign replay_head_ro[c]    = 1'b0;
+    end
+  end
+
+  // heads; each class reads only its own replay entries
   always_comb begin
     for (int c = 0; c < 3; c++) begin
       class_valid[c]        = list_valid[c];
       class_slot[c]         = list_head[c];
-      class_untranslated[c] = 1'b0;
-      class_pseq[c]         = '0;
-      class_cseq[c]         = '0;
-      class_clear[c]        = 1'b0;
-      class_ro[c]           = 1'b0;
-      class_credits[c]      = '0;
-      for (int s = SLOT_BASE[c]; s < SLOT_BASE[c] + SLOT_COUNT[c]; s++) begin
-        if (list_head[c] == SLOT_W'(s)) begin
-          class_untranslated[c] = slot_untranslated[s];
-          class_pseq[c]         = slot_pseq[s];
-          class_cseq[c]         = slot_cseq[s];
-          class_clear[c]        = slot_clear[s];
-          class_ro[c]           = slot_ro[s];
-          class_credits[c]      = slot_credits[s];
-        end
-      end
+      class_untranslated[c] = head_untranslated[c];
+      class_pseq[c]         = head_pseq[c];
+      class_cseq[c]         = head_cseq[c];
+      class_clear[c]        = head_clear[c];
+      class_ro[c]           = head_ro[c];
+      class_credits[c]      = head_credits[c];
 
+      replay_filled[c]  = replay_head_filled[c];
+      replay_clear[c]   = replay_head_clear[c];
+      replay_ro[c]      = replay_head_ro[c];
+      replay_credits[c] = replay_head_credits[c];
       replay_slot[c]    = '0;
-      replay_filled[c]  = 1'b0;
       replay_page[c]    = '0;
       replay_rid[c]     = '0;
       replay_pseq[c]    = '0;
       replay_cseq[c]    = '0;
-      replay_clear[c]   = 1'b0;
-      replay_ro[c]      = 1'b0;
-      replay_credits[c] = '0;
       for (int k = 0; k < REPLAY_SIZE[c]; k++) begin
-        if (ring_head[c] == 3'(k)) begin
-          replay_slot[c]    = entry_slot[REPLAY_BASE[c] + k];
-          replay_filled[c]  = entry_filled[REPLAY_BASE[c] + k];
-          replay_page[c]    = entry_page[REPLAY_BASE[c] + k];
-          replay_rid[c]     = entry_rid[REPLAY_BASE[c] + k];
-          replay_pseq[c]    = entry_pseq[REPLAY_BASE[c] + k];
-          replay_cseq[c]    = entry_cseq[REPLAY_BASE[c] + k];
-          replay_clear[c]   = entry_clear[REPLAY_BASE[c] + k];
-          replay_ro[c]      = entry_ro[REPLAY_BASE[c] + k];
-          replay_credits[c] = entry_credits[REPLAY_BASE[c] + k];
-        end
+        replay_slot[c] |= ring_head[c] == 3'(k) ? entry_slot[REPLAY_BASE[c] + k] : '0;
+        replay_page[c] |= ring_head[c] == 3'(k) ? entry_page[REPLAY_BASE[c] + k] : '0;
+        replay_rid[c]  |= ring_head[c] == 3'(k) ? entry_rid[REPLAY_BASE[c] + k] : '0;
+        replay_pseq[c] |= ring_head[c] == 3'(k) ? entry_pseq[REPLAY_BASE[c] + k] : '0;
+        replay_cseq[c] |= ring_head[c] == 3'(k) ? entry_cseq[REPLAY_BASE[c] + k] : '0;
       end
       replay_valid[c]   = ring_count[c] != 3'd0;
 
@@ -438,6 +700,21 @@ module ntb_order_lists
           else $error("release of an untranslated TLP");
         assert (!(pop_valid && pop_replay && pop_cls == 2'(c)) || replay_filled[c])
           else $error("release of an unfilled replay entry");
+        assert (!list_valid[c] || (head_untranslated[c] == slot_untranslated[list_head[c]]
+                                   && head_pseq[c] == slot_pseq[list_head[c]]
+                                   && head_cseq[c] == slot_cseq[list_head[c]]
+                                   && head_clear[c] == slot_clear[list_head[c]]
+                                   && head_ro[c] == slot_ro[list_head[c]]
+                                   && head_credits[c] == slot_credits[list_head[c]]))
+          else $error("class %0d head record differs from its slot", c);
+        assert (!list_valid[c] || single[c] || head_next[c] == next_slot[list_head[c]])
+          else $error("class %0d next head differs from the next pointer", c);
+        assert (ring_count[c] == 3'd0
+                || (replay_head_filled[c] == entry_filled[REPLAY_BASE[c] + int'(ring_head[c])]
+                    && replay_head_clear[c] == entry_clear[REPLAY_BASE[c] + int'(ring_head[c])]
+                    && replay_head_ro[c] == entry_ro[REPLAY_BASE[c] + int'(ring_head[c])]
+                    && replay_head_credits[c] == entry_credits[REPLAY_BASE[c] + int'(ring_head[c])]))
+          else $error("class %0d replay head record differs from its entry", c);
       end
     end
   end

@@ -125,6 +125,18 @@ module ntb_port
   logic [2:0][RID_W-1:0]      replay_rid;
   logic [2:0]                 replay_free;
   logic [2:0]                 untranslated_any;
+  logic [2:0][SEQ_W-1:0]      class_stay_pseq;
+  logic [2:0][SEQ_W-1:0]      class_stay_cseq;
+  logic [2:0][TLP_CRD_W-1:0]  class_stay_credits;
+  logic [2:0][SEQ_W-1:0]      class_next_pseq;
+  logic [2:0][SEQ_W-1:0]      class_next_cseq;
+  logic [2:0][TLP_CRD_W-1:0]  class_next_credits;
+  logic [2:0][SEQ_W-1:0]      replay_stay_pseq;
+  logic [2:0][SEQ_W-1:0]      replay_stay_cseq;
+  logic [2:0][TLP_CRD_W-1:0]  replay_stay_credits;
+  logic [2:0][SEQ_W-1:0]      replay_next_pseq;
+  logic [2:0][SEQ_W-1:0]      replay_next_cseq;
+  logic [2:0][TLP_CRD_W-1:0]  replay_next_credits;
 
   // release
   logic                       release_valid;
@@ -136,10 +148,14 @@ module ntb_port
   logic [RID_W-1:0]           release_rid;
   logic [SEQ_W-1:0]           p_dep;
   logic [2:0]                 release_take;
-  logic [2:0][TLP_CRD_W-1:0]  release_need;
+  logic [2:0]                 release_from_replay;
   logic                       egress_room;
   logic [2:0][CRD_HDR_W-1:0]  credit_hdr;
   logic [2:0][CRD_DATA_W-1:0] credit_data;
+  logic [2:0][CRD_HDR_W-1:0]  credit_hdr_kept;
+  logic [2:0][CRD_DATA_W-1:0] credit_data_kept;
+  logic [2:0][CRD_DATA_W-1:0] credit_data_class;
+  logic [2:0][CRD_DATA_W-1:0] credit_data_replay;
 
   // cache and walker
   logic                       fill_valid;
@@ -339,107 +355,143 @@ module ntb_port
   );
 
   ntb_order_lists u_order_lists (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .scan_en            (scan_en),
-    .push_valid         (push_valid),
-    .push_replay        (push_replay),
-    .push_untranslated  (push_untranslated),
-    .push_cls           (push_cls),
-    .push_slot          (push_slot),
-    .push_pseq          (push_pseq),
-    .push_cseq          (push_cseq),
-    .push_ro            (push_ro),
-    .push_credits       (push_credits),
-    .push_entry         (push_entry),
-    .move_valid         (move_valid),
-    .move_cls           (move_cls),
-    .move_entry         (move_entry),
-    .move_filled        (move_filled),
-    .move_page          (move_page),
-    .move_rid           (move_rid),
-    .pop_valid          (release_valid),
-    .pop_replay         (release_replay),
-    .pop_cls            (release_cls),
-    .fill_valid         (fill_valid),
-    .fill_entry         (fill_entry),
-    .fill_page          (fill_page),
-    .fill_rid           (fill_rid),
-    .p_dep              (p_dep),
-    .class_valid        (class_valid),
-    .class_untranslated (class_untranslated),
-    .class_slot         (class_slot),
-    .class_pseq         (class_pseq),
-    .class_cseq         (class_cseq),
-    .class_clear        (class_clear),
-    .class_ro           (class_ro),
-    .class_credits      (class_credits),
-    .replay_valid       (replay_valid),
-    .replay_filled      (replay_filled),
-    .replay_slot        (replay_slot),
-    .replay_pseq        (replay_pseq),
-    .replay_cseq        (replay_cseq),
-    .replay_clear       (replay_clear),
-    .replay_ro          (replay_ro),
-    .replay_credits     (replay_credits),
-    .replay_page        (replay_page),
-    .replay_rid         (replay_rid),
-    .replay_free        (replay_free),
-    .untranslated_any   (untranslated_any)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .push_valid          (push_valid),
+    .push_replay         (push_replay),
+    .push_untranslated   (push_untranslated),
+    .push_cls            (push_cls),
+    .push_slot           (push_slot),
+    .push_pseq           (push_pseq),
+    .push_cseq           (push_cseq),
+    .push_ro             (push_ro),
+    .push_credits        (push_credits),
+    .push_entry          (push_entry),
+    .move_valid          (move_valid),
+    .move_cls            (move_cls),
+    .move_entry          (move_entry),
+    .move_filled         (move_filled),
+    .move_page           (move_page),
+    .move_rid            (move_rid),
+    .pop_valid           (release_valid),
+    .pop_replay          (release_replay),
+    .pop_cls             (release_cls),
+    .fill_valid          (fill_valid),
+    .fill_entry          (fill_entry),
+    .fill_page           (fill_page),
+    .fill_rid            (fill_rid),
+    .p_dep               (p_dep),
+    .class_valid         (class_valid),
+    .class_untranslated  (class_untranslated),
+    .class_slot          (class_slot),
+    .class_pseq          (class_pseq),
+    .class_cseq          (class_cseq),
+    .class_clear         (class_clear),
+    .class_ro            (class_ro),
+    .class_credits       (class_credits),
+    .replay_valid        (replay_valid),
+    .replay_filled       (replay_filled),
+    .replay_slot         (replay_slot),
+    .replay_pseq         (replay_pseq),
+    .replay_cseq         (replay_cseq),
+    .replay_clear        (replay_clear),
+    .replay_ro           (replay_ro),
+    .replay_credits      (replay_credits),
+    .replay_page         (replay_page),
+    .replay_rid          (replay_rid),
+    .class_stay_pseq     (class_stay_pseq),
+    .class_stay_cseq     (class_stay_cseq),
+    .class_stay_credits  (class_stay_credits),
+    .class_next_pseq     (class_next_pseq),
+    .class_next_cseq     (class_next_cseq),
+    .class_next_credits  (class_next_credits),
+    .replay_stay_pseq    (replay_stay_pseq),
+    .replay_stay_cseq    (replay_stay_cseq),
+    .replay_stay_credits (replay_stay_credits),
+    .replay_next_pseq    (replay_next_pseq),
+    .replay_next_cseq    (replay_next_cseq),
+    .replay_next_credits (replay_next_credits),
+    .replay_free         (replay_free),
+    .untranslated_any    (untranslated_any)
   );
 
   ntb_release u_release (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .cfg_ro_enable      (ro_enable),
-    .egress_room        (egress_room),
-    .class_valid        (class_valid),
-    .class_untranslated (class_untranslated),
-    .class_slot         (class_slot),
-    .class_pseq         (class_pseq),
-    .class_cseq         (class_cseq),
-    .class_clear        (class_clear),
-    .class_ro           (class_ro),
-    .class_credits      (class_credits),
-    .replay_valid       (replay_valid),
-    .replay_filled      (replay_filled),
-    .replay_slot        (replay_slot),
-    .replay_pseq        (replay_pseq),
-    .replay_cseq        (replay_cseq),
-    .replay_clear       (replay_clear),
-    .replay_ro          (replay_ro),
-    .replay_credits     (replay_credits),
-    .replay_page        (replay_page),
-    .replay_rid         (replay_rid),
-    .credit_hdr         (credit_hdr),
-    .credit_data        (credit_data),
-    .release_valid      (release_valid),
-    .release_cls        (release_cls),
-    .release_replay     (release_replay),
-    .release_slot       (release_slot),
-    .release_credits    (release_credits),
-    .release_page       (release_page),
-    .release_rid        (release_rid),
-    .release_take       (release_take),
-    .release_need       (release_need),
-    .p_dep              (p_dep)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .cfg_ro_enable       (ro_enable),
+    .egress_room         (egress_room),
+    .class_valid         (class_valid),
+    .class_untranslated  (class_untranslated),
+    .class_slot          (class_slot),
+    .class_pseq          (class_pseq),
+    .class_cseq          (class_cseq),
+    .class_clear         (class_clear),
+    .class_ro            (class_ro),
+    .class_credits       (class_credits),
+    .replay_valid        (replay_valid),
+    .replay_filled       (replay_filled),
+    .replay_slot         (replay_slot),
+    .replay_pseq         (replay_pseq),
+    .replay_cseq         (replay_cseq),
+    .replay_clear        (replay_clear),
+    .replay_ro           (replay_ro),
+    .replay_credits      (replay_credits),
+    .replay_page         (replay_page),
+    .replay_rid          (replay_rid),
+    .move_valid          (move_valid),
+    .move_cls            (move_cls),
+    .class_stay_pseq     (class_stay_pseq),
+    .class_stay_cseq     (class_stay_cseq),
+    .class_stay_credits  (class_stay_credits),
+    .class_next_pseq     (class_next_pseq),
+    .class_next_cseq     (class_next_cseq),
+    .class_next_credits  (class_next_credits),
+    .replay_stay_pseq    (replay_stay_pseq),
+    .replay_stay_cseq    (replay_stay_cseq),
+    .replay_stay_credits (replay_stay_credits),
+    .replay_next_pseq    (replay_next_pseq),
+    .replay_next_cseq    (replay_next_cseq),
+    .replay_next_credits (replay_next_credits),
+    .credit_hdr          (credit_hdr),
+    .credit_data         (credit_data),
+    .credit_hdr_kept     (credit_hdr_kept),
+    .credit_data_kept    (credit_data_kept),
+    .credit_data_class   (credit_data_class),
+    .credit_data_replay  (credit_data_replay),
+    .release_valid       (release_valid),
+    .release_cls         (release_cls),
+    .release_replay      (release_replay),
+    .release_slot        (release_slot),
+    .release_credits     (release_credits),
+    .release_page        (release_page),
+    .release_rid         (release_rid),
+    .release_take        (release_take),
+    .release_from_replay (release_from_replay),
+    .p_dep               (p_dep)
   );
 
   ntb_credit u_credit (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .crd_hdr         (crd_hdr),
-    .crd_data        (crd_data),
-    .release_take    (release_take),
-    .release_need    (release_need),
-    .credit_hdr      (credit_hdr),
-    .credit_data     (credit_data),
-    .done_valid      (done_valid),
-    .done_cls        (done_cls),
-    .done_credits    (done_credits),
-    .ing_fc_valid    (ing_fc_valid),
-    .ing_fc_cls      (ing_fc_cls),
-    .ing_fc_data     (ing_fc_data)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .crd_hdr             (crd_hdr),
+    .crd_data            (crd_data),
+    .release_take        (release_take),
+    .release_from_replay (release_from_replay),
+    .class_credits       (class_credits),
+    .replay_credits      (replay_credits),
+    .credit_hdr          (credit_hdr),
+    .credit_data         (credit_data),
+    .credit_hdr_kept     (credit_hdr_kept),
+    .credit_data_kept    (credit_data_kept),
+    .credit_data_class   (credit_data_class),
+    .credit_data_replay  (credit_data_replay),
+    .done_valid          (done_valid),
+    .done_cls            (done_cls),
+    .done_credits        (done_credits),
+    .ing_fc_valid        (ing_fc_valid),
+    .ing_fc_cls          (ing_fc_cls),
+    .ing_fc_data         (ing_fc_data)
   );
 
   ntb_egress u_egress (
