@@ -139,7 +139,7 @@ When a miss finds no free replay entry of its class, or no cache entry it may al
 Release
 ^^^^^^^
 
-The release decision takes one cycle, so that a class can drain back to back. It reads the three class heads and the three replay heads, checks each candidate's translation, ordering and egress credits, chooses one by round robin across classes (a filled non-posted replay head before the non-posted class head), consumes its credits and advances that list's head. The first version of this logic that passes the partition bench is kept unchanged as the cycle-match reference, and the version that is placed is restructured for timing (next-head lookahead, precomputed blocking and credit flags) and must match the reference in every output in every cycle on the sustained workload.
+The release decision takes one cycle, so that a class can drain back to back. It reads the three class heads and the three replay heads, checks each candidate's translation, ordering and egress credits, chooses one by round robin across classes (a filled non-posted replay head before the non-posted class head), consumes its credits and advances that list's head. The first version of this logic that passes the partition bench (commit b14a510) is kept unchanged as the cycle-match reference in ``tb/ref``. The version that is placed keeps, for each class list, the slot behind the head in a register together with the head's own record (untranslated, sequence, clear and RO bits and data credits), so that the decision never reads the next-pointer array. The replay heads keep their flags and credits in registers as well. The order flags and the credit flags of every head are formed one cycle early for each outcome of the current decision, and the decision only selects among them. The cycle-match test (``tests/cycle_match``) runs this version beside the reference on the sustained workload, with misses, back-pressure, credit starvation and a core reset, and compares every partition output in every cycle.
 
 Top
 ---
