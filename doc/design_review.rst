@@ -94,7 +94,7 @@ First review
      - The cycle-match reference has no IDO bypass.
      - minor
      - The cycle-match test applies to the base revision.
-     - not yet run (the cycle-match test follows the restructured release logic)
+     - the cycle-match test (``make cycle-match``) on the base revision
    * - R17
      - The south channel had no routing margin.
      - minor
