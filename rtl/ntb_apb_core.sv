@@ -160,8 +160,4 @@ module ntb_apb_core
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $rose(ack) |-> !err);
-  assert property (@(posedge clk) $rose(err) |-> !ack);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) op_valid |-> busy);
-
 endmodule

@@ -186,6 +186,10 @@ module ntb_apb_regs
     assign staging[32 * w +: 32] = word;
   end
 
-  assert property (@(posedge apb_pclk) disable iff (rst_n !== 1'b1) !(ack_sync && err_sync));
+  always_ff @(posedge apb_pclk) begin
+    if (rst_n) begin
+      assert (!(ack_sync && err_sync));
+    end
+  end
 
 endmodule

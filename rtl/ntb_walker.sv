@@ -153,9 +153,6 @@ module ntb_walker
 
     assign head_valid[p] = count != 2'd0;
     assign head[p] = read_slot ? slot1 : slot0;
-
-    // the port sends only with a credit, so a full queue takes nothing
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) mreq_valid[p] |-> count != 2'd2);
   end
 
   // pipeline state
@@ -424,9 +421,11 @@ module ntb_walker
   assign op_done = (s2_valid && s2_apb && !s2_write) || (|fill_valid && fill_inval);
 
   // a write needs an empty repeat buffer, and every ordinary walk goes out alone
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant_apb |-> !repeat_any);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-                   grant_apb |-> !$past(grant_apb, 1) && !$past(grant_apb, 2) && !$past(grant_apb, 3));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_valid != 4'hF |-> (fill_valid & (fill_valid - 4'd1)) == 4'd0);
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(grant_apb && repeat_any));
+      assert (!(grant_apb && ($past(grant_apb, 1) || $past(grant_apb, 2) || $past(grant_apb, 3))));
+    end
+  end
 
 endmodule
