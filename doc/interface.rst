@@ -179,7 +179,7 @@ Every TLP is translated through the port's cache of ``CACHE_ENTRIES`` entries, k
 
 ``base`` is bits 63:0 of the descriptor, and the sum is taken modulo 2\ :sup:`43`. Address bits 20:0 and every other header field and data beat leave unchanged.
 
-A TLP whose key is in the cache is a hit. Otherwise it misses, and the walker at the top reads the descriptor and map and fills the cache. The walker sees exactly one request per missing key while the key's entry is pending: later TLPs with the same key wait on that entry. An entry that is pending, or whose data a TLP in the lookup pipeline still has to take, is never replaced. A miss takes an invalid entry while there is one, so a port that has seen at most ``CACHE_ENTRIES`` keys since its reset or its last invalidate walks each key once. Otherwise the entries that may be replaced take turns (round robin).
+A TLP whose key is in the cache is a hit. Otherwise it misses, and the walker at the top reads the descriptor and map and fills the cache. The walker sees exactly one request per missing key while the key's entry is pending: later TLPs with the same key wait on that entry. An entry that is pending, or whose data a TLP in the lookup pipeline still has to take, is never replaced. A miss takes an invalid entry while there is one, so a port that has seen at most ``CACHE_ENTRIES`` keys since its reset or its last invalidate walks each key once. Otherwise the entries that may be replaced take turns (round robin), and filling an invalid entry does not move the turn.
 
 A miss parks in a replay entry of its class, which later receives the translation from the fill. When its class has no free replay entry, or when every cache entry is pending, the TLP waits untranslated in its class's queue and is looked up again when it reaches the head of that queue. Neither case stalls ingress or stops another class.
 
@@ -246,7 +246,7 @@ TLPs of one port leave in an order that the table allows. Where TLPs of several 
      - can pass (A5, a free choice, taken)
    * - non-posted
      - passes only with ``ro`` set and ``cfg_ro_enable`` high (B2a, B2b)
-     - can pass (B3, B4, a free choice, taken)
+     - a hit can pass a parked non-posted miss; non-posted TLPs in the class queue leave in order (B3, B4, a free choice)
      - can pass (B5, taken)
    * - completion
      - passes only with ``ro`` set and ``cfg_ro_enable`` high (D2a, D2b)

@@ -337,6 +337,12 @@ package ntb_ref_model;
     logic [4:0]  last_fc_data;
     int          stall_cycles;
 
+    // turns across classes, checked while a test keeps every held TLP able to leave
+    bit          turns_check;
+    int          turns_skip;
+    int          turns_seen;
+    logic [1:0]  turns_last;
+
     // statistics
     longint      beats_out;
     longint      tlps_out;
@@ -365,6 +371,10 @@ package ntb_ref_model;
       beats_out = 0;
       tlps_out = 0;
       tlps_in = 0;
+      turns_check = 1'b0;
+      turns_skip = 0;
+      turns_seen = 0;
+      turns_last = 2'd0;
       reset_state();
     endfunction
 
@@ -621,6 +631,18 @@ package ntb_ref_model;
       t.appeared = 1'b1;
       t.appear_cycle = now_cycle;
       outstanding.delete(position);
+
+      // The first headers were chosen before every class was waiting, so they are skipped.
+      if (turns_check) begin
+        turns_seen++;
+        if (turns_seen > turns_skip && t.cls == turns_last)
+          foreach (outstanding[i])
+            if (outstanding[i].cls != t.cls)
+              fail($sformatf("port %0d: %s left right after another %s TLP although %s could leave",
+                             index, t.describe(), class_name[t.cls], outstanding[i].describe()));
+        turns_last = t.cls;
+      end
+
       current = t;
       current_beat = 0;
     endfunction

@@ -58,6 +58,8 @@ module ntb_tb;
   logic         apb_pready;
   logic         apb_pslverr;
 
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
   initial begin
@@ -140,9 +142,9 @@ module ntb_tb;
     .apb_prdata    (apb_prdata),
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
-    .scan_en       (1'b0),
+    .scan_en       (scan_en),
     .test_mode     (1'b0),
-    .scan_in       (16'h0000),
+    .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
 
@@ -158,6 +160,25 @@ module ntb_tb;
   prng          rng;
   int unsigned  next_serial = 1;
   bit           models_ready = 1'b0;
+
+  // scan_out is low in the RTL, and follows the data that the chains shift once they are stitched
+  bit           scan_hold = 1'b0;
+  bit           scan_shifted = 1'b0;
+  bit           scan_sampled = 1'b0;
+  logic [15:0]  scan_high = '0;
+  logic [15:0]  scan_moved = '0;
+  logic [15:0]  scan_last = '0;
+
+  always @(posedge clk) begin
+    for (int b = 0; b < 16; b++) begin
+      if (scan_sampled && scan_out[b] !== scan_last[b])
+        scan_moved[b] = 1'b1;
+      if (scan_out[b] === 1'b1)
+        scan_high[b] = 1'b1;
+    end
+    scan_last = scan_out;
+    scan_sampled = 1'b1;
+  end
 
   // core reset phases, counted in clk edges since rst_n last changed
   int           since_fall = 0;
@@ -213,7 +234,7 @@ module ntb_tb;
 
         // ing_ready is low from the third edge after rst_n falls until at least the third after it rises
         if (!rst_n) begin
-          if (since_fall >= 4)
+          if (since_fall >= 4 && !scan_hold)
             ports[p].reset_sample(ing_ready[p], egr_valid[p], egr_sop[p], egr_eop[p], egr_data[p],
                                   ing_fc_valid[p], ing_fc_cls[p], ing_fc_data[p], 1'b1);
         end else if (!core_running) begin
@@ -540,6 +561,23 @@ module ntb_tb;
     apb_presetn = 1'b0;
   end
 
+  // Toggling data is shifted into every chain while both resets hold. The outputs are judged
+  // again once the flops have been reset.
+  task automatic scan_shift(int length);
+    scan_hold = 1'b1;
+    @(negedge clk);
+    scan_en = 1'b1;
+    repeat (length) begin
+      scan_in = ~scan_in;
+      @(negedge clk);
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    cycles(8);
+    scan_hold = 1'b0;
+    scan_shifted = 1'b1;
+  endtask
+
   task automatic startup();
     cycles(16);
     @(negedge apb_pclk);
@@ -575,6 +613,10 @@ module ntb_tb;
         if (ports[p].fc_hdr[c] != INIT_HDR[c] || ports[p].fc_data[c] != INIT_DATA[c])
           fail($sformatf("port %0d: %s flow-control credits %0d/%0d at the end, expected %0d/%0d", p,
                          class_name[c], ports[p].fc_hdr[c], ports[p].fc_data[c], INIT_HDR[c], INIT_DATA[c]));
+    if (scan_shifted)
+      for (int b = 0; b < 16; b++)
+        if (scan_high[b] && !scan_moved[b])
+          fail($sformatf("scan_out[%0d] stayed high through the run, neither held low nor shifting", b));
     for (int p = 0; p < PORTS; p++)
       note($sformatf("port %0d: %0d TLPs in, %0d out, %0d beats out", p, ports[p].tlps_in,
                      ports[p].tlps_out, ports[p].beats_out));
@@ -667,6 +709,57 @@ module ntb_tb;
         end
       end
     end while (busy);
+  endtask
+
+  // until every TLP of a class has left every port
+  task automatic wait_class_left(int cls, int limit, string what);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      busy = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (ports[p].held(cls) != 0)
+          busy = 1'b1;
+        foreach (ports[p].pending[i])
+          if (ports[p].pending[i].cls == cls)
+            busy = 1'b1;
+        if (ports[p].has_sending())
+          if (ports[p].sending.cls == cls)
+            busy = 1'b1;
+      end
+      if (busy) begin
+        @(negedge clk);
+        waited++;
+        if (waited > limit) begin
+          for (int p = 0; p < PORTS; p++)
+            $display("  %s", ports[p].status());
+          fail($sformatf("%s: %s TLPs still held after %0d cycles", what, class_name[cls], limit));
+        end
+      end
+    end while (busy);
+  endtask
+
+  // one TLP on the key from every port, alone in the port
+  task automatic access_key(int key, string what);
+    for (int p = 0; p < PORTS; p++)
+      void'(send(p, make_on_key(p, key, 0, 1'b1)));
+    wait_idle(500, what);
+  endtask
+
+  task automatic expect_walks(int expected, string what);
+    logic [31:0] walks;
+    apb_read(A_WALKS, walks);
+    if (walks !== 32'(expected))
+      fail($sformatf("WALKS reads %0d after %s, expected %0d", walks, what, expected));
+  endtask
+
+  // completion functions with map entries of their own
+  localparam int RING_FUNC = 8'h80;
+
+  task automatic write_ring_maps(int count);
+    for (int f = 0; f < count; f++)
+      write_map(256 + RING_FUNC + f, rng.next());
   endtask
 
   // until no port has moved a beat on egress for the given number of cycles
@@ -783,6 +876,7 @@ module ntb_tb;
     logic [31:0] value;
     logic [127:0] staged;
 
+    scan_shift(512);
     startup();
     setup_translation(2);
 
@@ -873,6 +967,9 @@ module ntb_tb;
   task automatic test_ordering();
     int warm [PORTS];
     int missing;
+    bit waiting;
+    int waited;
+    int key;
 
     startup();
     setup_translation();
@@ -912,12 +1009,88 @@ module ntb_tb;
       end
     if (missing != 0)
       fail($sformatf("%0d of the 36 class pairs of the ordering table were never exercised", missing));
+
+    // classes take turns after a stalled egress
+    write_ctrl(1'b1);
+    for (int p = 0; p < PORTS; p++) begin
+      ports[p].gap_percent = 0;
+      ports[p].beat_gap_percent = 0;
+      ports[p].ready_percent = 100;
+      for (int c = 0; c < 3; c++)
+        ports[p].grant_mode[c] = 1;
+      void'(send(p, make_on_key(p, completion_key(8'h77), 0, 1'b1)));
+      void'(send(p, make_on_key(p, warm[p], 0, 1'b1, 1'b1)));
+    end
+    wait_idle(500, "hits before the stall");
+    for (int p = 0; p < PORTS; p++) begin
+      ports[p].ready_percent = 0;
+      for (int i = 0; i < 10; i++) begin
+        void'(send(p, make_on_key(p, warm[p], 0, 1'b0)));
+        void'(send(p, make_on_key(p, warm[p], 0, 1'b1, 1'b1)));
+        void'(send(p, make_on_key(p, completion_key(8'h77), 0, 1'b1)));
+      end
+    end
+    wait_until_sent(1000, "TLPs held by a stalled egress");
+    cycles(40);
+    for (int p = 0; p < PORTS; p++) begin
+      ports[p].turns_check = 1'b1;
+      ports[p].turns_skip = 4;
+      ports[p].turns_seen = 0;
+      ports[p].ready_percent = 100;
+    end
+    wait_idle(1000, "classes taking turns");
+    for (int p = 0; p < PORTS; p++) begin
+      ports[p].turns_check = 1'b0;
+      if (ports[p].turns_seen < 24)
+        fail($sformatf("bench error: port %0d: only %0d headers left after the stall", p, ports[p].turns_seen));
+    end
+
+    // The sixth completion miss waits untranslated behind five parked ones without credits.
+    // Posted TLPs, two on each new key so that the walker keeps up, then keep the posted queue
+    // untranslated, and the completions must still leave while they arrive.
+    write_ring_maps(6);
+    set_grants(CLS_CPL, 0);
+    pulse_core_reset(10);
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 6; i++)
+        void'(send(p, make_tlp(p, completion_key(RING_FUNC + i), CLS_CPL, 1'b0, 1, 1'b1)));
+    wait_until_sent(500, "completion misses without egress credits");
+    cycles(60);
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 300; i++) begin
+        if (i % 2 == 0)
+          key = fresh_key(p);
+        void'(send(p, make_on_key(p, key, 0, 1'b0)));
+      end
+    cycles(150);
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p].held(CLS_CPL) != 6)
+        fail($sformatf("port %0d: %0d completions held without egress credits, expected 6", p, ports[p].held(CLS_CPL)));
+    set_grants(CLS_CPL, 1);
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      waiting = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p].held(CLS_CPL) != 0) begin
+          waiting = 1'b1;
+          if (ports[p].pending.size() == 0)
+            fail($sformatf("port %0d: completions still held after %0d cycles of posted TLPs", p, waited));
+        end
+    end while (waiting);
+    note($sformatf("completions left %0d cycles after their credits", waited));
+    for (int p = 0; p < PORTS; p++)
+      ports[p].pending = {};
+    wait_idle(1000, "posted TLPs");
   endtask
 
   // R13: a held posted TLP passed by hundreds of relaxed completions, then R4: non-posted credits at zero
   task automatic test_credits();
     bit done;
     int waited;
+    int key;
+    int len;
 
     set_grants(CLS_P, 0);
     startup();
@@ -1052,6 +1225,105 @@ module ntb_tb;
     for (int c = 0; c < 3; c++)
       set_grants(c, 1);
     wait_idle(1000, "credit range");
+
+    // Reads fill every non-posted slot behind a held posted TLP before they get egress credits,
+    // without RO before a core reset in mid-traffic and with RO after it. Only the relaxed ones
+    // may then pass.
+    set_grants(CLS_P, 0);
+    for (int relaxed = 0; relaxed < 2; relaxed++) begin
+      set_grants(CLS_NP, 0);
+      pulse_core_reset(10);
+      for (int p = 0; p < PORTS; p++) begin
+        void'(send(p, make_on_key(p, request_key(8'h05, 0, 3), 1, 1'b0)));
+        for (int i = 0; i < NP_HDR_CREDITS; i++)
+          void'(send(p, make_tlp(p, request_key(8'hC1, 2, 9), CLS_NP, i % 2, 1, relaxed)));
+      end
+      wait_until_sent(1000, "reads behind a held posted TLP");
+      cycles(40);
+      set_grants(CLS_NP, 1);
+      cycles(100);
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p].held(CLS_P) != 1 || ports[p].held(CLS_NP) != NP_HDR_CREDITS * (1 - relaxed))
+          fail($sformatf("port %0d: %0d posted and %0d non-posted TLPs held, expected 1 and %0d", p,
+                         ports[p].held(CLS_P), ports[p].held(CLS_NP), NP_HDR_CREDITS * (1 - relaxed)));
+    end
+    set_grants(CLS_P, 1);
+    wait_idle(1000, "held posted TLPs");
+
+    // parked misses on exact data credits, two and sixteen credits each
+    write_ring_maps(CPL_REPLAY);
+    for (int c = 0; c < 3; c++)
+      set_grants(c, 3);
+    for (int size = 0; size < 2; size++) begin
+      pulse_core_reset(10);
+      for (int p = 0; p < PORTS; p++) begin
+        ports[p].budget_hdr = '{P_REPLAY, 0, CPL_REPLAY};
+        ports[p].budget_data = '{0, 0, 0};
+        for (int i = 0; i < P_REPLAY; i++) begin
+          key = fresh_key(p);
+          len = size ? 61 + int'(rng.below(4)) : 8;
+          void'(send(p, make_tlp(p, key, CLS_P, 1'b1, len, 1'b0)));
+        end
+        for (int i = 0; i < CPL_REPLAY; i++) begin
+          len = size ? 64 : 5 + int'(rng.below(4));
+          void'(send(p, make_tlp(p, completion_key(RING_FUNC + i), CLS_CPL, 1'b1, len, 1'b1)));
+        end
+      end
+      wait_until_sent(1000, "parked misses without data credits");
+      cycles(100);
+      for (int p = 0; p < PORTS; p++) begin
+        if (ports[p].held(CLS_P) != P_REPLAY || ports[p].held(CLS_CPL) != CPL_REPLAY)
+          fail($sformatf("port %0d: %0d posted and %0d completions held without data credits, expected %0d and %0d",
+                         p, ports[p].held(CLS_P), ports[p].held(CLS_CPL), P_REPLAY, CPL_REPLAY));
+        if (size)
+          ports[p].budget_data = '{16 * 3 - 1, 0, 16 * 2 - 1};
+        else
+          ports[p].budget_data = '{2 * 3 + 1, 0, 2 * 2 + 1};
+      end
+      wait_quiet(64, 1000, "parked misses on exact data credits");
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p].held(CLS_P) != P_REPLAY - 3 + size || ports[p].held(CLS_CPL) != CPL_REPLAY - 2 + size)
+          fail($sformatf("port %0d: %0d posted and %0d completions held on exact data credits, expected %0d and %0d",
+                         p, ports[p].held(CLS_P), ports[p].held(CLS_CPL), P_REPLAY - 3 + size, CPL_REPLAY - 2 + size));
+      for (int c = 0; c < 3; c++)
+        set_grants(c, 1);
+      wait_idle(1000, "parked misses");
+      for (int c = 0; c < 3; c++)
+        set_grants(c, 3);
+    end
+
+    // a parked posted miss and a posted hit behind it, on credits for the miss alone
+    for (int beats = 0; beats < 2; beats++) begin
+      pulse_core_reset(10);
+      for (int p = 0; p < PORTS; p++) begin
+        ports[p].budget_hdr = '{0, 1, 0};
+        ports[p].budget_data = '{0, 0, 0};
+        void'(send(p, make_on_key(p, request_key(8'hC1, 2, 90), 0, 1'b1, 1'b1)));
+      end
+      wait_idle(500, "read on the key of the posted hit");
+      for (int p = 0; p < PORTS; p++) begin
+        key = fresh_key(p);
+        void'(send(p, make_tlp(p, key, CLS_P, beats, 8, 1'b0)));
+        void'(send(p, make_tlp(p, request_key(8'hC1, 2, 90), CLS_P, beats, 8, 1'b0)));
+      end
+      wait_until_sent(500, "posted miss and hit");
+      cycles(60);
+      for (int p = 0; p < PORTS; p++) begin
+        ports[p].budget_hdr = '{1, 0, 0};
+        ports[p].budget_data = '{2 * beats, 0, 0};
+      end
+      wait_quiet(64, 500, "posted miss on credits for one TLP");
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p].held(CLS_P) != 1)
+          fail($sformatf("port %0d: %0d posted TLPs held on credits for one of two, expected 1", p, ports[p].held(CLS_P)));
+      for (int p = 0; p < PORTS; p++) begin
+        ports[p].budget_hdr = '{1, 0, 0};
+        ports[p].budget_data = '{2 * beats, 0, 0};
+      end
+      wait_idle(500, "posted hit");
+    end
+    for (int c = 0; c < 3; c++)
+      set_grants(c, 1);
   endtask
 
   // R2: fills and hits meet on a full cache
@@ -1098,6 +1370,31 @@ module ntb_tb;
       end
     end
     wait_idle(4000, "cache pressure");
+
+    // Two parked misses in each class, the first translated and held for egress credits, which
+    // arrive in a different cycle each time, so that the first leaves as the second is filled.
+    write_ring_maps(2);
+    for (int delay = 0; delay < 24; delay++) begin
+      for (int c = 0; c < 3; c++)
+        set_grants(c, 0);
+      pulse_core_reset(10);
+      for (int i = 0; i < 2; i++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          key = fresh_key(p);
+          void'(send(p, make_on_key(p, key, 0, 1'b1)));
+          key = fresh_key(p);
+          void'(send(p, make_on_key(p, key, 0, 1'b1, 1'b1)));
+          void'(send(p, make_on_key(p, completion_key(RING_FUNC + i), 0, 1'b1)));
+        end
+        wait_until_sent(100, "parked misses");
+        if (i == 0)
+          cycles(40);
+      end
+      cycles(delay);
+      for (int c = 0; c < 3; c++)
+        set_grants(c, 1);
+      wait_idle(300, "parked misses released as they are filled");
+    end
   endtask
 
   // R5: page-opening bursts counted through WALKS, and R3: window 7 of one function as request and completion
@@ -1107,6 +1404,10 @@ module ntb_tb;
     logic [31:0] walks;
     tlp          t;
     logic [31:0] rid;
+    int          ring [CACHE_ENTRIES];
+    int          spare [$];
+    int          turn;
+    int          hole;
 
     startup();
     setup_translation();
@@ -1162,12 +1463,90 @@ module ntb_tb;
     if (walks < expected + 40 * PORTS)
       fail($sformatf("WALKS reads %0d after %0d new keys, expected at least %0d", walks, 40 * PORTS,
                      expected + 40 * PORTS));
+
+    // as many keys as entries after a reset
+    write_ring_maps(CACHE_ENTRIES + 2);
+    pulse_core_reset(10);
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < CACHE_ENTRIES; k++)
+        for (int p = 0; p < PORTS; p++)
+          void'(send(p, make_on_key(p, request_key(8'h05, 0, 600 + k), 1, 1'b0)));
+      wait_idle(1000, "keys that fit the cache");
+    end
+    expected = CACHE_ENTRIES;
+    expect_walks(PORTS * expected, "as many keys as cache entries, each sent twice");
+
+    // Replacements one at a time. ring[r] is the key in the r-th entry of the rotation, and the
+    // completions carry 16 data credits while they are parked.
+    for (int k = 0; k < CACHE_ENTRIES; k++) begin
+      ring[k] = completion_key(RING_FUNC + k);
+      for (int p = 0; p < PORTS; p++)
+        void'(send(p, make_tlp(p, ring[k], CLS_CPL, 1'b1, 61 + int'(rng.below(4)), 1'b1)));
+      wait_idle(500, "replacement");
+    end
+    for (int k = 0; k < CACHE_ENTRIES; k++)
+      for (int p = 0; p < PORTS; p++)
+        void'(send(p, make_on_key(p, ring[k], 0, 1'b1)));
+    wait_idle(1000, "keys of the last rotation");
+    expected += CACHE_ENTRIES;
+    expect_walks(PORTS * expected, "a full rotation of replacements");
+
+    // A map write leaves one invalid entry, which the next miss takes without moving the turn.
+    // The miss after it replaces the entry whose turn it is, and the key behind the hole must
+    // still hit. The hole goes round every entry, nine ahead of the turn.
+    spare = {completion_key(RING_FUNC + CACHE_ENTRIES), completion_key(RING_FUNC + CACHE_ENTRIES + 1)};
+    turn = 0;
+    for (int step = 0; step < CACHE_ENTRIES; step++) begin
+      hole = (turn + 9) % CACHE_ENTRIES;
+      write_map(256 + ((ring[hole] >> 14) & 8'hFF), rng.next());
+      spare.push_back(ring[hole]);
+      ring[hole] = spare.pop_front();
+      access_key(ring[hole], "miss into the invalid entry");
+      spare.push_back(ring[turn]);
+      ring[turn] = spare.pop_front();
+      access_key(ring[turn], "replacement in turn");
+      turn = (turn + 1) % CACHE_ENTRIES;
+      access_key(ring[(hole + 1) % CACHE_ENTRIES], "hit behind the filled hole");
+      expected += 2;
+      expect_walks(PORTS * expected, $sformatf("hole %0d of the rotation filled", step));
+    end
+
+    // A posted miss behind a held posted hit parks with its translation, so it is walked once
+    // although the cache turns over before it may leave.
+    set_grants(CLS_P, 0);
+    pulse_core_reset(10);
+    for (int p = 0; p < PORTS; p++)
+      void'(send(p, make_on_key(p, request_key(8'hC1, 2, 77), 0, 1'b1, 1'b1)));
+    wait_idle(500, "read on the key of the held hit");
+    for (int p = 0; p < PORTS; p++) begin
+      void'(send(p, make_on_key(p, request_key(8'hC1, 2, 77), 1, 1'b0)));
+      void'(send(p, make_on_key(p, request_key(8'hC1, 2, 78), 1, 1'b0)));
+    end
+    cycles(60);
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p].held(CLS_P) != 2)
+        fail($sformatf("port %0d: %0d posted TLPs held without egress credits, expected 2", p, ports[p].held(CLS_P)));
+    for (int group = 0; group < 10; group++) begin
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 4; i++)
+          void'(send(p, make_on_key(p, fresh_key(p), 0, 1'b1, 1'b1)));
+      wait_class_left(CLS_NP, 500, "relaxed reads past the held posted TLPs");
+    end
+    expected = 2 + 10 * 4;
+    expect_walks(PORTS * expected, "reads that turned the cache over");
+    set_grants(CLS_P, 1);
+    wait_idle(1000, "held posted TLPs");
+    expect_walks(PORTS * expected, "the parked posted miss left");
   endtask
 
   // R6: descriptor and map rewrites with misses in flight
   task automatic test_rewrite();
     bit writing;
     int key;
+    int window;
+    int beats;
+    int writes;
+    int keys [CACHE_ENTRIES];
 
     startup();
     setup_translation();
@@ -1205,6 +1584,51 @@ module ntb_tb;
     check_desc(8'h05, 0);
     check_desc(8'h05, 3);
     apb_expect(A_MAP + 12'(4 * 8'h05), cfg.map_entry(8'h05).latest());
+
+    // Map writes to functions that no TLP uses meet the walks and repeat none of them. Then a
+    // commit of another window keeps the function's entries, and a map write drops them all.
+    for (int p = 0; p < PORTS; p++)
+      ports[p].gap_percent = 0;
+    for (int round = 0; round < 3; round++) begin
+      window = (round == 1) ? 0 : 3;
+      pulse_core_reset(10);
+      for (int k = 0; k < CACHE_ENTRIES; k++)
+        keys[k] = request_key(8'h05, window, 1500 + CACHE_ENTRIES * round + k);
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 3 * CACHE_ENTRIES; i++) begin
+          beats = int'(rng.below(2));
+          void'(send(p, drawn_on_key(p, keys[i % CACHE_ENTRIES], beats, 50, 30)));
+        end
+      writing = 1'b1;
+      writes = 0;
+      fork
+        begin
+          wait_idle(2000, "misses of one function");
+          writing = 1'b0;
+        end
+        while (writing) begin
+          write_map(8'hE0 + round, rng.next());
+          write_map(256 + 8'hE0 + round, rng.next());
+          writes += 2;
+        end
+      join
+      note($sformatf("%0d map writes of other functions during the misses", writes));
+      expect_walks(PORTS * CACHE_ENTRIES, "misses that met map writes of other functions");
+
+      write_desc(8'h05, 3 - window, random_desc());
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < CACHE_ENTRIES; k++)
+          void'(send(p, make_on_key(p, keys[k], 0, 1'b0)));
+      wait_idle(1000, "hits after a commit of another window");
+      expect_walks(PORTS * CACHE_ENTRIES, "a commit of another window of the function");
+
+      write_map(8'h05, rng.next());
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < CACHE_ENTRIES; k++)
+          void'(send(p, make_on_key(p, keys[k], 0, 1'b0)));
+      wait_idle(1000, "misses after a map write");
+      expect_walks(2 * PORTS * CACHE_ENTRIES, "a map write to the function");
+    end
   endtask
 
   // a core-domain write with rst_n asserted a given number of clk cycles after it starts
