@@ -11,6 +11,11 @@ NTB_CLUSTER_BUILD ?= build/ntb_cluster
 NTB_CLUSTER_SYNTH ?= synth-ntb_cluster
 
 FLOW_LIB = $(sort $(wildcard flow/lib/*.tcl))
+KLAYOUT ?= klayout
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+PLATFORM_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # A stage reruns only when the content of its inputs changes: the stamp holds their hash and is rewritten only when that
 # differs, so a fresh checkout with new file dates reuses build/.
@@ -25,6 +30,13 @@ define run_stage
 	@mkdir -p $(@D)
 	FLOW_THREADS=$(FLOW_THREADS) FLOW_RESULTS=$(2) FLOW_NETLIST=$(3) FLOW_SDC='$(4)' $(5) $(PNR) $(1) \
 	  > $(@D)/$(or $(6),run).log 2>&1 || { rm -f $@; tail -20 $(@D)/$(or $(6),run).log; exit 1; }
+endef
+
+# $(call stream_gds,DEF,GDS,TOP,CELLS_WITHOUT_LAYOUT)
+define stream_gds
+	$(KLAYOUT) -b -r flow/lib/stream.py -rd def=$(1) -rd gds=$(2) -rd top=$(3) -rd 'empty=$(4)' \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd 'lefs=$(abspath $(PLATFORM_LEFS))' -rd 'cells=$(PLATFORM_GDS)' \
+	  > $(@D)/stream.log 2>&1 || { rm -f $@; tail -20 $(@D)/stream.log; exit 1; }
 endef
 
 # partition
@@ -46,6 +58,35 @@ $(NTB_PORT_BUILD)/place/ntb_port.odb: $(NTB_PORT_BUILD)/place/inputs.sha | $(NTB
 floorplan-ntb_port: $(NTB_PORT_BUILD)/floorplan/ntb_port.odb
 place-ntb_port: $(NTB_PORT_BUILD)/place/ntb_port.odb
 
+# clock tree, routing and the final layout, with its parasitics and GDS
+$(NTB_PORT_BUILD)/clock/inputs.sha: $(NTB_PORT_BUILD)/place/inputs.sha flow/ntb_port/clock.tcl FORCE
+	$(stamp)
+
+$(NTB_PORT_BUILD)/clock/ntb_port.odb: $(NTB_PORT_BUILD)/clock/inputs.sha | $(NTB_PORT_BUILD)/place/ntb_port.odb
+	$(call run_stage,flow/ntb_port/clock.tcl,$(NTB_PORT_BUILD),,$(NTB_PORT_SDC))
+
+$(NTB_PORT_BUILD)/route/inputs.sha: $(NTB_PORT_BUILD)/clock/inputs.sha flow/ntb_port/route.tcl FORCE
+	$(stamp)
+
+$(NTB_PORT_BUILD)/route/ntb_port.odb: $(NTB_PORT_BUILD)/route/inputs.sha | $(NTB_PORT_BUILD)/clock/ntb_port.odb
+	$(call run_stage,flow/ntb_port/route.tcl,$(NTB_PORT_BUILD),,$(NTB_PORT_SDC))
+
+$(NTB_PORT_BUILD)/final/inputs.sha: $(NTB_PORT_BUILD)/route/inputs.sha flow/ntb_port/finish.tcl flow/lib/stream.py FORCE
+	$(stamp)
+
+$(NTB_PORT_BUILD)/final/ntb_port.odb: $(NTB_PORT_BUILD)/final/inputs.sha | $(NTB_PORT_BUILD)/route/ntb_port.odb
+	$(call run_stage,flow/ntb_port/finish.tcl,$(NTB_PORT_BUILD),,$(NTB_PORT_SDC))
+	$(call stream_gds,$(@D)/ntb_port.def,$(@D)/ntb_port.gds,ntb_port,fakeram.*)
+
+clock-ntb_port: $(NTB_PORT_BUILD)/clock/ntb_port.odb
+route-ntb_port: $(NTB_PORT_BUILD)/route/ntb_port.odb
+final-ntb_port: $(NTB_PORT_BUILD)/final/ntb_port.odb
+
+# floorplan and scan targets on the routed partition
+check-routed-ntb_port: $(NTB_PORT_BUILD)/final/ntb_port.odb
+	CHECK_DEF=$(NTB_PORT_BUILD)/final/ntb_port.def CHECK_STAGE=routed \
+	  $(OPENROAD) -no_splash -exit tests/check_floorplan.tcl
+
 # floorplan and scan targets on the placed partition
 check-floorplan-ntb_port: $(NTB_PORT_BUILD)/place/ntb_port.odb
 	CHECK_DEF=$(NTB_PORT_BUILD)/place/ntb_port.def CHECK_STAGE=placed \
@@ -59,18 +100,24 @@ pictures-ntb_port: $(NTB_PORT_BUILD)/place/ntb_port.odb
 	  PICTURE_GROUPS='$(NTB_PORT_MODULES)' \
 	  $(OPENROAD) -gui -no_splash flow/picture.tcl > $(NTB_PORT_BUILD)/place/picture.log 2>&1
 
-# The partition's abstract and timing views, from its placed database. Each corner's view is written in a session
+pictures-route-ntb_port: $(NTB_PORT_BUILD)/route/ntb_port.odb
+	@mkdir -p runs/ntb_port
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(NTB_PORT_BUILD)/route/ntb_port.def PICTURE_PNG=runs/ntb_port/route \
+	  PICTURE_GROUPS='$(NTB_PORT_MODULES)' \
+	  $(OPENROAD) -gui -no_splash flow/picture.tcl > $(NTB_PORT_BUILD)/route/picture.log 2>&1
+
+# The partition's abstract and timing views, from its routed database. Each corner's view is written in a session
 # of its own with that corner alone loaded.
 NTB_PORT_CORNERS = SS TT FF
 
-$(NTB_PORT_VIEWS)/inputs.sha: $(NTB_PORT_BUILD)/place/inputs.sha $(FLOW_LIB) flow/ntb_port/abstract.tcl \
+$(NTB_PORT_VIEWS)/inputs.sha: $(NTB_PORT_BUILD)/final/inputs.sha $(FLOW_LIB) flow/ntb_port/abstract.tcl \
     flow/ntb_port/timing_model.tcl $(NTB_PORT_SDC) FORCE
 	$(stamp)
 
-$(NTB_PORT_VIEWS)/ntb_port.lef: $(NTB_PORT_VIEWS)/inputs.sha | $(NTB_PORT_BUILD)/place/ntb_port.odb
+$(NTB_PORT_VIEWS)/ntb_port.lef: $(NTB_PORT_VIEWS)/inputs.sha | $(NTB_PORT_BUILD)/final/ntb_port.odb
 	$(call run_stage,flow/ntb_port/abstract.tcl,$(NTB_PORT_BUILD),,$(NTB_PORT_SDC),FLOW_VIEW=$@,lef)
 
-$(NTB_PORT_VIEWS)/ntb_port_%.lib: $(NTB_PORT_VIEWS)/inputs.sha | $(NTB_PORT_BUILD)/place/ntb_port.odb
+$(NTB_PORT_VIEWS)/ntb_port_%.lib: $(NTB_PORT_VIEWS)/inputs.sha | $(NTB_PORT_BUILD)/final/ntb_port.odb
 	$(call run_stage,flow/ntb_port/timing_model.tcl,$(NTB_PORT_BUILD),,$(NTB_PORT_SDC),FLOW_CORNER=$* FLOW_VIEW=$@,$*)
 
 views-ntb_port: $(NTB_PORT_VIEWS)/ntb_port.lef $(NTB_PORT_CORNERS:%=$(NTB_PORT_VIEWS)/ntb_port_%.lib)
@@ -114,5 +161,6 @@ pictures-ntb_cluster: $(NTB_CLUSTER_BUILD)/place/ntb_cluster.odb
 	  $(OPENROAD) -gui -no_splash flow/picture.tcl > $(NTB_CLUSTER_BUILD)/place/picture.log 2>&1
 
 .PHONY: floorplan-ntb_port place-ntb_port check-floorplan-ntb_port pictures-ntb_port views-ntb_port \
+  clock-ntb_port route-ntb_port final-ntb_port check-routed-ntb_port pictures-route-ntb_port \
   floorplan-ntb_cluster place-ntb_cluster check-floorplan-ntb_cluster pictures-ntb_cluster FORCE
 FORCE:

@@ -3,7 +3,7 @@ foreach file [lsort [glob [file join [file dirname [info script]] .. lib *.tcl]]
 }
 
 read_layouts {fakeram_256x128 fakeram7_64x256}
-read_db $::env(FLOW_RESULTS)/place/ntb_port.odb
+read_db $::env(FLOW_RESULTS)/final/ntb_port.odb
 
 # Every layer of the partition, M1 to M6, is closed to the top over the whole outline, including the layers that only
 # the router will fill. The supply pins are the M6 straps.

@@ -22,12 +22,15 @@ set east_rams [find_macros fakeram_256x128 {u_data_buf.*g_ram\[1\]*}]
 if {[llength $west_rams] != 2 || [llength $east_rams] != 2} {
   error "expected two data SRAMs a stack, found [llength $west_rams] and [llength $east_rams]"
 }
+# The lower SRAM's rd_out[0] pin lies 48 nm below its top edge, and an SRAM abutting it would leave that pin too near
+# its obstruction on M4 for the router. One row apart, both are clean.
+set stack_gap 0.27
 set west_box [place_sram [lindex $west_rams 0] 0 0 R180]
-place_sram [lindex $west_rams 1] 0 [lindex $west_box 3] R180
+place_sram [lindex $west_rams 1] 0 [expr {[lindex $west_box 3] + $stack_gap}] R180
 set ram_width [expr {[lindex $west_box 2] - [lindex $west_box 0]}]
 set east_x [expr {$die_width - $ram_width}]
 set east_box [place_sram [lindex $east_rams 0] $east_x 0 MX]
-place_sram [lindex $east_rams 1] $east_x [lindex $east_box 3] MX
+place_sram [lindex $east_rams 1] $east_x [expr {[lindex $east_box 3] + $stack_gap}] MX
 
 # The header SRAM stands in the spine with its pins facing west. The east data SRAMs' pins escape through the 7 um
 # behind it, and the header's own pins and those of the west stack share the wider channel on its pin side.

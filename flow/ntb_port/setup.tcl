@@ -3,7 +3,11 @@ foreach file [lsort [glob [file join [file dirname [info script]] .. lib *.tcl]]
 }
 
 set_thread_count $::env(FLOW_THREADS)
-read_views {fakeram_256x128 fakeram7_64x256} {ss}
+# stages after the clock tree set corners to {ss ff} before sourcing this file
+if {![info exists corners]} {
+  set corners {ss}
+}
+read_views {fakeram_256x128 fakeram7_64x256} $corners
 
 # The kit's thinnest cells crowd the pins, DFFHQx4 has no scan twin, and RVT is too slow at SS for repairs to pick.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}

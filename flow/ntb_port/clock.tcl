@@ -1,0 +1,125 @@
+set corners {ss ff}
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $::env(FLOW_RESULTS)/place/ntb_port.odb
+set_dont_use $dont_use
+set sdc [write_repair_sdc $::env(FLOW_SDC) [stage_dir clock]/repair.sdc]
+read_constraints $sdc
+set_wire_values
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# a buffer at every port but the clock
+buffer_ports -inputs -outputs
+detailed_placement
+
+# The tree's upper wires run on M5 and M6, whose resistance is a third of the platform's clock estimate.
+set_wire_rc -clock -layer M5
+
+# Left on clk, an SRAM can end up on a branch of SRAMs alone, clocked apart from its registers. The SRAMs' clock pins
+# are taken off before the tree and hung on it after.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set sram_clocks {}
+foreach inst [concat [find_macros fakeram_256x128 *] [find_macros fakeram7_64x256 *]] {
+  set pin [$inst findITerm clk]
+  if {[$pin getNet] ne $clock_net} {
+    error "clock: [$inst getName] is not clocked by clk"
+  }
+  $pin disconnect
+  lappend sram_clocks $pin
+}
+
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+  BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -sink_clustering_size 24 -sink_clustering_max_diameter 20
+
+# ungated leaf buffers and the nets that feed them
+set leaves {}
+set nets [list $clock_net]
+while {[llength $nets] > 0} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      lappend next $output
+      foreach load [$output getITerms] {
+        if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+          lappend leaves [list $net $inst]
+          break
+        }
+      }
+    }
+  }
+  set nets $next
+}
+if {[llength $leaves] == 0} {
+  error "clock: the tree has no ungated leaf buffers"
+}
+
+# Each SRAM gets a leaf buffer of its own, fed by the net that feeds the leaf buffer nearest to it. Its clock pin
+# loads as much as 40 flops, and a buffer of its own keeps that load off its neighbours.
+set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set index 0
+foreach pin $sram_clocks {
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    lassign [inst_centre $driver] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  lassign $best branch driver
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
+  $buffer setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts "clock: [[$pin getInst] getName] on [$branch getName] beside [$driver getName]"
+  incr index
+}
+detailed_placement
+
+# port budgets from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_constraints $sdc
+estimate_parasitics -placement
+report_clock_latency -digits 1 > [stage_dir clock]/tree_latency.rpt
+report_stage_timing clock tree
+report_worst_slack -min -digits 1 >> [stage_dir clock]/tree_timing.rpt
+
+repair_design
+repair_timing -setup -setup_margin 10
+
+# Hold is padded with the kit's delay cells, which the rule against thin cells bars elsewhere. The SRAM inputs alone
+# need 50 ps each at every corner.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 12
+
+# A hold cell can land on a long net, such as an address shared by a west and an east SRAM. The repair of its slew
+# takes some of the hold slack back, so hold is repaired once more.
+repair_design
+repair_timing -hold -hold_margin 12
+detailed_placement
+check_placement
+
+global_connect
+check_supplies
+estimate_parasitics -placement
+save_stage clock
+report_stage_timing clock
+report_worst_slack -min -digits 1 >> [stage_dir clock]/timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_dir clock]/limits.rpt
+file delete [stage_dir clock]/latency.rpt
+foreach corner $corners {
+  report_clock_latency -scenes $corner -digits 1 >> [stage_dir clock]/latency.rpt
+}
