@@ -59,7 +59,7 @@ First review
      - The header SRAM left no room for its pins in the spine.
      - serious
      - Spine widened, with more than 10 um free on the header SRAM's pin side.
-     - ``runs/ntb_port/place.rst`` (global route estimate)
+     - global route of the partition without overflow (``runs/ntb_port/route.rst``)
    * - R10
      - The requester-ID SRAMs did not fit the column.
      - serious
@@ -69,7 +69,7 @@ First review
      - The IR split rested on bump sites that the plan did not state.
      - serious
      - Bumps on a pitch of at most 50 um per rail, and a split of 0.75% to a partition and 2.25% to the top.
-     - not yet run (drop analysis follows routing)
+     - sign-off ``ir`` of the routed partition (``runs/ntb_port/signoff.rst``); the top and the sum of both levels follow the top's routing
    * - R12
      - Replays had no header-store bandwidth.
      - minor
@@ -104,7 +104,7 @@ First review
      - The clock split did not say where the top's own sinks land.
      - minor
      - The top's flops and SRAM clock pins are delayed into the partitions' 100 ps window.
-     - not yet run (clock trees follow placement)
+     - the partition's tree (``runs/ntb_port/route.rst``); the top's tree and the flat insertion and skew script follow
 
 Second review
 -------------
