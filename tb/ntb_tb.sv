@@ -1143,6 +1143,13 @@ module ntb_tb;
     for (int p = 0; p < PORTS; p++)
       for (int i = 0; i < 160; i++)
         void'(send(p, random_tlp(p, 20, 2)));
+
+    // more posted writes than six-bit sequence numbers count pass a held read
+    for (int p = 0; p < PORTS; p++) begin
+      void'(send(p, make_on_key(p, request_key(8'h05, 0, 3), 0, 1'b0, 1'b1)));
+      for (int i = 0; i < 150; i++)
+        void'(send(p, make_on_key(p, request_key(8'h05, 0, 3), 1, 1'b0)));
+    end
     waited = 0;
     do begin
       cycles(10);

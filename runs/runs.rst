@@ -1,0 +1,98 @@
+Runs
+====
+
+One row per run that decided something, newest last. Timing is at SS with 5% OCV and 27 ps of setup uncertainty, hold at FF with 10 ps. Placement figures use ideal clocks, and routed figures come from the sign-off command's own extraction. Areas are standard-cell areas without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - First synthesis, 16 and 19 entries
+     - ``ntb_port``
+     - synthesis
+     - met (estimate)
+     - 0
+     -
+     -
+     -
+     - 3,628 at 19 entries
+     - ``sizing.rst``
+   * - First synthesis
+     - ``ntb_cluster``
+     - synthesis
+     - met (estimate)
+     - 0
+     -
+     -
+     -
+     - 4,755 cells
+     - ``sizing.rst``
+   * - First floorplan, 85 um wide
+     - ``ntb_port``
+     - placement
+     - -24.4
+     - -134.6
+     -
+     - not run
+     -
+     - 55.5% placed
+     - ``ntb_port/place.rst``
+   * - Widened to 93.2 um, one setup repair
+     - ``ntb_port``
+     - placement
+     - +49.1
+     - 0
+     -
+     - 2 edges, estimate
+     -
+     - 48.4% placed
+     - ``ntb_port/place.rst``
+   * - Re-shaped to 85.1 x 194.1 um
+     - ``ntb_port``
+     - placement
+     - +61.9
+     - 0
+     -
+     - 11 edges, estimate
+     -
+     - 48.5% placed
+     - ``ntb_cluster/place.rst``
+   * - Top on the partition's placed abstract
+     - ``ntb_cluster``
+     - placement
+     - +84.7
+     - 0
+     -
+     - none, estimate
+     -
+     -
+     - ``ntb_cluster/place.rst``
+   * - Restructured release logic
+     - ``ntb_port``
+     - placement
+     - +38.8
+     - 0
+     -
+     - 33 edges, estimate
+     -
+     -
+     - ``ntb_port/restructure.rst``
+   * - Clock tree, routing, fill, GDS, full sign-off (RTL before the restructure)
+     - ``ntb_port``
+     - sign-off, OPEN
+     - +20.7
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 5,133
+     - ``ntb_port/route.rst``, ``ntb_port/signoff.rst``
