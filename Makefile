@@ -77,7 +77,7 @@ $(LEVELS:%=ci-signoff-%): ci-signoff-%:
 
 # CI runs every step, also after a failure, and counts the results
 FLOORPLAN_CHECK ?= check-floorplan-ntb_port check-floorplan-ntb_cluster
-CI_STEPS := $(LEVELS:%=ci-signoff-%) cycle-match $(LEVELS:%=synth-%) place-ntb_port equiv-ntb_port place-ntb_cluster \
+CI_STEPS := $(LEVELS:%=ci-signoff-%) cycle-match $(LEVELS:%=synth-%) place-ntb_port equiv-ntb_port place-ntb_cluster views-ntb_port \
 	$(LEVELS:%=early-%) $(FLOORPLAN_CHECK)
 
 .PHONY: ci

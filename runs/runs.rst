@@ -96,3 +96,13 @@ One row per run that decided something, newest last. Timing is at SS with 5% OCV
      - 0
      - 5,133
      - ``ntb_port/route.rst``, ``ntb_port/signoff.rst``
+   * - Restructured RTL, routed, full sign-off
+     - ``ntb_port``
+     - sign-off, FAIL on hold only
+     - +50.7
+     - 0
+     - -1.7
+     - 0
+     - 0
+     - 5,176
+     - ``ntb_port/signoff.rst``

@@ -148,3 +148,44 @@ Not checked
   the deck saw them as black boxes.
 - The deck ran on 36 of the die's 180 windows of 10 um.
 - Flat timing with the top was not run.
+
+Restructured RTL
+----------------
+
+The restructured release logic (commit e3107e0) was synthesized and laid out again with the same flow (``make synth-ntb_port final-ntb_port views-ntb_port``, layout flow of commit d6f587f) and judged by ``signoff run signoff/ntb_port.toml -j 4 --record``. The run took 19 minutes and passed 26 checks, among them rtl, equiv, gatesim (all twelve runs from every start, after the reset-guarded assertions of commit 2e3bd33), mutants, coverage, drc, lvs and ir. Only slack failed, on hold at FF:
+
+::
+
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.001689 ns (at least 0), crd_data[7] to u_credit.return_data[7]; 4 of 15897 endpoints miss, by 0.003307 ns in all
+            fail hold/shift/FF: -0.001689 ns (at least 0), crd_data[7] to u_credit.return_data[7]; 4 of 15905 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RTL before the restructure
+     - Restructured RTL
+   * - Setup slack, ``func`` at SS
+     - +20.7 ps
+     - +50.7 ps
+   * - Hold slack at FF
+     - +4.0 ps
+     - -1.7 ps (4 input-port endpoints)
+   * - Mean clock arrival at SS
+     - 199.3 ps
+     - 188.6 ps
+   * - Clock skew
+     - 31.5 ps
+     - 39.5 ps
+   * - Static IR drop, worst rail
+     - 0.56%
+     - 0.58%
+   * - Cell area
+     - 5,133 um2
+     - 5,176 um2
+   * - Router and deck markers
+     - 0 and 0
+     - 0 and 0
+
+The four failing endpoints are input paths with a minimum input delay of 0 at the mean clock arrival, where the repair of the flow left about 4 ps that the sign-off extraction does not confirm. They stand in ``signoff/pending``, and a hold ECO on the routed database is the next step. The figures were recorded in ``runs/signoff.csv``.
