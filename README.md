@@ -6,27 +6,27 @@ Ambato-NTB is the receive buffer of four non-transparent ports of a PCIe Gen5 sw
 
 *Left: the partition `ntb_port` routed, with the data SRAMs in two stacks at the sides and the header SRAM in the spine (runs/ntb_port/route.rst). Right: the top `ntb_cluster` placed, four partitions in a row beside the column of descriptor and requester-ID SRAMs (runs/ntb_cluster/place.rst).*
 
-The design is not signed off. The partition is routed to GDS and its sign-off run is open only on items listed in `signoff/pending`; the top is placed, and its clock tree, routing and sign-off follow. See [Status](#status).
+The design is not signed off. The partition is routed to GDS and its full sign-off run fails only hold at FF, by 1.7 ps on four input-port paths (`signoff/pending`); the top is placed, and its clock tree, routing and sign-off follow. See [Status](#status).
 
 ## Targets and results
 
-Each figure names the run that made it. Partition layout figures come from the routed partition of the RTL before the release restructure (commit b14a510's partition RTL, layout flow of commit d6f587f), timed by the sign-off command; the restructured RTL met setup by +21.0 ps and hold by +5.5 ps in a trial of the same flow (runs/ntb_port/signoff.rst).
+Each figure names the run that made it. Partition layout figures come from the full sign-off run of the routed partition at commit aaf4f7e (restructured RTL of e3107e0, layout flow of d6f587f), recorded in runs/signoff.csv.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, `clk` at SS, 5% OCV, 27 ps uncertainty | 888.8 ps, slack at least 0 | partition +20.7 ps routed; top +84.7 ps placed, ideal clocks | runs/ntb_port/signoff.rst, runs/ntb_cluster/place.rst |
-| Hold at SS and FF, 10 ps uncertainty | slack at least 0 | partition +4.0 ps at FF, +22.5 ps at SS, both modes | runs/ntb_port/signoff.rst |
-| Scan shift at 100 MHz | slack at least 0 | partition setup +5,470 ps | runs/ntb_port/signoff.rst |
-| Core clock insertion delay | at most 595 ps, partitions included | partition tree 199 ps mean at SS; top tree not built | runs/ntb_port/signoff.rst |
-| Clock skew | at most 100 ps | partition 31.5 ps; flat figure not measured | runs/ntb_port/signoff.rst |
+| Setup, `clk` at SS, 5% OCV, 27 ps uncertainty | 888.8 ps, slack at least 0 | partition +50.7 ps routed; top +84.7 ps placed, ideal clocks | runs/ntb_port/signoff.rst, runs/ntb_cluster/place.rst |
+| Hold at SS and FF, 10 ps uncertainty | slack at least 0 | partition -1.7 ps at FF on four input-port paths (pending), +24.6 ps at SS | runs/ntb_port/signoff.rst |
+| Scan shift at 100 MHz | slack at least 0 | partition setup +5,435 ps | runs/ntb_port/signoff.rst |
+| Core clock insertion delay | at most 595 ps, partitions included | partition tree 189 ps mean at SS; top tree not built | runs/ntb_port/signoff.rst |
+| Clock skew | at most 100 ps | partition 39.5 ps; flat figure not measured | runs/ntb_port/signoff.rst |
 | Sustained egress rate, all hits | 1.0 beat per cycle | 1.0 on every port | bench `+test=workload` |
 | Hit latency, `ing_` to `egr_` | 10 cycles | 9 | bench `+test=latency` |
 | Fill latency, request to cache write | 10 cycles | 8 (specification, Latency); miss end to end 17 of 26 | bench `+test=latency` |
-| Partition cells | about 24,000 | 24,048 at synthesis with `CACHE_ENTRIES` = 19 (24,367 after the release restructure) | runs/sizing.rst |
+| Partition cells | about 24,000 | 24,048 at synthesis with `CACHE_ENTRIES` = 19 (24,362 after the release restructure) | runs/sizing.rst |
 | Top's own cells | about 15,000 | 4,755 at synthesis | runs/sizing.rst |
-| SLVT share | at most 35% | partition 13.9% routed | runs/ntb_port/route.rst |
-| Partition utilization, routed | 54% | 55.4% | runs/ntb_port/route.rst |
-| Static IR drop per rail | 0.75% partition, 2.25% top, 3% added | partition 0.56% VDD, 0.49% VSS; top not run | runs/ntb_port/signoff.rst |
+| SLVT share | at most 35% | partition 13.9% routed (layout before the restructure) | runs/ntb_port/route.rst |
+| Partition utilization, routed | 54% | 55.4% (layout before the restructure) | runs/ntb_port/route.rst |
+| Static IR drop per rail | 0.75% partition, 2.25% top, 3% added | partition 0.58% on the worst rail; top not run | runs/ntb_port/signoff.rst |
 | Plain channels between partitions | at most 12 um | 1.3 um | runs/ntb_cluster/place.rst |
 | Layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | as built | tests/check_floorplan*.tcl |
 | Router and DRC markers | none | partition 0 and 0 | runs/ntb_port/signoff.rst |
@@ -42,7 +42,7 @@ Closed:
 
 Open:
 
-- The partition's full sign-off on the restructured RTL (`rtl` and `record` are pending; see `signoff/pending`).
+- Hold at FF on four of the partition's input-port paths, by 1.7 ps (`signoff/pending`); a hold ECO on the routed database is the next step.
 - The top's scan chains, clock tree, routing, GDS and full sign-off, and the hand-off views.
 - The project's own checks that follow the top's layout: flat timing, insertion delay and skew over both levels, IR drop of both levels added, scan shift simulation through every chain and the four-state reset simulation.
 - Coverage in CI, which starts at RTL freeze; RTL freeze is not declared.
