@@ -24,7 +24,7 @@ First review
      - A fill takes a hit's matched entry as its victim between compare and translate.
      - serious
      - Matched data registered in the compare cycle, and an entry in use by the pipeline is never a victim.
-     - ``fill_race``, ``model/ntb_release.m``
+     - ``fill_race``, ``model/ntb_messages.m``
    * - R3
      - Window code 7 reserved for completions collides with requests of window 7.
      - serious

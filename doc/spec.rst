@@ -134,7 +134,9 @@ A miss allocates its cache entry at once and marks it pending, and the port send
 
 The missing TLP parks in a replay entry of its class and joins that class's replay list, which keeps arrival order. The replay entry holds the header slot, the cache entry it waits on and, once the fill arrives, the translated page and requester ID. Its header was written once, untranslated, and egress applies the translation as it reads the header (R12). A hit's header is written already translated.
 
-When a miss finds no free replay entry of its class, or no cache entry it may allocate, or an untranslated TLP already in its class queue, it joins its class queue marked untranslated. An untranslated TLP at the head of its class queue is looked up again in a cycle when ingress does not use the lookup port, and then parks or proceeds as a hit. While a class queue holds an untranslated TLP, later misses of that class queue untranslated too, so each replay list stays in arrival order. This never stalls ingress and never holds back another class.
+When a miss finds no free replay entry of its class, or no cache entry it may allocate, or an untranslated TLP already in its class queue, it joins its class queue marked untranslated. An untranslated TLP at the head of its class queue is looked up again in a cycle when ingress does not use the lookup port, and then parks or proceeds as a hit. While a class queue holds an untranslated TLP, later misses of that class queue untranslated too, so each replay list stays in arrival order. This never stalls ingress and never holds back another class. The look-up of untranslated heads takes the classes in turn, from the class after the one looked up last, because a non-posted head that cannot park must not keep a completion head from its look-up while non-posted credits wait for completions. A head that hits on its look-up still takes a replay entry of its class, since its header was written untranslated and the translation must be held until egress applies it.
+
+A fill may meet a TLP that waits on its entry. A fill that arrives in the compare cycle of a TLP that finds the entry pending makes that TLP a hit with the fill's data, and a fill that arrives in the translate cycle of a TLP that parks on the entry is written into the new replay entry. Without these bypasses the TLP would wait for a fill that has already passed (:doc:`models`, directed tests 2 and 3). A descriptor commit or map write completes on APB only after every port has taken its invalidate, so that every TLP taken afterwards uses the new contents.
 
 Release
 ^^^^^^^

@@ -1544,6 +1544,18 @@ module ntb_tb;
     set_grants(CLS_P, 1);
     wait_idle(1000, "held posted TLPs");
     expect_walks(PORTS * expected, "the parked posted miss left");
+
+    // a second TLP of a missing key meets the fill in its compare or translate cycle
+    expected = PORTS * expected;
+    for (int gap = 0; gap < 16; gap++) begin
+      key = fresh_key(0);
+      void'(send(0, make_on_key(0, key, 1, 1'b0)));
+      cycles(gap);
+      void'(send(0, make_on_key(0, key, 1, 1'b0)));
+      wait_idle(1000, "two TLPs of one missing key");
+      expected++;
+      expect_walks(expected, $sformatf("two TLPs of one missing key %0d cycles apart", gap));
+    end
   endtask
 
   // R6: descriptor and map rewrites with misses in flight
