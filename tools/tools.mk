@@ -17,3 +17,11 @@ EQUIV_THREADS := 3
 EQUIV := bash tools/eqcheck.sh
 EQUIV_INPUTS := tools/eqcheck.sh tools/eqcheck.yaml.in
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# short simulations: gate-level netlists without timing, the kit's cell models as libraries
+SIM_CHECK_FLAGS := --timescale 1ns/1ps --threads 2 --build-threads 2
+SIM_NETLIST_FLAGS := -nospecify
+SIM_LIBRARY := -v
+SIM_FILES := -f
+SIM_TOP := --top
+SIM_DEFINE := -D
