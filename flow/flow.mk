@@ -32,10 +32,11 @@ define run_stage
 	  > $(@D)/$(or $(6),run).log 2>&1 || { rm -f $@; tail -20 $(@D)/$(or $(6),run).log; exit 1; }
 endef
 
-# $(call stream_gds,DEF,GDS,TOP,CELLS_WITHOUT_LAYOUT)
+# $(call stream_gds,DEF,GDS,TOP,CELLS_WITHOUT_LAYOUT,MORE_LEFS,MORE_GDS)
 define stream_gds
 	$(KLAYOUT) -b -r flow/lib/stream.py -rd def=$(1) -rd gds=$(2) -rd top=$(3) -rd 'empty=$(4)' \
-	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd 'lefs=$(abspath $(PLATFORM_LEFS))' -rd 'cells=$(PLATFORM_GDS)' \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd 'lefs=$(abspath $(PLATFORM_LEFS) $(5))' \
+	  -rd 'cells=$(PLATFORM_GDS) $(6)' \
 	  > $(@D)/stream.log 2>&1 || { rm -f $@; tail -20 $(@D)/stream.log; exit 1; }
 endef
 
@@ -71,15 +72,23 @@ $(NTB_PORT_BUILD)/route/inputs.sha: $(NTB_PORT_BUILD)/clock/inputs.sha flow/ntb_
 $(NTB_PORT_BUILD)/route/ntb_port.odb: $(NTB_PORT_BUILD)/route/inputs.sha | $(NTB_PORT_BUILD)/clock/ntb_port.odb
 	$(call run_stage,flow/ntb_port/route.tcl,$(NTB_PORT_BUILD),,$(NTB_PORT_SDC))
 
-$(NTB_PORT_BUILD)/final/inputs.sha: $(NTB_PORT_BUILD)/route/inputs.sha flow/ntb_port/finish.tcl flow/lib/stream.py FORCE
+# hold repair on the routed database, with the margin that the top needs
+$(NTB_PORT_BUILD)/eco/inputs.sha: $(NTB_PORT_BUILD)/route/inputs.sha flow/ntb_port/eco.tcl FORCE
 	$(stamp)
 
-$(NTB_PORT_BUILD)/final/ntb_port.odb: $(NTB_PORT_BUILD)/final/inputs.sha | $(NTB_PORT_BUILD)/route/ntb_port.odb
+$(NTB_PORT_BUILD)/eco/ntb_port.odb: $(NTB_PORT_BUILD)/eco/inputs.sha | $(NTB_PORT_BUILD)/route/ntb_port.odb
+	$(call run_stage,flow/ntb_port/eco.tcl,$(NTB_PORT_BUILD),,$(NTB_PORT_SDC))
+
+$(NTB_PORT_BUILD)/final/inputs.sha: $(NTB_PORT_BUILD)/eco/inputs.sha flow/ntb_port/finish.tcl flow/lib/stream.py FORCE
+	$(stamp)
+
+$(NTB_PORT_BUILD)/final/ntb_port.odb: $(NTB_PORT_BUILD)/final/inputs.sha | $(NTB_PORT_BUILD)/eco/ntb_port.odb
 	$(call run_stage,flow/ntb_port/finish.tcl,$(NTB_PORT_BUILD),,$(NTB_PORT_SDC))
 	$(call stream_gds,$(@D)/ntb_port.def,$(@D)/ntb_port.gds,ntb_port,fakeram.*)
 
 clock-ntb_port: $(NTB_PORT_BUILD)/clock/ntb_port.odb
 route-ntb_port: $(NTB_PORT_BUILD)/route/ntb_port.odb
+eco-ntb_port: $(NTB_PORT_BUILD)/eco/ntb_port.odb
 final-ntb_port: $(NTB_PORT_BUILD)/final/ntb_port.odb
 
 # floorplan and scan targets on the routed partition
@@ -136,7 +145,8 @@ $(NTB_CLUSTER_BUILD)/floorplan/ntb_cluster.odb: $(NTB_CLUSTER_BUILD)/floorplan/i
 	$(call run_stage,flow/ntb_cluster/floorplan.tcl,$(NTB_CLUSTER_BUILD),$(NTB_CLUSTER_NETLIST),$(NTB_CLUSTER_SDC),\
 	  $(NTB_CLUSTER_ENV))
 
-$(NTB_CLUSTER_BUILD)/place/inputs.sha: $(NTB_CLUSTER_BUILD)/floorplan/inputs.sha flow/ntb_cluster/place.tcl FORCE
+$(NTB_CLUSTER_BUILD)/place/inputs.sha: $(NTB_CLUSTER_BUILD)/floorplan/inputs.sha flow/ntb_cluster/place.tcl \
+    flow/ntb_cluster/scan.tcl FORCE
 	$(stamp)
 
 $(NTB_CLUSTER_BUILD)/place/ntb_cluster.odb: $(NTB_CLUSTER_BUILD)/place/inputs.sha \
@@ -146,6 +156,34 @@ $(NTB_CLUSTER_BUILD)/place/ntb_cluster.odb: $(NTB_CLUSTER_BUILD)/place/inputs.sh
 
 floorplan-ntb_cluster: $(NTB_CLUSTER_BUILD)/floorplan/ntb_cluster.odb
 place-ntb_cluster: $(NTB_CLUSTER_BUILD)/place/ntb_cluster.odb
+
+# clock tree, routing and the final layout, merged with the partition's GDS
+$(NTB_CLUSTER_BUILD)/clock/inputs.sha: $(NTB_CLUSTER_BUILD)/place/inputs.sha flow/ntb_cluster/clock.tcl \
+    $(NTB_PORT_VIEWS)/ntb_port_FF.lib FORCE
+	$(stamp)
+
+$(NTB_CLUSTER_BUILD)/clock/ntb_cluster.odb: $(NTB_CLUSTER_BUILD)/clock/inputs.sha | $(NTB_CLUSTER_BUILD)/place/ntb_cluster.odb
+	$(call run_stage,flow/ntb_cluster/clock.tcl,$(NTB_CLUSTER_BUILD),,$(NTB_CLUSTER_SDC),$(NTB_CLUSTER_ENV))
+
+$(NTB_CLUSTER_BUILD)/route/inputs.sha: $(NTB_CLUSTER_BUILD)/clock/inputs.sha flow/ntb_cluster/route.tcl FORCE
+	$(stamp)
+
+$(NTB_CLUSTER_BUILD)/route/ntb_cluster.odb: $(NTB_CLUSTER_BUILD)/route/inputs.sha | $(NTB_CLUSTER_BUILD)/clock/ntb_cluster.odb
+	$(call run_stage,flow/ntb_cluster/route.tcl,$(NTB_CLUSTER_BUILD),,$(NTB_CLUSTER_SDC),$(NTB_CLUSTER_ENV))
+
+$(NTB_CLUSTER_BUILD)/final/inputs.sha: $(NTB_CLUSTER_BUILD)/route/inputs.sha flow/ntb_cluster/finish.tcl flow/lib/stream.py \
+    $(NTB_PORT_BUILD)/final/inputs.sha FORCE
+	$(stamp)
+
+$(NTB_CLUSTER_BUILD)/final/ntb_cluster.odb: $(NTB_CLUSTER_BUILD)/final/inputs.sha | $(NTB_CLUSTER_BUILD)/route/ntb_cluster.odb \
+    $(NTB_PORT_BUILD)/final/ntb_port.odb
+	$(call run_stage,flow/ntb_cluster/finish.tcl,$(NTB_CLUSTER_BUILD),,$(NTB_CLUSTER_SDC),$(NTB_CLUSTER_ENV))
+	$(call stream_gds,$(@D)/ntb_cluster.def,$(@D)/ntb_cluster.gds,ntb_cluster,fakeram.*,\
+	  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(abspath $(NTB_PORT_VIEWS)/ntb_port.lef),$(NTB_PORT_BUILD)/final/ntb_port.gds)
+
+clock-ntb_cluster: $(NTB_CLUSTER_BUILD)/clock/ntb_cluster.odb
+route-ntb_cluster: $(NTB_CLUSTER_BUILD)/route/ntb_cluster.odb
+final-ntb_cluster: $(NTB_CLUSTER_BUILD)/final/ntb_cluster.odb
 
 # floorplan and scan targets on the placed top
 check-floorplan-ntb_cluster: $(NTB_CLUSTER_BUILD)/place/ntb_cluster.odb
@@ -161,6 +199,7 @@ pictures-ntb_cluster: $(NTB_CLUSTER_BUILD)/place/ntb_cluster.odb
 	  $(OPENROAD) -gui -no_splash flow/picture.tcl > $(NTB_CLUSTER_BUILD)/place/picture.log 2>&1
 
 .PHONY: floorplan-ntb_port place-ntb_port check-floorplan-ntb_port pictures-ntb_port views-ntb_port \
-  clock-ntb_port route-ntb_port final-ntb_port check-routed-ntb_port pictures-route-ntb_port \
-  floorplan-ntb_cluster place-ntb_cluster check-floorplan-ntb_cluster pictures-ntb_cluster FORCE
+  clock-ntb_port route-ntb_port eco-ntb_port final-ntb_port check-routed-ntb_port pictures-route-ntb_port \
+  floorplan-ntb_cluster place-ntb_cluster clock-ntb_cluster route-ntb_cluster final-ntb_cluster \
+  check-floorplan-ntb_cluster pictures-ntb_cluster FORCE
 FORCE:

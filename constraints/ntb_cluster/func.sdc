@@ -73,6 +73,8 @@ set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 
-# The chain outputs carry no functional value while scan_en is low, and no
-# budget applies to them in this mode. The shift mode times them.
-set_false_path -to [get_ports {scan_out[*]}]
+# The chain outputs carry no functional value while scan_en is low. They are
+# timed as west-edge outputs all the same, so that every endpoint has a check.
+set scan_out [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 300 $scan_out
+set_output_delay {*}$core -min 0 $scan_out

@@ -22,15 +22,24 @@ proc write_filtered_sdc {source target patterns} {
 }
 
 # The flow repairs with scan_en and the chain inputs free, so that the shift paths from QN to SI are timed for hold
-# at the functional clock. Sign-off's modes hold them by case analysis.
-proc write_repair_sdc {source target} {
+# at the functional clock. Sign-off's modes hold them by case analysis. The data inputs named in early_inputs (an SDC
+# variable holding the ports, then the one holding their clock) are repaired as if they came 10 ps early, because
+# sign-off's extraction and the top's own drivers read input hold up to 6 ps below the flow's figure.
+proc write_repair_sdc {source target {early_inputs {}}} {
   write_filtered_sdc $source $target \
     {{^set_case_analysis\s+0\s+\[get_ports scan_en\]} {^set_case_analysis\s+0\s+\[get_ports \{scan_in}}
   set scan_in {[get_ports {scan_in[*]}]}
-  write_file_text $target "[read_file_text $target]
+  set text "[read_file_text $target]
 # chain inputs, for hold in shift
 set_input_delay {*}\$core -max 260 $scan_in
 set_input_delay {*}\$core -min 0 $scan_in
 "
+  if {[llength $early_inputs] > 0} {
+    append text "\n# data inputs, repaired with a wider hold margin\n"
+  }
+  foreach {ports clock} $early_inputs {
+    append text "set_input_delay {*}\$$clock -min -10 \$$ports\n"
+  }
+  write_file_text $target $text
   return $target
 }

@@ -59,7 +59,10 @@ set banks [find_macros fakeram_256x128 u_desc_mem.*]
 if {[llength $banks] != 8} {
   error "expected eight descriptor SRAMs, found [llength $banks]"
 }
-set stack_y [expr {$die_height - $north_height - 2 * $ram_height}]
+# As in the partition, the two SRAMs of a stack stand one row apart: abutting, the lower one's top read-data pin lies
+# too near the upper one's M4 obstruction for the router.
+set stack_gap $row_height
+set stack_y [expr {$die_height - $north_height - 2 * $ram_height - $stack_gap}]
 set stacks [list \
   $column_x0 R180 \
   [expr {$column_x0 + $ram_width + $strip}] MX \
@@ -68,7 +71,7 @@ set stacks [list \
 set bank 0
 foreach {x orient} $stacks {
   place_sram [lindex $banks $bank] $x $stack_y $orient
-  place_sram [lindex $banks [expr {$bank + 1}]] $x [expr {$stack_y + $ram_height}] $orient
+  place_sram [lindex $banks [expr {$bank + 1}]] $x [expr {$stack_y + $ram_height + $stack_gap}] $orient
   incr bank 2
 }
 

@@ -11,6 +11,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # a buffer at each port, placed in the channel between the pin and the partition
 buffer_ports
 
+# first placement to order the scan chains
+global_placement -density 0.6
+source [file join [file dirname [info script]] scan.tcl]
+stitch_top_scan_chains 16 8
+
 global_placement -timing_driven -routability_driven -density 0.6
 
 # The fences have placed the APB block and the walker. They go before repair, whose buffers join no fence and would
@@ -33,7 +38,7 @@ check_placement
 check_macros
 check_supplies
 estimate_parasitics -placement
-check_unconstrained 1
+check_unconstrained
 
 save_stage place
 report_stage_timing place

@@ -3,14 +3,23 @@ foreach file [lsort [glob [file join [file dirname [info script]] .. lib *.tcl]]
 }
 
 set_thread_count $::env(FLOW_THREADS)
-read_views {fakeram_256x128 fakeram7_256x32} {ss}
+# stages after the clock tree set corners to {ss ff} before sourcing this file
+if {![info exists corners]} {
+  set corners {ss}
+}
+read_views {fakeram_256x128 fakeram7_256x32} $corners
 
-# the partition by its abstract and its timing view from placement
+# the partition by its abstract and the timing view of each corner
 set partition_views $::env(FLOW_PARTITION_VIEWS)
 read_lef $partition_views/ntb_port.lef
-read_liberty -corner ss $partition_views/ntb_port_SS.lib
+foreach corner $corners {
+  read_liberty -corner $corner $partition_views/ntb_port_[string toupper $corner].lib
+}
 
 # The kit's thinnest cells crowd the pins, DFFHQx4 has no scan twin, and RVT is too slow at SS for repairs to pick.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
 
 set sram_halo 2.0
+
+# ports whose hold the flow repairs with a wider margin, each with its clock's SDC variable
+set early_inputs {ingress_in core egress_in core apb_in apb}

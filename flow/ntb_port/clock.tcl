@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $::env(FLOW_RESULTS)/place/ntb_port.odb
 set_dont_use $dont_use
-set sdc [write_repair_sdc $::env(FLOW_SDC) [stage_dir clock]/repair.sdc]
+set sdc [write_repair_sdc $::env(FLOW_SDC) [stage_dir clock]/repair.sdc $early_inputs]
 read_constraints $sdc
 set_wire_values
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -15,78 +15,13 @@ detailed_placement
 # The tree's upper wires run on M5 and M6, whose resistance is a third of the platform's clock estimate.
 set_wire_rc -clock -layer M5
 
-# Left on clk, an SRAM can end up on a branch of SRAMs alone, clocked apart from its registers. The SRAMs' clock pins
-# are taken off before the tree and hung on it after.
-set block [ord::get_db_block]
-set clock_net [[$block findBTerm clk] getNet]
-set sram_clocks {}
-foreach inst [concat [find_macros fakeram_256x128 *] [find_macros fakeram7_64x256 *]] {
-  set pin [$inst findITerm clk]
-  if {[$pin getNet] ne $clock_net} {
-    error "clock: [$inst getName] is not clocked by clk"
-  }
-  $pin disconnect
-  lappend sram_clocks $pin
-}
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+set sram_clocks [detach_sram_clocks $clock_net {fakeram_256x128 fakeram7_64x256}]
 
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
   BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -sink_clustering_size 24 -sink_clustering_max_diameter 20
 
-# ungated leaf buffers and the nets that feed them
-set leaves {}
-set nets [list $clock_net]
-while {[llength $nets] > 0} {
-  set next {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [[$inst findITerm Y] getNet]
-      lappend next $output
-      foreach load [$output getITerms] {
-        if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
-          lappend leaves [list $net $inst]
-          break
-        }
-      }
-    }
-  }
-  set nets $next
-}
-if {[llength $leaves] == 0} {
-  error "clock: the tree has no ungated leaf buffers"
-}
-
-# Each SRAM gets a leaf buffer of its own, fed by the net that feeds the leaf buffer nearest to it. Its clock pin
-# loads as much as 40 flops, and a buffer of its own keeps that load off its neighbours.
-set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
-set index 0
-foreach pin $sram_clocks {
-  lassign [$pin getAvgXY] found x y
-  set best ""
-  foreach leaf $leaves {
-    lassign $leaf net driver
-    lassign [inst_centre $driver] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  lassign $best branch driver
-  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
-  $buffer setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clknet_sram_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $branch
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  puts "clock: [[$pin getInst] getName] on [$branch getName] beside [$driver getName]"
-  incr index
-}
+hang_sram_clocks $sram_clocks [clock_leaves $clock_net]
 detailed_placement
 
 # port budgets from the mean arrival of the built tree

@@ -9,13 +9,16 @@ proc ordered_ports {patterns} {
   return $names
 }
 
+# The least M3 pin, 38 nm long, gives the top's router no access point inside the partition's obstruction, so M3
+# pins are drawn as long as the M5 ones.
 proc place_pin_row {names y x0 x1 middle} {
   set pitch [expr {($x1 - $x0) / [llength $names]}]
   set index 0
   foreach name $names {
     set layer [expr {($index - $middle) % 2 == 0 ? "M5" : "M3"}]
+    set size [expr {$layer eq "M3" ? {-pin_size {0.018 0.084}} : {}}]
     place_pin -pin_name $name -layer $layer -location [list [expr {$x0 + ($index + 0.5) * $pitch}] $y] \
-      -force_to_die_boundary
+      -force_to_die_boundary {*}$size
     incr index
   }
 }

@@ -14,6 +14,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
 
 set sram_halo 2.0
 
+# ports whose hold the flow repairs with a wider margin, each with its clock's SDC variable
+set early_inputs {ingress_in core egress_in core walker_in core}
+
 # the spine lies between the two data SRAM stacks, less their keep-out
 proc spine_span {} {
   global sram_halo

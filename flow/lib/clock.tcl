@@ -1,0 +1,78 @@
+# Left on the tree, an SRAM can end up on a branch of SRAMs alone, clocked apart from its registers. The SRAMs'
+# clock pins are taken off before the tree and hung on it after.
+proc detach_sram_clocks {net masters} {
+  set pins {}
+  foreach master $masters {
+    foreach inst [find_macros $master *] {
+      set pin [$inst findITerm clk]
+      if {[$pin getNet] ne $net} {
+        error "clock: [$inst getName] is not clocked by [$net getName]"
+      }
+      $pin disconnect
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# ungated leaf buffers of the tree below a net, each with the net that feeds it
+proc clock_leaves {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        lappend next $output
+        foreach load [$output getITerms] {
+          if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+            lappend leaves [list $net $inst]
+            break
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  if {[llength $leaves] == 0} {
+    error "clock: the tree below [$root getName] has no ungated leaf buffers"
+  }
+  return $leaves
+}
+
+# Each SRAM gets a leaf buffer of its own, fed by the net that feeds the leaf buffer nearest to it. Its clock pin
+# loads as much as 40 flops, and a buffer of its own keeps that load off its neighbours.
+proc hang_sram_clocks {pins leaves} {
+  set block [ord::get_db_block]
+  set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+  set index 0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf net driver
+      lassign [inst_centre $driver] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    lassign $best branch driver
+    set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
+    $buffer setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    puts "clock: [[$pin getInst] getName] on [$branch getName] beside [$driver getName]"
+    incr index
+  }
+}

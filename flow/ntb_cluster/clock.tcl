@@ -1,0 +1,87 @@
+set corners {ss ff}
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $::env(FLOW_RESULTS)/place/ntb_cluster.odb
+set_dont_use $dont_use
+set sdc [write_repair_sdc $::env(FLOW_SDC) [stage_dir clock]/repair.sdc $early_inputs]
+read_constraints $sdc
+set_wire_values
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+
+# The core clock enters at the south-west corner. Its trunk runs east along the middle of the south channel to a tap
+# under the column, with a buffer every 60 um at most, and the tree is built below the tap. The trunk is left out of
+# the tree builder's balancing by dont_touch, and its delay counts for every sink alike.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+set west_box [[$block findInst u_port1] getBBox]
+set east_box [[$block findInst u_port2] getBBox]
+set tap_x [expr {([$west_box xMax] + [$east_box xMin]) / 2}]
+set trunk_y [expr {[$west_box yMin] / 2}]
+lassign [[lindex [$block getBTerms] [lsearch [lmap bterm [$block getBTerms] {$bterm getName}] clk]] getFirstPinLocation] \
+  found pin_x pin_y
+set segments [expr {int(ceil(double($tap_x - $pin_x) / (60 * $dbu)))}]
+set trunk_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set sinks [lmap iterm [$clock_net getITerms] {set iterm}]
+set net $clock_net
+for {set index 0} {$index <= $segments} {incr index} {
+  set buffer [odb::dbInst_create $block $trunk_buffer clkbuf_trunk_$index]
+  set x [expr {$pin_x + $index * ($tap_x - $pin_x) / $segments - [$trunk_buffer getWidth] / 2}]
+  $buffer setLocation [expr {max(0, $x)}] $trunk_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block [expr {$index < $segments ? "clknet_trunk_$index" : "clknet_tap"}]]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  lappend trunk $buffer
+}
+set tap_net $net
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $tap_net
+}
+detailed_placement
+foreach buffer $trunk {
+  $buffer setPlacementStatus FIRM
+  set_dont_touch [$buffer getName]
+}
+puts "clock: trunk of [llength $trunk] buffers from the clock pin to the tap at [expr {$tap_x / double($dbu)}] um"
+
+# The SRAMs stay on the tree. Hung on leaf buffers after it, as in the partition, the upper SRAMs of the stacks came
+# 30 to 45 ps after the column's flops, because their clock pins lie far from any leaf.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+  BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -sink_clustering_size 24 -sink_clustering_max_diameter 20
+
+detailed_placement
+
+# port budgets from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_constraints $sdc
+estimate_parasitics -placement
+report_clock_latency -digits 1 > [stage_dir clock]/tree_latency.rpt
+report_stage_timing clock tree
+report_worst_slack -min -digits 1 >> [stage_dir clock]/tree_timing.rpt
+
+repair_design
+repair_timing -setup -setup_margin 10
+
+# hold, padded with the kit's delay cells
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 12
+repair_design
+repair_timing -hold -hold_margin 12
+detailed_placement
+check_placement
+
+global_connect
+check_supplies
+estimate_parasitics -placement
+save_stage clock
+report_stage_timing clock
+report_worst_slack -min -digits 1 >> [stage_dir clock]/timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_dir clock]/limits.rpt
+file delete [stage_dir clock]/latency.rpt
+foreach corner $corners {
+  report_clock_latency -scenes $corner -digits 1 >> [stage_dir clock]/latency.rpt
+}

@@ -1,0 +1,137 @@
+# The top's chains. The apb_pclk domain's flops form the last chain alone. The other chains each start with a run of
+# the top's core flops and then pass through two or three of the partitions' chains, so that no chain crosses a
+# clock domain and none needs a lockup latch. Both ends of every chain lie on the west edge.
+
+proc clock_port_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [net_driver $net]
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "scan: the clock of [[$iterm getInst] getName] comes from [$inst getName] ($master)"
+    }
+  }
+  error "scan: [[$iterm getInst] getName] has no clock"
+}
+
+# Flops of a chain run from south to north and back again in strips of about ten microns, west to east.
+proc snake_order {flops} {
+  set strip_width [expr {10 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set ordered {}
+  set strips {}
+  foreach entry $flops {
+    dict lappend strips [expr {[lindex $entry 1] / $strip_width}] $entry
+  }
+  set north 1
+  foreach strip [lsort -integer [dict keys $strips]] {
+    set members [dict get $strips $strip]
+    set members [lsort -integer -index 2 $members]
+    if {!$north} {
+      set members [lreverse $members]
+    }
+    lappend ordered {*}$members
+    set north [expr {!$north}]
+  }
+  return [lmap entry $ordered {lindex $entry 0}]
+}
+
+proc connect_scan_input {iterm net} {
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  if {$old eq "NULL" || [llength [$old getITerms]] != 1 || [llength [$old getBTerms]] != 0} {
+    return
+  }
+  set tie [[lindex [$old getITerms] 0] getInst]
+  if {[string match TIE* [[$tie getMaster] getName]]} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $old
+  }
+}
+
+proc stitch_top_scan_chains {chains partition_chains} {
+  set block [ord::get_db_block]
+  set core {}
+  set apb {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set entry [list $inst {*}[inst_centre $inst]]
+    switch [clock_port_of [$inst findITerm CLK]] {
+      clk { lappend core $entry }
+      apb_pclk { lappend apb $entry }
+      default { error "scan: [$inst getName] is clocked by neither clk nor apb_pclk" }
+    }
+  }
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ntb_port"} {
+      lappend partitions [$inst getName]
+    }
+  }
+  set segments {}
+  foreach name [lsort -dictionary $partitions] {
+    for {set chain 0} {$chain < $partition_chains} {incr chain} {
+      lappend segments [list [$block findInst $name] $chain]
+    }
+  }
+
+  # core chains: the partitions' chains are dealt out in order, and chains with fewer of them take more top flops
+  set core_chains [expr {$chains - 1}]
+  set counts {}
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    lappend counts [expr {($chain + 1) * [llength $segments] / $core_chains - $chain * [llength $segments] / $core_chains}]
+  }
+  set fewest [tcl::mathfunc::min {*}$counts]
+  set light [llength [lsearch -all $counts $fewest]]
+  set core [snake_order $core]
+  set taken 0
+  set light_seen 0
+  set first_segment 0
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set count [lindex $counts $chain]
+    set flops {}
+    if {$count == $fewest} {
+      incr light_seen
+      set end [expr {$light_seen * [llength $core] / $light}]
+      set flops [lrange $core $taken [expr {$end - 1}]]
+      set taken $end
+    }
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach flop $flops {
+      connect_scan_input [$flop findITerm SI] $net
+      set net [output_net $flop QN]
+    }
+    set passed {}
+    foreach segment [lrange $segments $first_segment [expr {$first_segment + $count - 1}]] {
+      lassign $segment partition index
+      connect_scan_input [$partition findITerm "scan_in\[$index\]"] $net
+      set net [output_net $partition "scan_out\[$index\]"]
+      lappend passed "[$partition getName]\[$index\]"
+    }
+    incr first_segment $count
+    drive_scan_out "scan_out\[$chain\]" $net
+    puts "scan: chain $chain holds [llength $flops] top flops and the partition chains $passed"
+  }
+  if {$taken != [llength $core] || $first_segment != [llength $segments]} {
+    error "scan: $taken of [llength $core] core flops and $first_segment of [llength $segments] partition chains stitched"
+  }
+
+  set chain $core_chains
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach flop [snake_order $apb] {
+    connect_scan_input [$flop findITerm SI] $net
+    set net [output_net $flop QN]
+  }
+  drive_scan_out "scan_out\[$chain\]" $net
+  puts "scan: chain $chain holds the [llength $apb] flops of apb_pclk"
+}
