@@ -6,6 +6,7 @@ include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk
 -include tests/cycle_match/cycle_match.mk
+-include tests/scan/scan.mk
 
 LEVELS := ntb_port ntb_cluster
 SIGNOFF := signoff
