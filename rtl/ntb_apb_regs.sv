@@ -186,8 +186,16 @@ module ntb_apb_regs
     assign staging[32 * w +: 32] = word;
   end
 
+  // The checks start once a reset has acted, because a random power-up state proves nothing. Only the
+  // assertions read this flag.
+  logic checks_on = 1'b0;
   always_ff @(posedge apb_pclk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge apb_pclk) begin
+    if (checks_on && rst_n) begin
       assert (!(ack_sync && err_sync));
     end
   end

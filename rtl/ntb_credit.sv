@@ -92,8 +92,16 @@ module ntb_credit
     end
   end
 
+  // The checks start once a reset has acted, because a random power-up state proves nothing. Only the
+  // assertions read this flag.
+  logic checks_on = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       for (int c = 0; c < 3; c++) begin
         assert (!release_take[c] || (credit_hdr[c] != '0 && credit_data[c] >= CRD_DATA_W'(release_from_replay[c]
                                                                                      ? replay_credits[c]

@@ -132,8 +132,16 @@ module ntb_data_buf
     end
   end
 
+  // The checks start once a reset has acted, because a random power-up state proves nothing. Only the
+  // assertions read this flag.
+  logic checks_on = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       for (int h = 0; h < 2; h++)
         assert (!(stage_load[h] && stage_valid[h] && !stage_write[h]))
           else $error("data staging of half %0d overwritten before its write", h);

@@ -379,8 +379,16 @@ module ntb_egress
   assign done_credits = current_credits;
   assign done_slot    = current_slot;
 
+  // The checks start once a reset has acted, because a random power-up state proves nothing. Only the
+  // assertions read this flag.
+  logic checks_on = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(release_valid && command_count == 2'd2))
         else $error("release into a full egress queue");
       assert (!(data_read_valid && !phase_odd))

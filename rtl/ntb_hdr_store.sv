@@ -52,8 +52,16 @@ module ntb_hdr_store
     .rdata (read_data)
   );
 
+  // The checks start once a reset has acted, because a random power-up state proves nothing. Only the
+  // assertions read this flag.
+  logic checks_on = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(write_valid && !phase_odd))
         else $error("header write in a read phase");
     end

@@ -400,8 +400,16 @@ module ntb_ing_parse
     end
   end
 
+  // The checks start once a reset has acted, because a random power-up state proves nothing. Only the
+  // assertions read this flag.
+  logic checks_on = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(taken && in_stuck))
         else $error("ingress beat taken over a waiting header");
       assert (!(queue_load && in_cls == CLS_NP && np_free == '0))

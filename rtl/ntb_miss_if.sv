@@ -122,8 +122,16 @@ module ntb_miss_if
     end
   end
 
+  // The checks start once a reset has acted, because a random power-up state proves nothing. Only the
+  // assertions read this flag.
+  logic checks_on = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(credit_port && credits == 2'd2 && !send))
         else $error("request credit beyond two");
     end

@@ -682,9 +682,17 @@ module ntb_order_lists
     end
   end
 
+  // The checks start once a reset has acted, because a random power-up state proves nothing. Only the
+  // assertions read this flag.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   // list invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on && rst_n) begin
       assert (!(push_valid && move_valid))
         else $error("arrival and move in one cycle");
       for (int c = 0; c < 3; c++) begin

@@ -262,8 +262,16 @@ module ntb_release
     end
   end
 
+  // The checks start once a reset has acted, because a random power-up state proves nothing. Only the
+  // assertions read this flag.
+  logic checks_on = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n && release_valid) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n && release_valid) begin
       for (int c = 0; c < 3; c++)
         if (pick == 2'(c))
           assert (credit_hdr[c] != '0 && credit_data[c] >= CRD_DATA_W'(release_credits))
@@ -273,7 +281,7 @@ module ntb_release
 
   // every flag equals the compare that it replaces, wherever its head is held
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on && rst_n) begin
       assert (!class_valid[CLS_P] || p_class_in_order == (class_pseq[CLS_P] == p_dep))
         else $error("order flag of the posted head differs from its compare");
       assert (!replay_valid[CLS_P] || p_replay_in_order == (replay_pseq[CLS_P] == p_dep))

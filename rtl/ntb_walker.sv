@@ -420,9 +420,17 @@ module ntb_walker
   // a read completes with its data, a write once its invalidate is out
   assign op_done = (s2_valid && s2_apb && !s2_write) || (|fill_valid && fill_inval);
 
+  // The checks start once a reset has acted, because a random power-up state proves nothing. Only the
+  // assertions read this flag.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   // a write needs an empty repeat buffer, and every ordinary walk goes out alone
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on && rst_n) begin
       assert (!(grant_apb && repeat_any));
       assert (!(grant_apb && ($past(grant_apb, 1) || $past(grant_apb, 2) || $past(grant_apb, 3))));
     end

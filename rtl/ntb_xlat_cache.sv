@@ -207,9 +207,17 @@ module ntb_xlat_cache
     end
   end
 
+  // The checks start once a reset has acted, because a random power-up state proves nothing. Only the
+  // assertions read this flag.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   // at most one entry holds a key
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on && rst_n) begin
       assert ($onehot0(match))
         else $error("several cache entries match one key");
       assert (!lookup_valid || !(match_filling != '0 && match_ready != '0))
