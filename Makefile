@@ -7,6 +7,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tests/cycle_match/cycle_match.mk
 -include tests/scan/scan.mk
+-include tests/checks/checks.mk
 
 LEVELS := ntb_port ntb_cluster
 SIGNOFF := signoff
@@ -75,6 +76,25 @@ ci-signoff: $(LEVELS:%=ci-signoff-%)
 
 $(LEVELS:%=ci-signoff-%): ci-signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) --out build/$*/ci-signoff
+
+# Sign-off of both levels from their rebuilt layouts, then the project's own checks. Every step runs, also after a
+# failure, and the result counts them. It runs outside CI.
+SIGNOFF_STEPS := views-ntb_port final-ntb_cluster $(LEVELS:%=signoff-%) scan-checks own-checks
+
+.PHONY: signoff $(LEVELS:%=signoff-%)
+signoff:
+	@passed=0; failed=0; missed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; echo "== $$step FAILED"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed:$$missed"; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+$(LEVELS:%=signoff-%): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --record --out build/$*/signoff
 
 # CI runs every step, also after a failure, and counts the results
 FLOORPLAN_CHECK ?= check-floorplan-ntb_port check-floorplan-ntb_cluster

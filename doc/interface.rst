@@ -402,7 +402,7 @@ In functional mode ``scan_en`` and ``test_mode`` are low.
 APB registers
 -------------
 
-The APB port is an APB3 completer on ``apb_pclk`` with ``apb_paddr[11:0]`` and 32-bit data. An access to an address that the table does not list completes with ``apb_pslverr`` high and no effect.
+The APB port is an APB3 completer on ``apb_pclk`` with ``apb_paddr[11:0]`` and 32-bit data. An access starts when ``apb_psel`` is seen in its setup phase, and ``apb_penable`` is not read: ``apb_pready`` is registered, so it cannot rise before the access phase. An access to an address that the table does not list completes with ``apb_pslverr`` high and no effect.
 
 .. list-table::
    :header-rows: 1

@@ -121,11 +121,16 @@ lef = "build/ntb_port/views/ntb_port.lef"
 gds = "build/ntb_port/final/ntb_port.gds"
 lib = { SS = "build/ntb_port/views/ntb_port_SS.lib", TT = "build/ntb_port/views/ntb_port_TT.lib", FF = "build/ntb_port/views/ntb_port_FF.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "an access starts when apb_psel is seen in the setup phase; apb_pready is registered, so it rises no earlier than the access phase, and apb_penable adds nothing that the completer needs (doc/interface.rst, APB registers)"
+
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "ntb_port/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after global placement, and the RTL holds scan_out low"
+reason = "the chains are stitched after global placement, through the partitions' chains, and the RTL holds scan_out and the partitions' scan_in low; with scan_en low no partition register reads its scan_in (its own equiv check)"
 
 [[crossing]]
 scheme = "reset"

@@ -75,6 +75,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 
 # The chain outputs carry no functional value while scan_en is low. They are
 # timed as west-edge outputs all the same, so that every endpoint has a check.
-set scan_out [get_ports {scan_out[*]}]
-set_output_delay {*}$core -max 300 $scan_out
-set_output_delay {*}$core -min 0 $scan_out
+# The layout puts the apb_pclk flops on chain 15 alone.
+set core_scan_out [get_ports {scan_out[*]}]
+set apb_scan_out [get_ports {scan_out[15]}]
+set core_scan_out [delete_from_list $core_scan_out $apb_scan_out]
+set_output_delay {*}$core -max 300 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_output_delay {*}$apb -max 4000 $apb_scan_out
+set_output_delay {*}$apb -min 0 $apb_scan_out

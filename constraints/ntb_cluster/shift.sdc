@@ -28,9 +28,9 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival apb_pclk]
 
-# tester ports of each domain
-set apb_in [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+# tester ports of each domain; the layout puts the apb_pclk flops on chain 15
+set apb_in [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[15]}]
+set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[15]}]
 set core_in [delete_from_list [all_inputs -no_clocks] $apb_in]
 set core_out [delete_from_list [all_outputs] $apb_out]
 set_input_delay {*}$core -max 4000 $core_in
