@@ -69,7 +69,7 @@ $(LEVELS:%=early-%): early-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(EARLY_DESIGN_$*) --out build/$*/early
 
 # sign-off groups that CI runs on every landing
-CI_SIGNOFF_CHECKS := lock,design,bench,mutants
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci-signoff $(LEVELS:%=ci-signoff-%)
 ci-signoff: $(LEVELS:%=ci-signoff-%)
@@ -98,8 +98,9 @@ $(LEVELS:%=signoff-%): signoff-%:
 
 # CI runs every step, also after a failure, and counts the results
 FLOORPLAN_CHECK ?= check-floorplan-ntb_port check-floorplan-ntb_cluster
-CI_STEPS := $(LEVELS:%=ci-signoff-%) cycle-match $(LEVELS:%=synth-%) place-ntb_port equiv-ntb_port place-ntb_cluster views-ntb_port \
-	$(LEVELS:%=early-%) $(FLOORPLAN_CHECK)
+CI_STEPS := $(LEVELS:%=ci-signoff-%) cycle-match $(LEVELS:%=synth-%) place-ntb_port equiv-ntb_port views-ntb_port \
+	final-ntb_cluster check-bump-sources $(LEVELS:%=early-%) $(FLOORPLAN_CHECK) check-routed-ntb_port scan-checks \
+	scan-shift-selftest scan-shift-selftest-ntb_cluster reset-sim-selftest
 
 .PHONY: ci
 ci:

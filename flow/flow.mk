@@ -185,6 +185,10 @@ clock-ntb_cluster: $(NTB_CLUSTER_BUILD)/clock/ntb_cluster.odb
 route-ntb_cluster: $(NTB_CLUSTER_BUILD)/route/ntb_cluster.odb
 final-ntb_cluster: $(NTB_CLUSTER_BUILD)/final/ntb_cluster.odb
 
+# The top's sign-off configuration carries the bump points that the floorplan writes.
+check-bump-sources: $(NTB_CLUSTER_BUILD)/floorplan/ntb_cluster.odb
+	python3 flow/ntb_cluster/bump_sources.py $(NTB_CLUSTER_BUILD)/floorplan/bump_sources.toml signoff/ntb_cluster.toml --check
+
 # floorplan and scan targets on the placed top
 check-floorplan-ntb_cluster: $(NTB_CLUSTER_BUILD)/place/ntb_cluster.odb
 	CHECK_DEF=$(NTB_CLUSTER_BUILD)/place/ntb_cluster.def CHECK_PARTITION_LEF=$(NTB_PORT_VIEWS)/ntb_port.lef \
@@ -201,5 +205,5 @@ pictures-ntb_cluster: $(NTB_CLUSTER_BUILD)/place/ntb_cluster.odb
 .PHONY: floorplan-ntb_port place-ntb_port check-floorplan-ntb_port pictures-ntb_port views-ntb_port \
   clock-ntb_port route-ntb_port eco-ntb_port final-ntb_port check-routed-ntb_port pictures-route-ntb_port \
   floorplan-ntb_cluster place-ntb_cluster clock-ntb_cluster route-ntb_cluster final-ntb_cluster \
-  check-floorplan-ntb_cluster pictures-ntb_cluster FORCE
+  check-floorplan-ntb_cluster check-bump-sources pictures-ntb_cluster FORCE
 FORCE:

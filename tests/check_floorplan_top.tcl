@@ -176,9 +176,11 @@ foreach x $stack_x {
       lappend stack_detail "[$inst getName] [$inst getOrient] pins [pin_side $inst]"
     }
   }
-  if {[llength $members] != 2 || abs(($sy1 - $sy0) - $height) > 0.001} {
+  # the two SRAMs of a stack stand one row apart, at least, on their placement grid
+  set gap [expr {$sy1 - $sy0 - $height}]
+  if {[llength $members] != 2 || $gap < 0.27 - 0.001 || $gap >= 0.54} {
     set stack_ok 0
-    lappend stack_detail "stack at $x holds [llength $members] SRAMs, not abutted"
+    lappend stack_detail "stack at $x holds [llength $members] SRAMs, not one row apart"
   }
   incr index
 }

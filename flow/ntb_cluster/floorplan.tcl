@@ -21,9 +21,11 @@ set partition_pitch [expr {ceil(($partition_width + $channel_min) / $grid) * $gr
 set channel [expr {$partition_pitch - $partition_width}]
 
 # Both strips have an odd count of rows, as the partition has, so that the die's edges carry the same rails as the
-# partition's edges and the straps end alike beside the pins.
+# partition's edges and the straps end alike beside the pins. The north strip's 33 rows keep the last M6 strap,
+# where the M5 straps end, 0.6 um below the north edge: at 31 rows it lay at the edge, and 28 egress and credit
+# pins had to move off their partition pins' tracks.
 set south_height [expr {89 * $row_height}]
-set north_height [expr {31 * $row_height}]
+set north_height [expr {33 * $row_height}]
 
 set ram [[ord::get_db] findMaster fakeram_256x128]
 set ram_width [expr {[$ram getWidth] / double($dbu)}]
