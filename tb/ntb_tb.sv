@@ -562,10 +562,12 @@ module ntb_tb;
   end
 
   // Toggling data is shifted into every chain while both resets hold. The outputs are judged
-  // again once the flops have been reset.
+  // again once the flops have been reset. In a stitched netlist the shift also toggles the
+  // partitions' reset flops, so the design's assertions are off until the reset has acted again.
   task automatic scan_shift(int length);
     scan_hold = 1'b1;
     @(negedge clk);
+    $assertoff;
     scan_en = 1'b1;
     repeat (length) begin
       scan_in = ~scan_in;
@@ -574,6 +576,7 @@ module ntb_tb;
     scan_en = 1'b0;
     scan_in = '0;
     cycles(8);
+    $asserton;
     scan_hold = 1'b0;
     scan_shifted = 1'b1;
   endtask
