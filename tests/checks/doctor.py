@@ -1,0 +1,191 @@
+import argparse
+import csv
+import os
+import re
+import shutil
+import sys
+
+import layout
+
+
+def fail(message):
+    print(f"doctor: {message}")
+    sys.exit(1)
+
+
+def replace_text(arguments):
+    with open(arguments.source) as text:
+        content = text.read()
+    if arguments.old not in content:
+        fail(f"'{arguments.old}' is not in {arguments.source}")
+    with open(arguments.target, "w") as text:
+        text.write(content.replace(arguments.old, arguments.new, 1) + arguments.append)
+
+
+def spef_head(arguments):
+    # keeps the header, the name map and the ports, then the first share of the nets
+    with open(arguments.source) as text:
+        lines = text.readlines()
+    starts = [index for index, line in enumerate(lines) if line.startswith("*D_NET ")]
+    if len(starts) < 2:
+        fail(f"{arguments.source} has too few nets")
+    cut = starts[int(len(starts) * arguments.share)]
+    with open(arguments.target, "w") as text:
+        text.writelines(lines[:cut])
+    print(f"kept {int(len(starts) * arguments.share)} of {len(starts)} nets")
+
+
+def edit_components(source, target, edit):
+    inside = False
+    changed = 0
+    with open(source) as text, open(target, "w") as output:
+        for line in text:
+            words = line.split()
+            if words[:1] == ["COMPONENTS"]:
+                inside = True
+            elif words[:2] == ["END", "COMPONENTS"]:
+                inside = False
+            elif inside and words[:1] == ["-"]:
+                new = edit(line, words)
+                if new != line:
+                    changed += 1
+                    line = new
+            output.write(line)
+    if not changed:
+        fail(f"no component of {source} was changed")
+    print(f"changed {changed} components")
+
+
+def def_masters(arguments):
+    masters, _ = layout.read_lef(layout.KIT_CELL_LEFS)
+    pattern = re.compile(arguments.match)
+    seen = [0]
+
+    def edit(line, words):
+        master = words[2]
+        new = pattern.sub(arguments.replace, master)
+        if new == master or new not in masters:
+            return line
+        seen[0] += 1
+        if seen[0] % arguments.every:
+            return line
+        return line.replace(f" {master} ", f" {new} ", 1)
+
+    edit_components(arguments.source, arguments.target, edit)
+
+
+def def_move(arguments):
+    def edit(line, words):
+        if words[1] != arguments.component:
+            return line
+        match = re.search(r"\( (-?\d+) (-?\d+) \)", line)
+        x = int(match.group(1)) + int(arguments.dx * 1000)
+        return line[:match.start()] + f"( {x} {match.group(2)} )" + line[match.end():]
+
+    edit_components(arguments.source, arguments.target, edit)
+
+
+def def_drop(arguments):
+    dropped = [False]
+
+    def edit(line, words):
+        if dropped[0]:
+            return line
+        dropped[0] = True
+        return ""
+
+    edit_components(arguments.source, arguments.target, edit)
+
+
+def voltages(arguments):
+    os.makedirs(arguments.target, exist_ok=True)
+    for rail in ("VDD", "VSS"):
+        source = os.path.join(arguments.source, f"{rail}.voltage.csv")
+        target = os.path.join(arguments.target, f"{rail}.voltage.csv")
+        if rail != arguments.rail:
+            shutil.copyfile(source, target)
+            continue
+        with open(source, newline="") as text:
+            rows = list(csv.reader(text))
+        if len(rows) < 2:
+            fail(f"{source} holds no node")
+        rows[1][5] = arguments.voltage
+        with open(target, "w", newline="") as text:
+            csv.writer(text, lineterminator="\n").writerows(rows)
+
+
+def arrivals(arguments):
+    # Squeezes the real arrivals into a 40 ps window around 300 ps, then moves the sinks that match.
+    with open(arguments.source, newline="") as text:
+        rows = list(csv.reader(text, delimiter="\t"))
+    header, body = rows[0], rows[1:]
+    middles = [(float(row[4]) + float(row[5])) / 2 for row in body]
+    low, high = min(middles), max(middles)
+    scale = 40.0 / (high - low) if high > low else 0.0
+    pattern = re.compile(arguments.match) if arguments.match else None
+    moved = 0
+    for row, middle in zip(body, middles):
+        arrival = 300.0 + (middle - low) * scale
+        if pattern and pattern.search(row[0]):
+            arrival += arguments.shift
+            moved += 1
+        row[4], row[5] = f"{arrival - 10:.3f}", f"{arrival + 10:.3f}"
+    if pattern and not moved:
+        fail(f"no sink matches {arguments.match}")
+    with open(arguments.target, "w", newline="") as text:
+        csv.writer(text, delimiter="\t", lineterminator="\n").writerows([header] + body)
+
+
+parser = argparse.ArgumentParser(description="doctored copies of the checks' inputs")
+commands = parser.add_subparsers(required=True)
+
+command = commands.add_parser("replace")
+command.add_argument("source")
+command.add_argument("target")
+command.add_argument("old")
+command.add_argument("new")
+command.add_argument("--append", default="")
+command.set_defaults(run=replace_text)
+
+command = commands.add_parser("spef-head")
+command.add_argument("source")
+command.add_argument("target")
+command.add_argument("--share", type=float, default=0.5)
+command.set_defaults(run=spef_head)
+
+command = commands.add_parser("def-masters")
+command.add_argument("source")
+command.add_argument("target")
+command.add_argument("match")
+command.add_argument("replace")
+command.add_argument("--every", type=int, default=1)
+command.set_defaults(run=def_masters)
+
+command = commands.add_parser("def-move")
+command.add_argument("source")
+command.add_argument("target")
+command.add_argument("component")
+command.add_argument("dx", type=float)
+command.set_defaults(run=def_move)
+
+command = commands.add_parser("def-drop")
+command.add_argument("source")
+command.add_argument("target")
+command.set_defaults(run=def_drop)
+
+command = commands.add_parser("voltages")
+command.add_argument("source")
+command.add_argument("target")
+command.add_argument("rail")
+command.add_argument("voltage")
+command.set_defaults(run=voltages)
+
+command = commands.add_parser("arrivals")
+command.add_argument("source")
+command.add_argument("target")
+command.add_argument("--match", default="")
+command.add_argument("--shift", type=float, default=0.0)
+command.set_defaults(run=arrivals)
+
+arguments = parser.parse_args()
+arguments.run(arguments)

@@ -1,0 +1,97 @@
+set -u
+
+for setting in "$@"; do
+  declare "$setting"
+done
+
+cases=0
+missed=""
+here=$CHECKS_SELFTEST
+
+doctor() {
+  $DOCTOR "$@" >> $here/doctor.log 2>&1 || { echo "doctor $1 $3: failed, see $here/doctor.log"; missed="$missed doctor-$1"; }
+}
+
+# expect NAME PATTERN TARGET [OVERRIDES]: the target must fail and print a line that matches PATTERN
+expect() {
+  local name=$1 pattern=$2
+  shift 2
+  cases=$((cases + 1))
+  if $MAKE "$@" CHECKS_BUILD=$here/$name > $here/$name.log 2>&1; then
+    echo "$name: not caught, $1 passed"
+    missed="$missed $name"
+  elif grep -q -E -e "$pattern" $here/$name.log; then
+    echo "$name: caught, $(grep -m 1 -E -e "$pattern" $here/$name.log | cut -c 1-150)"
+  else
+    echo "$name: failed without a line like '$pattern', see $here/$name.log"
+    missed="$missed $name"
+  fi
+}
+
+# control NAME TARGET [OVERRIDES]: the target must pass
+control() {
+  local name=$1
+  shift
+  cases=$((cases + 1))
+  if $MAKE "$@" CHECKS_BUILD=$here/$name > $here/$name.log 2>&1; then
+    echo "$name: passes, as it should"
+  else
+    echo "$name: fails on an input that meets every limit, see $here/$name.log"
+    missed="$missed $name"
+  fi
+}
+
+# flat timing
+mkdir -p $here/sdc-period $here/sdc-hold
+doctor replace $SDC_DIR/func.sdc $here/sdc-period/func.sdc "period 888.8" "period 500"
+doctor replace $SDC_DIR/func.sdc $here/sdc-hold/func.sdc "uncertainty -hold 10" "uncertainty -hold 400"
+doctor spef-head $PARTITION_SPEF $here/half.spef --share 0.5
+expect flat-period "^FAIL setup func SS" check-flat-timing CHECKS_MODES=func CHECKS_SDC_DIR=$here/sdc-period
+expect flat-hold "^FAIL hold func FF" check-flat-timing CHECKS_MODES=func CHECKS_SDC_DIR=$here/sdc-hold
+expect flat-half-spef "^FAIL parasitics func: .*without parasitics: [1-9][0-9]* in partitions" check-flat-timing CHECKS_MODES=func \
+  CHECKS_PARTITION_SPEF=$here/half.spef
+expect flat-no-spef "FAIL flat timing of func" check-flat-timing CHECKS_MODES=func \
+  CHECKS_PARTITION_SPEF=$here/missing.spef
+
+# clock tree, on the real sinks squeezed into a window that meets every limit
+arrivals=$here/flat-period/flat/func/clock_arrivals.tsv
+doctor arrivals $arrivals $here/good.tsv
+doctor arrivals $arrivals $here/late-partition.tsv --match '^u_port3/' --shift 120
+doctor arrivals $arrivals $here/late-all.tsv --match '.' --shift 300
+control clock-good check-clock-tree CHECKS_ARRIVALS=$here/good.tsv
+expect clock-late-partition "^FAIL window SS" check-clock-tree CHECKS_ARRIVALS=$here/late-partition.tsv
+expect clock-late-all "^FAIL insertion SS" check-clock-tree CHECKS_ARRIVALS=$here/late-all.tsv
+expect clock-no-table "^FAIL clock_tree: cannot run" check-clock-tree CHECKS_ARRIVALS=$here/missing.tsv
+
+# SLVT share
+doctor def-masters $PARTITION_DEF $here/slvt.def '_ASAP7_75t_[RL]$' '_ASAP7_75t_SL' --every 2
+doctor def-drop $PARTITION_DEF $here/short.def
+expect slvt-half "^FAIL slvt partition ntb_port" check-slvt CHECKS_PARTITION_DEF=$here/slvt.def
+expect slvt-short-def "^FAIL slvt_share: cannot run: .*COMPONENTS declares" check-slvt CHECKS_PARTITION_DEF=$here/short.def
+
+# utilization
+doctor def-masters $PARTITION_DEF $here/filled.def '^FILLER_' 'TAPCELL_'
+doctor replace $PARTITION_DEF $here/no-die.def "DIEAREA" "DIEAREA_GONE"
+expect utilization-taps "^FAIL utilization: " check-utilization CHECKS_PARTITION_DEF=$here/filled.def
+expect utilization-no-die "^FAIL utilization: cannot run: .*no DIEAREA" check-utilization \
+  CHECKS_PARTITION_DEF=$here/no-die.def
+
+# channels
+doctor def-move $TOP_DEF $here/wide.def u_port3 20
+doctor def-move $TOP_DEF $here/overlap.def u_port1 -2
+expect channels-wide "^FAIL channel u_port2-u_port3" check-channels CHECKS_TOP_DEF=$here/wide.def
+expect channels-overlap "^FAIL channel u_port0-u_port1: .*overlap" check-channels CHECKS_TOP_DEF=$here/overlap.def
+
+# IR drop, with the partition's files standing in for the top's
+doctor voltages $PARTITION_IR $here/ir-drop VDD 0.600
+doctor voltages $PARTITION_IR $here/ir-garbled VSS 0.0x1
+expect ir-drop "^FAIL ir VDD" check-ir CHECKS_PARTITION_IR=$here/ir-drop CHECKS_TOP_IR=$PARTITION_IR
+expect ir-garbled "^FAIL ir_sum: cannot run: .*unreadable number" check-ir CHECKS_PARTITION_IR=$here/ir-garbled \
+  CHECKS_TOP_IR=$PARTITION_IR
+expect ir-no-top "^FAIL ir_sum: cannot run: .*missing/VDD.voltage.csv" check-ir CHECKS_TOP_IR=$here/missing
+
+if [ -n "$missed" ]; then
+  echo "checks-selftest: FAIL,$missed of $cases cases"
+  exit 1
+fi
+echo "checks-selftest: PASS, $cases cases"
