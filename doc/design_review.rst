@@ -54,7 +54,7 @@ First review
      - The partition core was sized from the synthesized area.
      - serious
      - Core sized from the projected routed area, recomputed from the first synthesis.
-     - ``runs/ntb_port/place.rst``
+     - ``runs/ntb_port/place.rst``, ``runs/ntb_port/closure.rst`` (52.4% routed), ``make check-utilization``
    * - R9
      - The header SRAM left no room for its pins in the spine.
      - serious
@@ -69,7 +69,7 @@ First review
      - The IR split rested on bump sites that the plan did not state.
      - serious
      - Bumps on a pitch of at most 50 um per rail, and a split of 0.75% to a partition and 2.25% to the top.
-     - sign-off ``ir`` of the routed partition (``runs/ntb_port/signoff.rst``); the top and the sum of both levels follow the top's routing
+     - sign-off ``ir`` of both routed levels, the top loaded with each partition's own power (``runs/ntb_cluster/signoff.rst``), and ``make check-ir`` for the sum of both levels
    * - R12
      - Replays had no header-store bandwidth.
      - minor
@@ -84,7 +84,7 @@ First review
      - Asynchronous resets would clear partition flops in shift.
      - minor
      - Every flop but the synchronizers resets synchronously.
-     - not yet run (scan shift simulation follows chain stitching at both levels)
+     - ``make scan-shift-ntb_port`` and ``make scan-shift-ntb_cluster``, which shift with both resets held (``doc/scan_and_reset_tests.rst``)
    * - R15
      - The plan misstated the kit's SRAM models.
      - minor
@@ -99,12 +99,12 @@ First review
      - The south channel had no routing margin.
      - minor
      - A channel of about 24 um and a narrow configuration bus.
-     - ``runs/ntb_cluster/place.rst`` (global route follows)
+     - ``runs/ntb_cluster/place.rst``, ``runs/ntb_cluster/route.rst`` (global route without overflow, detailed route without violation)
    * - R18
      - The clock split did not say where the top's own sinks land.
      - minor
      - The top's flops and SRAM clock pins are delayed into the partitions' 100 ps window.
-     - the partition's tree (``runs/ntb_port/route.rst``); the top's tree and the flat insertion and skew script follow
+     - ``make check-clock-tree`` on the flat session of both routed levels (``doc/own_checks.rst``)
 
 Second review
 -------------

@@ -310,7 +310,7 @@ Clock and power
 
 The core clock enters at the south-west corner, where the switch's clock spine ends. A trunk of five buffers runs along the middle of the south channel to a tap under the column, at most 60 um apart, and a balanced tree goes from the tap to the four partitions' clock pins and the column's sinks, so that ``u_port3`` is not served last. Insertion delay is at most 595 ps to every flop, partitions included, and skew at most 100 ps. The budget is a partition tree of at most 250 ps from its pin and a top tree of at most 300 ps to the partition pins. The top's own flops and SRAM clock pins are delayed into the same 100 ps window as the partitions' flops, using the partitions' insertion delay from their timing views (R18). SRAM clock pins hang on the register tree, not on a macro tree of their own: in the partition each gets a leaf buffer beside the nearest register leaf after the tree is built, and at the top the tree builder balances them with the column's flops.
 
-The top's grid uses M7 to reach the partitions' M6 supply straps (all 180 of them have vias up to it), and M8 and M9 straps of 1.6 um, with each net's M9 straps 25 um apart. Bumps feed M9 on a 50 um grid per rail (45 for the supply, 36 for ground), given to sign-off as pad-wide sources on the M9 straps (R11). Static IR drop is at most 3% per rail over both levels: 0.75% is allotted to a partition and 2.25% to the top, and the project's script adds the two. For IR analysis each 256x128 draws 3 mW, each 64x256 2.5 mW and each 256x32 1 mW.
+The top's grid uses M7 to reach the partitions' M6 supply straps, and M8 and M9 straps of 2.0 um, the layers' widest, with each net's straps 12.5 um apart, since no signal uses these layers. Bumps feed M9 on a pitch of 50 um per rail across and 45 um up, the ground columns about 30 um east of the supply columns and the ground rows halfway between the supply rows, 45 of each. They are given to sign-off as pad-wide sources on the M9 straps (R11), and each partition draws its own sign-off's power at the top. Static IR drop is at most 3% per rail over both levels: 0.75% is allotted to a partition and 2.25% to the top, and the project's script adds the two. For IR analysis each 256x128 draws 3 mW, each 64x256 2.5 mW and each 256x32 1 mW.
 
 Scan
 ----

@@ -202,8 +202,14 @@ pictures-ntb_cluster: $(NTB_CLUSTER_BUILD)/place/ntb_cluster.odb
 	  PICTURE_LEFS=$(NTB_PORT_VIEWS)/ntb_port.lef PICTURE_GROUPS='$(NTB_CLUSTER_GROUPS)' PICTURE_GRID_LAYERS='M7 M8 M9' \
 	  $(OPENROAD) -gui -no_splash flow/picture.tcl > $(NTB_CLUSTER_BUILD)/place/picture.log 2>&1
 
+pictures-route-ntb_cluster: $(NTB_CLUSTER_BUILD)/final/ntb_cluster.odb
+	@mkdir -p runs/ntb_cluster
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(NTB_CLUSTER_BUILD)/final/ntb_cluster.def PICTURE_PNG=runs/ntb_cluster/route \
+	  PICTURE_LEFS=$(NTB_PORT_VIEWS)/ntb_port.lef PICTURE_GROUPS='$(NTB_CLUSTER_GROUPS)' PICTURE_GRID_LAYERS='M7 M8 M9' \
+	  $(OPENROAD) -gui -no_splash flow/picture.tcl > $(NTB_CLUSTER_BUILD)/final/picture.log 2>&1
+
 .PHONY: floorplan-ntb_port place-ntb_port check-floorplan-ntb_port pictures-ntb_port views-ntb_port \
   clock-ntb_port route-ntb_port eco-ntb_port final-ntb_port check-routed-ntb_port pictures-route-ntb_port \
   floorplan-ntb_cluster place-ntb_cluster clock-ntb_cluster route-ntb_cluster final-ntb_cluster \
-  check-floorplan-ntb_cluster check-bump-sources pictures-ntb_cluster FORCE
+  check-floorplan-ntb_cluster check-bump-sources pictures-ntb_cluster pictures-route-ntb_cluster FORCE
 FORCE:

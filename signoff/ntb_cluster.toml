@@ -10,89 +10,98 @@ gds = "build/ntb_cluster/final/ntb_cluster.gds"
 # each bump of a rail on a 50 um grid is taken as five points along its M9 strap across the 16 um pad.
 [power]
 sources.VDD = [
-  ["M9", 17.500, 9.585], ["M9", 17.500, 13.585], ["M9", 17.500, 17.585], ["M9", 17.500, 21.585], ["M9", 17.500, 25.585],
-  ["M9", 17.500, 59.585], ["M9", 17.500, 63.585], ["M9", 17.500, 67.585], ["M9", 17.500, 71.585], ["M9", 17.500, 75.585],
-  ["M9", 17.500, 109.585], ["M9", 17.500, 113.585], ["M9", 17.500, 117.585], ["M9", 17.500, 121.585], ["M9", 17.500, 125.585],
-  ["M9", 17.500, 159.585], ["M9", 17.500, 163.585], ["M9", 17.500, 167.585], ["M9", 17.500, 171.585], ["M9", 17.500, 175.585],
-  ["M9", 17.500, 209.585], ["M9", 17.500, 213.585], ["M9", 17.500, 217.585], ["M9", 17.500, 221.585], ["M9", 17.500, 225.585],
-  ["M9", 67.500, 9.585], ["M9", 67.500, 13.585], ["M9", 67.500, 17.585], ["M9", 67.500, 21.585], ["M9", 67.500, 25.585],
-  ["M9", 67.500, 59.585], ["M9", 67.500, 63.585], ["M9", 67.500, 67.585], ["M9", 67.500, 71.585], ["M9", 67.500, 75.585],
-  ["M9", 67.500, 109.585], ["M9", 67.500, 113.585], ["M9", 67.500, 117.585], ["M9", 67.500, 121.585], ["M9", 67.500, 125.585],
-  ["M9", 67.500, 159.585], ["M9", 67.500, 163.585], ["M9", 67.500, 167.585], ["M9", 67.500, 171.585], ["M9", 67.500, 175.585],
-  ["M9", 67.500, 209.585], ["M9", 67.500, 213.585], ["M9", 67.500, 217.585], ["M9", 67.500, 221.585], ["M9", 67.500, 225.585],
-  ["M9", 117.500, 9.585], ["M9", 117.500, 13.585], ["M9", 117.500, 17.585], ["M9", 117.500, 21.585], ["M9", 117.500, 25.585],
-  ["M9", 117.500, 59.585], ["M9", 117.500, 63.585], ["M9", 117.500, 67.585], ["M9", 117.500, 71.585], ["M9", 117.500, 75.585],
-  ["M9", 117.500, 109.585], ["M9", 117.500, 113.585], ["M9", 117.500, 117.585], ["M9", 117.500, 121.585], ["M9", 117.500, 125.585],
-  ["M9", 117.500, 159.585], ["M9", 117.500, 163.585], ["M9", 117.500, 167.585], ["M9", 117.500, 171.585], ["M9", 117.500, 175.585],
-  ["M9", 117.500, 209.585], ["M9", 117.500, 213.585], ["M9", 117.500, 217.585], ["M9", 117.500, 221.585], ["M9", 117.500, 225.585],
-  ["M9", 167.500, 9.585], ["M9", 167.500, 13.585], ["M9", 167.500, 17.585], ["M9", 167.500, 21.585], ["M9", 167.500, 25.585],
-  ["M9", 167.500, 59.585], ["M9", 167.500, 63.585], ["M9", 167.500, 67.585], ["M9", 167.500, 71.585], ["M9", 167.500, 75.585],
-  ["M9", 167.500, 109.585], ["M9", 167.500, 113.585], ["M9", 167.500, 117.585], ["M9", 167.500, 121.585], ["M9", 167.500, 125.585],
-  ["M9", 167.500, 159.585], ["M9", 167.500, 163.585], ["M9", 167.500, 167.585], ["M9", 167.500, 171.585], ["M9", 167.500, 175.585],
-  ["M9", 167.500, 209.585], ["M9", 167.500, 213.585], ["M9", 167.500, 217.585], ["M9", 167.500, 221.585], ["M9", 167.500, 225.585],
-  ["M9", 217.500, 9.585], ["M9", 217.500, 13.585], ["M9", 217.500, 17.585], ["M9", 217.500, 21.585], ["M9", 217.500, 25.585],
-  ["M9", 217.500, 59.585], ["M9", 217.500, 63.585], ["M9", 217.500, 67.585], ["M9", 217.500, 71.585], ["M9", 217.500, 75.585],
-  ["M9", 217.500, 109.585], ["M9", 217.500, 113.585], ["M9", 217.500, 117.585], ["M9", 217.500, 121.585], ["M9", 217.500, 125.585],
-  ["M9", 217.500, 159.585], ["M9", 217.500, 163.585], ["M9", 217.500, 167.585], ["M9", 217.500, 171.585], ["M9", 217.500, 175.585],
-  ["M9", 217.500, 209.585], ["M9", 217.500, 213.585], ["M9", 217.500, 217.585], ["M9", 217.500, 221.585], ["M9", 217.500, 225.585],
-  ["M9", 267.500, 9.585], ["M9", 267.500, 13.585], ["M9", 267.500, 17.585], ["M9", 267.500, 21.585], ["M9", 267.500, 25.585],
-  ["M9", 267.500, 59.585], ["M9", 267.500, 63.585], ["M9", 267.500, 67.585], ["M9", 267.500, 71.585], ["M9", 267.500, 75.585],
-  ["M9", 267.500, 109.585], ["M9", 267.500, 113.585], ["M9", 267.500, 117.585], ["M9", 267.500, 121.585], ["M9", 267.500, 125.585],
-  ["M9", 267.500, 159.585], ["M9", 267.500, 163.585], ["M9", 267.500, 167.585], ["M9", 267.500, 171.585], ["M9", 267.500, 175.585],
-  ["M9", 267.500, 209.585], ["M9", 267.500, 213.585], ["M9", 267.500, 217.585], ["M9", 267.500, 221.585], ["M9", 267.500, 225.585],
-  ["M9", 317.500, 9.585], ["M9", 317.500, 13.585], ["M9", 317.500, 17.585], ["M9", 317.500, 21.585], ["M9", 317.500, 25.585],
-  ["M9", 317.500, 59.585], ["M9", 317.500, 63.585], ["M9", 317.500, 67.585], ["M9", 317.500, 71.585], ["M9", 317.500, 75.585],
-  ["M9", 317.500, 109.585], ["M9", 317.500, 113.585], ["M9", 317.500, 117.585], ["M9", 317.500, 121.585], ["M9", 317.500, 125.585],
-  ["M9", 317.500, 159.585], ["M9", 317.500, 163.585], ["M9", 317.500, 167.585], ["M9", 317.500, 171.585], ["M9", 317.500, 175.585],
-  ["M9", 317.500, 209.585], ["M9", 317.500, 213.585], ["M9", 317.500, 217.585], ["M9", 317.500, 221.585], ["M9", 317.500, 225.585],
-  ["M9", 367.500, 9.585], ["M9", 367.500, 13.585], ["M9", 367.500, 17.585], ["M9", 367.500, 21.585], ["M9", 367.500, 25.585],
-  ["M9", 367.500, 59.585], ["M9", 367.500, 63.585], ["M9", 367.500, 67.585], ["M9", 367.500, 71.585], ["M9", 367.500, 75.585],
-  ["M9", 367.500, 109.585], ["M9", 367.500, 113.585], ["M9", 367.500, 117.585], ["M9", 367.500, 121.585], ["M9", 367.500, 125.585],
-  ["M9", 367.500, 159.585], ["M9", 367.500, 163.585], ["M9", 367.500, 167.585], ["M9", 367.500, 171.585], ["M9", 367.500, 175.585],
-  ["M9", 367.500, 209.585], ["M9", 367.500, 213.585], ["M9", 367.500, 217.585], ["M9", 367.500, 221.585], ["M9", 367.500, 225.585],
-  ["M9", 417.500, 9.585], ["M9", 417.500, 13.585], ["M9", 417.500, 17.585], ["M9", 417.500, 21.585], ["M9", 417.500, 25.585],
-  ["M9", 417.500, 59.585], ["M9", 417.500, 63.585], ["M9", 417.500, 67.585], ["M9", 417.500, 71.585], ["M9", 417.500, 75.585],
-  ["M9", 417.500, 109.585], ["M9", 417.500, 113.585], ["M9", 417.500, 117.585], ["M9", 417.500, 121.585], ["M9", 417.500, 125.585],
-  ["M9", 417.500, 159.585], ["M9", 417.500, 163.585], ["M9", 417.500, 167.585], ["M9", 417.500, 171.585], ["M9", 417.500, 175.585],
-  ["M9", 417.500, 209.585], ["M9", 417.500, 213.585], ["M9", 417.500, 217.585], ["M9", 417.500, 221.585], ["M9", 417.500, 225.585],
+  ["M9", 11.250, 8.335], ["M9", 11.250, 12.335], ["M9", 11.250, 16.335], ["M9", 11.250, 20.335], ["M9", 11.250, 24.335],
+  ["M9", 11.250, 53.335], ["M9", 11.250, 57.335], ["M9", 11.250, 61.335], ["M9", 11.250, 65.335], ["M9", 11.250, 69.335],
+  ["M9", 11.250, 98.335], ["M9", 11.250, 102.335], ["M9", 11.250, 106.335], ["M9", 11.250, 110.335], ["M9", 11.250, 114.335],
+  ["M9", 11.250, 143.335], ["M9", 11.250, 147.335], ["M9", 11.250, 151.335], ["M9", 11.250, 155.335], ["M9", 11.250, 159.335],
+  ["M9", 11.250, 188.335], ["M9", 11.250, 192.335], ["M9", 11.250, 196.335], ["M9", 11.250, 200.335], ["M9", 11.250, 204.335],
+  ["M9", 61.250, 8.335], ["M9", 61.250, 12.335], ["M9", 61.250, 16.335], ["M9", 61.250, 20.335], ["M9", 61.250, 24.335],
+  ["M9", 61.250, 53.335], ["M9", 61.250, 57.335], ["M9", 61.250, 61.335], ["M9", 61.250, 65.335], ["M9", 61.250, 69.335],
+  ["M9", 61.250, 98.335], ["M9", 61.250, 102.335], ["M9", 61.250, 106.335], ["M9", 61.250, 110.335], ["M9", 61.250, 114.335],
+  ["M9", 61.250, 143.335], ["M9", 61.250, 147.335], ["M9", 61.250, 151.335], ["M9", 61.250, 155.335], ["M9", 61.250, 159.335],
+  ["M9", 61.250, 188.335], ["M9", 61.250, 192.335], ["M9", 61.250, 196.335], ["M9", 61.250, 200.335], ["M9", 61.250, 204.335],
+  ["M9", 111.250, 8.335], ["M9", 111.250, 12.335], ["M9", 111.250, 16.335], ["M9", 111.250, 20.335], ["M9", 111.250, 24.335],
+  ["M9", 111.250, 53.335], ["M9", 111.250, 57.335], ["M9", 111.250, 61.335], ["M9", 111.250, 65.335], ["M9", 111.250, 69.335],
+  ["M9", 111.250, 98.335], ["M9", 111.250, 102.335], ["M9", 111.250, 106.335], ["M9", 111.250, 110.335], ["M9", 111.250, 114.335],
+  ["M9", 111.250, 143.335], ["M9", 111.250, 147.335], ["M9", 111.250, 151.335], ["M9", 111.250, 155.335], ["M9", 111.250, 159.335],
+  ["M9", 111.250, 188.335], ["M9", 111.250, 192.335], ["M9", 111.250, 196.335], ["M9", 111.250, 200.335], ["M9", 111.250, 204.335],
+  ["M9", 161.250, 8.335], ["M9", 161.250, 12.335], ["M9", 161.250, 16.335], ["M9", 161.250, 20.335], ["M9", 161.250, 24.335],
+  ["M9", 161.250, 53.335], ["M9", 161.250, 57.335], ["M9", 161.250, 61.335], ["M9", 161.250, 65.335], ["M9", 161.250, 69.335],
+  ["M9", 161.250, 98.335], ["M9", 161.250, 102.335], ["M9", 161.250, 106.335], ["M9", 161.250, 110.335], ["M9", 161.250, 114.335],
+  ["M9", 161.250, 143.335], ["M9", 161.250, 147.335], ["M9", 161.250, 151.335], ["M9", 161.250, 155.335], ["M9", 161.250, 159.335],
+  ["M9", 161.250, 188.335], ["M9", 161.250, 192.335], ["M9", 161.250, 196.335], ["M9", 161.250, 200.335], ["M9", 161.250, 204.335],
+  ["M9", 211.250, 8.335], ["M9", 211.250, 12.335], ["M9", 211.250, 16.335], ["M9", 211.250, 20.335], ["M9", 211.250, 24.335],
+  ["M9", 211.250, 53.335], ["M9", 211.250, 57.335], ["M9", 211.250, 61.335], ["M9", 211.250, 65.335], ["M9", 211.250, 69.335],
+  ["M9", 211.250, 98.335], ["M9", 211.250, 102.335], ["M9", 211.250, 106.335], ["M9", 211.250, 110.335], ["M9", 211.250, 114.335],
+  ["M9", 211.250, 143.335], ["M9", 211.250, 147.335], ["M9", 211.250, 151.335], ["M9", 211.250, 155.335], ["M9", 211.250, 159.335],
+  ["M9", 211.250, 188.335], ["M9", 211.250, 192.335], ["M9", 211.250, 196.335], ["M9", 211.250, 200.335], ["M9", 211.250, 204.335],
+  ["M9", 261.250, 8.335], ["M9", 261.250, 12.335], ["M9", 261.250, 16.335], ["M9", 261.250, 20.335], ["M9", 261.250, 24.335],
+  ["M9", 261.250, 53.335], ["M9", 261.250, 57.335], ["M9", 261.250, 61.335], ["M9", 261.250, 65.335], ["M9", 261.250, 69.335],
+  ["M9", 261.250, 98.335], ["M9", 261.250, 102.335], ["M9", 261.250, 106.335], ["M9", 261.250, 110.335], ["M9", 261.250, 114.335],
+  ["M9", 261.250, 143.335], ["M9", 261.250, 147.335], ["M9", 261.250, 151.335], ["M9", 261.250, 155.335], ["M9", 261.250, 159.335],
+  ["M9", 261.250, 188.335], ["M9", 261.250, 192.335], ["M9", 261.250, 196.335], ["M9", 261.250, 200.335], ["M9", 261.250, 204.335],
+  ["M9", 311.250, 8.335], ["M9", 311.250, 12.335], ["M9", 311.250, 16.335], ["M9", 311.250, 20.335], ["M9", 311.250, 24.335],
+  ["M9", 311.250, 53.335], ["M9", 311.250, 57.335], ["M9", 311.250, 61.335], ["M9", 311.250, 65.335], ["M9", 311.250, 69.335],
+  ["M9", 311.250, 98.335], ["M9", 311.250, 102.335], ["M9", 311.250, 106.335], ["M9", 311.250, 110.335], ["M9", 311.250, 114.335],
+  ["M9", 311.250, 143.335], ["M9", 311.250, 147.335], ["M9", 311.250, 151.335], ["M9", 311.250, 155.335], ["M9", 311.250, 159.335],
+  ["M9", 311.250, 188.335], ["M9", 311.250, 192.335], ["M9", 311.250, 196.335], ["M9", 311.250, 200.335], ["M9", 311.250, 204.335],
+  ["M9", 361.250, 8.335], ["M9", 361.250, 12.335], ["M9", 361.250, 16.335], ["M9", 361.250, 20.335], ["M9", 361.250, 24.335],
+  ["M9", 361.250, 53.335], ["M9", 361.250, 57.335], ["M9", 361.250, 61.335], ["M9", 361.250, 65.335], ["M9", 361.250, 69.335],
+  ["M9", 361.250, 98.335], ["M9", 361.250, 102.335], ["M9", 361.250, 106.335], ["M9", 361.250, 110.335], ["M9", 361.250, 114.335],
+  ["M9", 361.250, 143.335], ["M9", 361.250, 147.335], ["M9", 361.250, 151.335], ["M9", 361.250, 155.335], ["M9", 361.250, 159.335],
+  ["M9", 361.250, 188.335], ["M9", 361.250, 192.335], ["M9", 361.250, 196.335], ["M9", 361.250, 200.335], ["M9", 361.250, 204.335],
+  ["M9", 411.250, 8.335], ["M9", 411.250, 12.335], ["M9", 411.250, 16.335], ["M9", 411.250, 20.335], ["M9", 411.250, 24.335],
+  ["M9", 411.250, 53.335], ["M9", 411.250, 57.335], ["M9", 411.250, 61.335], ["M9", 411.250, 65.335], ["M9", 411.250, 69.335],
+  ["M9", 411.250, 98.335], ["M9", 411.250, 102.335], ["M9", 411.250, 106.335], ["M9", 411.250, 110.335], ["M9", 411.250, 114.335],
+  ["M9", 411.250, 143.335], ["M9", 411.250, 147.335], ["M9", 411.250, 151.335], ["M9", 411.250, 155.335], ["M9", 411.250, 159.335],
+  ["M9", 411.250, 188.335], ["M9", 411.250, 192.335], ["M9", 411.250, 196.335], ["M9", 411.250, 200.335], ["M9", 411.250, 204.335],
 ]
 sources.VSS = [
-  ["M9", 30.000, 34.585], ["M9", 30.000, 38.585], ["M9", 30.000, 42.585], ["M9", 30.000, 46.585], ["M9", 30.000, 50.585],
-  ["M9", 30.000, 84.585], ["M9", 30.000, 88.585], ["M9", 30.000, 92.585], ["M9", 30.000, 96.585], ["M9", 30.000, 100.585],
-  ["M9", 30.000, 134.585], ["M9", 30.000, 138.585], ["M9", 30.000, 142.585], ["M9", 30.000, 146.585], ["M9", 30.000, 150.585],
-  ["M9", 30.000, 184.585], ["M9", 30.000, 188.585], ["M9", 30.000, 192.585], ["M9", 30.000, 196.585], ["M9", 30.000, 200.585],
-  ["M9", 80.000, 34.585], ["M9", 80.000, 38.585], ["M9", 80.000, 42.585], ["M9", 80.000, 46.585], ["M9", 80.000, 50.585],
-  ["M9", 80.000, 84.585], ["M9", 80.000, 88.585], ["M9", 80.000, 92.585], ["M9", 80.000, 96.585], ["M9", 80.000, 100.585],
-  ["M9", 80.000, 134.585], ["M9", 80.000, 138.585], ["M9", 80.000, 142.585], ["M9", 80.000, 146.585], ["M9", 80.000, 150.585],
-  ["M9", 80.000, 184.585], ["M9", 80.000, 188.585], ["M9", 80.000, 192.585], ["M9", 80.000, 196.585], ["M9", 80.000, 200.585],
-  ["M9", 130.000, 34.585], ["M9", 130.000, 38.585], ["M9", 130.000, 42.585], ["M9", 130.000, 46.585], ["M9", 130.000, 50.585],
-  ["M9", 130.000, 84.585], ["M9", 130.000, 88.585], ["M9", 130.000, 92.585], ["M9", 130.000, 96.585], ["M9", 130.000, 100.585],
-  ["M9", 130.000, 134.585], ["M9", 130.000, 138.585], ["M9", 130.000, 142.585], ["M9", 130.000, 146.585], ["M9", 130.000, 150.585],
-  ["M9", 130.000, 184.585], ["M9", 130.000, 188.585], ["M9", 130.000, 192.585], ["M9", 130.000, 196.585], ["M9", 130.000, 200.585],
-  ["M9", 180.000, 34.585], ["M9", 180.000, 38.585], ["M9", 180.000, 42.585], ["M9", 180.000, 46.585], ["M9", 180.000, 50.585],
-  ["M9", 180.000, 84.585], ["M9", 180.000, 88.585], ["M9", 180.000, 92.585], ["M9", 180.000, 96.585], ["M9", 180.000, 100.585],
-  ["M9", 180.000, 134.585], ["M9", 180.000, 138.585], ["M9", 180.000, 142.585], ["M9", 180.000, 146.585], ["M9", 180.000, 150.585],
-  ["M9", 180.000, 184.585], ["M9", 180.000, 188.585], ["M9", 180.000, 192.585], ["M9", 180.000, 196.585], ["M9", 180.000, 200.585],
-  ["M9", 230.000, 34.585], ["M9", 230.000, 38.585], ["M9", 230.000, 42.585], ["M9", 230.000, 46.585], ["M9", 230.000, 50.585],
-  ["M9", 230.000, 84.585], ["M9", 230.000, 88.585], ["M9", 230.000, 92.585], ["M9", 230.000, 96.585], ["M9", 230.000, 100.585],
-  ["M9", 230.000, 134.585], ["M9", 230.000, 138.585], ["M9", 230.000, 142.585], ["M9", 230.000, 146.585], ["M9", 230.000, 150.585],
-  ["M9", 230.000, 184.585], ["M9", 230.000, 188.585], ["M9", 230.000, 192.585], ["M9", 230.000, 196.585], ["M9", 230.000, 200.585],
-  ["M9", 280.000, 34.585], ["M9", 280.000, 38.585], ["M9", 280.000, 42.585], ["M9", 280.000, 46.585], ["M9", 280.000, 50.585],
-  ["M9", 280.000, 84.585], ["M9", 280.000, 88.585], ["M9", 280.000, 92.585], ["M9", 280.000, 96.585], ["M9", 280.000, 100.585],
-  ["M9", 280.000, 134.585], ["M9", 280.000, 138.585], ["M9", 280.000, 142.585], ["M9", 280.000, 146.585], ["M9", 280.000, 150.585],
-  ["M9", 280.000, 184.585], ["M9", 280.000, 188.585], ["M9", 280.000, 192.585], ["M9", 280.000, 196.585], ["M9", 280.000, 200.585],
-  ["M9", 330.000, 34.585], ["M9", 330.000, 38.585], ["M9", 330.000, 42.585], ["M9", 330.000, 46.585], ["M9", 330.000, 50.585],
-  ["M9", 330.000, 84.585], ["M9", 330.000, 88.585], ["M9", 330.000, 92.585], ["M9", 330.000, 96.585], ["M9", 330.000, 100.585],
-  ["M9", 330.000, 134.585], ["M9", 330.000, 138.585], ["M9", 330.000, 142.585], ["M9", 330.000, 146.585], ["M9", 330.000, 150.585],
-  ["M9", 330.000, 184.585], ["M9", 330.000, 188.585], ["M9", 330.000, 192.585], ["M9", 330.000, 196.585], ["M9", 330.000, 200.585],
-  ["M9", 380.000, 34.585], ["M9", 380.000, 38.585], ["M9", 380.000, 42.585], ["M9", 380.000, 46.585], ["M9", 380.000, 50.585],
-  ["M9", 380.000, 84.585], ["M9", 380.000, 88.585], ["M9", 380.000, 92.585], ["M9", 380.000, 96.585], ["M9", 380.000, 100.585],
-  ["M9", 380.000, 134.585], ["M9", 380.000, 138.585], ["M9", 380.000, 142.585], ["M9", 380.000, 146.585], ["M9", 380.000, 150.585],
-  ["M9", 380.000, 184.585], ["M9", 380.000, 188.585], ["M9", 380.000, 192.585], ["M9", 380.000, 196.585], ["M9", 380.000, 200.585],
-  ["M9", 430.000, 34.585], ["M9", 430.000, 38.585], ["M9", 430.000, 42.585], ["M9", 430.000, 46.585], ["M9", 430.000, 50.585],
-  ["M9", 430.000, 84.585], ["M9", 430.000, 88.585], ["M9", 430.000, 92.585], ["M9", 430.000, 96.585], ["M9", 430.000, 100.585],
-  ["M9", 430.000, 134.585], ["M9", 430.000, 138.585], ["M9", 430.000, 142.585], ["M9", 430.000, 146.585], ["M9", 430.000, 150.585],
-  ["M9", 430.000, 184.585], ["M9", 430.000, 188.585], ["M9", 430.000, 192.585], ["M9", 430.000, 196.585], ["M9", 430.000, 200.585],
+  ["M9", 42.500, 30.835], ["M9", 42.500, 34.835], ["M9", 42.500, 38.835], ["M9", 42.500, 42.835], ["M9", 42.500, 46.835],
+  ["M9", 42.500, 75.835], ["M9", 42.500, 79.835], ["M9", 42.500, 83.835], ["M9", 42.500, 87.835], ["M9", 42.500, 91.835],
+  ["M9", 42.500, 120.835], ["M9", 42.500, 124.835], ["M9", 42.500, 128.835], ["M9", 42.500, 132.835], ["M9", 42.500, 136.835],
+  ["M9", 42.500, 165.835], ["M9", 42.500, 169.835], ["M9", 42.500, 173.835], ["M9", 42.500, 177.835], ["M9", 42.500, 181.835],
+  ["M9", 42.500, 210.835], ["M9", 42.500, 214.835], ["M9", 42.500, 218.835], ["M9", 42.500, 222.835], ["M9", 42.500, 226.835],
+  ["M9", 92.500, 30.835], ["M9", 92.500, 34.835], ["M9", 92.500, 38.835], ["M9", 92.500, 42.835], ["M9", 92.500, 46.835],
+  ["M9", 92.500, 75.835], ["M9", 92.500, 79.835], ["M9", 92.500, 83.835], ["M9", 92.500, 87.835], ["M9", 92.500, 91.835],
+  ["M9", 92.500, 120.835], ["M9", 92.500, 124.835], ["M9", 92.500, 128.835], ["M9", 92.500, 132.835], ["M9", 92.500, 136.835],
+  ["M9", 92.500, 165.835], ["M9", 92.500, 169.835], ["M9", 92.500, 173.835], ["M9", 92.500, 177.835], ["M9", 92.500, 181.835],
+  ["M9", 92.500, 210.835], ["M9", 92.500, 214.835], ["M9", 92.500, 218.835], ["M9", 92.500, 222.835], ["M9", 92.500, 226.835],
+  ["M9", 142.500, 30.835], ["M9", 142.500, 34.835], ["M9", 142.500, 38.835], ["M9", 142.500, 42.835], ["M9", 142.500, 46.835],
+  ["M9", 142.500, 75.835], ["M9", 142.500, 79.835], ["M9", 142.500, 83.835], ["M9", 142.500, 87.835], ["M9", 142.500, 91.835],
+  ["M9", 142.500, 120.835], ["M9", 142.500, 124.835], ["M9", 142.500, 128.835], ["M9", 142.500, 132.835], ["M9", 142.500, 136.835],
+  ["M9", 142.500, 165.835], ["M9", 142.500, 169.835], ["M9", 142.500, 173.835], ["M9", 142.500, 177.835], ["M9", 142.500, 181.835],
+  ["M9", 142.500, 210.835], ["M9", 142.500, 214.835], ["M9", 142.500, 218.835], ["M9", 142.500, 222.835], ["M9", 142.500, 226.835],
+  ["M9", 192.500, 30.835], ["M9", 192.500, 34.835], ["M9", 192.500, 38.835], ["M9", 192.500, 42.835], ["M9", 192.500, 46.835],
+  ["M9", 192.500, 75.835], ["M9", 192.500, 79.835], ["M9", 192.500, 83.835], ["M9", 192.500, 87.835], ["M9", 192.500, 91.835],
+  ["M9", 192.500, 120.835], ["M9", 192.500, 124.835], ["M9", 192.500, 128.835], ["M9", 192.500, 132.835], ["M9", 192.500, 136.835],
+  ["M9", 192.500, 165.835], ["M9", 192.500, 169.835], ["M9", 192.500, 173.835], ["M9", 192.500, 177.835], ["M9", 192.500, 181.835],
+  ["M9", 192.500, 210.835], ["M9", 192.500, 214.835], ["M9", 192.500, 218.835], ["M9", 192.500, 222.835], ["M9", 192.500, 226.835],
+  ["M9", 242.500, 30.835], ["M9", 242.500, 34.835], ["M9", 242.500, 38.835], ["M9", 242.500, 42.835], ["M9", 242.500, 46.835],
+  ["M9", 242.500, 75.835], ["M9", 242.500, 79.835], ["M9", 242.500, 83.835], ["M9", 242.500, 87.835], ["M9", 242.500, 91.835],
+  ["M9", 242.500, 120.835], ["M9", 242.500, 124.835], ["M9", 242.500, 128.835], ["M9", 242.500, 132.835], ["M9", 242.500, 136.835],
+  ["M9", 242.500, 165.835], ["M9", 242.500, 169.835], ["M9", 242.500, 173.835], ["M9", 242.500, 177.835], ["M9", 242.500, 181.835],
+  ["M9", 242.500, 210.835], ["M9", 242.500, 214.835], ["M9", 242.500, 218.835], ["M9", 242.500, 222.835], ["M9", 242.500, 226.835],
+  ["M9", 292.500, 30.835], ["M9", 292.500, 34.835], ["M9", 292.500, 38.835], ["M9", 292.500, 42.835], ["M9", 292.500, 46.835],
+  ["M9", 292.500, 75.835], ["M9", 292.500, 79.835], ["M9", 292.500, 83.835], ["M9", 292.500, 87.835], ["M9", 292.500, 91.835],
+  ["M9", 292.500, 120.835], ["M9", 292.500, 124.835], ["M9", 292.500, 128.835], ["M9", 292.500, 132.835], ["M9", 292.500, 136.835],
+  ["M9", 292.500, 165.835], ["M9", 292.500, 169.835], ["M9", 292.500, 173.835], ["M9", 292.500, 177.835], ["M9", 292.500, 181.835],
+  ["M9", 292.500, 210.835], ["M9", 292.500, 214.835], ["M9", 292.500, 218.835], ["M9", 292.500, 222.835], ["M9", 292.500, 226.835],
+  ["M9", 342.500, 30.835], ["M9", 342.500, 34.835], ["M9", 342.500, 38.835], ["M9", 342.500, 42.835], ["M9", 342.500, 46.835],
+  ["M9", 342.500, 75.835], ["M9", 342.500, 79.835], ["M9", 342.500, 83.835], ["M9", 342.500, 87.835], ["M9", 342.500, 91.835],
+  ["M9", 342.500, 120.835], ["M9", 342.500, 124.835], ["M9", 342.500, 128.835], ["M9", 342.500, 132.835], ["M9", 342.500, 136.835],
+  ["M9", 342.500, 165.835], ["M9", 342.500, 169.835], ["M9", 342.500, 173.835], ["M9", 342.500, 177.835], ["M9", 342.500, 181.835],
+  ["M9", 342.500, 210.835], ["M9", 342.500, 214.835], ["M9", 342.500, 218.835], ["M9", 342.500, 222.835], ["M9", 342.500, 226.835],
+  ["M9", 392.500, 30.835], ["M9", 392.500, 34.835], ["M9", 392.500, 38.835], ["M9", 392.500, 42.835], ["M9", 392.500, 46.835],
+  ["M9", 392.500, 75.835], ["M9", 392.500, 79.835], ["M9", 392.500, 83.835], ["M9", 392.500, 87.835], ["M9", 392.500, 91.835],
+  ["M9", 392.500, 120.835], ["M9", 392.500, 124.835], ["M9", 392.500, 128.835], ["M9", 392.500, 132.835], ["M9", 392.500, 136.835],
+  ["M9", 392.500, 165.835], ["M9", 392.500, 169.835], ["M9", 392.500, 173.835], ["M9", 392.500, 177.835], ["M9", 392.500, 181.835],
+  ["M9", 392.500, 210.835], ["M9", 392.500, 214.835], ["M9", 392.500, 218.835], ["M9", 392.500, 222.835], ["M9", 392.500, 226.835],
+  ["M9", 442.500, 30.835], ["M9", 442.500, 34.835], ["M9", 442.500, 38.835], ["M9", 442.500, 42.835], ["M9", 442.500, 46.835],
+  ["M9", 442.500, 75.835], ["M9", 442.500, 79.835], ["M9", 442.500, 83.835], ["M9", 442.500, 87.835], ["M9", 442.500, 91.835],
+  ["M9", 442.500, 120.835], ["M9", 442.500, 124.835], ["M9", 442.500, 128.835], ["M9", 442.500, 132.835], ["M9", 442.500, 136.835],
+  ["M9", 442.500, 165.835], ["M9", 442.500, 169.835], ["M9", 442.500, 173.835], ["M9", 442.500, 177.835], ["M9", 442.500, 181.835],
+  ["M9", 442.500, 210.835], ["M9", 442.500, 214.835], ["M9", 442.500, 218.835], ["M9", 442.500, 222.835], ["M9", 442.500, 226.835],
 ]
 
 [[mode]]
@@ -102,6 +111,18 @@ sdc = ["constraints/ntb_cluster/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ntb_cluster/shift.sdc"]
+
+# The chain outputs carry nothing in func mode. The constraints time them as west-edge outputs all the same, so
+# that no endpoint is open: chains 0 to 14 against clk, chain 15 against apb_pclk like the APB outputs.
+[[timing.port]]
+name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]", "scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]", "scan_out[12]", "scan_out[13]", "scan_out[14]"]
+modes = ["func"]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["scan_out[15]"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -120,6 +141,7 @@ name = "ntb_port"
 lef = "build/ntb_port/views/ntb_port.lef"
 gds = "build/ntb_port/final/ntb_port.gds"
 lib = { SS = "build/ntb_port/views/ntb_port_SS.lib", TT = "build/ntb_port/views/ntb_port_TT.lib", FF = "build/ntb_port/views/ntb_port_FF.lib" }
+report = "build/ntb_port/signoff/report.json"
 
 [[allow]]
 what = "unread_input"
