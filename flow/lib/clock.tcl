@@ -76,3 +76,41 @@ proc hang_sram_clocks {pins leaves} {
     incr index
   }
 }
+
+# Port budgets count from the mean arrival of the built tree, so the constraints are read again before the repairs.
+proc repair_after_tree {sdc} {
+  global corners
+  set ::clock_tree_built 1
+  read_constraints $sdc
+  estimate_parasitics -placement
+  report_clock_latency -digits 1 > [stage_dir clock]/tree_latency.rpt
+  report_stage_timing clock tree
+  report_worst_slack -min -digits 1 >> [stage_dir clock]/tree_timing.rpt
+
+  repair_design
+  repair_timing -setup -setup_margin 10
+
+  # Hold is padded with the kit's delay cells, which the rule against thin cells bars elsewhere. The SRAM inputs
+  # alone need 50 ps each at every corner.
+  unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  repair_timing -hold -hold_margin 12
+
+  # A hold cell can land on a long net, such as an address shared by a west and an east SRAM. The repair of its
+  # slew takes some of the hold slack back, so hold is repaired once more.
+  repair_design
+  repair_timing -hold -hold_margin 12
+  detailed_placement
+  check_placement
+
+  global_connect
+  check_supplies
+  estimate_parasitics -placement
+  save_stage clock
+  report_stage_timing clock
+  report_worst_slack -min -digits 1 >> [stage_dir clock]/timing.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_dir clock]/limits.rpt
+  file delete [stage_dir clock]/latency.rpt
+  foreach corner $corners {
+    report_clock_latency -scenes $corner -digits 1 >> [stage_dir clock]/latency.rpt
+  }
+}

@@ -6,26 +6,5 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_wire_values
 
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement
-global_connect
-check_supplies
-
-set dir [stage_dir final]
-write_db $dir/ntb_cluster.odb
-write_def $dir/ntb_cluster.def
-write_verilog $dir/ntb_cluster.v
-
 # The partitions' own wiring is in their SPEF, which flat timing reads once for each copy.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $dir/ntb_cluster.spef
-foreach corner $corners {
-  read_spef -corner $corner $dir/ntb_cluster.spef
-}
-report_stage_timing final
-foreach corner $corners {
-  foreach side {max min} {
-    puts "final: $corner $side [format %.1f [sta::worst_slack -$side -corner $corner]]"
-  }
-}
+finish_layout
