@@ -194,7 +194,7 @@ Self-test
 Results
 -------
 
-The checks were run with ``make own-checks`` and ``make checks-selftest`` on the layouts built from commit c902c87: the routed partition of 85.104 by 202.23 um, whose own sign-off gave SIGNOFF PASS, and the routed top of 452.304 by 234.63 um. The IR files and the reports that the flat timing is compared with come from each level's sign-off run on the same layouts. The top's run ended in SIGNOFF FAIL, with its own IR check among the misses.
+The checks were run with ``make own-checks`` and ``make checks-selftest`` on the layouts of commit 89f86ad: the routed partition of 85.104 by 202.23 um and the routed top of 452.304 by 235.17 um, both of which the sign-off command passed (``runs/ntb_port/closure.rst``, ``runs/ntb_cluster/signoff.rst``). The IR files and the reports that the flat timing is compared with come from those two runs.
 
 .. list-table::
    :header-rows: 1
@@ -204,23 +204,23 @@ The checks were run with ``make own-checks`` and ``make checks-selftest`` on the
      - Limit
      - Result
    * - flat timing, ``func``
-     - setup SS 35.9 ps, hold SS 28.6 ps, hold FF 11.9 ps
+     - setup SS 35.2 ps, hold SS 28.6 ps, hold FF 11.9 ps
      - 0 ps
      - PASS
    * - flat timing, ``shift``
-     - setup SS 422.5 ps, hold SS 17.6 ps, hold FF 5.6 ps
+     - setup SS 279.5 ps, hold SS 16.9 ps, hold FF 4.9 ps
      - 0 ps
      - PASS
    * - insertion delay, SS
-     - 464.3 ps (late arrival)
+     - 466.3 ps (late arrival)
      - 595 ps
      - PASS
    * - skew and shared window, SS
-     - 68.1 ps, 68.1 ps
+     - 67.5 ps, 67.5 ps (TT 54.8 ps, FF 52.1 ps)
      - 100 ps
      - PASS
    * - SLVT share
-     - partition 3.15%, top 7.68%, whole design 3.57%
+     - partition 3.15%, top 7.58%, whole design 3.55%
      - 35%
      - PASS
    * - partition utilization
@@ -232,15 +232,15 @@ The checks were run with ``make own-checks`` and ``make checks-selftest`` on the
      - 12 um
      - PASS
    * - IR drop, ``VDD``
-     - 2.621% (3.471 + 13.040 mV)
+     - 2.018% (3.471 + 9.244 mV)
      - 3%
      - PASS
    * - IR drop, ``VSS``
-     - 3.763% (3.052 + 20.657 mV)
+     - 1.899% (3.052 + 8.910 mV)
      - 3%
-     - FAIL
+     - PASS
 
-Every endpoint of the flat design meets setup and hold in both modes, and every driver of both levels has parasitics. The worst setup path across a partition's pins runs from ``egr0_ready`` to ``u_port0/u_egress.egr_data[19]`` (35.9 ps), and the worst hold path from ``crd1_data[9]`` into ``u_port1/u_credit`` (28.1 ps at FF). The narrowest slack of the whole design is hold at FF in ``shift`` on the top's APB chain (5.6 ps from ``scan_in[15]`` to ``u_apb_regs.prdata_q[18]``).
+Every endpoint of the flat design meets setup and hold in both modes, and every driver of both levels has parasitics. The worst setup path across a partition's pins runs from ``egr0_ready`` to ``u_port0/u_egress.egr_data[19]`` (35.2 ps), and the worst hold path from ``crd1_data[10]`` into ``u_port1/u_credit`` (28.0 ps at FF). The narrowest slack of the whole design is hold at FF in ``shift`` on the top's APB chain (4.9 ps from ``scan_in[15]`` to ``u_apb_regs.prdata_q[18]``).
 
 .. list-table::
    :header-rows: 1
@@ -252,8 +252,8 @@ Every endpoint of the flat design meets setup and hold in both modes, and every 
      - Flat, in the top
    * - ``func``, setup SS
      - 20.1
-     - 35.9
-     - 15.8
+     - 35.2
+     - 14.7
      - 88.7
    * - ``func``, hold SS
      - 29.9
@@ -263,29 +263,31 @@ Every endpoint of the flat design meets setup and hold in both modes, and every 
    * - ``func``, hold FF
      - 11.9
      - 11.9
-     - 12.7
-     - 12.7
+     - 12.4
+     - 12.5
    * - ``shift``, setup SS
      - 5440.1
-     - 5327.2
-     - 431.1
-     - 422.5
+     - 5300.7
+     - 290.8
+     - 279.5
    * - ``shift``, hold SS
      - 29.9
      - 28.6
-     - 23.0
-     - 17.6
+     - 21.2
+     - 16.9
    * - ``shift``, hold FF
      - 11.9
      - 11.9
-     - 9.6
-     - 5.6
+     - 8.6
+     - 4.9
 
-The partition's own setup is bound by its input budget on ``egr_ready`` (535 ps), and the top's real path to the same flop (``egr_data[19]``) leaves 15.8 ps more. Hold inside the partitions is the same flat as alone. The top's own sign-off sees the partitions through their timing views, and its worst setup path in ``func`` ends at a partition pin, so the flat figure is the better one there. The narrowest path, from the chain input ``scan_in[15]`` into ``u_apb_regs.prdata_q[18]`` at FF in ``shift``, reads 4.0 ps lower flat than at the top's sign-off, which extracts its own parasitics. The flat session reads the SPEF that the flow writes.
+The partition's own setup is bound by its input budget on ``egr_ready`` (535 ps), and the top's real path to the same flop (``egr_data[19]``) leaves 15.1 ps more. Hold inside the partitions is the same flat as alone. The top's own sign-off sees the partitions through their timing views, and its worst setup path in ``func`` ends at a partition pin, so the flat figure is the better one there. The narrowest path, from the chain input ``scan_in[15]`` into ``u_apb_regs.prdata_q[18]`` at FF in ``shift``, reads 3.7 ps lower flat than at the top's sign-off, which extracts its own parasitics. The flat session reads the SPEF that the flow writes.
 
-The mean clock arrival at SS is 374.5 ps in ``u_port0``, 417.2 ps in ``u_port1``, 419.4 ps in ``u_port2``, 403.7 ps in ``u_port3`` and 423.5 ps at the top's flops. The earliest sinks are in ``u_port0`` and the latest in ``u_port2``. At TT the skew is 55.5 ps and at FF 52.5 ps.
+The mean clock arrival at SS is 377.0 ps in ``u_port0``, 419.4 ps in ``u_port1``, 421.3 ps in ``u_port2``, 407.1 ps in ``u_port3`` and 426.9 ps at the top's flops. The earliest sinks are in ``u_port0`` and the latest in ``u_port2``.
 
-The ``VSS`` miss is the top's own. Its worst node is the requester-ID SRAM ``u_rid_map.g_kind[0]`` at 20.657 mV (3.279%), above the top's share of 2.25% and above 3% by itself. The worst ``VDD`` node of the top is the same SRAM (13.040 mV). At the partition instances the top's file reads at most 0.861 mV on ``VDD`` and 3.529 mV on ``VSS``, which with the partition's own drop would give 0.69% and 1.04%.
+The top's IR run draws each partition's own sign-off power (40.9 mW) at its supply pins. The script adds the partition's worst drop to the top's worst drop anywhere, which is conservative. The top's worst ``VDD`` node is the partition instance ``u_port3`` (9.244 mV), and its worst ``VSS`` node the requester-ID SRAM ``u_rid_map.g_kind[0]`` (8.910 mV, 8.673 mV at ``u_port0``).
+
+The layouts of commit c902c87, before the top's grid and bumps were strengthened, failed the IR check on ``VSS`` with 3.763% (3.052 + 20.657 mV), while the partitions drew no current at the top. That run was the check's first failure on a real input.
 
 The earlier routed partition of 85.104 by 194.13 um read 55.35% (5,174.1 um2 over 9,347.2 um2) and failed the utilization check. The partition was then made taller.
 

@@ -106,3 +106,43 @@ One row per run that decided something, newest last. Timing is at SS with 5% OCV
      - 0
      - 5,176
      - ``ntb_port/signoff.rst``
+   * - Partition 739 rows, hold stage at 15 ps margin (flow's figures)
+     - ``ntb_port``
+     - routed
+     - +2.8
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 54.6% routed
+     - ``ntb_port/closure.rst``
+   * - Partition 749 rows, M3 pins 84 nm, hold stage at 10 ps, full sign-off
+     - ``ntb_port``
+     - sign-off, PASS
+     - +20.1
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 5,217 (52.4% routed)
+     - ``ntb_port/closure.rst``
+   * - Top routed on the first clipped abstract, stacked SRAMs abutted
+     - ``ntb_cluster``
+     - detailed route
+     - +47.3 (flow)
+     - 0
+     - +12.4 (flow)
+     - 0
+     - 4 router markers
+     -
+     - ``ntb_cluster/route.rst``
+   * - Top routed, stacks one row apart, first full sign-off
+     - ``ntb_cluster``
+     - sign-off, FAIL on gatesim, ir, sdc, levels
+     - +15.8
+     - 0
+     - +9.6
+     - 0
+     - 0
+     -
+     - ``ntb_cluster/signoff.rst``

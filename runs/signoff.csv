@@ -1,4 +1,23 @@
 name,figure,value
+ntb_cluster,bench_cycles,4527
+ntb_cluster,bench_hit_latency_cycles,9
+ntb_cluster,bench_miss_latency_cycles,17
+ntb_cluster,bench_sustained_beats_per_cycle,1
+ntb_cluster,bench_traffic_end_ns,3960.5
+ntb_cluster,bench_traffic_start_ns,1313.3
+ntb_cluster,cell_area_um2,1637.28
+ntb_cluster,core_area_um2,106368
+ntb_cluster,die_area_um2,106368
+ntb_cluster,excepted_endpoints,1262
+ntb_cluster,exceptions,17
+ntb_cluster,hold_slack_ns,0.008564
+ntb_cluster,max_delays_ns,10.8888
+ntb_cluster,period_ns,0.8888
+ntb_cluster,power_mw,224.44
+ntb_cluster,setup_slack_ns,0.014678
+ntb_cluster,synth_cells,4741
+ntb_cluster,timed_endpoints,13880
+ntb_cluster,wire_length_um,344852
 ntb_port,bench_cycles,4527
 ntb_port,bench_hit_latency_cycles,9
 ntb_port,bench_miss_latency_cycles,17
