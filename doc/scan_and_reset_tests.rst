@@ -96,7 +96,7 @@ The targets are in ``tests/scan/scan.mk``. The netlists are make variables: ``SC
 Results
 -------
 
-The checks ran on the routed netlists of commit f2ada1f, the top SHA-256 6c80a1f2575ae61e and the partition SHA-256 c014c7831b437b0f. Times are wall-clock, two threads.
+The checks ran on the routed netlists of commit 89f86ad, the top SHA-256 3f3a79b6c3477647 and the partition SHA-256 c014c7831b437b0f, the layouts that the sign-off command passed. Times are wall-clock, two threads.
 
 .. list-table::
    :header-rows: 1

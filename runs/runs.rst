@@ -146,3 +146,13 @@ One row per run that decided something, newest last. Timing is at SS with 5% OCV
      - 0
      -
      - ``ntb_cluster/signoff.rst``
+   * - Top with bumps in five rows per rail, M8 and M9 at 2.0 um and 12.5 um, full sign-off
+     - ``ntb_cluster``
+     - sign-off, PASS
+     - +14.7
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 1,637 (14,097 placed cells)
+     - ``ntb_cluster/signoff.rst``
