@@ -79,7 +79,7 @@ $(LEVELS:%=ci-signoff-%): ci-signoff-%:
 
 # Sign-off of both levels from their rebuilt layouts, then the project's own checks. Every step runs, also after a
 # failure, and the result counts them. It runs outside CI.
-SIGNOFF_STEPS := views-ntb_port final-ntb_cluster $(LEVELS:%=signoff-%) scan-checks own-checks checks-selftest
+SIGNOFF_STEPS := views-ntb_port final-ntb_cluster views-ntb_cluster $(LEVELS:%=signoff-%) scan-checks own-checks checks-selftest
 
 .PHONY: signoff $(LEVELS:%=signoff-%)
 signoff:
@@ -99,7 +99,7 @@ $(LEVELS:%=signoff-%): signoff-%:
 # CI runs every step, also after a failure, and counts the results
 FLOORPLAN_CHECK ?= check-floorplan-ntb_port check-floorplan-ntb_cluster
 CI_STEPS := $(LEVELS:%=ci-signoff-%) cycle-match $(LEVELS:%=synth-%) place-ntb_port equiv-ntb_port views-ntb_port \
-	final-ntb_cluster check-bump-sources $(LEVELS:%=early-%) $(FLOORPLAN_CHECK) check-routed-ntb_port scan-checks \
+	final-ntb_cluster views-ntb_cluster check-bump-sources $(LEVELS:%=early-%) $(FLOORPLAN_CHECK) check-routed-ntb_port scan-checks \
 	scan-shift-selftest scan-shift-selftest-ntb_cluster reset-sim-selftest check-slvt check-utilization check-channels \
 	check-clock-tree
 

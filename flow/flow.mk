@@ -181,6 +181,22 @@ $(NTB_CLUSTER_BUILD)/final/ntb_cluster.odb: $(NTB_CLUSTER_BUILD)/final/inputs.sh
 	$(call stream_gds,$(@D)/ntb_cluster.def,$(@D)/ntb_cluster.gds,ntb_cluster,fakeram.*,\
 	  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(abspath $(NTB_PORT_VIEWS)/ntb_port.lef),$(NTB_PORT_BUILD)/final/ntb_port.gds)
 
+# the top's hand-off views, each corner's in a session of its own
+NTB_CLUSTER_VIEWS ?= $(NTB_CLUSTER_BUILD)/views
+
+$(NTB_CLUSTER_VIEWS)/inputs.sha: $(NTB_CLUSTER_BUILD)/final/inputs.sha $(FLOW_LIB) flow/ntb_cluster/abstract.tcl \
+    flow/ntb_cluster/timing_model.tcl $(NTB_CLUSTER_SDC) FORCE
+	$(stamp)
+
+$(NTB_CLUSTER_VIEWS)/ntb_cluster.lef: $(NTB_CLUSTER_VIEWS)/inputs.sha | $(NTB_CLUSTER_BUILD)/final/ntb_cluster.odb
+	$(call run_stage,flow/ntb_cluster/abstract.tcl,$(NTB_CLUSTER_BUILD),,$(NTB_CLUSTER_SDC),$(NTB_CLUSTER_ENV) FLOW_VIEW=$@,lef)
+
+$(NTB_CLUSTER_VIEWS)/ntb_cluster_%.lib: $(NTB_CLUSTER_VIEWS)/inputs.sha | $(NTB_CLUSTER_BUILD)/final/ntb_cluster.odb
+	$(call run_stage,flow/ntb_cluster/timing_model.tcl,$(NTB_CLUSTER_BUILD),,$(NTB_CLUSTER_SDC),\
+	  $(NTB_CLUSTER_ENV) FLOW_CORNER=$* FLOW_VIEW=$@,$*)
+
+views-ntb_cluster: $(NTB_CLUSTER_VIEWS)/ntb_cluster.lef $(NTB_PORT_CORNERS:%=$(NTB_CLUSTER_VIEWS)/ntb_cluster_%.lib)
+
 clock-ntb_cluster: $(NTB_CLUSTER_BUILD)/clock/ntb_cluster.odb
 route-ntb_cluster: $(NTB_CLUSTER_BUILD)/route/ntb_cluster.odb
 final-ntb_cluster: $(NTB_CLUSTER_BUILD)/final/ntb_cluster.odb
@@ -210,6 +226,6 @@ pictures-route-ntb_cluster: $(NTB_CLUSTER_BUILD)/final/ntb_cluster.odb
 
 .PHONY: floorplan-ntb_port place-ntb_port check-floorplan-ntb_port pictures-ntb_port views-ntb_port \
   clock-ntb_port route-ntb_port eco-ntb_port final-ntb_port check-routed-ntb_port pictures-route-ntb_port \
-  floorplan-ntb_cluster place-ntb_cluster clock-ntb_cluster route-ntb_cluster final-ntb_cluster \
+  floorplan-ntb_cluster place-ntb_cluster clock-ntb_cluster route-ntb_cluster final-ntb_cluster views-ntb_cluster \
   check-floorplan-ntb_cluster check-bump-sources pictures-ntb_cluster pictures-route-ntb_cluster FORCE
 FORCE:

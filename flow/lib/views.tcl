@@ -40,3 +40,17 @@ proc set_wire_values {} {
   global platform_dir
   source $platform_dir/setRC.tcl
 }
+
+# A timing view of the routed block at one corner, the only one loaded. The model takes the driving cell into every
+# arc (25 ps), and a view made with the slow driver is wrong at the other corners, so the SDC is read here without
+# its set_driving_cell lines.
+proc write_block_timing_model {sdc_source spef view corner} {
+  set name [[ord::get_db_block] getName]
+  set tag [string toupper $corner]
+  set sdc [write_filtered_sdc $sdc_source [file join [file dirname $view] func_$tag.sdc] {{^set_driving_cell\s}}]
+  set ::clock_tree_built 1
+  read_constraints $sdc
+  set_wire_values
+  read_spef $spef
+  write_timing_model -library_name ${name}_$tag -cell_name $name $view
+}

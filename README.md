@@ -56,7 +56,7 @@ Open:
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the cycle-match test, synthesis of both levels, the partition's flow to GDS and its views with equivalence of the placed partition, the top's flow to GDS, the early sign-off on both placed levels, the floorplan, scan and bump-point checks, the scan shift and reset simulations with their self-tests, and the SLVT, utilization, channel and clock-tree checks. It ends with a line `N passed, M failed`, in about 25 minutes.
+The test command is `make ci`, which `.ci/run` calls: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the cycle-match test, synthesis of both levels, the partition's flow to GDS and its views with equivalence of the placed partition, the top's flow to GDS and its views, the early sign-off on both placed levels, the floorplan, scan and bump-point checks, the scan shift and reset simulations with their self-tests, and the SLVT, utilization, channel and clock-tree checks. It ends with a line `N passed, M failed`, in about 25 minutes.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command in full on each, then the scan and reset simulations, the project's checks and their self-test. It runs outside CI, in about 90 minutes.
 
@@ -67,6 +67,7 @@ The test command is `make ci`, which `.ci/run` calls: the sign-off checks `lock`
 | `make final-ntb_port` | clock tree, routing, hold stage, fill and GDS of the partition |
 | `make views-ntb_port` | the partition's LEF and Liberty views, one corner per session |
 | `make final-ntb_cluster` | the top from floorplan to GDS on the partition's views |
+| `make views-ntb_cluster` | the top's LEF and Liberty views for chip integration |
 | `make signoff-ntb_port`, `make signoff-ntb_cluster` | the sign-off command on one level, with `--record` |
 | `make own-checks`, `make checks-selftest` | the project's physical checks over both levels, and their negative cases |
 | `make scan-checks` | scan shift through every chain and the four-state reset simulation |
@@ -83,8 +84,8 @@ A stage runs again only when the content of its inputs changes. `build/` may be 
 | View | File |
 |---|---|
 | GDS | `build/ntb_cluster/final/ntb_cluster.gds` (partitions merged), `build/ntb_port/final/ntb_port.gds` |
-| LEF | `build/ntb_port/views/ntb_port.lef` |
-| Liberty | `build/ntb_port/views/ntb_port_{SS,TT,FF}.lib` |
+| LEF | `build/ntb_cluster/views/ntb_cluster.lef`, `build/ntb_port/views/ntb_port.lef` |
+| Liberty | `build/ntb_cluster/views/ntb_cluster_{SS,TT,FF}.lib`, `build/ntb_port/views/ntb_port_{SS,TT,FF}.lib`, one corner per session, from the constraints without their driving cells |
 | Netlist | `build/ntb_cluster/final/ntb_cluster.v`, `build/ntb_port/final/ntb_port.v` |
 | SPEF | `build/ntb_cluster/final/ntb_cluster.spef`, `build/ntb_port/final/ntb_port.spef` |
 | SDC | `constraints/ntb_cluster/{func,shift}.sdc`, `constraints/ntb_port/{func,shift}.sdc` |
