@@ -10,7 +10,7 @@ Both levels are signed off: the sign-off command gives SIGNOFF PASS on the route
 
 ## Targets and results
 
-Each figure names the run that made it. The sign-off figures come from `make signoff-ntb_port` and `make signoff-ntb_cluster` on the layouts of commit 89f86ad (recorded in runs/signoff.csv), and the flat figures from `make own-checks` on the same layouts.
+Each figure names the run that made it. The sign-off figures come from `make signoff-ntb_port` and `make signoff-ntb_cluster` on the layouts built at commit 82e6cfc (recorded in runs/signoff.csv), and the flat figures from `make own-checks` on the same layouts. The later commits up to this README's rebuild those layouts byte for byte, as a clean checkout's `make signoff` did.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
