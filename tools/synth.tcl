@@ -63,16 +63,19 @@ set_propagated_clock [all_clocks]
 # clock gates stay, enabled or not
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
-# An ECO's synthesis keeps the nets at which the change enters unchanged logic, one name a line in the file that
-# SYNTH_KEEP_NETS names, so that the patch can take over the routed net that each of them replaces.
+# Synthesis keeps the nets named one a line in the files that SYNTH_KEEP_NETS lists: the base revision's tap points
+# for a late change, and an ECO's nets at which the change enters unchanged logic, so that the patch can take over
+# the routed net that each of them replaces.
 if {[info exists env(SYNTH_KEEP_NETS)] && $env(SYNTH_KEEP_NETS) ne ""} {
-  set channel [open $env(SYNTH_KEEP_NETS)]
   set keep_names {}
-  foreach line [split [read $channel] \n] {
-    set line [string trim $line]
-    if {$line ne "" && ![string match #* $line]} { lappend keep_names $line }
+  foreach keep_file $env(SYNTH_KEEP_NETS) {
+    set channel [open $keep_file]
+    foreach line [split [read $channel] \n] {
+      set line [string trim $line]
+      if {$line ne "" && ![string match #* $line]} { lappend keep_names $line }
+    }
+    close $channel
   }
-  close $channel
   foreach name $keep_names {
     set nets [get_nets $name]
     if {[llength $nets] == 0} {
