@@ -25,17 +25,19 @@ rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 stale = sum=$$({ cat $(2); echo '$(4)'; } | sha256sum | cut -d' ' -f1); \
 	! [ "$$(cat $(1) 2>/dev/null)" = "$$sum" ] $(foreach output,$(3),|| ! [ -s $(output) ])
 
-# synthesis
+# synthesis, keeping the partition's tap points for a late change
+TAP_NETS_ntb_port := flow/ntb_port/tap_nets.txt
+
 .PHONY: synth $(LEVELS:%=synth-%)
 synth: $(LEVELS:%=synth-%)
 
 $(LEVELS:%=synth-%): synth-%:
 	@mkdir -p build/$*/synth
-	@inputs="$(call rtl_files,$*) constraints/$*/func.sdc tools/synth.tcl tools/tools.mk"; \
+	@inputs="$(call rtl_files,$*) constraints/$*/func.sdc tools/synth.tcl tools/tools.mk $(TAP_NETS_$*)"; \
 	if $(call stale,build/$*/synth/stamp,$$inputs,build/$*/synth/$*.v,$(SYNTH) $(SYNTH_THREADS) $(SYNTH_VERSION)); then \
 	  echo "synthesis of $*"; \
 	  rm -f build/$*/synth/stamp; \
-	  $(SYNTH) $* build/$*/synth constraints/$*/func.sdc $(SYNTH_THREADS) $(call rtl_files,$*) \
+	  SYNTH_KEEP_NETS='$(TAP_NETS_$*)' $(SYNTH) $* build/$*/synth constraints/$*/func.sdc $(SYNTH_THREADS) $(call rtl_files,$*) \
 	    > build/$*/synth/synth.log 2>&1 || { tail -20 build/$*/synth/synth.log; exit 1; }; \
 	  cp constraints/$*/func.sdc build/$*/synth/$*.sdc; \
 	  echo $$sum > build/$*/synth/stamp; \

@@ -54,11 +54,11 @@ synth-ido: eco-sources
 	@mkdir -p $(ECO_PARTITION)/synth
 	@files="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
 	  $(ECO_SRC)/designs/ntb_port.json)"; \
-	if $(call stale,$(ECO_PARTITION)/synth/stamp,$$files $(ECO_KEEP_NETS) constraints/ntb_port/func.sdc tools/synth.tcl tools/tools.mk,\
+	if $(call stale,$(ECO_PARTITION)/synth/stamp,$$files $(TAP_NETS_ntb_port) $(ECO_KEEP_NETS) constraints/ntb_port/func.sdc tools/synth.tcl tools/tools.mk,\
 	    $(ECO_PARTITION)/synth/ntb_port.v,$(SYNTH) $(SYNTH_THREADS) $(SYNTH_VERSION)); then \
 	  echo "synthesis of the ECO revision's ntb_port"; \
 	  rm -f $(ECO_PARTITION)/synth/stamp; \
-	  SYNTH_KEEP_NETS=$(ECO_KEEP_NETS) $(SYNTH) ntb_port $(ECO_PARTITION)/synth constraints/ntb_port/func.sdc $(SYNTH_THREADS) $$files \
+	  SYNTH_KEEP_NETS='$(TAP_NETS_ntb_port) $(ECO_KEEP_NETS)' $(SYNTH) ntb_port $(ECO_PARTITION)/synth constraints/ntb_port/func.sdc $(SYNTH_THREADS) $$files \
 	    > $(ECO_PARTITION)/synth/synth.log 2>&1 || { tail -20 $(ECO_PARTITION)/synth/synth.log; exit 1; }; \
 	  echo $$sum > $(ECO_PARTITION)/synth/stamp; \
 	else \
