@@ -208,25 +208,18 @@ proc remove_idle_buffers {nets} {
   return $removed
 }
 
-# After the clock tree is built, the chains are stitched again leaf by leaf. Neighbours on different leaf buffers
-# see the early and late derates below their common buffer, and before this nearly every chain step between leaves
-# needed hold padding, while steps within a leaf met hold. The strips and the route north and back south stay as
-# in stitch_scan_chains, and each chain keeps its length.
-proc restitch_scan_chains {chains in_port out_port} {
-  set block [ord::get_db_block]
+# Flops grouped by the leaf buffer that clocks them, leaves from west to east and each leaf's flops from west to east.
+# Each entry is the flop, its centre and its leaf's centre.
+proc leaf_order {flops} {
   set groups [dict create]
-  set total 0
-  foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      dict lappend groups [[$inst findITerm CLK] getNet] [list $inst {*}[inst_centre $inst]]
-      incr total
-    }
+  foreach inst $flops {
+    dict lappend groups [[$inst findITerm CLK] getNet] [list $inst {*}[inst_centre $inst]]
   }
   set leaves {}
-  dict for {net flops} $groups {
-    set x [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 1}]] / [llength $flops]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 2}]] / [llength $flops]}]
-    lappend leaves [list $x $y [lsort -integer -index 1 $flops]]
+  dict for {net members} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 2}]] / [llength $members]}]
+    lappend leaves [list $x $y [lsort -integer -index 1 $members]]
   }
   set order {}
   foreach leaf [lsort -real -index 0 $leaves] {
@@ -234,46 +227,79 @@ proc restitch_scan_chains {chains in_port out_port} {
       lappend order [list {*}$flop [lindex $leaf 0] [lindex $leaf 1]]
     }
   }
+  return $order
+}
+
+# A strip of leaf_order runs north through its western half and back south through its eastern half, and the flops
+# of one leaf stay together in the direction of travel.
+proc leaf_walk {strip} {
+  set half [expr {[llength $strip] / 2}]
+  set north [lsort -real -index 4 [lrange $strip 0 [expr {$half - 1}]]]
+  set south [lsort -real -decreasing -index 4 [lrange $strip $half end]]
+  set walk {}
+  foreach {part direction} [list $north -increasing $south -decreasing] {
+    set run {}
+    set centre ""
+    foreach entry $part {
+      if {[lrange $entry 3 4] ne $centre && [llength $run] > 0} {
+        lappend walk {*}[lsort -integer $direction -index 2 $run]
+        set run {}
+      }
+      set centre [lrange $entry 3 4]
+      lappend run $entry
+    }
+    lappend walk {*}[lsort -integer $direction -index 2 $run]
+  }
+  return [lmap entry $walk {lindex $entry 0}]
+}
+
+# Hangs the flops of a walk between the net at the chain's head and the input pin at its tail, and returns the nets
+# that they and the tail leave.
+proc stitch_walk {head walk tail} {
+  set old_nets {}
+  set net $head
+  foreach flop $walk {
+    set si [$flop findITerm SI]
+    lappend old_nets [$si getNet]
+    $si disconnect
+    $si connect $net
+    set net [output_net $flop QN]
+  }
+  lappend old_nets [$tail getNet]
+  $tail disconnect
+  $tail connect $net
+  return $old_nets
+}
+
+# the input of the buffer that drives a chain's output port
+proc chain_tail_pin {port} {
+  set driver [[net_driver [[[ord::get_db_block] findBTerm $port] getNet]] getInst]
+  if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    error "scan: $port is driven by [$driver getName], not by its port buffer"
+  }
+  return [$driver findITerm A]
+}
+
+# After the clock tree is built, the chains are stitched again leaf by leaf. Neighbours on different leaf buffers
+# see the early and late derates below their common buffer, and before this nearly every chain step between leaves
+# needed hold padding, while steps within a leaf met hold. The strips and the route north and back south stay as
+# in stitch_scan_chains, and each chain keeps its length.
+proc restitch_scan_chains {chains in_port out_port} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  set order [leaf_order $flops]
+  set total [llength $order]
 
   set old_nets {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set strip [lrange $order [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
-    set half [expr {[llength $strip] / 2}]
-    set north [lsort -real -index 4 [lrange $strip 0 [expr {$half - 1}]]]
-    set south [lsort -real -decreasing -index 4 [lrange $strip $half end]]
-    set walk {}
-    foreach {part direction} [list $north -increasing $south -decreasing] {
-      # flops of one leaf stay together, in the direction of travel
-      set run {}
-      set centre ""
-      foreach entry $part {
-        if {[lrange $entry 3 4] ne $centre && [llength $run] > 0} {
-          lappend walk {*}[lsort -integer $direction -index 2 $run]
-          set run {}
-        }
-        set centre [lrange $entry 3 4]
-        lappend run $entry
-      }
-      lappend walk {*}[lsort -integer $direction -index 2 $run]
-    }
-
-    set net [chain_head_net "$in_port\[$chain\]"]
-    foreach entry $walk {
-      set si [[lindex $entry 0] findITerm SI]
-      lappend old_nets [$si getNet]
-      $si disconnect
-      $si connect $net
-      set net [output_net [lindex $entry 0] QN]
-    }
-    set out_driver [net_driver [[$block findBTerm "$out_port\[$chain\]"] getNet]]
-    set out_buffer [$out_driver getInst]
-    if {![regexp {^(BUF|HB)} [[$out_buffer getMaster] getName]]} {
-      error "scan: $out_port\[$chain\] is driven by [$out_buffer getName], not by its port buffer"
-    }
-    set input [$out_buffer findITerm A]
-    lappend old_nets [$input getNet]
-    $input disconnect
-    $input connect $net
+    set walk [leaf_walk $strip]
+    set tail [chain_tail_pin "$out_port\[$chain\]"]
+    lappend old_nets {*}[stitch_walk [chain_head_net "$in_port\[$chain\]"] $walk $tail]
     puts "scan: chain $chain stitched again with [llength $walk] flops"
   }
   puts "scan: [remove_idle_buffers [lsort -unique $old_nets]] buffers left idle by the old chains removed"
