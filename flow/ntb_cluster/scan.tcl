@@ -57,21 +57,27 @@ proc connect_scan_input {iterm net} {
   }
 }
 
-proc stitch_top_scan_chains {chains partition_chains} {
-  set block [ord::get_db_block]
-  set core {}
-  set apb {}
-  foreach inst [$block getInsts] {
+# the top's scan flops of each clock, by the clock port that reaches them
+proc top_scan_flops {} {
+  set flops [dict create clk {} apb_pclk {}]
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
     }
-    set entry [list $inst {*}[inst_centre $inst]]
-    switch [clock_port_of [$inst findITerm CLK]] {
-      clk { lappend core $entry }
-      apb_pclk { lappend apb $entry }
-      default { error "scan: [$inst getName] is clocked by neither clk nor apb_pclk" }
+    set port [clock_port_of [$inst findITerm CLK]]
+    if {![dict exists $flops $port]} {
+      error "scan: [$inst getName] is clocked by neither clk nor apb_pclk"
     }
+    dict lappend flops $port $inst
   }
+  return $flops
+}
+
+# The core chains deal out the partitions' chains in order, and the chains with the fewest of them share the top's
+# clk flops. Each entry gives a core chain's share of those flops, as a range of the order that stitches them, and
+# the partition chains that it passes, each as the partition and its chain.
+proc top_chain_plan {chains partition_chains core_flops} {
+  set block [ord::get_db_block]
   set partitions {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "ntb_port"} {
@@ -85,7 +91,6 @@ proc stitch_top_scan_chains {chains partition_chains} {
     }
   }
 
-  # core chains: the partitions' chains are dealt out in order, and chains with fewer of them take more top flops
   set core_chains [expr {$chains - 1}]
   set counts {}
   for {set chain 0} {$chain < $core_chains} {incr chain} {
@@ -93,41 +98,51 @@ proc stitch_top_scan_chains {chains partition_chains} {
   }
   set fewest [tcl::mathfunc::min {*}$counts]
   set light [llength [lsearch -all $counts $fewest]]
-  set core [snake_order $core]
+  set plan {}
   set taken 0
   set light_seen 0
   set first_segment 0
-  for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set count [lindex $counts $chain]
-    set flops {}
+  foreach count $counts {
+    set end $taken
     if {$count == $fewest} {
       incr light_seen
-      set end [expr {$light_seen * [llength $core] / $light}]
-      set flops [lrange $core $taken [expr {$end - 1}]]
-      set taken $end
+      set end [expr {$light_seen * $core_flops / $light}]
     }
+    lappend plan [list $taken [expr {$end - 1}] [lrange $segments $first_segment [expr {$first_segment + $count - 1}]]]
+    set taken $end
+    incr first_segment $count
+  }
+  return $plan
+}
+
+proc stitch_top_scan_chains {chains partition_chains} {
+  set block [ord::get_db_block]
+  set flops [top_scan_flops]
+  set core [snake_order [lmap inst [dict get $flops clk] {list $inst {*}[inst_centre $inst]}]]
+  set plan [top_chain_plan $chains $partition_chains [llength $core]]
+
+  set chain 0
+  foreach entry $plan {
+    lassign $entry first last segments
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    foreach flop $flops {
+    foreach flop [lrange $core $first $last] {
       connect_scan_input [$flop findITerm SI] $net
       set net [output_net $flop QN]
     }
     set passed {}
-    foreach segment [lrange $segments $first_segment [expr {$first_segment + $count - 1}]] {
+    foreach segment $segments {
       lassign $segment partition index
       connect_scan_input [$partition findITerm "scan_in\[$index\]"] $net
       set net [output_net $partition "scan_out\[$index\]"]
       lappend passed "[$partition getName]\[$index\]"
     }
-    incr first_segment $count
     drive_scan_out "scan_out\[$chain\]" $net
-    puts "scan: chain $chain holds [llength $flops] top flops and the partition chains $passed"
-  }
-  if {$taken != [llength $core] || $first_segment != [llength $segments]} {
-    error "scan: $taken of [llength $core] core flops and $first_segment of [llength $segments] partition chains stitched"
+    puts "scan: chain $chain holds [expr {$last - $first + 1}] top flops and the partition chains $passed"
+    incr chain
   }
 
-  set chain $core_chains
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set apb [lmap inst [dict get $flops apb_pclk] {list $inst {*}[inst_centre $inst]}]
   foreach flop [snake_order $apb] {
     connect_scan_input [$flop findITerm SI] $net
     set net [output_net $flop QN]
