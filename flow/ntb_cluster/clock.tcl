@@ -53,6 +53,8 @@ puts "clock: trunk of [llength $trunk] buffers from the clock pin to the tap at 
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
   BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -sink_clustering_size 24 -sink_clustering_max_diameter 20
 
+source [file join [file dirname [info script]] scan.tcl]
+restitch_top_scan_chains 16 8
 detailed_placement
 
 repair_after_tree $sdc

@@ -150,3 +150,31 @@ proc stitch_top_scan_chains {chains partition_chains} {
   drive_scan_out "scan_out\[$chain\]" $net
   puts "scan: chain $chain holds the [llength $apb] flops of apb_pclk"
 }
+
+# After the clock tree, each chain's run of top flops is stitched again leaf by leaf, as in the partition. The core
+# chains take their shares of the clk flops in leaf order from west to east and keep their lengths and their
+# partition chains, and the apb_pclk chain keeps all of its flops.
+proc restitch_top_scan_chains {chains partition_chains} {
+  set flops [top_scan_flops]
+  set core [leaf_order [dict get $flops clk]]
+  set plan [top_chain_plan $chains $partition_chains [llength $core]]
+
+  set old_nets {}
+  set chain 0
+  foreach entry $plan {
+    lassign $entry first last segments
+    if {$last >= $first} {
+      lassign [lindex $segments 0] partition index
+      set walk [leaf_walk [lrange $core $first $last]]
+      lappend old_nets {*}[stitch_walk [chain_head_net "scan_in\[$chain\]"] $walk \
+        [$partition findITerm "scan_in\[$index\]"]]
+      puts "scan: chain $chain stitched again with [llength $walk] top flops before [$partition getName]\[$index\]"
+    }
+    incr chain
+  }
+
+  set walk [leaf_walk [leaf_order [dict get $flops apb_pclk]]]
+  lappend old_nets {*}[stitch_walk [chain_head_net "scan_in\[$chain\]"] $walk [chain_tail_pin "scan_out\[$chain\]"]]
+  puts "scan: chain $chain stitched again with the [llength $walk] flops of apb_pclk"
+  puts "scan: [remove_idle_buffers [lsort -unique $old_nets]] buffers left idle by the old chains removed"
+}
