@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $::env(FLOW_RESULTS)/place/ntb_cluster.odb
 set_dont_use $dont_use
-set sdc [write_repair_sdc $::env(FLOW_SDC) [stage_dir clock]/repair.sdc $early_inputs]
+set sdc [write_repair_sdc $::env(FLOW_SDC) [stage_dir clock]/repair.sdc $early_inputs $scan_input_clocks]
 read_constraints $sdc
 set_wire_values
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -23,3 +23,6 @@ set sram_halo 2.0
 
 # ports whose hold the flow repairs with a wider margin, each with its clock's SDC variable
 set early_inputs {ingress_in core egress_in core apb_in apb}
+
+# the apb_pclk chain's input, with its clock's SDC variable
+set scan_input_clocks {scan_in[15] apb}
