@@ -266,3 +266,23 @@ One row per run that decided something, newest last. Timing is at SS with 5% OCV
      - 0
      - unchanged
      - ``release.rst``
+   * - Top's chains stitched again after the tree, ``--only slack,clocks,electrical`` (commit e6e2d79)
+     - ``ntb_cluster``
+     - sign-off, partial (3 checks pass)
+     - +11.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 13,005 placed cells, 1,352 delay cells
+     - ``ntb_cluster/chains.rst``
+   * - The APB chain's input repaired against its own clock (commit 5a99c03)
+     - ``ntb_cluster``
+     - sign-off, partial (3 checks pass)
+     - +15.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 12,988 placed cells, 1,387 delay cells
+     - ``ntb_cluster/chains.rst``
