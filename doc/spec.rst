@@ -319,7 +319,7 @@ The top's grid uses M7 to reach the partitions' M6 supply straps, and M8 and M9 
 Scan
 ----
 
-Every flop but the reset synchronizers' stages is a scan flop. ASAP7's scan flop has only an inverted output, so a chain inverts at every flop. The chains are stitched by location after a first global placement, and in the partition stitched again after the clock tree, so that neighbours share a leaf buffer wherever they can. The partition has eight chains of 939 or 940 flops, cut from west to east in strips, each running north and back south so that both ends lie at the scan pins on the south edge. The top has sixteen. Chains 0 to 14 are in the ``clk`` domain: each starts at its west-edge pin, runs through a strip of the column's flops and then through two or three of the partitions' 32 chains, so that they hold 1,981 to 2,818 flops. Chain 15 holds the 220 flops of the ``apb_pclk`` domain alone. No chain crosses a clock domain, so none needs a lockup latch, and none ends on a synchronizer's stage. The layout times ``scan_in[15]`` and ``scan_out[15]`` against ``apb_pclk`` and the other chain ports against ``clk``. ``scan_en`` reaches every flop through the buffer tree that the flow's repair builds on it.
+Every flop but the reset synchronizers' stages is a scan flop. ASAP7's scan flop has only an inverted output, so a chain inverts at every flop. The chains are stitched by location after a first global placement, and stitched again leaf by leaf after the clock tree at both levels, so that neighbours share a leaf buffer wherever they can. The partition has eight chains of 939 or 940 flops, cut from west to east in strips, each running north and back south so that both ends lie at the scan pins on the south edge. The top has sixteen. Chains 0 to 14 are in the ``clk`` domain: each starts at its west-edge pin, runs through a share of the column's flops and then through two or three of the partitions' 32 chains, so that they hold 1,979 to 2,816 flops. Chain 15 holds the 220 flops of the ``apb_pclk`` domain alone. No chain crosses a clock domain, so none needs a lockup latch, and none ends on a synchronizer's stage. The layout times ``scan_in[15]`` and ``scan_out[15]`` against ``apb_pclk`` and the other chain ports against ``clk``. ``scan_en`` reaches every flop through the buffer tree that the flow's repair builds on it.
 
 ECO revision: IDO bypass
 ------------------------

@@ -145,4 +145,5 @@ inputs 532 (839 before), output ports 396 (898), SRAM write data 345 (238), part
 Before its hold repair at FF the top had 379 scan inputs from registers under its margin (1,982 ps) and 90 partition
 ``ing_data`` pins (152 ps). The top's chains were left as stitched after placement: it has 1,569 flops, and its chain
 steps across leaves are the largest class that is still open there. The four partitions together carry 18,728 fewer
-delay cells than before.
+delay cells than before. The top's chains are now stitched again after its tree as well, which took it to 1,387
+delay cells (``runs/ntb_cluster/chains.rst``).

@@ -60,8 +60,9 @@ Open:
 - The ECO partition's setup slack is +0.8 ps at SS, on the base's worst path (the `egr_ready` input into egress), which lost 4.6 ps to the loads that the new cells put on start nets.
 - The ECO runs' survivors (doc/testbench.rst), each argued equivalent at the ports and not proved: the top's 108 (`ntb_ing_parse.sv`, a term of `push_untranslated` held at 1), and the partition's 108, the RO bit of non-posted slot 40 held in reset, which is the base's partition mutant 107.
 - Thin margins that stand in the base revision: partition setup +5.4 ps at SS on the `egr_ready` input path, top hold +9.6 ps at FF.
+- The top's flow now stitches its chains again leaf by leaf after its tree and repairs the APB chain's input against `apb_pclk` (runs/ntb_cluster/chains.rst). Its delay cells fell from 1,972 to 1,387 and its placed cells from 13,441 to 12,988, with sign-off setup +15.5 ps and hold +10.3 ps at FF. Only the sign-off checks `slack`, `clocks` and `electrical` and the scan shift were run on that layout, so the figures in the table above are still those of commit 71d1570's layout, and neither level's `make signoff` nor the ECO revision's top has been run with this flow.
 - Not run: the deck's windows beyond three draws at each level of the base revision and one draw at each level of the ECO revision. SRAM timing and power rest on typical-only views and the specification's power figures, so paths through SRAMs, power and IR drop are estimates.
-- Weaknesses listed: the top still carries 1,972 delay cells, its chains stitched before its tree; the model of the messages holds at most three TLPs at once and the release model one cache entry (`doc/models.rst`); a page turnover of more keys than entries re-walks some keys; equivalence of the restructured and reference release logic rests on simulation, not proof; the top's chains 7 and 14 hold 2,815 and 2,816 flops (2,816 and 2,819 in the ECO revision) against about 1,980 for the others, which sets the shift time; the ECO leaves 1,380 start cells without loads in place, so as to move none.
+- Weaknesses listed: the model of the messages holds at most three TLPs at once and the release model one cache entry (`doc/models.rst`); a page turnover of more keys than entries re-walks some keys; equivalence of the restructured and reference release logic rests on simulation, not proof; the top's chains 7 and 14 hold 2,815 and 2,816 flops (2,816 and 2,819 in the ECO revision) against about 1,980 for the others, which sets the shift time, and balancing them needs a lockup latch between the two clock domains (runs/ntb_cluster/chains.rst); the ECO leaves 1,380 start cells without loads in place, so as to move none.
 
 ## Building and testing
 
