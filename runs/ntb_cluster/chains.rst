@@ -92,10 +92,10 @@ later in the final one, and not with the chains.
 Balance
 -------
 
-The chains were not balanced. The partitions' 32 chains of 938 to 940 flops cannot be split, and only chains 0 to 14
-may take them, because chain 15 holds the ``apb_pclk`` flops and no chain crosses a clock domain. Two of the 15
-chains must therefore pass three partition chains, so no split of the ``clk`` chains gets the longest below 2,815
-flops. Equal chains of about 1,980 would need chain 15 to pass two partition chains behind a lockup latch. That
+The chains were not balanced. The partitions' 32 chains, 30,028 flops in all, cannot be split, and only chains 0 to
+14 may take them, because chain 15 holds the ``apb_pclk`` flops and no chain crosses a clock domain. Two of the 15
+chains must therefore pass three partition chains, so no split of the ``clk`` chains gets the longest much below the
+2,815 flops of today. Equal chains of about 1,980 would need chain 15 to pass two partition chains behind a lockup latch. That
 changes what the chip's test controller must do (shift ``clk`` and ``apb_pclk`` together, from tester channels
 that the constraints now treat as independent), the ``shift`` constraints of ``scan_in[15]`` and ``scan_out[15]``,
 and the scan check, which rejects a chain of two clocks and a latch on a chain. It is an architectural change and
