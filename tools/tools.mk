@@ -20,6 +20,7 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 # short simulations: gate-level netlists without timing, the kit's cell models as libraries
 SIM_CHECK_FLAGS := --timescale 1ns/1ps --threads 2 --build-threads 2
+SIM_BENCH_FLAGS := --timescale 1ns/1ps
 SIM_NETLIST_FLAGS := -nospecify
 SIM_LIBRARY := -v
 SIM_FILES := -f
