@@ -38,13 +38,24 @@
    input  logic [TR_PAGE_W-1:0]               release_page,
    input  logic [RID_W-1:0]                   release_rid,
 +  input  logic                               release_bypass,
-+  input  logic [OFFSET_W-1:0]                release_offset,
++  input  logic                               retire_pending,
    output logic                               egress_room,
 +  output logic                               egress_empty,
  
    // header reads, even cycles
    output logic                               header_request,
-@@ -57,7 +60,8 @@
+@@ -30,6 +33,10 @@
+   input  logic [WORD_W-1:0]                  cpl_written,
+   input  logic [NP_WORDS-1:0]                np_written,
+ 
++  // end of the words of a posted TLP that parks from ingress
++  input  logic                               park_valid,
++  input  logic [6:0]                         park_word_end,
++
+   // egress port
+   output logic                               egr_valid,
+   input  logic                               egr_ready,
+@@ -57,7 +64,8 @@
    logic                      command_tail;
    logic                      command_pop;
  
@@ -54,74 +65,86 @@
  
    for (genvar e = 0; e < 2; e++) begin : g_command
      logic                 push_here;
-@@ -135,12 +139,22 @@
+@@ -126,7 +134,7 @@
+   logic [3:0]           head_beats;
+   logic [2:0]           head_words;
+   logic [2:0]           word_index;
+-  logic [WORD_W-1:0]    p_read;
++  logic [6:0]           p_read;
+   logic [WORD_W-1:0]    cpl_read;
+   logic [6:0]           cpl_index;
+   logic                 word_available;
+@@ -135,12 +143,19 @@
    logic                 queue_word_valid;
    logic                 word_last;
    logic [3:0]           np_index;
 +  logic                 head_bypass;
-+  logic [OFFSET_W-1:0]  head_offset;
-+  logic                 skip_due;
-+  logic                 skip_start;
-+  logic [WORD_W-1:0]    p_position;
-+  logic [WORD_W-1:0]    p_ahead;
++  logic [6:0]           bypass_word;
++  logic [2:0]           bypass_words;
++  logic [6:0]           p_position;
 +  logic                 p_step;
++  logic                 p_skip;
  
    always_comb begin
      head_beats     = 4'((command_credits[command_head] + TLP_CRD_W'(1)) >> 1);
      head_words     = 3'((head_beats + 4'd1) >> 1);
      np_index       = 4'(command_slot[command_head] - SLOT_W'(NP_SLOT_BASE));
      word_last      = word_index + 3'd1 == head_words;
-+
-+    p_position     = p_read + ((head_bypass || skip_due) ? WORD_W'(head_offset) : '0);
-+    p_ahead        = p_written - p_position;
++    p_position     = head_bypass ? bypass_word : p_read;
      case (command_cls[command_head])
        CLS_NP: begin
          data_read_addr = WORD_W'(NP_WORD_BASE) + WORD_W'(np_index);
-@@ -151,8 +165,8 @@
+@@ -151,8 +166,10 @@
          word_available = cpl_written != cpl_read;
        end
        default: begin
 -        data_read_addr = WORD_W'(P_WORD_BASE) + WORD_W'(p_read[6:0]);
 -        word_available = p_written != p_read;
-+        data_read_addr = WORD_W'(P_WORD_BASE) + WORD_W'(p_position[6:0]);
-+        word_available = p_ahead != '0 && !p_ahead[WORD_W-1];
++        // The read position is never more than 112 words behind the words written, and a bypass is read only
++        // once the words of every older posted TLP are written, so seven bits and an equality compare suffice.
++        data_read_addr = WORD_W'(P_WORD_BASE) + WORD_W'(p_position);
++        word_available = p_written[6:0] != p_position;
        end
      endcase
      data_read_valid = phase_odd && command_count != 2'd0 && word_index != head_words && word_available;
-@@ -160,6 +174,32 @@
+@@ -160,6 +177,36 @@
      command_pop     = command_count != 2'd0
                     && (command_header_done[command_head] || (header_capture && header_index == command_head))
                     && (word_index == head_words || (word_capture && word_last));
 +
 +    // a bypass leaves the pointer where it is, and the last parked miss moves it past the bypassed words
-+    p_step     = word_capture && command_cls[command_head] == CLS_P && !head_bypass;
-+    skip_start = command_pop && !head_bypass && !skip_due;
++    p_step = word_capture && command_cls[command_head] == CLS_P && !head_bypass;
++    p_skip = command_pop && !head_bypass && !retire_pending;
 +  end
 +
-+  // Offset of the oldest command. A bypass, or a last parked miss that skips the bypassed words, only
-+  // enters an empty queue, so one register serves. The skip is made in the cycle after the pop, to keep
-+  // the pop off the pointer's adder, and a read in that cycle already counts it.
++  // A bypass starts where the words of the last TLP to park end, and no TLP parks from its right to its
++  // retirement, so one pointer follows the parks and then reads the bypass. TLPs may park again while the
++  // last parked miss is still read, so the bypass's word count is kept for the skip at its pop.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      head_bypass <= 1'b0;
-+      head_offset <= '0;
-+      skip_due    <= 1'b0;
++      head_bypass  <= 1'b0;
++      bypass_word  <= '0;
++      bypass_words <= '0;
 +    end else begin
-+      if (release_valid && command_count == 2'd0) begin
++      if (release_valid && command_count == 2'd0)
 +        head_bypass <= release_bypass;
-+        head_offset <= release_offset;
-+      end else if (skip_due || (command_pop && head_bypass)) begin
++      else if (command_pop)
 +        head_bypass <= 1'b0;
-+        head_offset <= '0;
-+      end else if (word_capture && head_bypass) begin
-+        head_offset <= head_offset + OFFSET_W'(1);
-+      end
-+      skip_due <= skip_start;
++
++      if (park_valid)
++        bypass_word <= park_word_end;
++      else if (word_capture && head_bypass)
++        bypass_word <= bypass_word + 7'd1;
++
++      if (command_pop && head_bypass)
++        bypass_words <= head_words;
++      else if (p_skip)
++        bypass_words <= '0;
 +    end
    end
  
    always_ff @(posedge clk) begin
-@@ -193,8 +233,6 @@
+@@ -193,8 +240,6 @@
        word_pending <= data_read_valid;
        if (word_capture) begin
          word_index <= word_index + 3'd1;
@@ -130,11 +153,47 @@
          if (command_cls[command_head] == CLS_CPL) begin
            cpl_read  <= cpl_read + WORD_W'(1);
            cpl_index <= (int'(cpl_index) == CPL_WORDS - 1) ? '0 : cpl_index + 7'd1;
-@@ -202,6 +240,7 @@
+@@ -202,6 +247,7 @@
        end
        if (command_pop)
          word_index <= '0;
-+      p_read <= (skip_due ? p_position : p_read) + WORD_W'(p_step);
++      p_read <= p_read + 7'(p_step) + (p_skip ? 7'(bypass_words) : '0);
+     end
+   end
+ 
+@@ -387,12 +433,35 @@
+       checks_on <= 1'b1;
+   end
+ 
++  // slot of the last parked miss to leave before a retirement, for the assertions only
++  logic [SLOT_W-1:0] retire_slot;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n)
++      retire_slot <= '0;
++    else if (release_valid && release_cls == CLS_P && release_replay && retire_pending)
++      retire_slot <= release_slot;
++  end
++
+   always_ff @(posedge clk) begin
+     if (checks_on && rst_n) begin
+       assert (!(release_valid && command_count == 2'd2))
+         else $error("release into a full egress queue");
+       assert (!(data_read_valid && !phase_odd))
+         else $error("data read in a write phase");
++      assert (!(command_count != 2'd0 && command_cls[command_head] == CLS_P && word_index != head_words)
++              || 7'(p_written[6:0] - p_position) <= 7'(4 * P_SLOTS))
++        else $error("posted read position %0d beyond the words written", p_position);
++
++      // The skip relies on the retirement coming before the last parked miss pops, so a change in the
++      // latency of either moves the skip to another TLP or loses it under the next bypass.
++      assert (!(p_skip && bypass_words != '0)
++              || (command_cls[command_head] == CLS_P && command_replay[command_head]
++                  && command_slot[command_head] == retire_slot))
++        else $error("skip of %0d bypassed words at the pop of slot %0d, not the last parked miss (slot %0d)",
++                    bypass_words, command_slot[command_head], retire_slot);
++      assert (!(command_pop && head_bypass && bypass_words != '0))
++        else $error("bypass popped before the skip of the previous bypass");
      end
    end
  
@@ -167,6 +226,27 @@
      end
    end
  
+--- a/rtl/ntb_ing_parse.sv
++++ b/rtl/ntb_ing_parse.sv
+@@ -52,6 +52,7 @@
+   output logic                               push_ro,
+   output logic [TLP_CRD_W-1:0]               push_credits,
+   output logic [ENTRY_W-1:0]                 push_entry,
++  output logic [6:0]                         p_word_end,
+   input  logic [2:0]                         replay_free,
+   input  logic [2:0]                         untranslated_any,
+ 
+@@ -309,6 +310,10 @@
+     push_entry        = result_entry;
+   end
+ 
++  // The next header is loaded at the earliest in the push cycle, so in that cycle the posted word
++  // pointer still ends the pushed TLP's words.
++  assign p_word_end = p_word_next;
++
+   // lookup of untranslated heads: read the header on an even cycle, take
+   // its key on the odd one, compare on the next odd cycle and move on the
+   // even cycle after, so ingress keeps every even lookup slot
 --- a/rtl/ntb_order_lists.sv
 +++ b/rtl/ntb_order_lists.sv
 @@ -75,7 +75,8 @@
@@ -179,7 +259,7 @@
  );
  
    localparam int REPLAY_SIZE [3] = '{P_REPLAY, NP_REPLAY, CPL_REPLAY};
-@@ -682,6 +683,8 @@
+@@ -683,6 +684,8 @@
      end
    end
  
@@ -190,13 +270,12 @@
    logic checks_on = 1'b0;
 --- a/rtl/ntb_pkg.sv
 +++ b/rtl/ntb_pkg.sv
-@@ -28,8 +28,12 @@
+@@ -28,8 +28,11 @@
    localparam int NP_REPLAY  = 5;
    localparam int CPL_REPLAY = 5;
  
-+  // bypassed posted TLPs that may await retirement, and the width of their data offset in words
++  // bypassed posted TLPs that may await retirement
 +  localparam int P_BYPASSED = 1;
-+  localparam int OFFSET_W   = 5;
 +
    // advertised flow-control credits on ing_
 -  localparam int P_HDR_CREDITS    = P_SLOTS;
@@ -204,7 +283,7 @@
    localparam int NP_HDR_CREDITS   = NP_SLOTS;
    localparam int CPL_HDR_CREDITS  = CPL_SLOTS;
    localparam int P_DATA_CREDITS   = 4 * P_WORDS - 3 * P_SLOTS;
-@@ -50,6 +54,7 @@
+@@ -50,6 +53,7 @@
    localparam int H_RID_LO   = 16;
    localparam int H_FUNC_LO  = 16;
    localparam int H_BUS_LO   = 24;
@@ -212,20 +291,6 @@
    localparam int H_TAG_LO   = 32;
    localparam int H_CID_LO   = 48;
    localparam int H_ADDR_LO  = 64;
-@@ -92,6 +97,13 @@
-   // data credits of one TLP, 0 to 16
-   localparam int TLP_CRD_W  = 5;
- 
-+  // data words (64 bytes each) of a TLP of the given data credits
-+  function automatic logic [2:0] data_words(input logic [TLP_CRD_W-1:0] credits);
-+    logic [TLP_CRD_W:0] rounded;
-+    rounded = {1'b0, credits} + (TLP_CRD_W + 1)'(3);
-+    return rounded[TLP_CRD_W-1:2];
-+  endfunction
-+
-   // cache key of a header beat
-   function automatic logic [KEY_W-1:0] header_key(input logic [255:0] header);
-     logic kind;
 --- a/rtl/ntb_port.sv
 +++ b/rtl/ntb_port.sv
 @@ -125,6 +125,8 @@
@@ -237,7 +302,7 @@
    logic [2:0][SEQ_W-1:0]      class_stay_pseq;
    logic [2:0][SEQ_W-1:0]      class_stay_cseq;
    logic [2:0][TLP_CRD_W-1:0]  class_stay_credits;
-@@ -150,12 +152,16 @@
+@@ -150,12 +152,18 @@
    logic [2:0]                 release_take;
    logic [2:0]                 release_from_replay;
    logic                       egress_room;
@@ -249,12 +314,14 @@
    logic [2:0][CRD_DATA_W-1:0] credit_data_class;
    logic [2:0][CRD_DATA_W-1:0] credit_data_replay;
 +  logic                       release_bypass;
-+  logic [OFFSET_W-1:0]        release_offset;
++  logic                       retire_pending;
 +  logic                       park_hold;
++  logic                       posted_park;
++  logic [6:0]                 p_word_end;
  
    // cache and walker
    logic                       fill_valid;
-@@ -199,6 +205,12 @@
+@@ -199,6 +207,14 @@
    // a non-posted slot and its data word are reused only once the TLP has left
    assign np_free_valid = done_valid && done_cls == CLS_NP;
  
@@ -264,19 +331,22 @@
 +    park_free[CLS_P] = replay_free[CLS_P] && !park_hold;
 +  end
 +
++  assign posted_park = push_valid && push_replay && push_cls == CLS_P;
++
    ntb_ing_parse u_ing_parse (
      .clk                (clk),
      .rst_n              (rst_n),
-@@ -239,7 +251,7 @@
+@@ -239,7 +255,8 @@
      .push_ro            (push_ro),
      .push_credits       (push_credits),
      .push_entry         (push_entry),
 -    .replay_free        (replay_free),
++    .p_word_end         (p_word_end),
 +    .replay_free        (park_free),
      .untranslated_any   (untranslated_any),
      .class_valid        (class_valid),
      .class_untranslated (class_untranslated),
-@@ -413,7 +425,8 @@
+@@ -413,7 +430,8 @@
      .replay_next_cseq    (replay_next_cseq),
      .replay_next_credits (replay_next_credits),
      .replay_free         (replay_free),
@@ -286,7 +356,7 @@
    );
  
    ntb_release u_release (
-@@ -421,6 +434,7 @@
+@@ -421,6 +439,7 @@
      .rst_n               (rst_n),
      .cfg_ro_enable       (ro_enable),
      .egress_room         (egress_room),
@@ -294,7 +364,7 @@
      .class_valid         (class_valid),
      .class_untranslated  (class_untranslated),
      .class_slot          (class_slot),
-@@ -453,6 +467,14 @@
+@@ -453,6 +472,13 @@
      .replay_next_pseq    (replay_next_pseq),
      .replay_next_cseq    (replay_next_cseq),
      .replay_next_credits (replay_next_credits),
@@ -304,34 +374,42 @@
 +    .push_cls            (push_cls),
 +    .push_ido            (write_header[H_IDO]),
 +    .push_bus            (write_header[H_BUS_LO +: BUS_W]),
-+    .push_credits        (push_credits),
 +    .posted_replay_last  (posted_replay_last),
      .credit_hdr          (credit_hdr),
      .credit_data         (credit_data),
      .credit_hdr_kept     (credit_hdr_kept),
-@@ -468,7 +490,10 @@
+@@ -468,7 +494,10 @@
      .release_rid         (release_rid),
      .release_take        (release_take),
      .release_from_replay (release_from_replay),
 -    .p_dep               (p_dep)
 +    .p_dep               (p_dep),
 +    .release_bypass      (release_bypass),
-+    .release_offset      (release_offset),
++    .retire_pending      (retire_pending),
 +    .park_hold           (park_hold)
    );
  
    ntb_credit u_credit (
-@@ -506,7 +531,10 @@
+@@ -506,7 +535,10 @@
      .release_credits (release_credits),
      .release_page    (release_page),
      .release_rid     (release_rid),
 +    .release_bypass  (release_bypass),
-+    .release_offset  (release_offset),
++    .retire_pending  (retire_pending),
      .egress_room     (egress_room),
 +    .egress_empty    (egress_empty),
      .header_request  (header_request),
      .header_slot     (header_slot),
      .header_grant    (header_grant),
+@@ -517,6 +549,8 @@
+     .p_written       (p_written),
+     .cpl_written     (cpl_written),
+     .np_written      (np_written),
++    .park_valid      (posted_park),
++    .park_word_end   (p_word_end),
+     .egr_valid       (egr_valid),
+     .egr_ready       (egr_ready),
+     .egr_sop         (egr_sop),
 --- a/rtl/ntb_release.sv
 +++ b/rtl/ntb_release.sv
 @@ -6,6 +6,7 @@
@@ -342,7 +420,7 @@
  
    // class heads
    input  logic [2:0]                         class_valid,
-@@ -45,6 +46,16 @@
+@@ -45,6 +46,15 @@
    input  logic [2:0][SEQ_W-1:0]              replay_next_cseq,
    input  logic [2:0][TLP_CRD_W-1:0]          replay_next_credits,
  
@@ -353,13 +431,12 @@
 +  input  logic [1:0]                         push_cls,
 +  input  logic                               push_ido,
 +  input  logic [BUS_W-1:0]                   push_bus,
-+  input  logic [TLP_CRD_W-1:0]               push_credits,
 +  input  logic                               posted_replay_last,
 +
    // egress credits, and the counters after this cycle for each outcome
    input  logic [2:0][CRD_HDR_W-1:0]          credit_hdr,
    input  logic [2:0][CRD_DATA_W-1:0]         credit_data,
-@@ -63,12 +74,30 @@
+@@ -63,12 +73,28 @@
  
    output logic [2:0]                         release_take,
    output logic [2:0]                         release_from_replay,
@@ -368,7 +445,7 @@
 +
 +  // bypass of parked posted misses
 +  output logic                               release_bypass,
-+  output logic [OFFSET_W-1:0]                release_offset,
++  output logic                               retire_pending,
 +  output logic                               park_hold
  );
  
@@ -379,8 +456,6 @@
 +  logic [BUS_W-1:0]    shared_bus;
 +  logic                bus_shared;
 +  logic                posted_right;
-+  logic                retire_pending;
-+  logic [OFFSET_W-1:0] data_offset;
 +  logic                bypass_ready;
 +  logic                retire_step;
 +
@@ -391,7 +466,7 @@
    // flags formed in the previous cycle
    logic       p_class_in_order;
    logic       p_replay_in_order;
-@@ -87,7 +116,8 @@
+@@ -87,7 +113,8 @@
    logic [2:0] eligible;
  
    always_comb begin
@@ -401,11 +476,11 @@
      replay_ready[CLS_P]   = replay_valid[CLS_P] && replay_filled[CLS_P] && p_replay_in_order;
  
      class_ready[CLS_NP]   = class_valid[CLS_NP] && !class_untranslated[CLS_NP] && class_clear[CLS_NP];
-@@ -98,11 +128,13 @@
+@@ -98,11 +125,13 @@
      replay_ready[CLS_CPL] = replay_valid[CLS_CPL] && replay_filled[CLS_CPL] && cpl_replay_in_order
                           && (replay_clear[CLS_CPL] || (replay_ro[CLS_CPL] && cfg_ro_enable));
  
-+    // egress keeps one offset, so while a bypass is under way a posted TLP only enters an empty egress queue
++    // egress keeps one bypass pointer, so while a bypass is under way a posted TLP only enters an empty egress queue
      for (int c = 0; c < 3; c++) begin
        take_replay[c] = replay_ready[c];
        need[c]        = take_replay[c] ? replay_credits[c] : class_credits[c];
@@ -416,7 +491,7 @@
      end
    end
  
-@@ -147,6 +179,12 @@
+@@ -147,6 +176,12 @@
        release_take[c] = release_valid && pick == 2'(c);
    end
  
@@ -429,7 +504,7 @@
    // Flags of the next cycle. Each compare is made for every outcome of this
    // cycle's decision, which then only selects one.
    function automatic logic in_order(input logic [SEQ_W-1:0] stay_seq, input logic [SEQ_W-1:0] next_seq,
-@@ -216,9 +254,9 @@
+@@ -216,9 +251,9 @@
      end
  
      p_class_in_order_next    = in_order(class_stay_pseq[CLS_P], class_next_pseq[CLS_P], class_advance[CLS_P],
@@ -441,7 +516,7 @@
      cpl_class_in_order_next  = in_order(class_stay_cseq[CLS_CPL], class_next_cseq[CLS_CPL],
                                          class_advance[CLS_CPL], release_take[CLS_CPL], c_dep);
      cpl_replay_in_order_next = in_order(replay_stay_cseq[CLS_CPL], replay_next_cseq[CLS_CPL],
-@@ -251,15 +289,97 @@
+@@ -251,15 +286,63 @@
        p_dep <= '0;
        c_dep <= '0;
        turn  <= '0;
@@ -507,44 +582,10 @@
 +      retire_pending <= 1'b0;
 +  end
 +
-+  // Data offset: the words of the parked posted misses and of the TLPs bypassed since the replay list was
-+  // last empty. The last parked miss to leave carries the bypassed words, which egress then skips.
-+  logic                last_departure;
-+  logic                offset_grows;
-+  logic [2:0]          offset_words;
-+  logic [OFFSET_W-1:0] offset_left;
-+  logic [OFFSET_W-1:0] offset_kept;
-+
-+  always_comb begin
-+    last_departure = from_replay[CLS_P] && posted_replay_last;
-+    offset_grows   = release_bypass || posted_park || posted_move;
-+    offset_words   = data_words(posted_park ? push_credits : class_credits[CLS_P]);
-+    offset_left    = data_offset - OFFSET_W'(data_words(replay_credits[CLS_P]));
-+    if (last_departure)
-+      offset_kept = '0;
-+    else if (from_replay[CLS_P])
-+      offset_kept = offset_left;
-+    else
-+      offset_kept = data_offset;
-+    if (release_bypass)
-+      release_offset = data_offset;
-+    else if (last_departure)
-+      release_offset = offset_left;
-+    else
-+      release_offset = '0;
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    if (!rst_n)
-+      data_offset <= '0;
-+    else
-+      data_offset <= offset_kept + (offset_grows ? OFFSET_W'(offset_words) : '0);
-+  end
-+
    // The checks start once a reset has acted, because a random power-up state proves nothing. Only the
    // assertions read this flag.
    logic checks_on = 1'b0;
-@@ -269,6 +389,17 @@
+@@ -269,6 +352,15 @@
    end
  
    always_ff @(posedge clk) begin
@@ -553,8 +594,6 @@
 +        else $error("posted release in order during a retirement step");
 +      assert (!((posted_park || posted_move) && release_bypass))
 +        else $error("posted park in the cycle of a bypass");
-+      assert (int'(data_offset) <= 4 * (P_REPLAY + P_BYPASSED))
-+        else $error("data offset out of range");
 +    end
 +  end
 +
