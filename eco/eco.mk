@@ -33,6 +33,25 @@ cycle-match-ido: eco-sources
 	  CYCLE_MATCH_RTL="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
 	  $(ECO_SRC)/designs/ntb_port.json)"
 
+# The ECO revision advertises one posted header credit fewer than it has slots. With the transaction layer at
+# the full 28, the wrap case must make the header store report a held slot written, so this run passes only
+# when that assertion fires. Set IDO_WRAP_CREDITS=27 to see it fail.
+IDO_WRAP_CREDITS := 28
+
+.PHONY: bench-ido-wrap
+bench-ido-wrap: eco-sources
+	@$(MAKE) --no-print-directory tb-files TB_DESIGN=$(ECO_SRC)/designs/ntb_cluster.json TB_BUILD=$(ECO_BUILD)/tb
+	@log=$(ECO_BUILD)/tb/ido_wrap-$(IDO_WRAP_CREDITS).log; \
+	$(SIM) $(SIM_FILES) $(ECO_BUILD)/tb/files.f $(SIM_TOP) ntb_tb $(SIM_BENCH_FLAGS) +test=ido_wrap +seed=1 \
+	  +period_ns=$(TB_PERIOD_NS) +ido_bypass +posted_hdr_credits=$(IDO_WRAP_CREDITS) > $$log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'posted slot [0-9]* written while its TLP is held' $$log; then \
+	  echo "bench-ido-wrap: pass, $$(grep -c 'posted slot [0-9]* written while its TLP is held' $$log) held slots written at $(IDO_WRAP_CREDITS) credits"; \
+	else \
+	  echo "bench-ido-wrap: FAIL, no held slot written at $(IDO_WRAP_CREDITS) credits (exit $$status, $$log)"; \
+	  exit 1; \
+	fi
+
 # The ECO revision's partition is made once on the base's routed database: the changed RTL is synthesized, the patch
 # toward that netlist is proved net by net (a SAT solver from python-sat, in a virtual environment of its own), and
 # the stage applies it, places and routes the new cells and repairs the new paths.

@@ -31,7 +31,7 @@ bench: tb-files
 bench-one: tb-files
 	@log=$(TB_BUILD)/$(TEST)-$(SEED).log; \
 	start=$$(date +%s.%N); \
-	$(SIM) -f $(TB_BUILD)/files.f --top ntb_tb --timescale 1ns/1ps \
+	$(SIM) $(SIM_FILES) $(TB_BUILD)/files.f $(SIM_TOP) ntb_tb $(SIM_BENCH_FLAGS) \
 	  +test=$(TEST) +seed=$(SEED) +period_ns=$(TB_PERIOD_NS) $(TB_ARGS) > $$log 2>&1; \
 	status=$$?; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \

@@ -1,16 +1,17 @@
 --- a/tb/ntb_ref_model.sv
 +++ b/tb/ntb_ref_model.sv
-@@ -6,7 +6,8 @@
+@@ -6,7 +6,9 @@
  
    localparam int PORTS = 4;
  
 -  localparam int INIT_HDR [3]  = '{P_HDR_CREDITS, NP_HDR_CREDITS, CPL_HDR_CREDITS};
-+  // the ECO revision's transaction layer starts with 27 posted header credits
-+  localparam int INIT_HDR [3]  = '{27, NP_HDR_CREDITS, CPL_HDR_CREDITS};
++  // The ECO revision's transaction layer starts with 27 posted header credits. The bench takes 28 with
++  // +posted_hdr_credits=28 only to show the header store overwriting a held slot.
++  int init_hdr [3] = '{27, NP_HDR_CREDITS, CPL_HDR_CREDITS};
    localparam int INIT_DATA [3] = '{P_DATA_CREDITS, NP_DATA_CREDITS, CPL_DATA_CREDITS};
  
    // egress credit limits of the design's counters
-@@ -132,7 +133,10 @@
+@@ -132,7 +134,10 @@
        text = $sformatf("tlp %0d (port %0d, %s", serial, port, class_name[cls]);
        if (ro)
          text = {text, " ro"};
@@ -22,7 +23,7 @@
        if (!has_data)
          text = {text, ", no data"};
        return {text, ")"};
-@@ -302,6 +306,7 @@
+@@ -302,6 +307,7 @@
  
      // ingress checks
      longint      last_header_take;
@@ -30,7 +31,7 @@
      bit          spaced;
  
      // in flight, in ingress order
-@@ -347,6 +352,10 @@
+@@ -347,6 +353,10 @@
      longint      beats_out;
      longint      tlps_out;
      longint      tlps_in;
@@ -41,7 +42,7 @@
  
      function new(int port_index, config_model config_handle, bit [63:0] seed, pair_counts counts);
        index = port_index;
-@@ -371,6 +380,7 @@
+@@ -371,6 +381,7 @@
        beats_out = 0;
        tlps_out = 0;
        tlps_in = 0;
@@ -49,7 +50,16 @@
        turns_check = 1'b0;
        turns_skip = 0;
        turns_seen = 0;
-@@ -401,11 +411,13 @@
+@@ -381,7 +392,7 @@
+     // state after a core reset: every TLP and credit is dropped
+     function void reset_state();
+       for (int c = 0; c < 3; c++) begin
+-        fc_hdr[c] = INIT_HDR[c];
++        fc_hdr[c] = init_hdr[c];
+         fc_data[c] = INIT_DATA[c];
+         granted_hdr[c] = 0;
+         granted_data[c] = 0;
+@@ -401,11 +412,13 @@
        link_bucket = 0;
        last_offer_header_cycle = -100;
        last_header_take = -100;
@@ -63,7 +73,7 @@
        grants_enabled = 1'b0;
        prev_valid = 1'b0;
        prev_ready = 1'b0;
-@@ -472,6 +484,44 @@
+@@ -472,6 +485,44 @@
        return 1'b1;
      endfunction
  
@@ -108,7 +118,7 @@
      // ingress: one sampled cycle
      function void ingress_sample(bit valid, bit ready, bit sop, beat_t data);
        bit enabled;
-@@ -480,7 +530,7 @@
+@@ -480,7 +531,7 @@
        if (!valid)
          return;
  
@@ -117,7 +127,7 @@
          fail($sformatf("port %0d: ing_ready low for a stream whose headers are at least two cycles apart", index));
        if (!ready)
          return;
-@@ -603,6 +653,8 @@
+@@ -603,6 +654,8 @@
          if (!may_pass(t, outstanding[i], ro_ok))
            fail($sformatf("port %0d: %s passed %s, which the ordering table forbids (cfg ro_enable %0d)",
                           index, t.describe(), outstanding[i].describe(), ro_ok));
@@ -161,6 +171,18 @@
            ports[p].credit_sample(crd_hdr[p], crd_data[p]);
            ports[p].ingress_sample(ing_valid[p], ing_ready[p], ing_sop[p], ing_data[p]);
            ports[p].egress_sample(egr_valid[p], egr_ready[p], egr_sop[p], egr_eop[p], egr_data[p]);
+@@ -613,9 +620,9 @@
+     cycles(8);
+     for (int p = 0; p < PORTS; p++)
+       for (int c = 0; c < 3; c++)
+-        if (ports[p].fc_hdr[c] != INIT_HDR[c] || ports[p].fc_data[c] != INIT_DATA[c])
++        if (ports[p].fc_hdr[c] != init_hdr[c] || ports[p].fc_data[c] != INIT_DATA[c])
+           fail($sformatf("port %0d: %s flow-control credits %0d/%0d at the end, expected %0d/%0d", p,
+-                         class_name[c], ports[p].fc_hdr[c], ports[p].fc_data[c], INIT_HDR[c], INIT_DATA[c]));
++                         class_name[c], ports[p].fc_hdr[c], ports[p].fc_data[c], init_hdr[c], INIT_DATA[c]));
+     if (scan_shifted)
+       for (int b = 0; b < 16; b++)
+         if (scan_high[b] && !scan_moved[b])
 @@ -2029,17 +2036,17 @@
      pulse_core_reset(10);
      for (int p = 0; p < PORTS; p++) begin
@@ -168,19 +190,19 @@
 -      for (int i = 0; i < P_HDR_CREDITS; i++)
 -        credits.push_back(P_DATA_CREDITS / P_HDR_CREDITS + (i < P_DATA_CREDITS % P_HDR_CREDITS));
 -      for (int i = 0; i < P_HDR_CREDITS; i++) begin
-+      for (int i = 0; i < INIT_HDR[CLS_P]; i++)
-+        credits.push_back(P_DATA_CREDITS / INIT_HDR[CLS_P] + (i < P_DATA_CREDITS % INIT_HDR[CLS_P]));
-+      for (int i = 0; i < INIT_HDR[CLS_P]; i++) begin
++      for (int i = 0; i < init_hdr[CLS_P]; i++)
++        credits.push_back(P_DATA_CREDITS / init_hdr[CLS_P] + (i < P_DATA_CREDITS % init_hdr[CLS_P]));
++      for (int i = 0; i < init_hdr[CLS_P]; i++) begin
          int j;
          int swap;
 -        j = rng.below(P_HDR_CREDITS);
-+        j = rng.below(INIT_HDR[CLS_P]);
++        j = rng.below(init_hdr[CLS_P]);
          swap = credits[i];
          credits[i] = credits[j];
          credits[j] = swap;
        end
 -      for (int i = 0; i < P_HDR_CREDITS; i++) begin
-+      for (int i = 0; i < INIT_HDR[CLS_P]; i++) begin
++      for (int i = 0; i < init_hdr[CLS_P]; i++) begin
          len = 4 * credits[i] - int'(rng.below(4));
          if (len % 16 == 0)
            len--;
@@ -189,11 +211,11 @@
            || ports[p].fc_data[CLS_NP] != 0 || ports[p].fc_hdr[CLS_CPL] != 0)
          fail($sformatf("bench error: credits not filled exactly: %s", ports[p].status()));
 -      if (ports[p].held(CLS_P) != P_HDR_CREDITS || ports[p].held(CLS_NP) != NP_HDR_CREDITS
-+      if (ports[p].held(CLS_P) != INIT_HDR[CLS_P] || ports[p].held(CLS_NP) != NP_HDR_CREDITS
++      if (ports[p].held(CLS_P) != init_hdr[CLS_P] || ports[p].held(CLS_NP) != NP_HDR_CREDITS
            || ports[p].held(CLS_CPL) != CPL_HDR_CREDITS)
          fail($sformatf("port %0d: TLPs left without egress credits", p));
      end
-@@ -2098,17 +2105,577 @@
+@@ -2098,19 +2105,621 @@
      wait_idle(8000, "random traffic");
    endtask
  
@@ -757,15 +779,57 @@
 +    $display("FIGURE ido_bypasses %0d", bypass_count() - total);
 +  endtask
 +
++  // R47: a parked miss is held without egress credits behind one bypass while the transaction layer
++  // refills the posted credits that the bypass returned. At 27 credits the slot and word rings stop short
++  // of the miss's own slot and words.
++  task automatic ido_wrap();
++    tlp miss [PORTS];
++    tlp hit [PORTS];
++    tlp later [PORTS][$];
++
++    note("IDO bypass: posted credits refilled behind one bypass while the parked miss is held");
++    ido_start();
++    set_grants(CLS_P, 3);
++    ido_restart();
++    for (int p = 0; p < PORTS; p++) begin
++      ports[p].budget_hdr[CLS_P] = 1;
++      ports[p].budget_data[CLS_P] = 16;
++      hold_fills(p);
++      miss[p] = send(p, ido_miss(p, BUS_A, 4));
++      hit[p] = send(p, ido_hit(p, BUS_B, 1'b1, 4));
++      later[p] = {};
++      for (int i = 0; i < 30; i++)
++        later[p].push_back(send(p, ido_hit(p, BUS_A, 1'b0)));
++    end
++    cycles(400);
++
++    for (int p = 0; p < PORTS; p++) begin
++      note(ports[p].status());
++      if (!hit[p].appeared || miss[p].appeared)
++        fail($sformatf("bench error: port %0d: the hit did not bypass the held miss", p));
++      if (ports[p].fc_hdr[CLS_P] != 0 || ports[p].held(CLS_P) != init_hdr[CLS_P])
++        fail($sformatf("bench error: port %0d: %0d posted TLPs held and %0d posted header credits left, expected %0d and 0",
++                       p, ports[p].held(CLS_P), ports[p].fc_hdr[CLS_P], init_hdr[CLS_P]));
++    end
++
++    set_grants(CLS_P, 1);
++    wait_idle(3000, "posted TLPs taken behind a bypass and a held miss");
++    for (int p = 0; p < PORTS; p++) begin
++      expect_after(miss[p], hit[p], "hit with IDO set and a held miss of another bus");
++      expect_after(later[p][0], miss[p], "hit with IDO clear behind a held miss");
++    end
++  endtask
++
    task automatic run_test(string name);
      case (name)
 -      "workload":   test_workload();
 +      "workload":   begin test_workload(); ido_workload(); end
        "latency":    test_latency();
 -      "ordering":   test_ordering();
-+      "ordering":   begin test_ordering(); ido_ordering(); end
-       "credits":    test_credits();
+-      "credits":    test_credits();
 -      "fill_race":  test_fill_race();
++      "ordering":   begin test_ordering(); ido_ordering(); end
++      "credits":    begin test_credits(); ido_wrap(); end
 +      "fill_race":  begin test_fill_race(); ido_fill_race(); end
        "walks":      test_walks();
        "rewrite":    test_rewrite();
@@ -775,7 +839,18 @@
 +      "apb_reset":  begin test_apb_reset(); ido_apb_reset(); end
        "headers":    test_headers();
        "random":     test_random();
++      "ido_wrap":   begin startup(); setup_translation(); ido_wrap(); end
        default:      fail($sformatf("unknown test %s", name));
+     endcase
+     finish_run();
+@@ -2120,6 +2729,7 @@
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("seed=%d", seed));
+     void'($value$plusargs("max_cycles=%d", cycle_limit));
++    void'($value$plusargs("posted_hdr_credits=%d", init_hdr[CLS_P]));
+     rng = new(64'(seed));
+     cfg = new();
+     pairs = new();
 --- a/designs/ntb_cluster.json
 +++ b/designs/ntb_cluster.json
 @@ -60,18 +60,18 @@
