@@ -11,6 +11,17 @@ global_placement -density 0.6
 stitch_scan_chains 8 scan_in scan_out
 
 global_placement -timing_driven -routability_driven -density 0.6
+
+# Spare cells for the ECO revision, in the release logic and egress. The mix follows what the patched RTL maps to,
+# with a reserve (doc/spec.rst, ECO provisions).
+set spare_mix {
+  INVx1_ASAP7_75t_L 105 AO32x1_ASAP7_75t_L 46 SDFHx1_ASAP7_75t_L 26 OR2x2_ASAP7_75t_L 15 AO332x1_ASAP7_75t_L 14 AO33x2_ASAP7_75t_L 13
+  AO221x1_ASAP7_75t_L 13 OR4x1_ASAP7_75t_L 11 OA33x2_ASAP7_75t_L 11 NAND2x1_ASAP7_75t_L 9 AND2x2_ASAP7_75t_L 9 XOR2x2_ASAP7_75t_L 8
+  NOR2x1_ASAP7_75t_L 8 FAx1_ASAP7_75t_L 8 AO21x1_ASAP7_75t_L 6 AND3x1_ASAP7_75t_L 6 OR5x1_ASAP7_75t_L 4 OR3x1_ASAP7_75t_L 4
+  OA21x2_ASAP7_75t_L 4 OA211x2_ASAP7_75t_L 4 AND5x1_ASAP7_75t_L 4 XNOR2x2_ASAP7_75t_L 3 AOI21x1_ASAP7_75t_L 3 AND4x1_ASAP7_75t_L 3
+  OA332x1_ASAP7_75t_L 2 OA22x2_ASAP7_75t_L 2 AO331x1_ASAP7_75t_L 2
+}
+place_spare_cells $spare_mix {{u_release.*} 16 {u_egress.*} 16} 10 TIELOx1_ASAP7_75t_L clk scan_en
 estimate_parasitics -placement
 repair_design
 detailed_placement
