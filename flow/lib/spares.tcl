@@ -1,27 +1,25 @@
-# Spare cells for a late change stand in clusters among the cells of the units that the change is expected to touch,
-# a given number of clusters for each group of units. A group's placed cells are walked in rows of `band` um, west to
-# east and back, and every cluster takes the place of one cell at an even step along that walk, so that clusters
-# follow the units' density. Each cluster has a tie cell that holds every spare input low. Spare flops also hang on
+# Spare cells for a late change stand in clusters among the cells where the change is expected to enter, a given
+# number of clusters for each group of cells. A group's placed cells are walked in rows of `band` um, west to east
+# and back, and every cluster takes the place of one cell at an even step along that walk, so that clusters follow
+# the group's density. Each cluster has a tie cell that holds every spare input low. Spare flops also hang on
 # the clock and scan enable, so that the tree and the chains take them in as any other register.
 proc place_spare_cells {mix regions band tie_master clock_port enable_port} {
   set block [ord::get_db_block]
   set db [ord::get_db]
 
   set sites {}
-  foreach {units clusters} $regions {
+  foreach {cells clusters label} $regions {
     set members {}
-    foreach inst [$block getInsts] {
+    foreach inst $cells {
       if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] getType] ne "CORE"} {
         continue
       }
-      if {[matches_any [string map {\\ {}} [$inst getName]] $units]} {
-        lassign [inst_centre $inst] x y
-        set row [expr {int($y / ($band * 1000.0))}]
-        lappend members [list $row [expr {$row % 2 ? -$x : $x}] $x $y]
-      }
+      lassign [inst_centre $inst] x y
+      set row [expr {int($y / ($band * 1000.0))}]
+      lappend members [list $row [expr {$row % 2 ? -$x : $x}] $x $y]
     }
     if {[llength $members] < $clusters} {
-      error "spares: [llength $members] cells in [join $units] for $clusters clusters"
+      error "spares: [llength $members] cells of $label for $clusters clusters"
     }
     set members [lsort -integer -index 1 $members]
     set members [lsort -integer -index 0 $members]
@@ -29,7 +27,7 @@ proc place_spare_cells {mix regions band tie_master clock_port enable_port} {
       set member [lindex $members [expr {int(($cluster + 0.5) * [llength $members] / $clusters)}]]
       lappend sites [lrange $member 2 3]
     }
-    puts "spares: $clusters clusters among [llength $members] cells of [join $units]"
+    puts "spares: $clusters clusters among [llength $members] cells of $label"
   }
   set clusters [llength $sites]
 
@@ -112,4 +110,47 @@ proc free_spare_cells {} {
     }
   }
   return $free
+}
+
+# placed cells that drive or read the nets named in a file, one name or pattern a line
+proc cells_on_nets {file} {
+  set channel [open $file]
+  set patterns {}
+  foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} {
+      lappend patterns $line
+    }
+  }
+  close $channel
+  set block [ord::get_db_block]
+  set cells [dict create]
+  set missing {}
+  foreach pattern $patterns {
+    set nets [get_nets -quiet $pattern]
+    if {[llength $nets] == 0} {
+      lappend missing $pattern
+      continue
+    }
+    foreach net $nets {
+      set name [get_full_name $net]
+      set db_net [$block findNet $name]
+      if {$db_net eq "NULL"} {
+        set db_net [$block findNet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$db_net eq "NULL"} {
+        error "spares: no net [get_full_name $net] in the database"
+      }
+      foreach iterm [$db_net getITerms] {
+        dict set cells [$iterm getInst] 1
+      }
+    }
+  }
+  if {[llength $missing] == [llength $patterns]} {
+    error "spares: none of the nets in $file is in the design"
+  }
+  if {[llength $missing] > 0} {
+    puts "spares: no net [join $missing {, }] left after placement repair, its cells left out"
+  }
+  return [dict keys $cells]
 }

@@ -12,8 +12,8 @@ stitch_scan_chains 8 scan_in scan_out
 
 global_placement -timing_driven -routability_driven -density 0.6
 
-# Spare cells for the ECO revision, in the release logic and egress. The mix follows what the patched RTL maps to,
-# with a reserve (doc/spec.rst, ECO provisions).
+# Spare cells for the ECO revision, among the cells on the tap points, where the change enters the release logic,
+# egress and the parser. The mix follows what the patched RTL maps to, with a reserve (doc/spec.rst, ECO provisions).
 set spare_mix {
   INVx1_ASAP7_75t_L 105 AO32x1_ASAP7_75t_L 46 SDFHx1_ASAP7_75t_L 26 OR2x2_ASAP7_75t_L 15 AO332x1_ASAP7_75t_L 14 AO33x2_ASAP7_75t_L 13
   AO221x1_ASAP7_75t_L 13 OR4x1_ASAP7_75t_L 11 OA33x2_ASAP7_75t_L 11 NAND2x1_ASAP7_75t_L 9 AND2x2_ASAP7_75t_L 9 XOR2x2_ASAP7_75t_L 8
@@ -21,7 +21,8 @@ set spare_mix {
   OA21x2_ASAP7_75t_L 4 OA211x2_ASAP7_75t_L 4 AND5x1_ASAP7_75t_L 4 XNOR2x2_ASAP7_75t_L 3 AOI21x1_ASAP7_75t_L 3 AND4x1_ASAP7_75t_L 3
   OA332x1_ASAP7_75t_L 2 OA22x2_ASAP7_75t_L 2 AO331x1_ASAP7_75t_L 2
 }
-place_spare_cells $spare_mix {{u_release.*} 16 {u_egress.*} 16} 10 TIELOx1_ASAP7_75t_L clk scan_en
+set tap_cells [cells_on_nets [file join [file dirname [info script]] tap_nets.txt]]
+place_spare_cells $spare_mix [list $tap_cells 32 "the tap points"] 10 TIELOx1_ASAP7_75t_L clk scan_en
 estimate_parasitics -placement
 repair_design
 detailed_placement
