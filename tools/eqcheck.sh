@@ -56,6 +56,13 @@ if grep -E '^(x|undriven|full_case|parallel_case) ' in/ref.findings; then
   x_rule="golden_x: dont_care\nmode: replace"
 fi
 
+# A netlist with spare flops in its chains is compared from a reset of EQUIV_RESET cycles: the checker then lets
+# the unused spares, which nothing shows, stand unpaired, and wants every register to take the reset.
+if [ -n "${EQUIV_RESET:-}" ]; then
+  x_rule="golden_x: free\nmode: reset\nregisters: free\nunread: spare\nthree_state: refuse\nreset: {rst_n: 0}"
+  x_rule="$x_rule\nreset_cycles: $EQUIV_RESET\nresets: all\ncontrols: plain\ncontrol_rule: off"
+fi
+
 quote() { local first=1; for word in "$@"; do [ $first = 1 ] || printf ', '; printf "'%s'" "$word"; first=0; done; }
 sed -e "s|@TOP@|$top|" \
     -e "s|@LIBS@|$(quote "${libs[@]}")|" \
