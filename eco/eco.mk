@@ -129,9 +129,9 @@ final-ido: eco-ido
 	fi
 	@grep '^final:' $(ECO_PARTITION)/final/run.log
 
-# the ECO netlist against the changed RTL
+# the ECO netlist against the changed RTL, from a reset, since its chains hold spare flops that nothing shows
 equiv-ido: final-ido
-	@EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV) ntb_port $(ECO_PARTITION)/final/ntb_port.v $(ECO_PARTITION)/synth/stages \
+	@EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_RESET=2 $(EQUIV) ntb_port $(ECO_PARTITION)/final/ntb_port.v $(ECO_PARTITION)/synth/stages \
 	  $(ECO_PARTITION)/equiv $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
 	  $(ECO_SRC)/designs/ntb_port.json)
 

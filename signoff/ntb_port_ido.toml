@@ -8,13 +8,14 @@ def = "build/ido/ntb_port/final/ntb_port.def"
 gds = "build/ido/ntb_port/final/ntb_port.gds"
 
 # The ECO revision is made once on the base's routed database (flow/ntb_port/ido.tcl). Every start cell keeps its
-# place and its cell; start cells that the patch leaves without loads stay in place. New cells are the patch's
-# (eco_cell_*) and those that timing repair adds.
+# place; spare cells of the base that the patch takes keep their place and footprint and change only threshold
+# voltage. New cells are the patch's (eco_cell_*) that no spare within reach could take, and those that timing repair
+# adds.
 [frozen]
 start = "build/ntb_port/final/ntb_port.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_release.shared_bus*", "u_release.bus_shared*", "u_release.posted_right*", "u_release.retire_pending*", "u_release.data_offset*", "u_egress.head_bypass*", "u_egress.head_offset*", "u_egress.skip_due*"]
-reason = "the 23 registers that the ECO adds to the release logic and egress, each on an existing clock leaf buffer and in an existing scan chain: they are the clock tree's only new sinks"
+except = ["u_release.shared_bus*", "u_release.bus_shared*", "u_release.posted_right*", "u_release.retire_pending*", "u_egress.head_bypass*", "u_egress.bypass_word*"]
+reason = "the ECO's new registers that no spare flop within reach could take are new sinks of existing clock leaf buffers, each in an existing scan chain; those on spare flops of the base were sinks already"
 
 # the requirements' bound on the late change
 [[goal]]

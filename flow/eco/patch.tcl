@@ -267,3 +267,100 @@ proc eco_join_register {flop} {
   puts "eco: [$flop getName] on [[[$flop findITerm CLK] getNet] getName], ahead of [$nearest getName] in its chain"
   return $nearest
 }
+
+# function of a cell: its master's name without drive strength and threshold voltage
+proc eco_function {master} {
+  if {![regexp {^(.*?)x[0-9]+(p[0-9]+)?f?_ASAP7_75t_[A-Z]+$} [$master getName] -> function]} {
+    return [$master getName]
+  }
+  return $function
+}
+
+# A free spare cell of the base stands in for a new cell of the patch with the same function: the new cell's nets
+# move to the spare, which keeps its place and its master, and the new cell goes. Pairs are taken nearest first,
+# each within max_distance (um) of where the new cell was placed. A new register takes a spare flop, whose clock,
+# scan enable and chain place the base already gave it, and its loads move to the spare's output.
+proc eco_use_spares {max_distance} {
+  set spares {}
+  foreach spare [free_spare_cells] {
+    dict lappend spares [eco_function [$spare getMaster]] $spare
+  }
+  set pairs {}
+  foreach cell $::eco_cells {
+    set function [eco_function [$cell getMaster]]
+    if {![dict exists $spares $function] || $function in $::eco_spare_skip} {
+      continue
+    }
+    set limit [expr {int($max_distance * 1000)}]
+    foreach spare [dict get $spares $function] {
+      set distance [eco_distance $cell $spare]
+      if {$distance <= $limit} {
+        lappend pairs [list $distance $cell $spare]
+      }
+    }
+  }
+  set taken {}
+  set used 0
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair distance cell spare
+    if {[dict exists $taken $cell] || [dict exists $taken $spare]} {
+      continue
+    }
+    dict set taken $cell 1
+    dict set taken $spare 1
+    eco_take_spare $cell $spare
+    incr used
+  }
+  set ::eco_cells [lmap cell $::eco_cells {if {[dict exists $taken $cell]} continue; set cell}]
+  set ::eco_registers [lmap cell $::eco_registers {if {[dict exists $taken $cell]} continue; set cell}]
+  set left {}
+  foreach cell $::eco_cells {
+    dict incr left [eco_function [$cell getMaster]]
+  }
+  dict for {function count} $left {
+    set free [expr {[dict exists $spares $function] ?
+      [llength [lmap spare [dict get $spares $function] {if {[dict exists $taken $spare]} continue; set spare}]] : 0}]
+    puts "eco: $count new cells of $function without a spare in reach, $free spares of it left"
+  }
+  return $used
+}
+
+proc eco_take_spare {cell spare} {
+  set sequential [[$cell getMaster] isSequential]
+  $spare setDoNotTouch 0
+  # Spares wait in LVT, which leaks least, and a taken spare becomes its SLVT twin of the same footprint: the patch
+  # runs through x1 spares spread over a cluster, and in LVT it missed setup by up to 99 ps in a trial.
+  set spare_master [[$spare getMaster] getName]
+  regsub {_ASAP7_75t_[A-Z]+$} $spare_master "_ASAP7_75t_SL" twin
+  if {$twin ne $spare_master} {
+    $spare swapMaster [[ord::get_db] findMaster $twin]
+  }
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ($sequential && $pin in {CLK SE SI})} {
+      continue
+    }
+    set target [$spare findITerm $pin]
+    if {$target eq "NULL"} {
+      error "eco: spare [$spare getName] has no pin $pin"
+    }
+    $iterm disconnect
+    set old [$target getNet]
+    if {$sequential && $pin eq "QN" && $old ne "NULL"} {
+      # the spare's output already runs to its chain: the patch's readers join that net
+      foreach load [$net getITerms] {
+        $load disconnect
+        $load connect $old
+      }
+      odb::dbNet_destroy $net
+      continue
+    }
+    if {$old ne "NULL"} {
+      $target disconnect
+    }
+    $target connect $net
+  }
+  lappend ::eco_spares $spare
+  odb::dbInst_destroy $cell
+}

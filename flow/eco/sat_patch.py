@@ -504,26 +504,30 @@ def main():
                     prover.invalid.add(output)
                     stack.append(output)
 
-    # A replacement that reads, through the routed logic, the net whose loads it takes over would close a loop.
+    # A replacement that reads, through the routed logic, the net whose loads it takes over would close a loop. The
+    # patch's own cells keep reading the routed net itself, so a replacement built on that net (a gate inserted on
+    # it) closes none.
     def reaches(start, target):
-        stack, seen = [start], set()
+        stack, seen = [(start, False)], set()
         while stack:
-            net = stack.pop()
+            net, routed = stack.pop()
             if net == target:
-                return True
+                if routed:
+                    return True
+                continue
             if net in seen or net.startswith("1'b") or net in base.leaves:
                 continue
             seen.add(net)
             if net in base.created:
-                stack.extend(base.created[net][1].values())
+                stack.extend((n, False) for n in base.created[net][1].values())
                 continue
             source, pin = base.driver[net]
             if source == "port" or base.leaf_key(net) is not None:
                 continue
             if source == "assign":
-                stack.append(base.read(pin))
+                stack.append((base.read(pin), True))
                 continue
-            stack.extend(base.read(n) for n in input_nets(base, net))
+            stack.extend((base.read(n), True) for n in input_nets(base, net))
         return False
 
     # Where the change's entry points are named, only they take over routed nets, each by a pair that must be found.

@@ -82,11 +82,13 @@ proc report_hold_classes {file margin} {
   close $out
 }
 
-# Delay cells by the class of the load that they pad, followed through further delay cells and buffers
-proc count_hold_cells {file} {
+# Delay cells by the class of the load that they pad, followed through further delay cells and buffers. With
+# a list of instance names (sorted), cells of those names are left out.
+proc count_hold_cells {file {skip {}}} {
   set counts [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match HB* [[$inst getMaster] getName]]} {
+    if {![string match HB* [[$inst getMaster] getName]] ||
+        [lsearch -exact -sorted $skip [$inst getName]] >= 0} {
       continue
     }
     set classes {}

@@ -34,6 +34,11 @@ proc report_moved {step} {
   return [llength $moved]
 }
 set ::eco_prefix eco_
+# A spare is taken within 20 um of where its cell would stand; at 25 um and more, or 40 um for flops alone, the
+# patch missed setup by 45 to 230 ps in trials. Adders are left to new cells: the read pointer's adder follows the egress queue's pop, the
+# partition's longest path, and adders on spares missed it by 88 ps.
+set ::eco_spare_reach 20
+set ::eco_spare_skip {FA}
 set ::eco_cells {}
 set ::eco_registers {}
 set_global_routing_layer_adjustment M2-M6 0.25
@@ -65,17 +70,23 @@ proc legalize_new_cells {} {
 # and registers stay held, is not changed (no last gasp, which may change it). Where the new paths still miss, a second
 # round may also swap start cells of the logic to another threshold voltage, which keeps their size and place, up to
 # 0 slack. (A resize within the cell's footprint moved the cell by half its change in width.)
-proc repair_new_paths {start_names setup_margin args} {
+proc repair_new_paths {start_names setup_margin hold_margin args} {
   set block [ord::get_db_block]
   set held {}
+  set locked {}
   set masters {}
   set logic {}
   foreach inst [$block getInsts] {
-    if {[lsearch -exact -sorted $start_names [$inst getName]] >= 0 && ![$inst isDoNotTouch]} {
+    if {[lsearch -exact -sorted $start_names [$inst getName]] < 0} {
+      continue
+    }
+    # spare cells that the patch left free are dont_touch from the base, and are held in place too
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    if {![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-      }
       lappend held $inst
       dict set masters [$inst getName] [[$inst getMaster] getName]
       set clocked 0
@@ -94,7 +105,21 @@ proc repair_new_paths {start_names setup_margin args} {
     repair_design
     report_moved "repair_design"
   }
-  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_last_gasp
+  # spares that the patch took keep their place and footprint, but may change threshold voltage
+  foreach spare $::eco_spares {
+    $spare setDoNotTouch 0
+  }
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_placing_again -skip_last_gasp
+  foreach spare $::eco_spares {
+    $spare setDoNotTouch 1
+  }
+  report_moved "threshold swaps of spares"
+  if {"buffers" in $args} {
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_last_gasp
+  } else {
+    repair_timing -setup -setup_margin $setup_margin -sequence {size swap vt_swap remap unbuffer} \
+      -skip_placing_again -skip_last_gasp
+  }
   report_moved "setup repair"
   if {"start" in $args && [sta::worst_slack -max] < 0} {
     foreach inst $logic {
@@ -106,14 +131,16 @@ proc repair_new_paths {start_names setup_margin args} {
     }
   }
   report_moved "threshold swaps"
-  repair_timing -hold -hold_margin 10 -skip_cell_moves -skip_placing_again
-  report_moved "hold repair"
+  if {$hold_margin ne ""} {
+    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+    report_moved "hold repair"
+  }
   set resized 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   foreach inst $held {
     $inst setDoNotTouch 0
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
     if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
       incr resized
     }
@@ -129,6 +156,13 @@ proc repair_new_paths {start_names setup_margin args} {
   legalize_new_cells
 }
 
+# Spares of the base first: each new cell, placed beside its neighbours, is taken by the nearest free spare of its
+# function within reach, and the cells left are placed again beside the spares. Only what no spare fits is added.
+eco_place_cells $::eco_cells
+set ::eco_spares {}
+set patch_cells [llength $::eco_cells]
+eco_use_spares $::eco_spare_reach
+puts "eco: [llength $::eco_spares] spare cells taken, [llength $::eco_cells] of the patch's $patch_cells cells added"
 eco_place_cells $::eco_cells
 foreach flop $::eco_registers {
   eco_join_register $flop
@@ -152,21 +186,22 @@ report_moved "legalizing the patch"
 check_placement
 global_connect
 
-# Timing of the placed patch on estimated wires, repaired before any wire is drawn, then again on the global routes
-# of the changed nets, which take their detours through the crowded middle of the block into account: in a trial the
-# placement estimate missed the routed new paths by up to 90 ps. Area counts for little beside the base's cells, so
-# the repair goes on while it gains slack at up to 20% of area per 1% of the period.
-set_opt_config -area_per_period 20
+# Setup of the placed patch on estimated wires, repaired before any wire is drawn, then again on the global routes
+# of the changed nets, which take their detours through the crowded middle of the block into account. Every added
+# cell counts against the ECO's bound, so the margins are small, area keeps its usual price, and these rounds size,
+# swap and rebuild cells but add no buffer (in a trial they added 300 for misses that sizing closed). Hold is repaired
+# only on the extracted routes: on estimated wires the base's own endpoints read below the hold margin that they
+# meet once extracted, and a trial padded some 370 of them.
 estimate_parasitics -placement
 report_stage_timing eco placed
 report_worst_slack -min -digits 1 >> [stage_dir eco]/placed_timing.rpt
-repair_new_paths $start_names 30 design
+repair_new_paths $start_names 10 {} design
 global_route -end_incremental -congestion_report_file [stage_dir eco]/congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing eco global
 report_worst_slack -min -digits 1 >> [stage_dir eco]/global_timing.rpt
 global_route -start_incremental
-repair_new_paths $start_names 20 start
+repair_new_paths $start_names 5 {} start
 global_route -end_incremental -congestion_report_file [stage_dir eco]/congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing eco repaired
@@ -174,7 +209,7 @@ report_worst_slack -min -digits 1 >> [stage_dir eco]/repaired_timing.rpt
 check_placement
 detailed_route -output_drc [stage_dir eco]/drc.rpt -droute_end_iter 64 -verbose 1
 
-# timing on the extracted routes, and one more repair round where the new paths still miss
+# timing on the extracted routes, and one more repair round where the new paths miss setup or the base's hold margin
 proc extract_for_timing {} {
   global corners platform_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -186,9 +221,9 @@ proc extract_for_timing {} {
 extract_for_timing
 report_stage_timing eco routed
 report_worst_slack -min -digits 1 >> [stage_dir eco]/routed_timing.rpt
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 10} {
   global_route -start_incremental
-  repair_new_paths $start_names 5 start
+  repair_new_paths $start_names 5 10 start buffers
   global_route -end_incremental -congestion_report_file [stage_dir eco]/congestion.rpt
   detailed_route -output_drc [stage_dir eco]/drc.rpt -droute_end_iter 64 -verbose 1
   extract_for_timing
@@ -199,6 +234,8 @@ if {[report_moved "the stage"] > 0} {
   error "eco: start cells moved"
 }
 puts "eco: [expr {[llength [$block getInsts]] - $start_cells}] cells more than the base, fill aside"
+
+count_hold_cells [stage_dir eco]/hold_cells.rpt $start_names
 
 global_connect
 check_supplies
