@@ -81,12 +81,15 @@ ci-signoff: $(LEVELS:%=ci-signoff-%)
 $(LEVELS:%=ci-signoff-%): ci-signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) --out build/$*/ci-signoff
 
-# Sign-off of both levels from their rebuilt layouts, then the project's own checks. Every step runs, also after a
-# failure, and the result counts them. It runs outside CI.
-SIGNOFF_STEPS := views-ntb_port final-ntb_cluster views-ntb_cluster check-routed-ntb_port $(LEVELS:%=signoff-%) scan-checks \
-	scan-shift-selftest scan-shift-selftest-ntb_cluster reset-sim-selftest own-checks checks-selftest \
-	final-ido views-ido equiv-ido signoff-ntb_port_ido final-ido-top views-ido-top signoff-ntb_cluster_ido \
-	scan-checks-ido own-checks-ido handoff
+# Sign-off of both revisions from their rebuilt layouts, then the project's own checks. The layouts of both
+# revisions are built first, one after the other; then the base and the ECO revision are judged in two lanes side by
+# side, and the hand-off folders gathered. The two tops' sign-off runs take turns (flock), since two at once would
+# not fit in memory. Every step runs, also after a failure, and the result counts them. It runs outside CI.
+SIGNOFF_LAYOUTS := views-ntb_port final-ntb_cluster views-ntb_cluster final-ido views-ido final-ido-top views-ido-top
+SIGNOFF_BASE := check-routed-ntb_port $(LEVELS:%=signoff-%) scan-checks scan-shift-selftest \
+	scan-shift-selftest-ntb_cluster reset-sim-selftest own-checks checks-selftest
+SIGNOFF_ECO := equiv-ido signoff-ntb_port_ido signoff-ntb_cluster_ido scan-checks-ido own-checks-ido
+SIGNOFF_LOCK := build/.top-signoff.lock
 
 # $(call run_steps,NAME,STEPS) runs every step, also after a failure, and counts the results
 define run_steps
@@ -101,12 +104,35 @@ define run_steps
 	[ $$failed -eq 0 ]
 endef
 
-.PHONY: signoff $(LEVELS:%=signoff-%)
+.PHONY: signoff signoff-layouts signoff-base signoff-eco $(LEVELS:%=signoff-%)
 signoff:
-	$(call run_steps,signoff,$(SIGNOFF_STEPS))
+	@mkdir -p build/signoff-lanes; rm -f build/signoff-lanes/*.log; start=$$SECONDS; \
+	$(MAKE) --no-print-directory signoff-layouts; layouts=$$?; \
+	$(MAKE) --no-print-directory signoff-base > build/signoff-lanes/base.log 2>&1 & base_pid=$$!; \
+	$(MAKE) --no-print-directory signoff-eco > build/signoff-lanes/eco.log 2>&1 & eco_pid=$$!; \
+	wait $$base_pid; base=$$?; wait $$eco_pid; eco=$$?; \
+	cat build/signoff-lanes/base.log build/signoff-lanes/eco.log; \
+	$(MAKE) --no-print-directory handoff; handoff=$$?; \
+	echo "== handoff exit $$handoff"; \
+	grep -h '^signoff-[a-z]*: ' build/signoff-lanes/base.log build/signoff-lanes/eco.log; \
+	echo "signoff took $$(( (SECONDS - start) / 60 )) minutes"; \
+	[ $$layouts -eq 0 ] && [ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$handoff -eq 0 ]
 
-$(LEVELS:%=signoff-%): signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --record --out build/$*/signoff
+signoff-layouts:
+	$(call run_steps,signoff-layouts,$(SIGNOFF_LAYOUTS))
+
+signoff-base:
+	$(call run_steps,signoff-base,$(SIGNOFF_BASE))
+
+signoff-eco:
+	$(call run_steps,signoff-eco,$(SIGNOFF_ECO))
+
+signoff-ntb_port:
+	$(SIGNOFF) run signoff/ntb_port.toml -j $(SIGNOFF_CORES) --record --out build/ntb_port/signoff
+
+signoff-ntb_cluster:
+	@mkdir -p build
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/ntb_cluster.toml -j $(SIGNOFF_CORES) --record --out build/ntb_cluster/signoff
 
 # The release bars on the four configurations, each in a folder of its own, on the layouts that make signoff built.
 RELEASE_CONFIGS := ntb_port ntb_cluster ntb_port_ido ntb_cluster_ido

@@ -190,7 +190,8 @@ signoff-ntb_port_ido:
 	$(SIGNOFF) run signoff/ntb_port_ido.toml -j $(SIGNOFF_CORES) --record --out $(ECO_PARTITION)/signoff
 
 signoff-ntb_cluster_ido:
-	$(SIGNOFF) run signoff/ntb_cluster_ido.toml -j $(SIGNOFF_CORES) --record --out $(ECO_TOP)/signoff
+	@mkdir -p build
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/ntb_cluster_ido.toml -j $(SIGNOFF_CORES) --record --out $(ECO_TOP)/signoff
 
 # The project's checks on the ECO revision's layouts: flat timing, clock, SLVT, utilization, channels and IR of both
 # levels, then scan shift through the lengthened chains and the four-state reset runs, each in folders of their own.
