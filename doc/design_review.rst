@@ -206,13 +206,13 @@ The specification of the ECO revision (IDO bypass) was reviewed in the same way,
    * - R33
      - Egress reads a bypassed TLP's words "from the pointer plus the offset, once they have been written". The pointer does not move for a bypass, so word ``k`` lies at pointer + offset + ``k``, and it is written only when ``p_written - p_read`` exceeds offset + ``k``. Taken as written, a bypassed TLP of two or more words repeats its first word, and the base test (``p_written != p_read``) lets egress read words whose beats are still arriving.
      - minor
-     - Give the word address and the availability test in the specification. The sum feeds the data SRAMs' address pins, so the ECO's timing record must list those paths. Specified in :doc:`spec` (ECO revision: IDO bypass, Posted slots, words and credits).
+     - Give the word address and the availability test in the specification. The sum feeds the data SRAMs' address pins, so the ECO's timing record must list those paths. Specified in :doc:`spec` (ECO revision: IDO bypass, Posted slots, words and credits). Changed by the second formulation (R42 to R51): the bypass reads from its own pointer, so no sum stands in front of the address, and the 7-bit equality test holds (R45).
      - ``ordering``, with bypassed TLPs of one to four words, some released while their own beats still arrive with idle cycles between them, and a last parked miss that carries the words of six bypassed TLPs.
    * - R34
      - The requirements' nine flops cover the shared bus number and flag alone. A bypass with only those fails three ways: the early clear bit of R25, a bypassed TLP sent with the parked miss's data because egress reads posted words from an in-order pointer, and the overwritten slot of R32. Each of the specification's 33 flops has a use, but it gives no cell count. A count of the logic it needs (an add and a subtract for the data offset, an 8-bit compare, the read-address adder and availability compare in egress, and enable and reset gating for 33 flops) comes to about 200 cells before hold buffers on the new scan connections. That is an estimate, not a synthesis result, and it is above the 150 cells that may be added or moved.
      - serious
-     - Synthesize the patched partition RTL before the ECO and record the cells added. If they exceed the limit, cut in this order: one offset entry in egress, by releasing a bypass or an offset-carrying last miss only into an empty egress queue (7 flops less), no reset on the shared bus number, which is never read while the list is empty (a written exception, checked by the four-state reset simulation), and a cap of one bypass awaiting retirement with 27 credits (28 flops). Withheld credit returns (45 flops) and four fixed data words per posted slot (availability then needs the data buffer's write position by slot) cost more. Specified in :doc:`spec` (ECO revision: IDO bypass, Size). The first and third cuts are taken, with 23 flops in all. As built, the first holds every posted TLP, not only the bypass and the last miss, to an empty egress queue while a right is held or a bypassed TLP awaits retirement. The second cut is not taken, because it saves about five cells and needs a reset exception. Synthesis of the patched partition gives 201 cells and 23 flops more than the base, and the two changed modules alone, over five seeds, about 210 cells more, so the bound of 150 is not met. Specified as built in :doc:`spec` (ECO revision: IDO bypass).
-     - a synthesis run of the patched partition with its record in ``runs/``, then the ECO's record of cells added and moved
+     - Synthesize the patched partition RTL before the ECO and record the cells added. If they exceed the limit, cut in this order: one offset entry in egress, by releasing a bypass or an offset-carrying last miss only into an empty egress queue (7 flops less), no reset on the shared bus number, which is never read while the list is empty (a written exception, checked by the four-state reset simulation), and a cap of one bypass awaiting retirement with 27 credits (28 flops). Withheld credit returns (45 flops) and four fixed data words per posted slot (availability then needs the data buffer's write position by slot) cost more. Specified in :doc:`spec` (ECO revision: IDO bypass, Size). The first and third cuts are taken, with 23 flops in all. As built, the first holds every posted TLP, not only the bypass and the last miss, to an empty egress queue while a right is held or a bypassed TLP awaits retirement. The second cut is not taken, because it saves about five cells and needs a reset exception. Synthesis of the patched partition gives 201 cells and 23 flops more than the base, and the two changed modules alone, over five seeds, about 210 cells more, so the bound of 150 is not met. Specified as built in :doc:`spec` (ECO revision: IDO bypass). The second formulation (R42 to R51) takes 22 flops and about 130 cells over five seeds, still above the bound, and the base then carries tap points and spare cells for the change (:doc:`spec`, ECO provisions).
+     - a synthesis run of the patched partition with its record in ``runs/``, then the ECO's record of cells added and moved (``runs/ntb_port/eco_provisions.rst``)
    * - R35
      - The ECO changes the posted order, the meaning of ``p_dep`` and when a posted miss may park, but the release model checks only the base rule. A rule that let a miss park during a bypass deadlocks (R27), and one in which a bypass steps ``p_dep`` breaks order (R25), and neither would be found before RTL.
      - minor
@@ -294,3 +294,68 @@ their goals. Each item of that work is listed with the run or test that covers i
      - Two documents said the port budgets were agreed with chip integration, which never happened.
      - The convention is stated as the specification's, and what the neighbours must match is in :doc:`integration`.
      - :doc:`constraints`, :doc:`integration`
+
+Review of the second ECO formulation
+------------------------------------
+
+A cheaper formulation of the IDO bypass was reviewed against the ECO rule of :doc:`spec` and against the first ECO RTL. It takes the bypass's first data word from the parser's posted word pointer at each park from ingress (``bypass_word``), keeps the bypass's word count in egress (``bypass_words``) for a skip at the last parked miss's pop, reads posted data from ``bypass_word`` or ``p_read``, and keeps the base's 7-bit equality test for availability. The review runs used a miter in which the first and the new RTL take the same bench inputs and every ``ntb_cluster`` output is compared in every cycle, with added checks that every posted word read is the next word of its own TLP and has been written. ``ido_random`` (random bypass traffic with 0 to 4 words, egress back-pressure, parks after look-up and delayed fills) was a review case outside the bench, and is not kept. The formulation is the ECO RTL as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Case
+     - Verdict
+     - Fix
+     - Covered by
+   * - R42
+     - The bypass's data start is taken only at parks from ingress. A posted head can instead park after its look-up, whose words then follow the last park from ingress, and a hit with the right would start at the wrong word.
+     - holds
+     - None needed. A move clears the shared flag, which is set again only by a park from ingress into an empty list (or one that empties in that cycle), and that park reloads ``bypass_word``. Until a right is given every later park is from ingress, because another move clears the flag again. Moves fall on even cycles and pushes on odd ones. The parser holds one header, so ``p_word_next`` in the push cycle ends the pushed TLP's words.
+     - miter and word check: ``ido_random`` seeds 1 to 200, ``ordering`` seeds 1 to 60. Seeds 1 to 40 of ``ido_random`` have 10,324 posted moves.
+   * - R43
+     - A park in the cycle of a bypass, and ``bypass_word`` reloaded while a bypass or the last parked miss is still read.
+     - holds
+     - None needed. ``park_hold`` covers the right up to the bypass's release and the retirement flag from the next cycle on. The last parked miss enters only an empty egress queue, so the bypass has popped before any park can reload ``bypass_word``. The last parked miss reads from ``p_read``.
+     - a review assertion that no park loads ``bypass_word`` while a bypass is at the queue head, which never fired. 128 parks fell between a retirement and its skip in ``ido_random`` seeds 1 to 40.
+   * - R44
+     - The skip is made at the first pop with ``retire_pending`` low. That pop could be a non-posted TLP or a completion, a second bypass, or the last parked miss without data popping before the flag falls.
+     - holds
+     - None needed for the function. ``bypass_words`` is nonzero only from the bypass's pop to the last parked miss's pop. Between them the flag is high, and the last parked miss enters an empty queue, so its pop is the next one. Its earliest pop (no data, header captured two cycles after release) falls in the first cycle with the flag low, so the skip has no cycle to spare. The ECO RTL asserts that a skip of a nonzero count pops the posted TLP that last left the replay list while the flag was high, and that no bypass pops while a skip is owed.
+     - the two assertions in ``ntb_egress``, each seen to fire on a copy of the RTL with a broken retirement. 3,457 skips, 874 of them at a last parked miss without data, in ``ido_random`` seeds 1 to 40.
+   * - R45
+     - ``p_read`` and ``p_written`` compare on 7 bits by equality. A full ring of 128 words would read as empty. A bypass whose start lies beyond ``p_written`` would read unwritten words.
+     - holds
+     - None needed. A posted TLP takes at most 4 words, so 27 held TLPs and one bypassed TLP awaiting retirement span at most 112 words from the read position. In the base, 28 TLPs also span at most 112, so ``p_read[7]`` and ``p_written[7]`` never told a full ring from an empty one there either. A bypass is first read 3 cycles after the last earlier posted word is written, which the pipeline fixes. A stall delays the read, never that write.
+     - a review check that no posted word is read before it is written, which never fired (least margin 3 cycles over all runs), and the egress assertion on the read position
+   * - R46
+     - Back-pressure on ``egr_ready`` holds both egress entries while a bypass or the last parked miss is read, and reads are dropped and repeated.
+     - holds
+     - None needed. While a right is held or a bypassed TLP awaits retirement, posted TLPs enter only an empty queue. ``head_bypass`` is loaded only into an empty queue and cleared at the pop. A dropped read leaves ``bypass_word`` and ``p_read`` where they are.
+     - miter: ``ido_random`` (ready 40% to 100%, 3,849 dropped bypass reads in seeds 1 to 40), ``random`` seeds 1 to 30
+   * - R47
+     - The 27-credit assumption, and a transaction layer at 28 posted header credits.
+     - holds for the RTL, fault (minor) in the bench
+     - The new compares hold up to 31 posted TLPs, so the formulation adds no dependence beyond the slot ring's. At 28 credits both RTLs overwrite the parked miss's slot, and the header store's assertion trips, but the ECO bench had no case at 28 credits, although R32 asks for one. Added: the wrap case ``ido_wrap`` in the ``credits`` run at 27 credits, and ``make bench-ido-wrap``, which runs it at 28 and passes only when the assertion fires.
+     - ``credits`` (``ido_wrap`` at 27), ``make bench-ido-wrap`` (4 held slots written at 28), which fails when run at 27
+   * - R48
+     - ``rst_n`` and ``apb_presetn`` alone in mid-traffic and during a bypass.
+     - holds
+     - None needed. A core reset clears ``bypass_word``, ``bypass_words``, ``head_bypass``, ``p_read``, ``p_word_next`` and ``p_written`` together. An APB reset touches none of them.
+     - miter: ``core_reset`` seeds 1 to 60, ``apb_reset`` seeds 1 to 60
+   * - R49
+     - Several bypasses before the retirement, and a right given while a bypassed TLP awaits retirement.
+     - holds
+     - None needed. The release logic for the right, the retirement and the park hold is that of the first RTL, with one bypassed TLP at most (R38).
+     - miter: ``ordering`` seeds 1 to 60
+   * - R50
+     - The port behaviour of the new formulation against the first ECO RTL.
+     - holds in simulation
+     - None needed. The result is not a proof, and no sequential equivalence or model check of the new formulation was made.
+     - 820 miter runs with no mismatch. A mutant with ``bypass_word`` one word late is caught by the miter and the word check. ``make cycle-match-ido`` seeds 1 to 3.
+   * - R51
+     - The specification, the review table and the ECO's files described the first mechanism. The skip now sits on the path from the queue's pop into the ``p_read`` adder, which ``skip_due`` existed to avoid.
+     - fault (minor)
+     - Rewritten: :doc:`spec` (ECO revision: IDO bypass), R33, R34 and ``eco/ido/keep_nets.txt``. The path from the pop into ``p_read`` is the one that decides where the ECO may take spares (:doc:`spec`, ECO revision: IDO bypass).
+     - ``runs/ntb_port/eco_provisions.rst``

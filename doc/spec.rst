@@ -282,9 +282,53 @@ The partition's utilization is standard-cell area, taps included and fill and de
      - 5,027
      -
 
-Flops are 58% of the cell area, so scan alone adds 15% and the routed area is 1.39 times the synthesized one. At 54% the routed cells of this estimate need 9,309 um2 beside the SRAMs (7,174 um2). The first routed partition, at 85.104 by 194.13 um (9,347 um2), came out at 5,176 um2 of cells, 55.4%, with more hold buffers than estimated. The partition was then made 85.104 by 202.23 um (749 rows) and used 52.4%, most of its hold padding in chain steps between leaf buffers and on the SRAM inputs. With the chains stitched leaf by leaf, the SRAM clocks fed earlier and the clock gates on SLVT cells (``runs/ntb_port/hold.rst``), the routed cells and taps fell to 4,934 um2, and the partition is 85.104 by 191.43 um (709 rows), 9,117 um2 beside the SRAMs, at 54.1% (``runs/ntb_port/outline.rst``). Its height is set by the two 84 um data SRAMs of a stack and a strip above them, and its width by the spine, which must hold the 33.25 um header SRAM with at least 10 um free on its pin side (R9). The width was chosen so that four partitions and the column make a die of about 2:1 (``runs/ntb_cluster/place.rst``).
+Flops are 58% of the cell area, so scan alone adds 15% and the routed area is 1.39 times the synthesized one. At 54% the routed cells of this estimate need 9,309 um2 beside the SRAMs (7,174 um2). The first routed partition, at 85.104 by 194.13 um (9,347 um2), came out at 5,176 um2 of cells, 55.4%, with more hold buffers than estimated. The partition was then made 85.104 by 202.23 um (749 rows) and used 52.4%, most of its hold padding in chain steps between leaf buffers and on the SRAM inputs. With the chains stitched leaf by leaf, the SRAM clocks fed earlier and the clock gates on SLVT cells (``runs/ntb_port/hold.rst``), the routed cells and taps fell to 4,934 um2, and the partition was made 85.104 by 191.43 um (709 rows), 9,117 um2 beside the SRAMs, at 54.1% (``runs/ntb_port/outline.rst``). The ECO provisions below add 40 um2 of spare cells and about 60 um2 of repair around the tap points, so the partition is now 85.104 by 192.51 um (713 rows, 16,383 um2), 9,209 um2 beside the SRAMs (``runs/ntb_port/eco_provisions.rst``). Its height is set by the two 84 um data SRAMs of a stack and a strip above them, and its width by the spine, which must hold the 33.25 um header SRAM with at least 10 um free on its pin side (R9). The width was chosen so that four partitions and the column make a die of about 2:1 (``runs/ntb_cluster/place.rst``).
 
 The data SRAMs stand in two stacks of two along the west and east edges, flush with the core edge, with their pins facing the spine. The west stack is turned R180 and the east stack mirrored MX, so that write data and address pins face south and read data pins north. The SRAM pair that holds bits 127:0 of each beat is on the west. The header SRAM stands in the spine 100 um up, mirrored MX with its pins facing west, with an 11.4 um pin channel and a 7 um channel behind it, neither with rows. The placer puts the parser, cache and miss interface south of it and the order lists, release logic, credit and egress registers north of it. All pins are on the south and north edges and are placed once by rule and then fixed: on the south edge ``ing_data[127:0]``, the controls, the miss, fill, reset, configuration and scan pins with ``clk`` in the middle, then ``ing_data[255:128]``; on the north edge the egress data by halves with the credits in the middle. The grid has M1 and M2 rails, M5 straps on a 4.32 um pitch and M6 straps on an 8.64 um pitch, which are the partition's supply pins. Signals route on M1 to M6.
+
+ECO provisions
+^^^^^^^^^^^^^^
+
+The base partition carries two provisions for the IDO bypass of the ECO revision (see ECO revision: IDO bypass), so that the late change is made with the cells that the base already holds.
+
+Tap points are nets at which the change enters logic that the base already has, or which its new logic reads. Synthesis keeps each net that ``flow/ntb_port/tap_nets.txt`` names, so that the routed base carries it instead of folding it into the logic that reads it. They are the posted class's eligibility, the replay lists' free flags as the parser reads them, egress's data read address and valid, the release decision (valid, class, replay, take and from-replay flags) as the lists, credits and egress read it, and the push (valid, replay, untranslated, class and credits). The RTL is unchanged. Keeping them costs 118 cells at synthesis (24,231 against 24,113) and leaves the synthesis estimate of the clock unchanged. The RTL's other inputs of the change are register outputs and need no tap.
+
+Spare cells stand in 32 clusters among the cells that drive or read the tap points (114 placed cells, ``data_read_valid`` aside, which placement repair renames). Each cluster has its own tie cell, which holds every spare input low. The spares are placed after the timing-driven global placement and legalized with the rest. Spare gates are ``dont_touch``. The mix follows the cells of the ECO's proved patch, with a reserve of about a quarter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spares
+     - Cells
+     - Area (um2)
+   * - scan flops (SDFHx1)
+     - 26
+     - 9.5
+   * - inverters (INVx1)
+     - 105
+     - 4.6
+   * - AND-OR gates (AO32, AO332, AO33, AO221, AO21, AO331)
+     - 94
+     - 12.2
+   * - OR-AND gates (OA33, OA21, OA211, OA332, OA22)
+     - 23
+     - 3.1
+   * - AND, OR, NAND, NOR, AOI, XOR and XNOR gates of 2 to 5 inputs
+     - 87
+     - 8.9
+   * - full adders (FAx1)
+     - 8
+     - 1.6
+   * - total (LVT)
+     - 343
+     - 39.9
+   * - tie cells
+     - 32
+     - 1.4
+
+The spare flops are connected to ``clk`` and ``scan_en`` like any register, so the base's clock tree takes them as sinks and its chains take them in when they are stitched again after the tree. The ECO therefore changes no clock sink and no chain where it uses a spare flop, its scan hold was repaired in the base, and the base's scan shift test already runs through them. The cost is 26 clocked flops that hold 0 and one more shift cycle in some chains (941 or 942 flops a chain). A spare flop connected only at the ECO would need a new leaf connection and a chain rewired in the routed database, which is the change that the provisions are meant to avoid.
+
+Spare cells wait in LVT. A spare that the ECO takes becomes its SLVT twin, which has the same footprint. With the spares and the tap points the routed partition holds 4,941 um2 of cells and taps, 53.7% of the area beside the SRAMs.
 
 Top
 ^^^
@@ -295,9 +339,9 @@ Top
    * - Item
      - Size
    * - Die
-     - 452.304 by 224.37 um (2.02:1)
+     - 452.304 by 225.45 um (2.01:1, 101,972 um2)
    * - Partitions
-     - four of 85.104 by 191.43 um in one row, on the 4.32 um strap pitch
+     - four of 85.104 by 192.51 um in one row, on the 4.32 um strap pitch
    * - Plain channels between blocks
      - 1.296 um, without cells (limit 12 um)
    * - South channel
@@ -326,9 +370,9 @@ ECO revision: IDO bypass
 
 The design is delivered in two revisions, named base and ECO. The base revision holds every later posted TLP behind a parked posted miss. The ECO revision lets a posted hit with IDO set pass the parked posted misses when all of them share one bus number that differs from its own. This is the PCIe rule A2b, narrowed from the requester ID to its bus number. Both revisions are delivered, because the bypass waits on the host vendor's qualification of IDO across the bridge. This specification applies to both revisions except where it names one.
 
-The ECO revision is made once in the routed partition database. SRAMs, pins and the clock tree stay frozen, at most 150 cells are added or moved, and new flops join an existing clock leaf and scan chain. Its RTL is the base RTL with the patch ``eco/ido/rtl.patch``, which ``make eco-sources`` applies to a copy in ``build/ido/src``. The cycle-match test applies to the base revision only (R16).
+The ECO revision is made once in the routed partition database. SRAMs, pins and the clock tree stay frozen, at most 150 cells are added or moved, and new flops take a spare flop of the base or join an existing clock leaf and scan chain. Its RTL is the base RTL with the patch ``eco/ido/rtl.patch``, which ``make eco-sources`` applies to a copy in ``build/ido/src``. The cycle-match test applies to the base revision only (R16).
 
-As built, the ECO stage (``flow/ntb_port/ido.tcl``) synthesizes the patched RTL, keeps the nets that ``eco/ido/keep_nets.txt`` names, computes a patch toward that netlist in which every reused net is proved equal by a SAT solver (``flow/eco/sat_patch.py``), applies it to the base's routed database, places the new cells by least wire length among the start cells, and repairs and routes only what changed. No start cell moves or changes its cell, the 23 new flops sit on existing leaf buffers and in existing chains, and start cells that the patch leaves without loads stay in place. The bound of 150 cells is not met: the patch is 1,285 cells and repair adds 1,473 buffers and hold cells, 2,758 in all, and the patched RTL alone synthesizes to about 200 cells more than the base (``signoff/pending``, runs/ntb_port/eco_trial.rst).
+As built, the ECO stage (``flow/ntb_port/ido.tcl``) synthesizes the patched RTL, keeping the base's tap points and the nets that ``eco/ido/keep_nets.txt`` names, computes a patch toward that netlist in which every reused net is proved equal by a SAT solver (``flow/eco/sat_patch.py``), and applies it to the base's routed database. Each new cell of the patch is first placed beside the cells that drive and read it, and then taken by the nearest free spare of its function within 20 um, which keeps its place and footprint and becomes SLVT. A new register takes a spare flop in the same way. Adders are always new cells, because the read pointer's adder follows the egress queue's pop, the partition's longest path. Cells that no spare takes are placed by least wire length among the start cells. Setup is repaired by sizing, threshold swaps and rebuilt logic before routing, and hold only on the extracted routes, where the base's endpoints read as they did in the base. No start cell moves, and start cells that the patch leaves without loads stay in place. The bound of 150 cells is not met: the patch is 274 cells, spares take 116 of them, and 158 cells of the patch and 37 of repair are added, 195 in all (``signoff/pending``, ``runs/ntb_port/eco_provisions.rst``). Spares further than 20 um away, or adders on spares, missed setup by 45 to 230 ps in trials.
 
 The ECO revision's top is the base top's layout with the ECO partition's views and GDS in place of the base partition's. Its pins, outline and clock tree are those of the base top. Both levels of the ECO revision are signed off again, and the project's flat checks over both levels, the scan shift through the chains that the new flops lengthen and the four-state reset simulation are run on them as on the base revision (R39).
 
@@ -400,7 +444,7 @@ The posted class head with the right is a candidate while the posted replay list
 
 A hit can receive the right while a bypassed TLP awaits retirement. It cannot bypass, because the retirement waits for the posted replay list to empty and the right no longer counts then. It leaves in order and holds back parks until it does. At most one TLP therefore bypasses the parked misses between two moments at which the posted replay list is empty.
 
-While a right is held or a bypassed TLP awaits retirement, every posted TLP is released only into an empty egress queue, whether it is the bypass, a parked miss or a TLP in order. This keeps the egress offset register free for the bypass and for the last parked miss (see Posted slots, words and credits). Non-posted TLPs and completions are released as in the base revision.
+While a right is held or a bypassed TLP awaits retirement, every posted TLP is released only into an empty egress queue, whether it is the bypass, a parked miss or a TLP in order. This keeps egress's single bypass bit free for the bypass and the skip for the last parked miss (see Posted slots, words and credits). Non-posted TLPs and completions are released as in the base revision.
 
 Posted order
 ^^^^^^^^^^^^
@@ -418,11 +462,11 @@ Posted slots, words and credits
 
 Posted header slots and data words are taken in arrival order as rings, and a TLP returns its flow-control credits when it leaves, a bypassed TLP included. That return lets the transaction layer send a further TLP, whose slot and words follow on round the rings while the parked miss still holds its own. The ECO revision therefore advertises 27 posted header credits instead of 28 (``P_HDR_CREDITS``). Counting from the oldest posted TLP held, at most 28 posted TLPs are then taken (27 held and one awaiting retirement), so the slot ring never comes round to a held slot. Nor does the word ring, since 28 TLPs take at most 112 of its 128 words. Posted data credits stay at 428, and the other classes are unchanged. The header store and the data buffer assert that no posted slot or word is written while its TLP is held (R32). The registers behind these assertions drive nothing else and are removed by synthesis.
 
-Egress reads posted data from a pointer (``p_read``) that follows posted departures in arrival order. A bypassed TLP's words lie beyond those of the parked misses. The release keeps this distance as the data offset (5 flops, at most 28 words). It adds the words of every TLP that parks and of the bypassed TLP as it leaves, and subtracts the words of every parked TLP as it leaves. The bypass is released with the data offset, and the last parked miss to leave with the words of the bypassed TLP, if there is one. The data offset then returns to zero. Every other release carries an offset of zero.
+Egress reads posted data from a pointer (``p_read``) that follows posted departures in arrival order. A bypassed TLP's words follow those of the last TLP that parked from ingress. At each such park, egress loads a bypass pointer (``bypass_word``, 7 flops) with the parser's posted word pointer in the push cycle, which then ends the parked TLP's words, since the parser loads its next header no earlier than that cycle. No TLP parks from the moment a right is given until the bypassed TLP retires, so the bypass pointer still holds that position when the bypass is read. A move after a look-up never precedes a bypass in this window, because it clears the shared flag, which only a park from ingress into an empty list sets again.
 
-Egress keeps a bypass bit and a 5-bit offset for its oldest command (6 flops). They are loaded only when a command enters an empty queue, which every posted TLP does while a right is held or a bypassed TLP awaits retirement (see Release). For a bypass, egress reads from the pointer plus the offset, adds one to the offset after each word and leaves the pointer where it is, so word ``k`` (``k`` from 0) is read at the pointer plus the offset plus ``k``, modulo 128. The pointer and the count of posted words written (``p_written``) are 8-bit counters. A posted word may be read once ``p_written`` minus its read position, modulo 256, lies between 1 and 127. The base test (``p_written != p_read``) would let egress read words whose beats are still arriving (R33). The adder stands in front of the data SRAMs' read address, so the ECO's timing record lists the paths through it.
+Egress keeps a bypass bit for its oldest command (1 flop). It is loaded only when a command enters an empty queue, which every posted TLP does while a right is held or a bypassed TLP awaits retirement (see Release). For a bypass, egress reads from the bypass pointer, steps it after each word and leaves ``p_read`` where it is. When the bypass leaves the queue, egress keeps its word count (``bypass_words``, 3 flops). The last parked miss is read from ``p_read`` like any posted TLP in order, and at its pop, the first pop of a posted TLP with the retirement flag low, ``p_read`` steps past the bypassed words as well. TLPs may park again while the last parked miss is still read, which reloads the bypass pointer, so the count is kept apart from it. Assertions check that the skip falls at the pop of the last parked miss and that no bypass pops while a skip is owed (R44).
 
-The last parked miss is read from the pointer like any posted TLP in order. In the cycle after its command leaves the queue, egress adds its offset to the pointer, so the next posted TLP is read from its own words. A flop (``skip_due``) marks that cycle. The skip is made a cycle late to keep the queue's pop off the pointer's adder, and a posted word read in that cycle is already addressed past the skipped words.
+Posted data is read on 7 bits, and a posted word may be read once ``p_written`` differs from the read position in those bits. The read position is never more than 112 words behind the words written (28 TLPs of at most 4 words), and a bypass is first read at least three cycles after the last earlier posted word is written, so the equality test of the base suffices (R45). ``p_read`` is 7 bits wide, and synthesis removes bit 7 of ``p_written``, which then has no load. The skip adds the count to ``p_read`` in the pop cycle, so the pop now reaches the pointer's adder. The ECO's timing record lists that path.
 
 Outcomes
 ^^^^^^^^
@@ -436,7 +480,7 @@ The rules above give these outcomes in the ECO revision.
 - A posted TLP that waits untranslated in the posted class queue has no part in the shared bus number until it parks after its look-up, and then clears the shared flag.
 - A fill that arrives in the cycle of a bypass sets the filled bit of its replay entry at the end of that cycle, and the bypass goes ahead. The filled TLP leaves from its original place in the posted replay list when its turn comes. It follows the TLP that bypassed it and goes ahead of every later posted TLP that did not, and of every non-posted TLP and completion taken after it. Only a completion with RO set and ``CTRL.ro_enable`` high can leave ahead of it.
 - IDO on a non-posted TLP or a completion, IDO on a posted TLP that misses or that is looked up from the class queue, IDO clear, a bus number equal to the shared one, and parked misses of more than one bus all leave the order of the base revision unchanged. Neither revision uses the PCIe table's IDO rules for non-posted TLPs and completions.
-- A core reset clears the shared bus number and flag, the right, the retirement flag and the data offset in the release logic, and the bypass bit, offset and ``skip_due`` in egress, together with every held TLP and credit. The transaction layer starts again with 27 posted header credits. A header taken in the first cycle that ``ing_ready`` allows after the reset finds no parked miss, so a posted hit leaves in order, and the first posted miss to park loads the shared bus number.
+- A core reset clears the shared bus number and flag, the right and the retirement flag in the release logic, and the bypass bit, bypass pointer and word count in egress, together with every held TLP and credit. The transaction layer starts again with 27 posted header credits. A header taken in the first cycle that ``ing_ready`` allows after the reset finds no parked miss, so a posted hit leaves in order, and the first posted miss to park loads the shared bus number.
 - A reset of the APB domain alone does not touch this state, and traffic and bypasses go on. The ECO revision adds no register.
 
 Size
@@ -457,24 +501,24 @@ Size
    * - retirement flag
      - ``ntb_release``
      - 1
-   * - data offset
-     - ``ntb_release``
-     - 5
-   * - bypass bit and offset of the oldest egress command
-     - ``ntb_egress``
-     - 6
-   * - pointer skip after the last parked miss (``skip_due``)
+   * - bypass bit of the oldest egress command
      - ``ntb_egress``
      - 1
+   * - bypass pointer
+     - ``ntb_egress``
+     - 7
+   * - word count of the bypassed TLP, for the skip
+     - ``ntb_egress``
+     - 3
    * - total
      -
-     - 23
+     - 22, less bit 7 of ``p_read`` and of ``p_written``
 
-The shared bus number and flag are the nine flops that the requirements estimate for the release logic. The other 14 follow from posted resources that the base revision frees in arrival order, namely the rings of slots and words, the egress data pointer and the single step of ``p_dep``. A bypass that left them as they are would let a later TLP overwrite a parked miss's slot or words, send one TLP's header with another's data, or set clear bits early. Every new flop resets synchronously, and the ECO adds no clock gate. The order lists gain only an output that marks a posted replay list of one TLP. The smaller posted header credit changes no cell.
+The shared bus number and flag are the nine flops that the requirements estimate for the release logic. The other 13 follow from posted resources that the base revision frees in arrival order, namely the rings of slots and words, the egress data pointer and the single step of ``p_dep``. A bypass that left them as they are would let a later TLP overwrite a parked miss's slot or words, send one TLP's header with another's data, or set clear bits early. Every new flop resets synchronously, and the ECO adds no clock gate. The order lists gain only an output that marks a posted replay list of one TLP, and the parser one that carries its posted word pointer. The smaller posted header credit changes no cell.
 
-Two cuts make the rule smaller than its first form while keeping it correct. Egress keeps one offset instead of one per command entry, and posted TLPs then enter the egress queue only when it is empty. At most one bypassed TLP awaits retirement, which also holds back only one posted header credit instead of six and lets 27 TLPs of 16 credits use all 428 posted data credits. A third cut, leaving the shared bus number without reset, is not made. It would save about five cells and would need a written exception to the reset rule.
+Two cuts make the rule smaller than its first form while keeping it correct. Egress keeps one bypass bit instead of one per command entry, and posted TLPs then enter the egress queue only when it is empty. At most one bypassed TLP awaits retirement, which also holds back only one posted header credit instead of six and lets 27 TLPs of 16 credits use all 428 posted data credits. A third cut, leaving the shared bus number without reset, is not made. It would save about five cells and would need a written exception to the reset rule.
 
-The cost was measured at synthesis. The partition with the patch applied synthesizes to 24,447 cells against 24,246 for the base RTL, 201 cells and 23 flops more. The difference over the whole partition varies with the synthesis seed from 72 to 308 cells, so the two changed modules were also synthesized alone, over five seeds. They grow by about 137 cells (``ntb_release``) and 72 cells (``ntb_egress``), about 210 in all. That is above the 150 cells that the ECO may add or move, before any hold buffer on the new scan connections (R34). The ECO revision therefore does not meet its bound of cells under this rule, even with both cuts. These synthesis runs have no record in ``runs/`` yet.
+The first form of the data addressing kept a data offset of the parked misses' words in the release logic (5 flops, with an adder and a subtracter), an offset per bypass in egress with an adder in front of the data SRAMs' read address (6 flops), and a flop that made the skip a cycle after the pop. Taking the bypass's start from the parser's word pointer at each park removes the offset, both adders and the address adder, for one flop fewer (R42 to R51). Synthesized at one seed, the patched partition has 24,343 cells against 24,479 for the first form and 24,231 for the base with its tap points. Over five seeds without tap points the change grows the partition by about 130 cells, against about 210 for the first form (``ntb_release`` by 70 and ``ntb_egress`` by 67). That is still above the 150 cells that the ECO may add or move, which is why the base carries spare cells (see ECO provisions). The requirements' estimate of nine flops and under 100 gates covers the bus rule alone. The bus number needs its 8 bits, since any shorter code lets two buses alias and changes which TLPs may pass, and the bypass's word count must live from the bypass's pop until the last parked miss pops, while parks may reload the bypass pointer. Summing the replay entries' credits for the start would take about 85 cells.
 
 Withholding each bypassed TLP's credit returns until it retires keeps 28 posted header credits but takes 45 flops in all. Four fixed data words per posted slot would need the data buffer's write position by slot for the availability test. Both cost more and are not used.
 

@@ -131,14 +131,20 @@ The interface leaves free whether a TLP passes, so most cases also check the out
      - R31
      - ``apb_presetn`` low for three APB cycles, from before an IDO hit behind two parked misses leaves until after it has left, then a read of ``CTRL``.
      - The hit bypasses while ``apb_presetn`` is low.
+   * - ``credits``
+     - R32, R47
+     - ``ido_wrap``: a miss parked behind read misses that hold its fill, one IDO hit that bypasses on an egress budget of one posted header, then 30 more hits, so that the transaction layer runs out of posted header credits while the miss is held.
+     - The hit bypasses, the miss is still held with 27 posted TLPs held and no posted header credit left, and after the drain the hit has left before the miss and every later hit after it.
    * - ``workload``
      -
      - 40 groups per port at the link rate, each of two read misses, one or two posted misses of bus A, an IDO hit of bus B, a read hit, in every third group a hit of bus A, and 12 completions.
      - Every port bypasses. ``FIGURE ido_bypasses`` counts the bypasses of this phase.
 
-In the core reset case the transaction layer offers from the first edge after ``rst_n`` rises, not from the ninth, and ``ing_ready`` may stay low until the eighth edge. In the ``workload`` run of the patched bench on the ECO sources of commit afb7182 with this patch, ``FIGURE ido_bypasses`` is 60 and ``FIGURE sustained_beats_per_cycle`` stays 1.0000. All twelve runs pass there with the four-state simulator, and also when built with Verilator 5.046, which runs them two-state. The base bench still passes all twelve runs on the base RTL.
+In the core reset case the transaction layer offers from the first edge after ``rst_n`` rises, not from the ninth, and ``ing_ready`` may stay low until the eighth edge. In the ``workload`` run of the patched bench on the ECO sources of the second formulation (R42 to R51), ``FIGURE ido_bypasses`` is 60 and ``FIGURE sustained_beats_per_cycle`` stays 1.0000, as on the first. All twelve runs pass there with the four-state simulator, and also when built with Verilator 5.046, which runs them two-state. The base bench still passes all twelve runs on the base RTL.
 
-Each case was seen to fail on copies of the patched RTL with one change each, read without assertions. The copies are not kept in the repository.
+The wrap case also runs alone as ``+test=ido_wrap``, and ``+posted_hdr_credits`` sets the transaction layer's posted header credits (27 by default). ``make bench-ido-wrap`` runs it at 28, where the parked miss's slot is overwritten, and passes only when the header store's assertion reports a held slot written (4 reports). Run with ``IDO_WRAP_CREDITS=27`` it fails, as it must. A run of the bench cannot pass on a failed assertion, so this check stands outside the twelve runs and outside sign-off. Two assertions in ``ntb_egress`` check that a skip of a nonzero word count falls at the pop of the last parked miss and that no bypass pops while a skip is owed (R44). Each fired first, before the bench's data check, on a copy of the RTL whose egress skipped without waiting for the retirement or saw it three cycles late.
+
+The table below was made on the first formulation of the ECO RTL (data offset and egress offset, R33), and its changes were not made again on the second. Each case was seen to fail on copies of the patched RTL with one change each, read without assertions. The copies are not kept in the repository.
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@
 u_release.eligible[*]
 # the posted replay list's free flag as the parser sees it: no posted TLP parks while a right or a retirement is held
 park_free[0]
-# egress reads of posted data at the pointer plus the offset of a bypass or skip, and their valid
+# egress reads of posted data from the read pointer or the bypass pointer, and their valid
 data_read_addr[*]
 data_read_valid
 # the release decision as the lists, credits and egress read it

@@ -1,0 +1,218 @@
+ECO provisions in the base and the patch made against them
+==========================================================
+
+The first ECO revision was patched into a base that carried nothing for the change. Its synthesis had folded the
+release decision into the logic that reads it, so 316 endpoints of the lists, credits and egress kept copies of their
+next-state logic, and the patch and its repair added 2,758 cells (``runs/ntb_port/eco_ido.rst``). This record covers
+the fourth approach: tap points and spare cells in the base, a cheaper formulation of the ECO RTL (R42 to R51), and an
+ECO stage that builds the patch from the spares first. The trials ran in scratch build folders on the flow of this
+record, and the deciding runs in the clean checkout's ``make signoff`` (``runs/release.rst``).
+
+Tap points
+----------
+
+Synthesis keeps the nets of ``flow/ntb_port/tap_nets.txt`` (``tools/synth.tcl``, ``SYNTH_KEEP_NETS``). From the
+synthesis logs of the partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - Cells
+     - Area (um2)
+     - Clock estimate
+   * - base, no tap points
+     - 24,113
+     - 10,833.3
+     - met with 3 ps to spare
+   * - base with tap points
+     - 24,231
+     - 10,841.8
+     - met with 3 ps to spare
+   * - ECO RTL (second formulation) with tap points and entry nets
+     - 24,443
+     - 10,861.6
+     - met with 3 ps to spare
+
+The tap points alone did not shrink the patch at first. Against the tapped base, ``sat_patch.py`` named the parser's
+free flag (``park_free[0]``) as an entry net, and its only candidate, the kept ``replay_free[0]``, is read by the
+new gate itself, which the script refused as a loop. The parser's logic then changed, and 1,471 endpoints of the order
+lists were copied (2,714 cells). A patch cell reads the routed net as it was, ahead of the take-over, so such a gate
+closes no loop, and the script now accepts it. The patch then fell to 369 cells on the first formulation and to 274
+cells on the second, with 20 endpoints copied: ``p_read`` (7), ``p_dep`` (6), the two posted order flags, the data
+SRAMs' chip enables (4) and ``word_pending``.
+
+.. code-block:: text
+
+   sat patch: 20221 of 25576 nets of the new netlist proved equal to routed nets (21533 proofs tried)
+   sat patch: 1796 endpoints changed, 22 new registers
+   sat patch: 13 nets taken over, 4027 routed nets behind them
+   sat patch: 20 endpoints connected to their own copies
+   sat patch: 274 cells created, 60060 proofs in all
+
+Spare cells and outline
+-----------------------
+
+343 spare cells (26 scan flops and 317 gates of 26 kinds) and 32 tie cells stand in 32 clusters among the 114 placed
+cells on the tap points (``flow/lib/spares.tcl``). The mix is the patch's cells of the first trials with about a
+quarter in reserve. A first placement among the registers of the release logic and egress put most clusters among
+egress's data registers, far from where the patch lands. At a reach of 10 um the ECO then took 65 spares, against 85
+with the clusters on the tap points (111 and 122 at 20 um). The spares and the repair around the tap points took the
+routed partition from 4,934 to 5,023 um2 on its old outline, 55.1%, so the partition was made four rows taller.
+
+.. list-table:: Routed base partition (flow's own final reports; sign-off figures in ``runs/release.rst``)
+   :header-rows: 1
+
+   * - Base
+     - Outline
+     - Cells and taps (um2)
+     - Utilization
+     - Placed cells
+     - Delay cells
+     - Setup at SS
+     - Hold at FF
+   * - before (commit 911e814)
+     - 709 rows, 16,291 um2
+     - 4,934.4
+     - 54.12%
+     - 30,368
+     - 3,626
+     - +4.2 ps
+     - +12.2 ps
+   * - with tap points and spares
+     - 713 rows, 16,383 um2
+     - 4,941.3
+     - 53.66%
+     - 30,246
+     - 2,723
+     - +39.3 ps
+     - +12.3 ps
+
+The placed cells include the 343 spares and 32 ties. The rest of the change is the placement's own: the partition
+now places and repairs with 903 fewer delay cells and 35 ps more setup slack in the flow, and the outline goal of
+16,920 um2 still holds. Every spare flop is a sink of a leaf buffer and stands in a chain (941 or 942 flops a chain).
+
+The ECO stage
+-------------
+
+``flow/ntb_port/ido.tcl`` places each new cell of the patch beside the cells that drive and read it, then hands it to
+the nearest free spare of its function within reach. Trials on the base above (build folders ``exp*``), each with the
+same 274-cell patch, counted against the base with ``cells more than the base``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Spares taken
+     - Cells added
+     - Setup at SS, routed
+     - New delay cells
+   * - no spares, repair as in the first ECO (margins 30 and 20 ps, area at 20% a period point, hold on estimates)
+     - 0
+     - 695
+     - +25.4 ps
+     - 230
+   * - no spares, no buffers before routing, hold on extracted routes only
+     - 0
+     - 428
+     - +21.4 ps
+     - 121
+   * - spares within 10 um, LVT
+     - 85
+     - 253
+     - -99.3 ps
+     - 53
+   * - spares within 20 um, LVT
+     - 122
+     - 216
+     - -88.3 ps
+     - 52
+   * - spares within 20 um as SLVT, adders left to new cells
+     - 116
+     - 195
+     - +29.1 ps
+     - 7
+   * - the same within 25, 30 and 40 um
+     - 124 to 137
+     - 198 to 226
+     - -44.7 to -227.7 ps
+     - 44 to 52
+   * - the same, flops within 40 or 60 um
+     - 119 and 120
+     - 212 and 211
+     - -120.2 and -118.9 ps
+     - 49 and 50
+   * - twice the spares in 64 clusters (a base of 678 spares at 54.5%), within 20 um
+     - 167
+     - 159
+     - -188.0 ps
+     -
+
+Three causes settled the stage. Before routing, the first stage's hold repair padded the base's own endpoints, which
+read below the 10 ps margin on estimated wires and meet it once extracted. Setup repair buffered misses that sizing
+closes. And the spares, x1 cells in LVT spread over a cluster, slowed the patch's paths. The worst of them runs from
+the egress queue's pop into the read pointer's adder, which the second formulation puts in the pop cycle (R51): the
+base's logic already reaches the adder at 820 to 840 ps of the 889 ps period, so an adder on spares, or spares more
+than 20 um from their cells, misses it. The stage now repairs hold on the extracted routes only, adds no buffer
+before routing, turns each taken spare into its SLVT twin and leaves adders to new cells.
+
+Result
+------
+
+From the clean checkout's ``make final-ido`` (``build/ido/ntb_port/eco/run.log``):
+
+.. code-block:: text
+
+   eco: 274 cells added by the patch
+   eco: 116 spare cells taken, 158 of the patch's 274 cells added
+   eco: 0 violations after detailed routing
+   eco: after the stage, 0 start cells moved
+   eco: 195 cells more than the base, fill aside
+   final: ss max 29.1
+   final: ff min 12.3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - First ECO
+     - Fourth approach
+   * - spares of the base taken (SLVT twins, same place and footprint)
+     -
+     - 116 (7 of them flops)
+   * - patch cells added
+     - 1,285
+     - 141 (126 gates, 15 flops)
+   * - repair cells added
+     - 1,473 (322 delay cells)
+     - 54 (37 in rebuilt logic, 16 buffers, 1 hold buffer)
+   * - added in all (``cells_added``)
+     - 2,758
+     - 195
+   * - start cells moved
+     - 0
+     - 0
+
+Of the 158 patch cells placed, repair rebuilt 17 into other logic. The stage's new delay cells, counted by the load
+that they pad (``hold_cells.rpt``), are 7: five on single gate inputs (two adders' carry inputs, an inverter, a NOR2
+and an XNOR2), one on a net that reaches several gates, and one on the header SRAM's write data. Six of them were
+inserted as setup buffers (``rebuffer*``) in HB1 cells and one for hold (``hold*``). None pads a scan input: the spare
+flops' chain steps were repaired in the base, and the 15 new flops join the chain of the nearest flop on a free
+leaf.
+
+The bound of 150 cells added or moved is missed by 45. 158 cells of the patch find no spare of their function
+within 20 um, most of them inverters (33), AO32 gates (27), flops (15) and OR2 gates (10), although spares of each
+function are left over: the clusters stand where the tap points are, and the patch's own logic stands between them.
+Spares further away, or more of them, missed setup on the pop path (table above). The row stays in ``signoff/pending``.
+
+The equivalence checker proves the ECO netlist equal to the patched RTL from a reset of two cycles (``make
+equiv-ido``, ``EQUIV_RESET``): the unused spare flops, which nothing shows, stand unpaired, and every register must
+take the reset. Without the reset the checker finds no partner for the 19 unused spare flops, whose outputs feed only
+the chains, and stops without an answer (exit 2).
+
+Not done
+--------
+
+A spare mapping that reads timing (leaving cells of failing paths to new cells) was not tried, nor a formulation
+that moves the skip off the pop cycle, which would add a flop and a review. The trials ran once each, at one
+placement of the base.
