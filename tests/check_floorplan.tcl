@@ -305,10 +305,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   lappend lengths $length
 }
-set unchained [expr {[llength $scan_flops] - [dict size $visited]}]
+# Spare flops join the chains when they are stitched again after the tree, so before it they may stand apart,
+# their scan input tied low.
+set unchained 0
+set spares_apart 0
+foreach inst $scan_flops {
+  if {[dict exists $visited [$inst getName]]} {
+    continue
+  }
+  set si_net [[$inst findITerm SI] getNet]
+  if {$stage eq "placed" && [string match spare_* [$inst getName]] && $si_net ne "NULL" &&
+      [string match spare_low_* [$si_net getName]]} {
+    incr spares_apart
+  } else {
+    incr unchained
+  }
+}
 set balanced [expr {[llength $lengths] == $chains &&
                     [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}]
 result scan_chains [expr {[llength $chain_errors] == 0 && $unchained == 0 && $balanced}] \
-  "lengths $lengths, $unchained scan flops on no chain [lrange $chain_errors 0 3]"
+  "lengths $lengths, $unchained scan flops on no chain, $spares_apart spare flops to join after the tree [lrange $chain_errors 0 3]"
 
 finish
