@@ -2,98 +2,98 @@
 # each bump of a rail on a 50 um grid is taken as five points along its M9 strap across the 16 um pad.
 [power]
 sources.VDD = [
-  ["M9", 11.250, 2.935], ["M9", 11.250, 6.935], ["M9", 11.250, 10.935], ["M9", 11.250, 14.935], ["M9", 11.250, 18.935],
-  ["M9", 11.250, 47.935], ["M9", 11.250, 51.935], ["M9", 11.250, 55.935], ["M9", 11.250, 59.935], ["M9", 11.250, 63.935],
-  ["M9", 11.250, 92.935], ["M9", 11.250, 96.935], ["M9", 11.250, 100.935], ["M9", 11.250, 104.935], ["M9", 11.250, 108.935],
-  ["M9", 11.250, 137.935], ["M9", 11.250, 141.935], ["M9", 11.250, 145.935], ["M9", 11.250, 149.935], ["M9", 11.250, 153.935],
-  ["M9", 11.250, 182.935], ["M9", 11.250, 186.935], ["M9", 11.250, 190.935], ["M9", 11.250, 194.935], ["M9", 11.250, 198.935],
-  ["M9", 61.250, 2.935], ["M9", 61.250, 6.935], ["M9", 61.250, 10.935], ["M9", 61.250, 14.935], ["M9", 61.250, 18.935],
-  ["M9", 61.250, 47.935], ["M9", 61.250, 51.935], ["M9", 61.250, 55.935], ["M9", 61.250, 59.935], ["M9", 61.250, 63.935],
-  ["M9", 61.250, 92.935], ["M9", 61.250, 96.935], ["M9", 61.250, 100.935], ["M9", 61.250, 104.935], ["M9", 61.250, 108.935],
-  ["M9", 61.250, 137.935], ["M9", 61.250, 141.935], ["M9", 61.250, 145.935], ["M9", 61.250, 149.935], ["M9", 61.250, 153.935],
-  ["M9", 61.250, 182.935], ["M9", 61.250, 186.935], ["M9", 61.250, 190.935], ["M9", 61.250, 194.935], ["M9", 61.250, 198.935],
-  ["M9", 111.250, 2.935], ["M9", 111.250, 6.935], ["M9", 111.250, 10.935], ["M9", 111.250, 14.935], ["M9", 111.250, 18.935],
-  ["M9", 111.250, 47.935], ["M9", 111.250, 51.935], ["M9", 111.250, 55.935], ["M9", 111.250, 59.935], ["M9", 111.250, 63.935],
-  ["M9", 111.250, 92.935], ["M9", 111.250, 96.935], ["M9", 111.250, 100.935], ["M9", 111.250, 104.935], ["M9", 111.250, 108.935],
-  ["M9", 111.250, 137.935], ["M9", 111.250, 141.935], ["M9", 111.250, 145.935], ["M9", 111.250, 149.935], ["M9", 111.250, 153.935],
-  ["M9", 111.250, 182.935], ["M9", 111.250, 186.935], ["M9", 111.250, 190.935], ["M9", 111.250, 194.935], ["M9", 111.250, 198.935],
-  ["M9", 161.250, 2.935], ["M9", 161.250, 6.935], ["M9", 161.250, 10.935], ["M9", 161.250, 14.935], ["M9", 161.250, 18.935],
-  ["M9", 161.250, 47.935], ["M9", 161.250, 51.935], ["M9", 161.250, 55.935], ["M9", 161.250, 59.935], ["M9", 161.250, 63.935],
-  ["M9", 161.250, 92.935], ["M9", 161.250, 96.935], ["M9", 161.250, 100.935], ["M9", 161.250, 104.935], ["M9", 161.250, 108.935],
-  ["M9", 161.250, 137.935], ["M9", 161.250, 141.935], ["M9", 161.250, 145.935], ["M9", 161.250, 149.935], ["M9", 161.250, 153.935],
-  ["M9", 161.250, 182.935], ["M9", 161.250, 186.935], ["M9", 161.250, 190.935], ["M9", 161.250, 194.935], ["M9", 161.250, 198.935],
-  ["M9", 211.250, 2.935], ["M9", 211.250, 6.935], ["M9", 211.250, 10.935], ["M9", 211.250, 14.935], ["M9", 211.250, 18.935],
-  ["M9", 211.250, 47.935], ["M9", 211.250, 51.935], ["M9", 211.250, 55.935], ["M9", 211.250, 59.935], ["M9", 211.250, 63.935],
-  ["M9", 211.250, 92.935], ["M9", 211.250, 96.935], ["M9", 211.250, 100.935], ["M9", 211.250, 104.935], ["M9", 211.250, 108.935],
-  ["M9", 211.250, 137.935], ["M9", 211.250, 141.935], ["M9", 211.250, 145.935], ["M9", 211.250, 149.935], ["M9", 211.250, 153.935],
-  ["M9", 211.250, 182.935], ["M9", 211.250, 186.935], ["M9", 211.250, 190.935], ["M9", 211.250, 194.935], ["M9", 211.250, 198.935],
-  ["M9", 261.250, 2.935], ["M9", 261.250, 6.935], ["M9", 261.250, 10.935], ["M9", 261.250, 14.935], ["M9", 261.250, 18.935],
-  ["M9", 261.250, 47.935], ["M9", 261.250, 51.935], ["M9", 261.250, 55.935], ["M9", 261.250, 59.935], ["M9", 261.250, 63.935],
-  ["M9", 261.250, 92.935], ["M9", 261.250, 96.935], ["M9", 261.250, 100.935], ["M9", 261.250, 104.935], ["M9", 261.250, 108.935],
-  ["M9", 261.250, 137.935], ["M9", 261.250, 141.935], ["M9", 261.250, 145.935], ["M9", 261.250, 149.935], ["M9", 261.250, 153.935],
-  ["M9", 261.250, 182.935], ["M9", 261.250, 186.935], ["M9", 261.250, 190.935], ["M9", 261.250, 194.935], ["M9", 261.250, 198.935],
-  ["M9", 311.250, 2.935], ["M9", 311.250, 6.935], ["M9", 311.250, 10.935], ["M9", 311.250, 14.935], ["M9", 311.250, 18.935],
-  ["M9", 311.250, 47.935], ["M9", 311.250, 51.935], ["M9", 311.250, 55.935], ["M9", 311.250, 59.935], ["M9", 311.250, 63.935],
-  ["M9", 311.250, 92.935], ["M9", 311.250, 96.935], ["M9", 311.250, 100.935], ["M9", 311.250, 104.935], ["M9", 311.250, 108.935],
-  ["M9", 311.250, 137.935], ["M9", 311.250, 141.935], ["M9", 311.250, 145.935], ["M9", 311.250, 149.935], ["M9", 311.250, 153.935],
-  ["M9", 311.250, 182.935], ["M9", 311.250, 186.935], ["M9", 311.250, 190.935], ["M9", 311.250, 194.935], ["M9", 311.250, 198.935],
-  ["M9", 361.250, 2.935], ["M9", 361.250, 6.935], ["M9", 361.250, 10.935], ["M9", 361.250, 14.935], ["M9", 361.250, 18.935],
-  ["M9", 361.250, 47.935], ["M9", 361.250, 51.935], ["M9", 361.250, 55.935], ["M9", 361.250, 59.935], ["M9", 361.250, 63.935],
-  ["M9", 361.250, 92.935], ["M9", 361.250, 96.935], ["M9", 361.250, 100.935], ["M9", 361.250, 104.935], ["M9", 361.250, 108.935],
-  ["M9", 361.250, 137.935], ["M9", 361.250, 141.935], ["M9", 361.250, 145.935], ["M9", 361.250, 149.935], ["M9", 361.250, 153.935],
-  ["M9", 361.250, 182.935], ["M9", 361.250, 186.935], ["M9", 361.250, 190.935], ["M9", 361.250, 194.935], ["M9", 361.250, 198.935],
-  ["M9", 411.250, 2.935], ["M9", 411.250, 6.935], ["M9", 411.250, 10.935], ["M9", 411.250, 14.935], ["M9", 411.250, 18.935],
-  ["M9", 411.250, 47.935], ["M9", 411.250, 51.935], ["M9", 411.250, 55.935], ["M9", 411.250, 59.935], ["M9", 411.250, 63.935],
-  ["M9", 411.250, 92.935], ["M9", 411.250, 96.935], ["M9", 411.250, 100.935], ["M9", 411.250, 104.935], ["M9", 411.250, 108.935],
-  ["M9", 411.250, 137.935], ["M9", 411.250, 141.935], ["M9", 411.250, 145.935], ["M9", 411.250, 149.935], ["M9", 411.250, 153.935],
-  ["M9", 411.250, 182.935], ["M9", 411.250, 186.935], ["M9", 411.250, 190.935], ["M9", 411.250, 194.935], ["M9", 411.250, 198.935],
+  ["M9", 11.250, 3.475], ["M9", 11.250, 7.475], ["M9", 11.250, 11.475], ["M9", 11.250, 15.475], ["M9", 11.250, 19.475],
+  ["M9", 11.250, 48.475], ["M9", 11.250, 52.475], ["M9", 11.250, 56.475], ["M9", 11.250, 60.475], ["M9", 11.250, 64.475],
+  ["M9", 11.250, 93.475], ["M9", 11.250, 97.475], ["M9", 11.250, 101.475], ["M9", 11.250, 105.475], ["M9", 11.250, 109.475],
+  ["M9", 11.250, 138.475], ["M9", 11.250, 142.475], ["M9", 11.250, 146.475], ["M9", 11.250, 150.475], ["M9", 11.250, 154.475],
+  ["M9", 11.250, 183.475], ["M9", 11.250, 187.475], ["M9", 11.250, 191.475], ["M9", 11.250, 195.475], ["M9", 11.250, 199.475],
+  ["M9", 61.250, 3.475], ["M9", 61.250, 7.475], ["M9", 61.250, 11.475], ["M9", 61.250, 15.475], ["M9", 61.250, 19.475],
+  ["M9", 61.250, 48.475], ["M9", 61.250, 52.475], ["M9", 61.250, 56.475], ["M9", 61.250, 60.475], ["M9", 61.250, 64.475],
+  ["M9", 61.250, 93.475], ["M9", 61.250, 97.475], ["M9", 61.250, 101.475], ["M9", 61.250, 105.475], ["M9", 61.250, 109.475],
+  ["M9", 61.250, 138.475], ["M9", 61.250, 142.475], ["M9", 61.250, 146.475], ["M9", 61.250, 150.475], ["M9", 61.250, 154.475],
+  ["M9", 61.250, 183.475], ["M9", 61.250, 187.475], ["M9", 61.250, 191.475], ["M9", 61.250, 195.475], ["M9", 61.250, 199.475],
+  ["M9", 111.250, 3.475], ["M9", 111.250, 7.475], ["M9", 111.250, 11.475], ["M9", 111.250, 15.475], ["M9", 111.250, 19.475],
+  ["M9", 111.250, 48.475], ["M9", 111.250, 52.475], ["M9", 111.250, 56.475], ["M9", 111.250, 60.475], ["M9", 111.250, 64.475],
+  ["M9", 111.250, 93.475], ["M9", 111.250, 97.475], ["M9", 111.250, 101.475], ["M9", 111.250, 105.475], ["M9", 111.250, 109.475],
+  ["M9", 111.250, 138.475], ["M9", 111.250, 142.475], ["M9", 111.250, 146.475], ["M9", 111.250, 150.475], ["M9", 111.250, 154.475],
+  ["M9", 111.250, 183.475], ["M9", 111.250, 187.475], ["M9", 111.250, 191.475], ["M9", 111.250, 195.475], ["M9", 111.250, 199.475],
+  ["M9", 161.250, 3.475], ["M9", 161.250, 7.475], ["M9", 161.250, 11.475], ["M9", 161.250, 15.475], ["M9", 161.250, 19.475],
+  ["M9", 161.250, 48.475], ["M9", 161.250, 52.475], ["M9", 161.250, 56.475], ["M9", 161.250, 60.475], ["M9", 161.250, 64.475],
+  ["M9", 161.250, 93.475], ["M9", 161.250, 97.475], ["M9", 161.250, 101.475], ["M9", 161.250, 105.475], ["M9", 161.250, 109.475],
+  ["M9", 161.250, 138.475], ["M9", 161.250, 142.475], ["M9", 161.250, 146.475], ["M9", 161.250, 150.475], ["M9", 161.250, 154.475],
+  ["M9", 161.250, 183.475], ["M9", 161.250, 187.475], ["M9", 161.250, 191.475], ["M9", 161.250, 195.475], ["M9", 161.250, 199.475],
+  ["M9", 211.250, 3.475], ["M9", 211.250, 7.475], ["M9", 211.250, 11.475], ["M9", 211.250, 15.475], ["M9", 211.250, 19.475],
+  ["M9", 211.250, 48.475], ["M9", 211.250, 52.475], ["M9", 211.250, 56.475], ["M9", 211.250, 60.475], ["M9", 211.250, 64.475],
+  ["M9", 211.250, 93.475], ["M9", 211.250, 97.475], ["M9", 211.250, 101.475], ["M9", 211.250, 105.475], ["M9", 211.250, 109.475],
+  ["M9", 211.250, 138.475], ["M9", 211.250, 142.475], ["M9", 211.250, 146.475], ["M9", 211.250, 150.475], ["M9", 211.250, 154.475],
+  ["M9", 211.250, 183.475], ["M9", 211.250, 187.475], ["M9", 211.250, 191.475], ["M9", 211.250, 195.475], ["M9", 211.250, 199.475],
+  ["M9", 261.250, 3.475], ["M9", 261.250, 7.475], ["M9", 261.250, 11.475], ["M9", 261.250, 15.475], ["M9", 261.250, 19.475],
+  ["M9", 261.250, 48.475], ["M9", 261.250, 52.475], ["M9", 261.250, 56.475], ["M9", 261.250, 60.475], ["M9", 261.250, 64.475],
+  ["M9", 261.250, 93.475], ["M9", 261.250, 97.475], ["M9", 261.250, 101.475], ["M9", 261.250, 105.475], ["M9", 261.250, 109.475],
+  ["M9", 261.250, 138.475], ["M9", 261.250, 142.475], ["M9", 261.250, 146.475], ["M9", 261.250, 150.475], ["M9", 261.250, 154.475],
+  ["M9", 261.250, 183.475], ["M9", 261.250, 187.475], ["M9", 261.250, 191.475], ["M9", 261.250, 195.475], ["M9", 261.250, 199.475],
+  ["M9", 311.250, 3.475], ["M9", 311.250, 7.475], ["M9", 311.250, 11.475], ["M9", 311.250, 15.475], ["M9", 311.250, 19.475],
+  ["M9", 311.250, 48.475], ["M9", 311.250, 52.475], ["M9", 311.250, 56.475], ["M9", 311.250, 60.475], ["M9", 311.250, 64.475],
+  ["M9", 311.250, 93.475], ["M9", 311.250, 97.475], ["M9", 311.250, 101.475], ["M9", 311.250, 105.475], ["M9", 311.250, 109.475],
+  ["M9", 311.250, 138.475], ["M9", 311.250, 142.475], ["M9", 311.250, 146.475], ["M9", 311.250, 150.475], ["M9", 311.250, 154.475],
+  ["M9", 311.250, 183.475], ["M9", 311.250, 187.475], ["M9", 311.250, 191.475], ["M9", 311.250, 195.475], ["M9", 311.250, 199.475],
+  ["M9", 361.250, 3.475], ["M9", 361.250, 7.475], ["M9", 361.250, 11.475], ["M9", 361.250, 15.475], ["M9", 361.250, 19.475],
+  ["M9", 361.250, 48.475], ["M9", 361.250, 52.475], ["M9", 361.250, 56.475], ["M9", 361.250, 60.475], ["M9", 361.250, 64.475],
+  ["M9", 361.250, 93.475], ["M9", 361.250, 97.475], ["M9", 361.250, 101.475], ["M9", 361.250, 105.475], ["M9", 361.250, 109.475],
+  ["M9", 361.250, 138.475], ["M9", 361.250, 142.475], ["M9", 361.250, 146.475], ["M9", 361.250, 150.475], ["M9", 361.250, 154.475],
+  ["M9", 361.250, 183.475], ["M9", 361.250, 187.475], ["M9", 361.250, 191.475], ["M9", 361.250, 195.475], ["M9", 361.250, 199.475],
+  ["M9", 411.250, 3.475], ["M9", 411.250, 7.475], ["M9", 411.250, 11.475], ["M9", 411.250, 15.475], ["M9", 411.250, 19.475],
+  ["M9", 411.250, 48.475], ["M9", 411.250, 52.475], ["M9", 411.250, 56.475], ["M9", 411.250, 60.475], ["M9", 411.250, 64.475],
+  ["M9", 411.250, 93.475], ["M9", 411.250, 97.475], ["M9", 411.250, 101.475], ["M9", 411.250, 105.475], ["M9", 411.250, 109.475],
+  ["M9", 411.250, 138.475], ["M9", 411.250, 142.475], ["M9", 411.250, 146.475], ["M9", 411.250, 150.475], ["M9", 411.250, 154.475],
+  ["M9", 411.250, 183.475], ["M9", 411.250, 187.475], ["M9", 411.250, 191.475], ["M9", 411.250, 195.475], ["M9", 411.250, 199.475],
 ]
 sources.VSS = [
-  ["M9", 42.500, 25.435], ["M9", 42.500, 29.435], ["M9", 42.500, 33.435], ["M9", 42.500, 37.435], ["M9", 42.500, 41.435],
-  ["M9", 42.500, 70.435], ["M9", 42.500, 74.435], ["M9", 42.500, 78.435], ["M9", 42.500, 82.435], ["M9", 42.500, 86.435],
-  ["M9", 42.500, 115.435], ["M9", 42.500, 119.435], ["M9", 42.500, 123.435], ["M9", 42.500, 127.435], ["M9", 42.500, 131.435],
-  ["M9", 42.500, 160.435], ["M9", 42.500, 164.435], ["M9", 42.500, 168.435], ["M9", 42.500, 172.435], ["M9", 42.500, 176.435],
-  ["M9", 42.500, 205.435], ["M9", 42.500, 209.435], ["M9", 42.500, 213.435], ["M9", 42.500, 217.435], ["M9", 42.500, 221.435],
-  ["M9", 92.500, 25.435], ["M9", 92.500, 29.435], ["M9", 92.500, 33.435], ["M9", 92.500, 37.435], ["M9", 92.500, 41.435],
-  ["M9", 92.500, 70.435], ["M9", 92.500, 74.435], ["M9", 92.500, 78.435], ["M9", 92.500, 82.435], ["M9", 92.500, 86.435],
-  ["M9", 92.500, 115.435], ["M9", 92.500, 119.435], ["M9", 92.500, 123.435], ["M9", 92.500, 127.435], ["M9", 92.500, 131.435],
-  ["M9", 92.500, 160.435], ["M9", 92.500, 164.435], ["M9", 92.500, 168.435], ["M9", 92.500, 172.435], ["M9", 92.500, 176.435],
-  ["M9", 92.500, 205.435], ["M9", 92.500, 209.435], ["M9", 92.500, 213.435], ["M9", 92.500, 217.435], ["M9", 92.500, 221.435],
-  ["M9", 142.500, 25.435], ["M9", 142.500, 29.435], ["M9", 142.500, 33.435], ["M9", 142.500, 37.435], ["M9", 142.500, 41.435],
-  ["M9", 142.500, 70.435], ["M9", 142.500, 74.435], ["M9", 142.500, 78.435], ["M9", 142.500, 82.435], ["M9", 142.500, 86.435],
-  ["M9", 142.500, 115.435], ["M9", 142.500, 119.435], ["M9", 142.500, 123.435], ["M9", 142.500, 127.435], ["M9", 142.500, 131.435],
-  ["M9", 142.500, 160.435], ["M9", 142.500, 164.435], ["M9", 142.500, 168.435], ["M9", 142.500, 172.435], ["M9", 142.500, 176.435],
-  ["M9", 142.500, 205.435], ["M9", 142.500, 209.435], ["M9", 142.500, 213.435], ["M9", 142.500, 217.435], ["M9", 142.500, 221.435],
-  ["M9", 192.500, 25.435], ["M9", 192.500, 29.435], ["M9", 192.500, 33.435], ["M9", 192.500, 37.435], ["M9", 192.500, 41.435],
-  ["M9", 192.500, 70.435], ["M9", 192.500, 74.435], ["M9", 192.500, 78.435], ["M9", 192.500, 82.435], ["M9", 192.500, 86.435],
-  ["M9", 192.500, 115.435], ["M9", 192.500, 119.435], ["M9", 192.500, 123.435], ["M9", 192.500, 127.435], ["M9", 192.500, 131.435],
-  ["M9", 192.500, 160.435], ["M9", 192.500, 164.435], ["M9", 192.500, 168.435], ["M9", 192.500, 172.435], ["M9", 192.500, 176.435],
-  ["M9", 192.500, 205.435], ["M9", 192.500, 209.435], ["M9", 192.500, 213.435], ["M9", 192.500, 217.435], ["M9", 192.500, 221.435],
-  ["M9", 242.500, 25.435], ["M9", 242.500, 29.435], ["M9", 242.500, 33.435], ["M9", 242.500, 37.435], ["M9", 242.500, 41.435],
-  ["M9", 242.500, 70.435], ["M9", 242.500, 74.435], ["M9", 242.500, 78.435], ["M9", 242.500, 82.435], ["M9", 242.500, 86.435],
-  ["M9", 242.500, 115.435], ["M9", 242.500, 119.435], ["M9", 242.500, 123.435], ["M9", 242.500, 127.435], ["M9", 242.500, 131.435],
-  ["M9", 242.500, 160.435], ["M9", 242.500, 164.435], ["M9", 242.500, 168.435], ["M9", 242.500, 172.435], ["M9", 242.500, 176.435],
-  ["M9", 242.500, 205.435], ["M9", 242.500, 209.435], ["M9", 242.500, 213.435], ["M9", 242.500, 217.435], ["M9", 242.500, 221.435],
-  ["M9", 292.500, 25.435], ["M9", 292.500, 29.435], ["M9", 292.500, 33.435], ["M9", 292.500, 37.435], ["M9", 292.500, 41.435],
-  ["M9", 292.500, 70.435], ["M9", 292.500, 74.435], ["M9", 292.500, 78.435], ["M9", 292.500, 82.435], ["M9", 292.500, 86.435],
-  ["M9", 292.500, 115.435], ["M9", 292.500, 119.435], ["M9", 292.500, 123.435], ["M9", 292.500, 127.435], ["M9", 292.500, 131.435],
-  ["M9", 292.500, 160.435], ["M9", 292.500, 164.435], ["M9", 292.500, 168.435], ["M9", 292.500, 172.435], ["M9", 292.500, 176.435],
-  ["M9", 292.500, 205.435], ["M9", 292.500, 209.435], ["M9", 292.500, 213.435], ["M9", 292.500, 217.435], ["M9", 292.500, 221.435],
-  ["M9", 342.500, 25.435], ["M9", 342.500, 29.435], ["M9", 342.500, 33.435], ["M9", 342.500, 37.435], ["M9", 342.500, 41.435],
-  ["M9", 342.500, 70.435], ["M9", 342.500, 74.435], ["M9", 342.500, 78.435], ["M9", 342.500, 82.435], ["M9", 342.500, 86.435],
-  ["M9", 342.500, 115.435], ["M9", 342.500, 119.435], ["M9", 342.500, 123.435], ["M9", 342.500, 127.435], ["M9", 342.500, 131.435],
-  ["M9", 342.500, 160.435], ["M9", 342.500, 164.435], ["M9", 342.500, 168.435], ["M9", 342.500, 172.435], ["M9", 342.500, 176.435],
-  ["M9", 342.500, 205.435], ["M9", 342.500, 209.435], ["M9", 342.500, 213.435], ["M9", 342.500, 217.435], ["M9", 342.500, 221.435],
-  ["M9", 392.500, 25.435], ["M9", 392.500, 29.435], ["M9", 392.500, 33.435], ["M9", 392.500, 37.435], ["M9", 392.500, 41.435],
-  ["M9", 392.500, 70.435], ["M9", 392.500, 74.435], ["M9", 392.500, 78.435], ["M9", 392.500, 82.435], ["M9", 392.500, 86.435],
-  ["M9", 392.500, 115.435], ["M9", 392.500, 119.435], ["M9", 392.500, 123.435], ["M9", 392.500, 127.435], ["M9", 392.500, 131.435],
-  ["M9", 392.500, 160.435], ["M9", 392.500, 164.435], ["M9", 392.500, 168.435], ["M9", 392.500, 172.435], ["M9", 392.500, 176.435],
-  ["M9", 392.500, 205.435], ["M9", 392.500, 209.435], ["M9", 392.500, 213.435], ["M9", 392.500, 217.435], ["M9", 392.500, 221.435],
-  ["M9", 442.500, 25.435], ["M9", 442.500, 29.435], ["M9", 442.500, 33.435], ["M9", 442.500, 37.435], ["M9", 442.500, 41.435],
-  ["M9", 442.500, 70.435], ["M9", 442.500, 74.435], ["M9", 442.500, 78.435], ["M9", 442.500, 82.435], ["M9", 442.500, 86.435],
-  ["M9", 442.500, 115.435], ["M9", 442.500, 119.435], ["M9", 442.500, 123.435], ["M9", 442.500, 127.435], ["M9", 442.500, 131.435],
-  ["M9", 442.500, 160.435], ["M9", 442.500, 164.435], ["M9", 442.500, 168.435], ["M9", 442.500, 172.435], ["M9", 442.500, 176.435],
-  ["M9", 442.500, 205.435], ["M9", 442.500, 209.435], ["M9", 442.500, 213.435], ["M9", 442.500, 217.435], ["M9", 442.500, 221.435],
+  ["M9", 42.500, 25.975], ["M9", 42.500, 29.975], ["M9", 42.500, 33.975], ["M9", 42.500, 37.975], ["M9", 42.500, 41.975],
+  ["M9", 42.500, 70.975], ["M9", 42.500, 74.975], ["M9", 42.500, 78.975], ["M9", 42.500, 82.975], ["M9", 42.500, 86.975],
+  ["M9", 42.500, 115.975], ["M9", 42.500, 119.975], ["M9", 42.500, 123.975], ["M9", 42.500, 127.975], ["M9", 42.500, 131.975],
+  ["M9", 42.500, 160.975], ["M9", 42.500, 164.975], ["M9", 42.500, 168.975], ["M9", 42.500, 172.975], ["M9", 42.500, 176.975],
+  ["M9", 42.500, 205.975], ["M9", 42.500, 209.975], ["M9", 42.500, 213.975], ["M9", 42.500, 217.975], ["M9", 42.500, 221.975],
+  ["M9", 92.500, 25.975], ["M9", 92.500, 29.975], ["M9", 92.500, 33.975], ["M9", 92.500, 37.975], ["M9", 92.500, 41.975],
+  ["M9", 92.500, 70.975], ["M9", 92.500, 74.975], ["M9", 92.500, 78.975], ["M9", 92.500, 82.975], ["M9", 92.500, 86.975],
+  ["M9", 92.500, 115.975], ["M9", 92.500, 119.975], ["M9", 92.500, 123.975], ["M9", 92.500, 127.975], ["M9", 92.500, 131.975],
+  ["M9", 92.500, 160.975], ["M9", 92.500, 164.975], ["M9", 92.500, 168.975], ["M9", 92.500, 172.975], ["M9", 92.500, 176.975],
+  ["M9", 92.500, 205.975], ["M9", 92.500, 209.975], ["M9", 92.500, 213.975], ["M9", 92.500, 217.975], ["M9", 92.500, 221.975],
+  ["M9", 142.500, 25.975], ["M9", 142.500, 29.975], ["M9", 142.500, 33.975], ["M9", 142.500, 37.975], ["M9", 142.500, 41.975],
+  ["M9", 142.500, 70.975], ["M9", 142.500, 74.975], ["M9", 142.500, 78.975], ["M9", 142.500, 82.975], ["M9", 142.500, 86.975],
+  ["M9", 142.500, 115.975], ["M9", 142.500, 119.975], ["M9", 142.500, 123.975], ["M9", 142.500, 127.975], ["M9", 142.500, 131.975],
+  ["M9", 142.500, 160.975], ["M9", 142.500, 164.975], ["M9", 142.500, 168.975], ["M9", 142.500, 172.975], ["M9", 142.500, 176.975],
+  ["M9", 142.500, 205.975], ["M9", 142.500, 209.975], ["M9", 142.500, 213.975], ["M9", 142.500, 217.975], ["M9", 142.500, 221.975],
+  ["M9", 192.500, 25.975], ["M9", 192.500, 29.975], ["M9", 192.500, 33.975], ["M9", 192.500, 37.975], ["M9", 192.500, 41.975],
+  ["M9", 192.500, 70.975], ["M9", 192.500, 74.975], ["M9", 192.500, 78.975], ["M9", 192.500, 82.975], ["M9", 192.500, 86.975],
+  ["M9", 192.500, 115.975], ["M9", 192.500, 119.975], ["M9", 192.500, 123.975], ["M9", 192.500, 127.975], ["M9", 192.500, 131.975],
+  ["M9", 192.500, 160.975], ["M9", 192.500, 164.975], ["M9", 192.500, 168.975], ["M9", 192.500, 172.975], ["M9", 192.500, 176.975],
+  ["M9", 192.500, 205.975], ["M9", 192.500, 209.975], ["M9", 192.500, 213.975], ["M9", 192.500, 217.975], ["M9", 192.500, 221.975],
+  ["M9", 242.500, 25.975], ["M9", 242.500, 29.975], ["M9", 242.500, 33.975], ["M9", 242.500, 37.975], ["M9", 242.500, 41.975],
+  ["M9", 242.500, 70.975], ["M9", 242.500, 74.975], ["M9", 242.500, 78.975], ["M9", 242.500, 82.975], ["M9", 242.500, 86.975],
+  ["M9", 242.500, 115.975], ["M9", 242.500, 119.975], ["M9", 242.500, 123.975], ["M9", 242.500, 127.975], ["M9", 242.500, 131.975],
+  ["M9", 242.500, 160.975], ["M9", 242.500, 164.975], ["M9", 242.500, 168.975], ["M9", 242.500, 172.975], ["M9", 242.500, 176.975],
+  ["M9", 242.500, 205.975], ["M9", 242.500, 209.975], ["M9", 242.500, 213.975], ["M9", 242.500, 217.975], ["M9", 242.500, 221.975],
+  ["M9", 292.500, 25.975], ["M9", 292.500, 29.975], ["M9", 292.500, 33.975], ["M9", 292.500, 37.975], ["M9", 292.500, 41.975],
+  ["M9", 292.500, 70.975], ["M9", 292.500, 74.975], ["M9", 292.500, 78.975], ["M9", 292.500, 82.975], ["M9", 292.500, 86.975],
+  ["M9", 292.500, 115.975], ["M9", 292.500, 119.975], ["M9", 292.500, 123.975], ["M9", 292.500, 127.975], ["M9", 292.500, 131.975],
+  ["M9", 292.500, 160.975], ["M9", 292.500, 164.975], ["M9", 292.500, 168.975], ["M9", 292.500, 172.975], ["M9", 292.500, 176.975],
+  ["M9", 292.500, 205.975], ["M9", 292.500, 209.975], ["M9", 292.500, 213.975], ["M9", 292.500, 217.975], ["M9", 292.500, 221.975],
+  ["M9", 342.500, 25.975], ["M9", 342.500, 29.975], ["M9", 342.500, 33.975], ["M9", 342.500, 37.975], ["M9", 342.500, 41.975],
+  ["M9", 342.500, 70.975], ["M9", 342.500, 74.975], ["M9", 342.500, 78.975], ["M9", 342.500, 82.975], ["M9", 342.500, 86.975],
+  ["M9", 342.500, 115.975], ["M9", 342.500, 119.975], ["M9", 342.500, 123.975], ["M9", 342.500, 127.975], ["M9", 342.500, 131.975],
+  ["M9", 342.500, 160.975], ["M9", 342.500, 164.975], ["M9", 342.500, 168.975], ["M9", 342.500, 172.975], ["M9", 342.500, 176.975],
+  ["M9", 342.500, 205.975], ["M9", 342.500, 209.975], ["M9", 342.500, 213.975], ["M9", 342.500, 217.975], ["M9", 342.500, 221.975],
+  ["M9", 392.500, 25.975], ["M9", 392.500, 29.975], ["M9", 392.500, 33.975], ["M9", 392.500, 37.975], ["M9", 392.500, 41.975],
+  ["M9", 392.500, 70.975], ["M9", 392.500, 74.975], ["M9", 392.500, 78.975], ["M9", 392.500, 82.975], ["M9", 392.500, 86.975],
+  ["M9", 392.500, 115.975], ["M9", 392.500, 119.975], ["M9", 392.500, 123.975], ["M9", 392.500, 127.975], ["M9", 392.500, 131.975],
+  ["M9", 392.500, 160.975], ["M9", 392.500, 164.975], ["M9", 392.500, 168.975], ["M9", 392.500, 172.975], ["M9", 392.500, 176.975],
+  ["M9", 392.500, 205.975], ["M9", 392.500, 209.975], ["M9", 392.500, 213.975], ["M9", 392.500, 217.975], ["M9", 392.500, 221.975],
+  ["M9", 442.500, 25.975], ["M9", 442.500, 29.975], ["M9", 442.500, 33.975], ["M9", 442.500, 37.975], ["M9", 442.500, 41.975],
+  ["M9", 442.500, 70.975], ["M9", 442.500, 74.975], ["M9", 442.500, 78.975], ["M9", 442.500, 82.975], ["M9", 442.500, 86.975],
+  ["M9", 442.500, 115.975], ["M9", 442.500, 119.975], ["M9", 442.500, 123.975], ["M9", 442.500, 127.975], ["M9", 442.500, 131.975],
+  ["M9", 442.500, 160.975], ["M9", 442.500, 164.975], ["M9", 442.500, 168.975], ["M9", 442.500, 172.975], ["M9", 442.500, 176.975],
+  ["M9", 442.500, 205.975], ["M9", 442.500, 209.975], ["M9", 442.500, 213.975], ["M9", 442.500, 217.975], ["M9", 442.500, 221.975],
 ]
 
 [[mode]]

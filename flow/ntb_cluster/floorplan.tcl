@@ -64,16 +64,23 @@ if {[llength $banks] != 8} {
 # As in the partition, the two SRAMs of a stack stand one row apart: abutting, the lower one's top read-data pin lies
 # too near the upper one's M4 obstruction for the router.
 set stack_gap $row_height
-set stack_y [expr {$die_height - $north_height - 2 * $ram_height - $stack_gap}]
+set stack_y [expr {$die_height - $north_height - 2 * $ram_height - 2 * $stack_gap}]
 set stacks [list \
   $column_x0 R180 \
   [expr {$column_x0 + $ram_width + $strip}] MX \
   [expr {$column_x0 + 2 * $ram_width + $strip}] R180 \
   [expr {$column_x1 - $ram_width}] MX]
+# The placer puts a macro on its own grid, which can take the gap below a row: the upper SRAM then moves up by that
+# grid until the gap is a row.
 set bank 0
 foreach {x orient} $stacks {
-  place_sram [lindex $banks $bank] $x $stack_y $orient
-  place_sram [lindex $banks [expr {$bank + 1}]] $x [expr {$stack_y + $ram_height + $stack_gap}] $orient
+  set lower [place_sram [lindex $banks $bank] $x $stack_y $orient]
+  set upper_y [expr {[lindex $lower 3] + $stack_gap}]
+  set upper [place_sram [lindex $banks [expr {$bank + 1}]] $x $upper_y $orient]
+  while {[lindex $upper 1] - [lindex $lower 3] < $stack_gap - 0.001} {
+    set upper_y [expr {$upper_y + 0.024}]
+    set upper [place_sram [lindex $banks [expr {$bank + 1}]] $x $upper_y $orient]
+  }
   incr bank 2
 }
 
