@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``ntb_cluster`` is delivered as a hard block of 452.304 by 224.37 um with its GDS, LEF, Liberty views at SS, TT and
+``ntb_cluster`` is delivered as a hard block of 452.304 by 225.45 um with its GDS, LEF, Liberty views at SS, TT and
 FF, netlist, SPEF and constraints by mode (``make views-ntb_cluster``, described in the README). It holds four copies
 of the hardened partition ``ntb_port``, whose own views are delivered too. This chapter gives what the blocks around
 it and the chip's clock, power and test plans must match. The ports themselves are specified in :doc:`interface`.
@@ -107,7 +107,7 @@ Test
 ``scan_en`` selects shift and ``test_mode`` bypasses both reset synchronizers, so that the reset pins act directly in
 test. In functional use both must be held low. The block has sixteen chains. Chains 0 to 14 are in the ``clk`` domain
 and run from ``scan_in[k]`` through a strip of the top's flops and two or three of the partitions' chains to
-``scan_out[k]``, 1,979 to 2,816 flops long in the base revision and 1,979 to 2,819 in the ECO revision (Revisions). Chain 15 holds the 220 flops of the ``apb_pclk`` domain and is shifted on
+``scan_out[k]``, 1,986 to 2,825 flops long in the base revision and 1,986 to 2,826 in the ECO revision (Revisions). Chain 15 holds the 220 flops of the ``apb_pclk`` domain and is shifted on
 ``apb_pclk``. Every scan flop inverts, so a chain of an odd length inverts its data. No chain crosses a clock domain,
 so none needs a lockup latch at the block's edge, and the chip's test controller must shift chain 15 on
 ``apb_pclk``. ``scan_en`` reaches every flop through the repair's buffer tree and needs no earlier arrival than a
@@ -132,13 +132,7 @@ with IDO set may pass parked posted misses that share one bus number other than 
 Its transaction layers must start with 27 posted header credits, not 28; every other credit is the same. Pins,
 outline, timing budgets, power feed and test plan are the same in both.
 
-The ECO revision's partition is the base partition's routed database with 2,758 cells added (the patch and its
-repair) and none moved or resized, so its LEF is the base's, and its Liberty views, netlist, SPEF and GDS are its own
-(``make views-ido``, ``make final-ido``). Its power at the workload rises from 40.9 to 42.0 mW a partition, and the
-IR drop over both levels from 2.09% to 2.16% (VDD) and from 2.11% to 2.12% (VSS), with the same shares of 0.75% for
-a partition and 2.25% for the top (runs/ntb_port/eco_ido.rst). Its 23 new registers sit in existing chains, so the partition's chains are
-longer and two of them change polarity; the top's chains through the partitions grow with them. A test program must
-take the chain lengths of the revision it tests:
+The ECO revision's partition is the base partition's routed database with 116 of its spare cells taken (same places and footprints, swapped to SLVT) and 195 cells added, none moved, so its LEF is the base's, and its Liberty views, netlist, SPEF and GDS are its own (``make views-ido``, ``make final-ido``, runs/ntb_port/eco_provisions.rst). Its power at the workload rises from 41.3 to 41.9 mW a partition, and the IR drop over both levels from 2.07% to 2.12% (VDD) and from 2.00% to 2.01% (VSS), with the same shares of 0.75% for a partition and 2.25% for the top. Seven of its 22 new registers stand on spare flops, which were in the base's chains already, and the other 15 join existing chains, so the partition's chains are longer and some change polarity; the top's chains through the partitions grow with them. A test program must take the chain lengths of the revision it tests:
 
 .. list-table:: Partition chains (``make scan-checks`` and ``make scan-checks-ido``)
    :header-rows: 1
@@ -147,29 +141,29 @@ take the chain lengths of the revision it tests:
      - Base: flops, polarity
      - ECO: flops, polarity
    * - 0
-     - 938, non-inverting
-     - 938, non-inverting
-   * - 1
-     - 938, non-inverting
-     - 938, non-inverting
-   * - 2
-     - 939, inverting
-     - 947, inverting
-   * - 3
-     - 938, non-inverting
-     - 946, non-inverting
-   * - 4
-     - 938, non-inverting
-     - 942, non-inverting
-   * - 5
-     - 939, inverting
      - 941, inverting
+     - 941, inverting
+   * - 1
+     - 942, non-inverting
+     - 942, non-inverting
+   * - 2
+     - 941, inverting
+     - 941, inverting
+   * - 3
+     - 942, non-inverting
+     - 953, inverting
+   * - 4
+     - 942, non-inverting
+     - 945, inverting
+   * - 5
+     - 941, inverting
+     - 942, non-inverting
    * - 6
-     - 938, non-inverting
-     - 938, non-inverting
+     - 942, non-inverting
+     - 942, non-inverting
    * - 7
-     - 939, inverting
-     - 940, non-inverting
+     - 942, non-inverting
+     - 942, non-inverting
 
 .. list-table:: Top chains, through the partitions (same runs)
    :header-rows: 1
@@ -178,50 +172,50 @@ take the chain lengths of the revision it tests:
      - Base: flops, polarity
      - ECO: flops, polarity
    * - 0
-     - 1,979, inverting
-     - 1,979, inverting
+     - 1,986, non-inverting
+     - 1,986, non-inverting
    * - 1
-     - 1,981, inverting
-     - 1,997, inverting
+     - 1,987, inverting
+     - 1,998, non-inverting
    * - 2
-     - 1,981, inverting
      - 1,987, inverting
-   * - 3
-     - 1,981, inverting
-     - 1,982, non-inverting
-   * - 4
-     - 1,979, inverting
-     - 1,979, inverting
-   * - 5
-     - 1,981, inverting
-     - 1,997, inverting
-   * - 6
-     - 1,981, inverting
-     - 1,987, inverting
-   * - 7
-     - 2,815, inverting
-     - 2,816, non-inverting
-   * - 8
-     - 1,981, inverting
-     - 1,989, inverting
-   * - 9
-     - 1,979, inverting
      - 1,991, inverting
+   * - 3
+     - 1,988, non-inverting
+     - 1,988, non-inverting
+   * - 4
+     - 1,986, non-inverting
+     - 1,986, non-inverting
+   * - 5
+     - 1,987, inverting
+     - 1,998, non-inverting
+   * - 6
+     - 1,987, inverting
+     - 1,991, inverting
+   * - 7
+     - 2,825, inverting
+     - 2,825, inverting
+   * - 8
+     - 1,987, inverting
+     - 1,987, inverting
+   * - 9
+     - 1,987, inverting
+     - 2,001, inverting
    * - 10
-     - 1,981, inverting
-     - 1,983, inverting
+     - 1,987, inverting
+     - 1,988, non-inverting
    * - 11
-     - 1,981, inverting
-     - 1,982, non-inverting
+     - 1,987, inverting
+     - 1,987, inverting
    * - 12
-     - 1,981, inverting
-     - 1,989, inverting
+     - 1,987, inverting
+     - 1,987, inverting
    * - 13
-     - 1,980, non-inverting
-     - 1,992, non-inverting
+     - 1,988, non-inverting
+     - 2,002, non-inverting
    * - 14
-     - 2,816, non-inverting
-     - 2,819, inverting
+     - 2,825, inverting
+     - 2,826, non-inverting
    * - 15
      - 220, non-inverting
      - 220, non-inverting

@@ -230,7 +230,7 @@ Self-test
 Results
 -------
 
-The checks ran in the clean checkout's ``make signoff`` of commit 71d1570 (``runs/signoff_outline.rst``), on the routed partition of 85.104 by 191.43 um and the routed top of 452.304 by 224.37 um, after both sign-off runs had passed, and every self-test case was caught.
+The checks ran in the clean checkout's ``make signoff`` of commit c9ee556 (``runs/release.rst``), on the routed partition of 85.104 by 192.51 um with its tap points and spare cells and the routed top of 452.304 by 225.45 um, after both sign-off runs had passed, and every self-test case was caught (``checks-selftest: PASS, 22 cases``).
 
 .. list-table::
    :header-rows: 1
@@ -240,27 +240,27 @@ The checks ran in the clean checkout's ``make signoff`` of commit 71d1570 (``run
      - Limit
      - Result
    * - flat timing, ``func``
-     - setup SS 30.4 ps, hold SS 22.5 ps, hold FF 9.5 ps
+     - setup SS 52.4 ps, hold SS 35.3 ps, hold FF 6.6 ps
      - 0 ps
      - PASS
    * - flat timing, ``shift``
-     - setup SS 241.5 ps, hold SS 22.5 ps, hold FF 9.3 ps
+     - setup SS 172.2 ps, hold SS 13.8 ps, hold FF -7.85 ps
      - 0 ps
-     - PASS
+     - FAIL: removal of the core reset synchronizer's second stage
    * - insertion delay, SS
-     - 440.7 ps (late arrival)
+     - 472.3 ps (late arrival)
      - 595 ps
      - PASS
    * - skew and shared window, SS
-     - 88.5 ps, 71.8 ps (TT 72.2 and 60.9 ps, FF 65.0 and 55.4 ps)
+     - 111.6 ps, 96.8 ps (TT 83.2 and 72.6 ps, FF 68.3 and 61.1 ps)
      - 100 ps
-     - PASS
+     - FAIL on the skew at SS
    * - SLVT share
-     - partition 3.08%, top 6.56%, whole design 3.43%
+     - partition 9.42%, top 6.41%, whole design 9.09%
      - 35%
      - PASS
    * - partition utilization
-     - 54.12%
+     - 53.66%
      - 53% to 55%
      - PASS
    * - channel widths
@@ -268,23 +268,23 @@ The checks ran in the clean checkout's ``make signoff`` of commit 71d1570 (``run
      - 12 um
      - PASS
    * - IR drop, ``VDD``
-     - 2.091% (3.785 + 9.389 mV)
+     - 2.073% (partition 0.543% plus top 1.530%)
      - 3%
      - PASS
    * - IR drop, ``VSS``
-     - 2.107% (3.669 + 9.602 mV)
+     - 1.999% (partition 0.491% plus top 1.507%)
      - 3%
      - PASS
 
-The worst setup path in ``func`` is the partition's input ``egr0_ready`` into ``u_port0/u_egress.egr_eop``, the worst hold at FF a chain step into ``u_walker.fill_page[6]`` (``func``) and the reset synchronizer's reset pin in ``shift``. The skew over all sinks includes the partitions' SRAM clock pins, which are now fed a level earlier than their registers, so it exceeds the flops' window.
+The worst setup path in ``func`` ends in ``u_port3/u_xlat_cache.result_page[22]``, the worst hold at FF in ``func`` is a data input of ``u_port2/u_ing_parse.in_data[17]``, and in ``shift`` the removal check of ``u_core_reset_sync.stage2`` from ``rst_n`` fails by 7.85 ps at FF. The skew at SS runs from a partition's data SRAM clock pin (329.7 ps) to the top flop ``port_mfill_rid[61]`` (441.3 ps). Both failures come from the top's own sinks, which stand later in this tree than in the one before (``runs/release.rst``). The layouts of commit 71d1570 passed every check, with flat setup +30.4 ps, hold +9.5 ps at FF, shift hold +9.3 ps at FF, insertion 440.7 ps and skew 88.5 ps.
 
 Results on the ECO revision's layouts
 -------------------------------------
 
-The checks ran with ``make own-checks-ido`` on the ECO partition that ``make final-ido`` built at commit 8f52b83 in the
-routed partition of commit 71d1570, and on the ECO revision's top, after both ECO sign-off runs, whose parasitics, IR
-files and reports they read (``runs/ntb_port/eco_ido.rst``). The self-tests were not run again on these layouts: they
-test the checks, which are the same.
+The checks ran with ``make own-checks-ido`` in the same ``make signoff`` of commit c9ee556, on the ECO partition that
+``make final-ido`` built on the base partition's spares, and on the ECO revision's top, after both ECO sign-off runs,
+whose parasitics, IR files and reports they read (``runs/release.rst``). The self-tests were not run again on these
+layouts: they test the checks, which are the same.
 
 .. list-table::
    :header-rows: 1
@@ -294,44 +294,41 @@ test the checks, which are the same.
      - Limit
      - Result
    * - flat timing, ``func``
-     - setup SS 22.0 ps, hold SS 22.5 ps, hold FF 9.5 ps
+     - setup SS 39.2 ps, hold SS 35.3 ps, hold FF 6.5 ps
      - 0 ps
      - PASS
    * - flat timing, ``shift``
-     - setup SS 241.5 ps, hold SS 22.5 ps, hold FF 9.5 ps
+     - setup SS 172.2 ps, hold SS 14.0 ps, hold FF -7.89 ps
      - 0 ps
-     - PASS
+     - FAIL: the same removal path as on the base layouts
    * - insertion delay, SS
-     - 442.3 ps (late arrival)
+     - 472.3 ps (late arrival)
      - 595 ps
      - PASS
    * - skew and shared window, SS
-     - 88.7 ps, 72.7 ps (TT 72.6 and 61.6 ps, FF 65.7 and 56.1 ps)
+     - 111.5 ps, 96.7 ps
      - 100 ps
-     - PASS
+     - FAIL on the skew at SS, as on the base layouts
    * - SLVT share
-     - partition 7.93%, top 6.56%, whole design 7.81%
+     - partition 9.93%, top 6.41%, whole design 9.54%
      - 35%
      - PASS
    * - partition utilization
-     - 57.10%
+     - 53.91%
      - 53% to 55%
-     - FAIL: the ECO's 2,758 cells on the frozen outline
+     - PASS
    * - channel widths
      - 1.296 um, all four
      - 12 um
      - PASS
    * - IR drop, ``VDD``
-     - 2.158% (3.935 + 9.659 mV)
+     - 2.119% (partition 0.564% plus top 1.554%)
      - 3%
      - PASS
    * - IR drop, ``VSS``
-     - 2.123% (3.750 + 9.624 mV)
+     - 2.006% (partition 0.496% plus top 1.510%)
      - 3%
      - PASS
-
-The worst setup path in ``func`` ends at ``u_port3/u_credit.credit_data[11]``, behind the release decision that the
-ECO changed.
 
 Results on the layouts of commit 82e6cfc
 ----------------------------------------

@@ -293,7 +293,7 @@ The base partition carries two provisions for the IDO bypass of the ECO revision
 
 Tap points are nets at which the change enters logic that the base already has, or which its new logic reads. Synthesis keeps each net that ``flow/ntb_port/tap_nets.txt`` names, so that the routed base carries it instead of folding it into the logic that reads it. They are the posted class's eligibility, the replay lists' free flags as the parser reads them, egress's data read address and valid, the release decision (valid, class, replay, take and from-replay flags) as the lists, credits and egress read it, and the push (valid, replay, untranslated, class and credits). The RTL is unchanged. Keeping them costs 118 cells at synthesis (24,231 against 24,113) and leaves the synthesis estimate of the clock unchanged. The RTL's other inputs of the change are register outputs and need no tap.
 
-Spare cells stand in 32 clusters among the cells that drive or read the tap points (114 placed cells, ``data_read_valid`` aside, which placement repair renames). Each cluster has its own tie cell, which holds every spare input low. The spares are placed after the timing-driven global placement and legalized with the rest. Spare gates are ``dont_touch``. The mix follows the cells of the ECO's proved patch, with a reserve of about a quarter.
+Spare cells stand in 32 clusters among the cells that drive or read the tap points (114 placed cells, leaving out ``data_read_valid``, whose name does not survive placement). Each cluster has its own tie cell, which holds every spare input low. The spares are placed after the timing-driven global placement and legalized with the rest. Spare gates are ``dont_touch``. The mix follows the cells of the ECO's proved patch, with a reserve of about a quarter.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +326,7 @@ Spare cells stand in 32 clusters among the cells that drive or read the tap poin
      - 32
      - 1.4
 
-The spare flops are connected to ``clk`` and ``scan_en`` like any register, so the base's clock tree takes them as sinks and its chains take them in when they are stitched again after the tree. The ECO therefore changes no clock sink and no chain where it uses a spare flop, its scan hold was repaired in the base, and the base's scan shift test already runs through them. The cost is 26 clocked flops that hold 0 and one more shift cycle in some chains (941 or 942 flops a chain). A spare flop connected only at the ECO would need a new leaf connection and a chain rewired in the routed database, which is the change that the provisions are meant to avoid.
+The spare flops are connected to ``clk`` and ``scan_en`` like any register, so the base's clock tree takes them as sinks and its chains take them in when they are stitched again after the tree. The ECO therefore changes no clock sink and no chain where it uses a spare flop, its scan hold was repaired in the base, and the base's scan shift test already runs through them. The cost is 26 clocked flops that hold 0, and three or four more shift cycles a chain (941 or 942 flops against 938 or 939). A spare flop connected only at the ECO would need a new leaf connection and a chain rewired in the routed database, which is the change that the provisions are meant to avoid.
 
 Spare cells wait in LVT. A spare that the ECO takes becomes its SLVT twin, which has the same footprint. With the spares and the tap points the routed partition holds 4,941 um2 of cells and taps, 53.7% of the area beside the SRAMs.
 

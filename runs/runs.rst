@@ -286,3 +286,53 @@ One row per run that decided something, newest last. Timing is at SS with 5% OCV
      - 0
      - 12,988 placed cells, 1,387 delay cells
      - ``ntb_cluster/chains.rst``
+   * - Base with tap points and 343 spare cells, 713 rows (clean ``make signoff`` of commit c9ee556)
+     - ``ntb_port``
+     - sign-off, SIGNOFF PASS
+     - +53.5
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 4,901 (30,239 placed cells, 2,723 delay cells)
+     - ``release.rst``, ``ntb_port/eco_provisions.rst``
+   * - ECO trials on the provisions, 274-cell patch (scratch builds ``exp*``)
+     - ``ntb_port`` (ECO)
+     - routed, flow's extraction
+     - +29.1 (chosen) to -227.7
+     -
+     - +12.3
+     -
+     - 0
+     - 159 to 695 cells added
+     - ``ntb_port/eco_provisions.rst``
+   * - ECO revision on the provisions (same run)
+     - ``ntb_port`` (ECO)
+     - sign-off, SIGNOFF OPEN on ``goals`` (195 cells added)
+     - +50.5
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 4,924 (30,434 placed cells)
+     - ``release.rst``, ``ntb_port/eco_provisions.rst``
+   * - Top on the provisions' partition, chains stitched after the tree (same run)
+     - ``ntb_cluster``
+     - sign-off, SIGNOFF PASS; flat skew and shift removal missed
+     - +26.4
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 14,980 placed cells, 3,215 delay cells
+     - ``release.rst``
+   * - ECO revision's top (same run)
+     - ``ntb_cluster`` (ECO)
+     - sign-off, SIGNOFF OPEN on ``levels``
+     - +26.3
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - the base top's
+     - ``release.rst``

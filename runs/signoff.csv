@@ -5,19 +5,19 @@ ntb_cluster,bench_miss_latency_cycles,17
 ntb_cluster,bench_sustained_beats_per_cycle,1
 ntb_cluster,bench_traffic_end_ns,3960.5
 ntb_cluster,bench_traffic_start_ns,1313.3
-ntb_cluster,cell_area_um2,1569.11
-ntb_cluster,core_area_um2,101483
-ntb_cluster,die_area_um2,101483
+ntb_cluster,cell_area_um2,1688.2
+ntb_cluster,core_area_um2,101972
+ntb_cluster,die_area_um2,101972
 ntb_cluster,excepted_endpoints,1262
 ntb_cluster,exceptions,17
-ntb_cluster,hold_slack_ns,0.009565
+ntb_cluster,hold_slack_ns,0.012507
 ntb_cluster,max_delays_ns,10.8888
 ntb_cluster,period_ns,0.8888
-ntb_cluster,power_mw,224.222
-ntb_cluster,setup_slack_ns,0.016901
+ntb_cluster,power_mw,226.154
+ntb_cluster,setup_slack_ns,0.026353
 ntb_cluster,synth_cells,4741
 ntb_cluster,timed_endpoints,13880
-ntb_cluster,wire_length_um,340180
+ntb_cluster,wire_length_um,353458
 ntb_cluster_ido,bench_cycles,6414
 ntb_cluster_ido,bench_hit_latency_cycles,9
 ntb_cluster_ido,bench_ido_bypasses,60
@@ -25,37 +25,37 @@ ntb_cluster_ido,bench_miss_latency_cycles,17
 ntb_cluster_ido,bench_sustained_beats_per_cycle,1
 ntb_cluster_ido,bench_traffic_end_ns,3962.3
 ntb_cluster_ido,bench_traffic_start_ns,1313.3
-ntb_cluster_ido,cell_area_um2,1569.11
-ntb_cluster_ido,core_area_um2,101483
-ntb_cluster_ido,die_area_um2,101483
+ntb_cluster_ido,cell_area_um2,1688.2
+ntb_cluster_ido,core_area_um2,101972
+ntb_cluster_ido,die_area_um2,101972
 ntb_cluster_ido,excepted_endpoints,1262
 ntb_cluster_ido,exceptions,17
-ntb_cluster_ido,hold_slack_ns,0.009565
+ntb_cluster_ido,hold_slack_ns,0.012507
 ntb_cluster_ido,max_delays_ns,10.8888
 ntb_cluster_ido,period_ns,0.8888
-ntb_cluster_ido,power_mw,229.177
-ntb_cluster_ido,setup_slack_ns,0.019591
+ntb_cluster_ido,power_mw,229.038
+ntb_cluster_ido,setup_slack_ns,0.026316
 ntb_cluster_ido,synth_cells,4741
 ntb_cluster_ido,timed_endpoints,13880
-ntb_cluster_ido,wire_length_um,340180
+ntb_cluster_ido,wire_length_um,353458
 ntb_port,bench_cycles,4527
 ntb_port,bench_hit_latency_cycles,9
 ntb_port,bench_miss_latency_cycles,17
 ntb_port,bench_sustained_beats_per_cycle,1
 ntb_port,bench_traffic_end_ns,3960.5
 ntb_port,bench_traffic_start_ns,1313.3
-ntb_port,cell_area_um2,4894.16
-ntb_port,core_area_um2,16291.5
-ntb_port,die_area_um2,16291.5
+ntb_port,cell_area_um2,4900.63
+ntb_port,core_area_um2,16383.4
+ntb_port,die_area_um2,16383.4
 ntb_port,excepted_endpoints,0
 ntb_port,exceptions,3
-ntb_port,hold_slack_ns,0.012083
+ntb_port,hold_slack_ns,0.011298
 ntb_port,period_ns,0.8888
-ntb_port,power_mw,40.8627
-ntb_port,setup_slack_ns,0.005434
-ntb_port,synth_cells,24113
-ntb_port,timed_endpoints,32388
-ntb_port,wire_length_um,287073
+ntb_port,power_mw,41.2802
+ntb_port,setup_slack_ns,0.053547
+ntb_port,synth_cells,24231
+ntb_port,timed_endpoints,32440
+ntb_port,wire_length_um,300111
 ntb_port_ido,bench_cycles,6414
 ntb_port_ido,bench_hit_latency_cycles,9
 ntb_port_ido,bench_ido_bypasses,60
@@ -63,16 +63,16 @@ ntb_port_ido,bench_miss_latency_cycles,17
 ntb_port_ido,bench_sustained_beats_per_cycle,1
 ntb_port_ido,bench_traffic_end_ns,3962.3
 ntb_port_ido,bench_traffic_start_ns,1313.3
-ntb_port_ido,cell_area_um2,5165.55
-ntb_port_ido,core_area_um2,16291.5
-ntb_port_ido,die_area_um2,16291.5
-ntb_port_ido,eco_cells,2758
+ntb_port_ido,cell_area_um2,4924.1
+ntb_port_ido,core_area_um2,16383.4
+ntb_port_ido,die_area_um2,16383.4
+ntb_port_ido,eco_cells,195
 ntb_port_ido,excepted_endpoints,0
 ntb_port_ido,exceptions,3
-ntb_port_ido,hold_slack_ns,0.012139
+ntb_port_ido,hold_slack_ns,0.011914
 ntb_port_ido,period_ns,0.8888
-ntb_port_ido,power_mw,42.0305
-ntb_port_ido,setup_slack_ns,0.000779
-ntb_port_ido,synth_cells,24474
-ntb_port_ido,timed_endpoints,32480
-ntb_port_ido,wire_length_um,312282
+ntb_port_ido,power_mw,41.9261
+ntb_port_ido,setup_slack_ns,0.050492
+ntb_port_ido,synth_cells,24443
+ntb_port_ido,timed_endpoints,32514
+ntb_port_ido,wire_length_um,304827
