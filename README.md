@@ -10,7 +10,7 @@ The base revision is signed off by the sign-off command: on the layouts that one
 
 ## Targets and results
 
-Every figure below comes from one `make signoff` of commit c9ee556 in a clean checkout with an empty build folder (runs/release.rst): the sign-off command's own reports, and the project's flat checks (`make own-checks`, `make own-checks-ido`) on the sign-off command's parasitics. Later commits change documents only, and a comment in `eco/ido/keep_nets.txt`.
+Every figure below comes from one `make signoff` of commit c9ee556 in a clean checkout with an empty build folder (runs/release.rst): the sign-off command's own reports, and the project's flat checks (`make own-checks`, `make own-checks-ido`) on the sign-off command's parasitics. The one later commit changes documents, run records, pictures and the reason text of `signoff/pending` only.
 
 | Target | Limit | Base revision | ECO revision | Run |
 |---|---|---|---|---|
@@ -111,7 +111,7 @@ These are the base revision's. The ECO revision's are the same files under `buil
 
 ## Release 1.0
 
-Release 1.0 is the base revision and the ECO revision of the tables above, at the commit that carries this section, whose layouts and figures are those of the `make signoff` of commit c9ee556 (later commits change documents only, and one comment that the ECO patch was computed again after, byte for byte the same). `make release` ran the sign-off command with `--release` on the four configurations (runs/release.rst):
+Release 1.0 is the base revision and the ECO revision of the tables above, at the commit that carries this section, whose layouts and figures are those of the `make signoff` of commit c9ee556 (the one later commit changes documents, run records, pictures and the reason text of `signoff/pending` only). `make release` ran the sign-off command with `--release` on the four configurations (runs/release.rst):
 
 | Configuration | Release bars | Open |
 |---|---|---|
