@@ -129,10 +129,15 @@ $(NTB_PORT_VIEWS)/ntb_port.lef: $(NTB_PORT_VIEWS)/inputs.sha | $(NTB_PORT_BUILD)
 $(NTB_PORT_VIEWS)/ntb_port_%.lib: $(NTB_PORT_VIEWS)/inputs.sha | $(NTB_PORT_BUILD)/final/ntb_port.odb
 	$(call run_stage,flow/ntb_port/timing_model.tcl,$(NTB_PORT_BUILD),,$(NTB_PORT_SDC),FLOW_CORNER=$* FLOW_VIEW=$@,$*)
 
+# the partition's mean register latency, written beside each view by the same session
+$(NTB_PORT_VIEWS)/ntb_port_%.latency: $(NTB_PORT_VIEWS)/ntb_port_%.lib
+	@[ -s $@ ] || { echo "$@ was not written with $<"; exit 1; }
+
 views-ntb_port: $(NTB_PORT_VIEWS)/ntb_port.lef $(NTB_PORT_CORNERS:%=$(NTB_PORT_VIEWS)/ntb_port_%.lib)
 
 # top
-NTB_CLUSTER_ENV = FLOW_PARTITION_VIEWS=$(NTB_PORT_VIEWS)
+NTB_CLUSTER_SHIFT_SDC ?= constraints/ntb_cluster/shift.sdc
+NTB_CLUSTER_ENV = FLOW_PARTITION_VIEWS=$(NTB_PORT_VIEWS) FLOW_SHIFT_SDC=$(NTB_CLUSTER_SHIFT_SDC)
 
 $(NTB_CLUSTER_BUILD)/floorplan/inputs.sha: $(FLOW_LIB) flow/ntb_cluster/setup.tcl flow/ntb_cluster/floorplan.tcl \
     flow/ntb_cluster/pdn.tcl flow/ntb_cluster/pins.tcl $(NTB_CLUSTER_NETLIST) $(NTB_CLUSTER_SDC) \
@@ -159,7 +164,7 @@ place-ntb_cluster: $(NTB_CLUSTER_BUILD)/place/ntb_cluster.odb
 
 # clock tree, routing and the final layout, merged with the partition's GDS
 $(NTB_CLUSTER_BUILD)/clock/inputs.sha: $(NTB_CLUSTER_BUILD)/place/inputs.sha flow/ntb_cluster/clock.tcl \
-    $(NTB_PORT_VIEWS)/ntb_port_FF.lib FORCE
+    $(NTB_PORT_VIEWS)/ntb_port_FF.lib $(NTB_PORT_VIEWS)/ntb_port_SS.latency $(NTB_CLUSTER_SHIFT_SDC) FORCE
 	$(stamp)
 
 $(NTB_CLUSTER_BUILD)/clock/ntb_cluster.odb: $(NTB_CLUSTER_BUILD)/clock/inputs.sha | $(NTB_CLUSTER_BUILD)/place/ntb_cluster.odb

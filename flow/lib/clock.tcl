@@ -84,10 +84,13 @@ proc hang_sram_clocks {pins leaves} {
 }
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again before the repairs.
-proc repair_after_tree {sdc} {
-  global corners
+# more_modes, if given, is a command that reads further modes after them, so that the repairs see those too.
+proc repair_after_tree {sdc {more_modes ""}} {
   set ::clock_tree_built 1
   read_constraints $sdc
+  if {$more_modes ne ""} {
+    {*}$more_modes
+  }
   estimate_parasitics -placement
   report_clock_latency -digits 1 > [stage_dir clock]/tree_latency.rpt
   report_stage_timing clock tree
@@ -117,8 +120,8 @@ proc repair_after_tree {sdc} {
   report_worst_slack -min -digits 1 >> [stage_dir clock]/timing.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_dir clock]/limits.rpt
   file delete [stage_dir clock]/latency.rpt
-  foreach corner $corners {
-    report_clock_latency -scenes $corner -digits 1 >> [stage_dir clock]/latency.rpt
+  foreach scene [timing_scenes] {
+    report_clock_latency -scenes $scene -digits 1 >> [stage_dir clock]/latency.rpt
   }
 }
 
@@ -137,4 +140,106 @@ proc match_clock_gates {vt} {
     }
   }
   puts "clock: $swapped clock gates moved to the $vt cells"
+}
+
+# The earliest and latest clock tree paths inside a partition, from its timing view at zero input slew, in ps.
+proc view_clock_tree_paths {lib_file pin} {
+  set text [read_file_text $lib_file]
+  set at [string first "pin(\"$pin\")" $text]
+  if {$at < 0} {
+    error "clock: $lib_file has no pin $pin"
+  }
+  set found {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern "timing_type : $type;"
+    append pattern {\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+),}
+    if {![regexp -start $at $pattern $text -> value]} {
+      error "clock: $lib_file has no $type rise table on $pin"
+    }
+    lappend found $value
+  }
+  return $found
+}
+
+# The arrival of the rising clock edge at a pin in one scene, midway between early and late, in ps.
+proc clock_pin_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 [get_pins $pin]}
+  if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "clock: no rising arrival of clk at $pin in $scene: $text"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# The tree builder balances a partition's clock pin against the latest clock path of its view, not against the mean
+# of its registers. Each partition's clock pin is delayed here, one buffer at a time, until the mean arrival at its
+# registers (written beside its view by the views step) stands nearest to the mean arrival at the top's registers
+# plus offset, at the given scene: a buffer that takes the pin further from that aim is taken out again. A pin that
+# comes later than the aim is left as it is. The buffers stand in the channel under the pin, one after another.
+proc balance_partition_clocks {partitions view pin buffer_master scene {offset 0.0}} {
+  lassign [view_clock_tree_paths $view $pin] earliest latest
+  set latency [file rootname $view].latency
+  if {![regexp {^clk ([0-9.]+)\s*$} [read_file_text $latency] -> inside]} {
+    error "clock: $latency does not hold the partition's mean register latency"
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk $scene]
+  set target [expr {$mean - $inside + $offset}]
+  set open {}
+  foreach partition $partitions {
+    set arrival [clock_pin_arrival $partition/$pin $scene]
+    puts [format "clock: %s/%s at %.1f ps, aim %.1f (top's register mean %.1f, offset %.1f; partition's mean %.1f,\
+      view %.1f to %.1f)" $partition $pin $arrival $target $mean $offset $inside $earliest $latest]
+    dict set added $partition 0
+    dict set arrivals $partition $arrival
+    lappend open $partition
+  }
+  while {[llength $open] > 0} {
+    set trial {}
+    foreach partition $open {
+      if {[dict get $arrivals $partition] >= $target} {
+        continue
+      }
+      set iterm [$block findITerm $partition/$pin]
+      lassign [$iterm getAvgXY] found x y
+      set count [dict get $added $partition]
+      set name [string map {u_ {}} $partition]_$count
+      set inst [odb::dbInst_create $block $master clkbuf_part_$name]
+      $inst setLocation [expr {$x - ($count + 1) * [$master getWidth]}] [expr {$y - 2 * [$master getHeight]}]
+      $inst setPlacementStatus PLACED
+      set net [$iterm getNet]
+      set new [odb::dbNet_create $block clknet_part_$name]
+      $new setSigType CLOCK
+      $iterm disconnect
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $new
+      $iterm connect $new
+      lappend trial [list $partition $inst $net $new]
+    }
+    estimate_parasitics -placement
+    set open {}
+    foreach entry $trial {
+      lassign $entry partition inst net new
+      set before [dict get $arrivals $partition]
+      set after [clock_pin_arrival $partition/$pin $scene]
+      if {abs($target - $after) < abs($target - $before)} {
+        dict incr added $partition
+        dict set arrivals $partition $after
+        lappend open $partition
+      } else {
+        # the buffer overshoots: the pin goes back on the net before it
+        set iterm [$block findITerm $partition/$pin]
+        $iterm disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $new
+        $iterm connect $net
+      }
+    }
+  }
+  estimate_parasitics -placement
+  foreach partition $partitions {
+    puts [format "clock: %s/%s at %.1f ps after %d buffers, aim %.1f" $partition $pin \
+      [clock_pin_arrival $partition/$pin $scene] [dict get $added $partition] $target]
+  }
 }

@@ -43,9 +43,8 @@ proc hold_start_class {path_end} {
 # Hold endpoints under the margin, by class: count, summed shortfall and the worst few paths in full. Written before
 # hold repair, it says what the delay cells are for.
 proc report_hold_classes {file margin} {
-  global corners
   set out [open $file w]
-  foreach corner $corners {
+  foreach corner [timing_scenes] {
     set counts [dict create]
     set shortfall [dict create]
     set worst [dict create]

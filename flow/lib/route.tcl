@@ -2,7 +2,7 @@
 # setup misses or hold is under hold_floor. The routing layers are set by the caller; layers names the signal layers
 # for the global router's adjustment.
 proc route_and_repair {layers hold_floor hold_margin} {
-  global corners platform_dir
+  global platform_dir
   set name [[ord::get_db_block] getName]
 
   # global route, which stops on overflow
@@ -35,8 +35,8 @@ proc route_and_repair {layers hold_floor hold_margin} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   set spef [stage_dir route]/$name.spef
   write_spef $spef
-  foreach corner $corners {
-    read_spef -corner $corner $spef
+  foreach scene [timing_scenes] {
+    read_spef -corner $scene $spef
   }
   report_stage_timing route detailed
   report_worst_slack -min -digits 1 >> [stage_dir route]/detailed_timing.rpt
@@ -52,8 +52,8 @@ proc route_and_repair {layers hold_floor hold_margin} {
     detailed_route -output_drc [stage_dir route]/drc.rpt -droute_end_iter 64 -verbose 1
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
-    foreach corner $corners {
-      read_spef -corner $corner $spef
+    foreach scene [timing_scenes] {
+      read_spef -corner $scene $spef
     }
   }
   set violations [regexp -all -line {^\s*violation type:} [read_file_text [stage_dir route]/drc.rpt]]
@@ -64,9 +64,9 @@ proc route_and_repair {layers hold_floor hold_margin} {
   save_stage route
   report_stage_timing route
   report_worst_slack -min -digits 1 >> [stage_dir route]/timing.rpt
-  foreach corner $corners {
-    report_checks -path_delay min -corner $corner -digits 1 -format full_clock_expanded \
-      > [stage_dir route]/hold_$corner.rpt
+  foreach scene [timing_scenes] {
+    report_checks -path_delay min -corner $scene -digits 1 -format full_clock_expanded \
+      > [stage_dir route]/hold_$scene.rpt
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_dir route]/limits.rpt
 }
@@ -74,7 +74,7 @@ proc route_and_repair {layers hold_floor hold_margin} {
 # Plain fillers of each threshold close every row, so that a gap takes the implant of the cells beside it. Decap
 # cells placed after routing can come too near the wires. The final layout is written with its parasitics.
 proc finish_layout {} {
-  global corners platform_dir
+  global platform_dir
   set name [[ord::get_db_block] getName]
 
   filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
@@ -91,13 +91,13 @@ proc finish_layout {} {
   # one rules file serves every corner of the kit
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $dir/$name.spef
-  foreach corner $corners {
-    read_spef -corner $corner $dir/$name.spef
+  foreach scene [timing_scenes] {
+    read_spef -corner $scene $dir/$name.spef
   }
   report_stage_timing final
-  foreach corner $corners {
+  foreach scene [timing_scenes] {
     foreach side {max min} {
-      puts "final: $corner $side [format %.1f [sta::worst_slack -$side -corner $corner]]"
+      puts "final: $scene $side [format %.1f [sta::worst_slack -$side -corner $scene]]"
     }
   }
 }

@@ -24,7 +24,7 @@ proc report_stage_timing {stage {step ""}} {
 }
 
 # A constraint that matches nothing stops the flow: the object queries are made strict while the SDC is read.
-proc read_constraints {files} {
+proc read_constraints {files {mode ""}} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
     rename ::$query ::lenient_$query
@@ -38,7 +38,7 @@ proc read_constraints {files} {
   }
   set failed [catch {
     foreach file $files {
-      read_sdc $file
+      read_sdc {*}[expr {$mode eq "" ? {} : [list -mode $mode]}] $file
     }
   } message]
   foreach query $queries {

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $::env(FLOW_RESULTS)/place/ntb_cluster.odb
 set_dont_use $dont_use
 set sdc [write_repair_sdc $::env(FLOW_SDC) [stage_dir clock]/repair.sdc $early_inputs $scan_input_clocks]
+set_mode func
 read_constraints $sdc
 set_wire_values
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -48,13 +49,25 @@ foreach buffer $trunk {
 }
 puts "clock: trunk of [llength $trunk] buffers from the clock pin to the tap at [expr {$tap_x / double($dbu)}] um"
 
+# The clock gates take the tree's threshold, as in the partition (match_clock_gates).
+match_clock_gates SL
+
 # The SRAMs stay on the tree. Hung on leaf buffers after it, as in the partition, the upper SRAMs of the stacks came
-# 30 to 45 ps after the column's flops, because their clock pins lie far from any leaf.
+# 30 to 45 ps after the column's flops, because their clock pins lie far from any leaf. Without a bound on skew the
+# tree builder spends skew on the data paths: it put the partitions' clock pins 53 ps apart and delayed the top's
+# registers behind chains of up to 18 buffers. With -max_skew 30 the pins lie within 13 ps of each other and the
+# top's registers within 20 ps of their mean.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
-  BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -sink_clustering_size 24 -sink_clustering_max_diameter 20
+  BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -sink_clustering_size 24 -sink_clustering_max_diameter 20 -max_skew 30
+
+# Each partition's registers are placed on the mean of the top's registers, less 30 ps at this stage's wire
+# estimates; the routed layout then has them 10 to 20 ps ahead of it, which takes the fewest delay cells over the
+# partitions' inputs and outputs together (runs/ntb_cluster/clock_tree.rst).
+set ::clock_tree_built 1
+balance_partition_clocks {u_port0 u_port1 u_port2 u_port3} $partition_views/ntb_port_SS.lib clk BUFx4_ASAP7_75t_SL ss -30
 
 source [file join [file dirname [info script]] scan.tcl]
 restitch_top_scan_chains 16 8
 detailed_placement
 
-repair_after_tree $sdc
+repair_after_tree $sdc read_shift_mode

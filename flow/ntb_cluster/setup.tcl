@@ -26,3 +26,17 @@ set early_inputs {ingress_in core egress_in core apb_in apb}
 
 # the apb_pclk chain's input, with its clock's SDC variable
 set scan_input_clocks {scan_in[15] apb}
+
+# The stages from the clock tree on repair and report the shift mode of the test plan beside func, each at both
+# corners, as sign-off judges both: shift times the reset synchronizers' bypass, which func leaves out. The func
+# constraints are read first, into the mode named func.
+proc top_corner_files {corner} {
+  global partition_views
+  return [concat [corner_liberty_files $corner {fakeram_256x128 fakeram7_256x32}] \
+    [list $partition_views/ntb_port_[string toupper $corner].lib]]
+}
+
+proc read_shift_mode {} {
+  global corners
+  read_mode shift $::env(FLOW_SHIFT_SDC) $corners top_corner_files
+}
