@@ -206,6 +206,13 @@ clock-ntb_cluster: $(NTB_CLUSTER_BUILD)/clock/ntb_cluster.odb
 route-ntb_cluster: $(NTB_CLUSTER_BUILD)/route/ntb_cluster.odb
 final-ntb_cluster: $(NTB_CLUSTER_BUILD)/final/ntb_cluster.odb
 
+# the core clock's arrivals on the routed top, for the clock tree record (runs/ntb_cluster/clock_tree.rst)
+clock-record-ntb_cluster: $(NTB_CLUSTER_BUILD)/final/ntb_cluster.odb
+	FLOW_THREADS=$(FLOW_THREADS) FLOW_RESULTS=$(NTB_CLUSTER_BUILD) FLOW_SDC=$(NTB_CLUSTER_SDC) $(NTB_CLUSTER_ENV) \
+	  $(PNR) flow/ntb_cluster/clock_record.tcl > $(NTB_CLUSTER_BUILD)/final/clock_record.log 2>&1 \
+	  || { tail -20 $(NTB_CLUSTER_BUILD)/final/clock_record.log; exit 1; }
+	@sed -n '/^== SS/,$$p' $(NTB_CLUSTER_BUILD)/final/clock_record.log | tee $(NTB_CLUSTER_BUILD)/final/clock_record.txt
+
 # The top's sign-off configuration carries the bump points that the floorplan writes.
 check-bump-sources: $(NTB_CLUSTER_BUILD)/floorplan/ntb_cluster.odb
 	python3 flow/ntb_cluster/bump_sources.py $(NTB_CLUSTER_BUILD)/floorplan/bump_sources.toml signoff/ntb_cluster.common.toml --check
@@ -232,5 +239,6 @@ pictures-route-ntb_cluster: $(NTB_CLUSTER_BUILD)/final/ntb_cluster.odb
 .PHONY: floorplan-ntb_port place-ntb_port check-floorplan-ntb_port pictures-ntb_port views-ntb_port \
   clock-ntb_port route-ntb_port eco-ntb_port final-ntb_port check-routed-ntb_port pictures-route-ntb_port \
   floorplan-ntb_cluster place-ntb_cluster clock-ntb_cluster route-ntb_cluster final-ntb_cluster views-ntb_cluster \
-  check-floorplan-ntb_cluster check-bump-sources pictures-ntb_cluster pictures-route-ntb_cluster FORCE
+  check-floorplan-ntb_cluster check-bump-sources pictures-ntb_cluster pictures-route-ntb_cluster clock-record-ntb_cluster \
+  FORCE
 FORCE:

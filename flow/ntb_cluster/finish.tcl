@@ -10,3 +10,6 @@ set_wire_values
 
 # The partitions' own wiring is in their SPEF, which flat timing reads once for each copy.
 finish_layout
+
+# the delay cells by what they pad, for the hold record
+count_hold_cells [stage_dir final]/hold_cells.rpt
