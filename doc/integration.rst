@@ -70,13 +70,13 @@ from the sign-off of the layout that the README names, within the block's own sk
      - TT (ps)
      - FF (ps)
    * - ``clk``, from the ``clk`` pin
-     - 385.9
-     - 296.8
-     - 249.1
+     - 374.6
+     - 291.9
+     - 246.8
    * - ``apb_pclk``, from the ``apb_pclk`` pin
-     - 160.8
-     - 122.6
-     - 101.9
+     - 160.3
+     - 125.0
+     - 105.6
 
 The Liberty views are written from constraints without driving cells, so their arcs hold the block alone. The block's
 ports were timed with a BUFx4 driver and a 10 fF load.

@@ -230,7 +230,7 @@ Self-test
 Results
 -------
 
-The checks ran in the clean checkout's ``make signoff`` of commit c9ee556 (``runs/release.rst``), on the routed partition of 85.104 by 192.51 um with its tap points and spare cells and the routed top of 452.304 by 225.45 um, after both sign-off runs had passed, and every self-test case was caught (``checks-selftest: PASS, 22 cases``).
+The checks ran in the clean checkout's ``make signoff`` of commit 9fe4868 (``runs/release.rst``, Release 1.0.1), on the routed partition of 85.104 by 192.51 um with its tap points and spare cells and the routed top of 452.304 by 225.45 um with its rebuilt clock tree (``runs/ntb_cluster/clock_tree.rst``), after both sign-off runs had passed, and every self-test case was caught (``checks-selftest: PASS, 22 cases``).
 
 .. list-table::
    :header-rows: 1
@@ -240,23 +240,23 @@ The checks ran in the clean checkout's ``make signoff`` of commit c9ee556 (``run
      - Limit
      - Result
    * - flat timing, ``func``
-     - setup SS 52.4 ps, hold SS 35.3 ps, hold FF 6.6 ps
+     - setup SS 52.4 ps, hold SS 35.1 ps, hold FF 12.0 ps
      - 0 ps
      - PASS
    * - flat timing, ``shift``
-     - setup SS 172.2 ps, hold SS 13.8 ps, hold FF -7.85 ps
+     - setup SS 235.2 ps, hold SS 35.1 ps, hold FF 12.0 ps (the core reset synchronizer's removal +27.2 ps)
      - 0 ps
-     - FAIL: removal of the core reset synchronizer's second stage
+     - PASS
    * - insertion delay, SS
-     - 472.3 ps (late arrival)
+     - 408.1 ps (late arrival)
      - 595 ps
      - PASS
    * - skew and shared window, SS
-     - 111.6 ps, 96.8 ps (TT 83.2 and 72.6 ps, FF 68.3 and 61.1 ps)
+     - 56.7 ps, 41.9 ps (TT 44.7 and 34.0 ps, FF 38.3 and 31.1 ps)
      - 100 ps
-     - FAIL on the skew at SS
+     - PASS
    * - SLVT share
-     - partition 9.42%, top 6.41%, whole design 9.09%
+     - partition 9.42%, top 5.71%, whole design 9.03%
      - 35%
      - PASS
    * - partition utilization
@@ -268,20 +268,20 @@ The checks ran in the clean checkout's ``make signoff`` of commit c9ee556 (``run
      - 12 um
      - PASS
    * - IR drop, ``VDD``
-     - 2.073% (partition 0.543% plus top 1.530%)
+     - 2.072% (partition 0.543% plus top 1.529%)
      - 3%
      - PASS
    * - IR drop, ``VSS``
-     - 1.999% (partition 0.491% plus top 1.507%)
+     - 1.998% (partition 0.491% plus top 1.506%)
      - 3%
      - PASS
 
-The worst setup path in ``func`` ends in ``u_port3/u_xlat_cache.result_page[22]``, the worst hold at FF in ``func`` is a data input of ``u_port2/u_ing_parse.in_data[17]``, and in ``shift`` the removal check of ``u_core_reset_sync.stage2`` from ``rst_n`` fails by 7.85 ps at FF. The skew at SS runs from a partition's data SRAM clock pin (329.7 ps) to the top flop ``port_mfill_rid[61]`` (441.3 ps). Both failures come from the top's own sinks, which stand later in this tree than in the one before (``runs/release.rst``). The layouts of commit 71d1570 passed every check, with flat setup +30.4 ps, hold +9.5 ps at FF, shift hold +9.3 ps at FF, insertion 440.7 ps and skew 88.5 ps.
+The worst setup path in ``func`` ends in ``u_port0/u_xlat_cache.result_page[22]``, inside a partition, and the worst hold at FF in both modes is a scan input of ``u_port0/u_order_lists.entry_slot[12][4]``. The skew at SS runs from a partition's data SRAM clock pin (324.7 ps) to the top flop ``port_mfill_rid[12]`` (381.4 ps). On the layouts of release 1.0 (commit c9ee556) two of these failed: the skew at SS, 111.6 ps, and the removal of ``u_core_reset_sync.stage2`` in ``shift`` at FF, -7.85 ps; the top's clock tree was rebuilt at their cause.
 
 Results on the ECO revision's layouts
 -------------------------------------
 
-The checks ran with ``make own-checks-ido`` in the same ``make signoff`` of commit c9ee556, on the ECO partition that
+The checks ran with ``make own-checks-ido`` in the same ``make signoff`` of commit 9fe4868, on the ECO partition that
 ``make final-ido`` built on the base partition's spares, and on the ECO revision's top, after both ECO sign-off runs,
 whose parasitics, IR files and reports they read (``runs/release.rst``). The self-tests were not run again on these
 layouts: they test the checks, which are the same.
@@ -294,23 +294,23 @@ layouts: they test the checks, which are the same.
      - Limit
      - Result
    * - flat timing, ``func``
-     - setup SS 39.2 ps, hold SS 35.3 ps, hold FF 6.5 ps
+     - setup SS 39.2 ps, hold SS 35.1 ps, hold FF 11.9 ps
      - 0 ps
      - PASS
    * - flat timing, ``shift``
-     - setup SS 172.2 ps, hold SS 14.0 ps, hold FF -7.89 ps
+     - setup SS 235.2 ps, hold SS 35.1 ps, hold FF 11.9 ps (the reset synchronizer's removal +27.3 ps)
      - 0 ps
-     - FAIL: the same removal path as on the base layouts
+     - PASS
    * - insertion delay, SS
-     - 472.3 ps (late arrival)
+     - 408.1 ps (late arrival)
      - 595 ps
      - PASS
    * - skew and shared window, SS
-     - 111.5 ps, 96.7 ps
+     - 56.7 ps, 41.8 ps
      - 100 ps
-     - FAIL on the skew at SS, as on the base layouts
+     - PASS
    * - SLVT share
-     - partition 9.93%, top 6.41%, whole design 9.54%
+     - partition 9.93%, top 5.71%, whole design 9.48%
      - 35%
      - PASS
    * - partition utilization
@@ -322,11 +322,11 @@ layouts: they test the checks, which are the same.
      - 12 um
      - PASS
    * - IR drop, ``VDD``
-     - 2.119% (partition 0.564% plus top 1.554%)
+     - 2.118% (partition 0.564% plus top 1.553%)
      - 3%
      - PASS
    * - IR drop, ``VSS``
-     - 2.006% (partition 0.496% plus top 1.510%)
+     - 2.005% (partition 0.496% plus top 1.509%)
      - 3%
      - PASS
 

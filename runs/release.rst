@@ -1,5 +1,196 @@
-Rebuild of both revisions on the ECO provisions, and the release bars
-=====================================================================
+Release records
+===============
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 rebuilds the top's clock tree of both revisions at its cause (``runs/ntb_cluster/clock_tree.rst``): the
+tree builder's skew is bounded, the partitions' clock pins are placed from their registers' mean latency, the clock
+gates take SLVT cells, and the top's flow repairs and reports ``shift`` beside ``func``. The partition is not part of
+the change.
+
+``make signoff`` ran in a clean clone of commit 9fe4868 with an empty build folder, placed beside the specification's
+lock so that the ``lock`` check compared the project with it. ``make release`` ran its four steps beside it, each once
+the sign-off run of its configuration had written its figures into ``runs/signoff.csv``. The sign-off runs used 4
+threads each and the flow 6. The later commits change documents, run records, pictures and ``runs/signoff.csv`` only.
+
+.. code-block:: text
+
+   signoff-layouts: 7 passed, 0 failed
+   signoff-base: 9 passed, 0 failed
+   signoff-eco: 5 passed, 0 failed
+   handoff base: 59 files in build/handoff/base
+   handoff ido: 59 files in build/handoff/ido
+   signoff took 100 minutes
+
+The partition
+~~~~~~~~~~~~~
+
+The partition's database, GDS, netlist, SPEF and views, and the ECO partition's database, GDS and views, came out byte
+for byte as in release 1.0. The check compared SHA-256 sums of the files of this run's build folder with those of the
+release 1.0 run's (first 16 digits shown, each equal in both):
+
+.. code-block:: text
+
+   ee8640a3b530aba6 ntb_port/final/ntb_port.odb        98642e7640757403 ntb_port/views/ntb_port_SS.lib
+   ed3769eb09667886 ntb_port/final/ntb_port.gds        d059ec5ca134d014 ntb_port/views/ntb_port_TT.lib
+   a1b122a7413f4c6e ntb_port/final/ntb_port.v          e27025893c7536a0 ntb_port/views/ntb_port_FF.lib
+   5d2e2d44a7cd494d ntb_port/final/ntb_port.spef       4f3d733b9a27a3b5 ntb_port/views/ntb_port.lef
+   d7530f85ec3be868 ido/ntb_port/final/ntb_port.odb    91433c83cc1dfcd8 ido/ntb_port/views/ntb_port_SS.lib
+   92b6ba9df66c659d ido/ntb_port/final/ntb_port.gds    d5e0d60b887f350f ido/ntb_port/views/ntb_port_TT.lib
+                                                       bbbcba6b81f184d9 ido/ntb_port/views/ntb_port_FF.lib
+
+The views step now also writes ``ntb_port_{SS,TT,FF}.latency`` beside the views (the mean latency of the partition's
+registers, 153.76, 119.72 and 101.56 ps), which the top's tree reads. The partition's sign-off figures are those of
+release 1.0.
+
+Sign-off
+~~~~~~~~
+
+.. code-block:: text
+
+   SIGNOFF PASS ntb_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ntb_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN ntb_port_ido (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN ntb_cluster_ido (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+``lock`` ran and passed at both levels of both revisions (release 1.0's clone had no lock beside it, and the check was
+not applicable there). The flow's final report of the top reads ``final: ss max 67.3``, ``ff min 12.2``,
+``ss_shift max 222.9`` and ``ff_shift min 12.2``.
+
+The project's checks
+~~~~~~~~~~~~~~~~~~~~
+
+``make own-checks`` and ``make own-checks-ido`` passed in full on these layouts, with every self-test case caught
+(``checks-selftest``). On the base layouts:
+
+.. code-block:: text
+
+   PASS setup func SS: WNS 52.38 ps at u_port0/u_xlat_cache.result_page[22]$_SDFF_PP0_/D, TNS 0.0 ps, 0 of 69136 endpoints fail, at least 0
+   PASS hold func FF: WNS 11.96 ps at u_port0/u_order_lists.entry_slot[12][4]$_SDFFE_PP0P_/SI, TNS 0.0 ps, 0 of 68981 endpoints fail, at least 0
+   PASS hold shift FF: WNS 11.96 ps at u_port0/u_order_lists.entry_slot[12][4]$_SDFFE_PP0P_/SI, TNS 0.0 ps, 0 of 69001 endpoints fail, at least 0
+   PASS insertion SS: 408.1 ps late arrival at port_mfill_rid[12]$_SDFF_PP0_/CLK (flops: min 364.9, mean 381.4), at most 595 ps
+   PASS skew SS: 56.7 ps over all 31513 sinks, 324.7 at u_port1/u_data_buf.g_half[0].g_ram[0].u_ram.u_ram/clk to 381.4 at port_mfill_rid[12]$_SDFF_PP0_/CLK, mean 355.4, at most 100 ps
+   PASS window SS: 41.9 ps over the top's flops and SRAMs and the partitions' flops, 339.5 at u_port1/u_data_buf.g_half[1].data_q[172]$_SDFF_PP0_/CLK to 381.4 at port_mfill_rid[12]$_SDFF_PP0_/CLK, at most 100 ps
+   PASS slvt whole design, top and 4 partitions: 9.03% (12219 of 135367), at most 35%
+   PASS utilization: 53.66% (4941.3 um2 over 9209.4 um2), 53% to 55%
+   PASS ir VDD: 2.072% (13.056 mV of 0.63 V: partition 0.543% plus the top's worst 1.529%), at most 3%
+   PASS ir VSS: 1.998% (12.586 mV of 0.63 V: partition 0.491% plus the top's worst 1.506%), at most 3%
+
+The core reset synchronizer's removal in ``shift`` at FF, which failed in release 1.0, has +27.20 ps on the base
+layouts and +27.26 ps on the ECO layouts (``checks/flat/shift/hold_FF.end``):
+
+.. code-block:: text
+
+   u_core_reset_sync.stage2$_DFF_PN0_/RESETN (DFFASRHQNx1_ASAP7_75t_L)  290.41  317.61   27.20 (MET)
+
+Scan shift passed through all 7,533 flops of the partition and 31,701 of the top, and all 7,548 and 31,761 of the ECO
+revision's; the four-state reset simulation passed at both levels of both revisions; ``make equiv-ido`` proved the
+ECO netlist equal to the patched RTL from a reset. The skew over all sinks has 43.3 ps of margin at SS (56.7 against
+100), 55.3 at TT and 61.7 at FF.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.0 is the clean ``make signoff`` of commit c9ee556, release 1.0.1 that of commit 9fe4868. Sign-off figures
+come from each top's ``report.json``, flat ones from ``make own-checks`` on the sign-off command's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.0.1
+     - Why it moved
+   * - Flat skew over all sinks, SS / TT / FF
+     - 111.6 / 83.2 / 68.3 ps
+     - 56.7 / 44.7 / 38.3 ps
+     - the partitions' registers 23 to 77 ps before the top's, now 12 to 22 ps; pins 53 ps apart, now 10
+   * - Flat window, SS
+     - 96.8 ps
+     - 41.9 ps
+     - the same
+   * - Flat insertion, SS (late arrival)
+     - 472.3 ps
+     - 408.1 ps
+     - the top's register tree no longer delayed by the tree builder (depth 8-18, now 8-15)
+   * - Flat hold, ``shift`` FF
+     - -7.85 ps (reset removal)
+     - +11.96 ps (a partition's scan input; reset removal +27.20)
+     - the flat mean, which the partitions set, within 3 to 11 ps of the top's at FF, against 8 to 42 before
+   * - Flat hold, ``func`` FF
+     - +6.6 ps
+     - +11.96 ps
+     - the worst was an ingress input of ``u_port2``, whose registers stood 30 ps after the flat mean that the ports'
+       budgets count from; the partitions now stand within 8 ps of each other
+   * - Flat setup, ``func`` SS
+     - +52.4 ps
+     - +52.38 ps
+     - unchanged: inside a partition
+   * - Top setup, ``func`` SS
+     - +26.4 ps
+     - +75.1 ps
+     - the worst path is ``egr0_ready`` into ``u_port0``, whose budget counts from the top's mean: the partition's
+       registers stood 77 ps before it, now 14 (the worst is now ``egr1_ready`` into ``u_port1``, 22 ps before)
+   * - Top setup, ``shift`` SS
+     - +173.1 ps
+     - +235.7 ps
+     - the worst is the APB crossing into ``u_apb_core.cap_data``, bounded by ``set_max_delay`` without clock
+       latency; its data path was repaired anew
+   * - Top hold, ``func`` and ``shift`` FF
+     - +12.5 ps
+     - +12.1 ps
+     - the repair's margin of 10 ps; no path is left above it
+   * - Top's own clock latency / skew, SS
+     - 430.1 / 25.3 ps
+     - 374.6 / 21.5 ps
+     - the tree's skew bound
+   * - Top's port skew
+     - 9.3 ps
+     - 12.7 ps
+     - port registers within 2% of the period of the mean; sign-off's limit is 30 ps
+   * - Top's placed cells / delay cells
+     - 14,980 / 3,215
+     - 14,411 / 2,159
+     - outputs' padding 1,753 -> 582 (``runs/ntb_cluster/clock_tree.rst``)
+   * - Top's power at the workload / IR drop
+     - 226.15 mW / 1.530%
+     - 225.94 mW / 1.529%
+     - fewer cells
+   * - SLVT share, whole design (base / ECO)
+     - 9.09% / 9.54%
+     - 9.03% / 9.48%
+     - fewer SLVT cells at the top (823 against 960): a shallower register tree and less setup repair
+   * - ECO top setup / hold (sign-off)
+     - +26.3 / +12.5 ps
+     - +75.0 / +12.1 ps
+     - the base top's layout
+   * - ECO flat setup / hold FF / shift hold FF
+     - +39.2 / +6.5 / -7.89 ps
+     - +39.22 / +11.91 / +11.91 ps
+     - as on the base
+
+``make release``
+~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   SIGNOFF PASS ntb_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL ntb_port_ido (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ntb_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL ntb_cluster_ido (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars fail an open item: the ECO partition on ``goals`` (its 195 cells against 150, ``signoff/pending``),
+and the ECO top on ``levels``, which reads the partition's report.
+
+CI
+~~
+
+``.ci/run`` on a clean clone of commit 9fe4868 passed 14 of 14 steps in 9 minutes 48 seconds.
+
+Release 1.0
+-----------
+
 
 ``make signoff`` ran in a clean clone of commit c9ee556 with an empty build folder. It built the layouts of both
 revisions one after the other, then judged the base and the ECO revision in two lanes side by side, the two tops'
@@ -14,7 +205,7 @@ again for it, and that the placed floorplan check counted the spare flops as unc
 The run below started afresh after those fixes.
 
 Layouts
--------
+~~~~~~~
 
 .. code-block:: text
 
@@ -25,7 +216,7 @@ The base partition came out as in the trials (flow's final report ``final: ss ma
 (``runs/ntb_port/eco_provisions.rst``).
 
 Sign-off
---------
+~~~~~~~~
 
 .. code-block:: text
 
@@ -84,7 +275,7 @@ the tap points and spares change the partition's placement, and the top stitches
 (``runs/ntb_cluster/chains.rst``).
 
 The project's checks
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 On the base layouts ``make own-checks`` failed two items:
 
@@ -123,7 +314,7 @@ RTL from a reset. Both hand-off folders hold 59 files each.
    signoff took 152 minutes
 
 ``make release``
-----------------
+~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -142,6 +333,6 @@ ECO top on ``levels``, which reads the partition's report:
            fail eco_cells: 195 (at most 150) [open: 195 cells added and none moved after the fourth approach, ...]
 
 CI
---
+~~
 
 ``.ci/run`` on a clean clone of commit c9ee556 passed 14 of 14 steps in 14 minutes 24 seconds.

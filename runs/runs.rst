@@ -336,3 +336,43 @@ One row per run that decided something, newest last. Timing is at SS with 5% OCV
      - 0
      - the base top's
      - ``release.rst``
+   * - Top clock tree trials: skew bound, partitions' pins aimed from their registers' mean (scratch builds on the placed top of commit c9ee556's flow)
+     - ``ntb_cluster``
+     - routed, flow's extraction
+     - +58.2 to +84.0
+     - 0
+     - +12.5 to +12.8
+     - 0
+     - 0
+     - 2,174 to 3,895 delay cells
+     - ``ntb_cluster/clock_tree.rst``
+   * - Base partition, unchanged byte for byte (clean ``make signoff`` of commit 9fe4868, beside the lock)
+     - ``ntb_port``
+     - sign-off, SIGNOFF PASS
+     - +53.5
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 4,901 (30,239 placed cells, 2,723 delay cells)
+     - ``release.rst``
+   * - Top with the rebuilt clock tree and the shift mode in its flow (same run)
+     - ``ntb_cluster``
+     - sign-off, SIGNOFF PASS; every project check passes (flat skew 56.7 ps)
+     - +75.1
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 14,411 placed cells, 2,159 delay cells
+     - ``release.rst``, ``ntb_cluster/clock_tree.rst``
+   * - ECO revision's top (same run)
+     - ``ntb_cluster`` (ECO)
+     - sign-off, SIGNOFF OPEN on ``levels``
+     - +75.0
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - the base top's
+     - ``release.rst``

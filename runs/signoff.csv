@@ -5,19 +5,19 @@ ntb_cluster,bench_miss_latency_cycles,17
 ntb_cluster,bench_sustained_beats_per_cycle,1
 ntb_cluster,bench_traffic_end_ns,3960.5
 ntb_cluster,bench_traffic_start_ns,1313.3
-ntb_cluster,cell_area_um2,1688.2
+ntb_cluster,cell_area_um2,1648.06
 ntb_cluster,core_area_um2,101972
 ntb_cluster,die_area_um2,101972
 ntb_cluster,excepted_endpoints,1262
 ntb_cluster,exceptions,17
-ntb_cluster,hold_slack_ns,0.012507
+ntb_cluster,hold_slack_ns,0.012118
 ntb_cluster,max_delays_ns,10.8888
 ntb_cluster,period_ns,0.8888
-ntb_cluster,power_mw,226.154
-ntb_cluster,setup_slack_ns,0.026353
+ntb_cluster,power_mw,225.944
+ntb_cluster,setup_slack_ns,0.075062
 ntb_cluster,synth_cells,4741
 ntb_cluster,timed_endpoints,13880
-ntb_cluster,wire_length_um,353458
+ntb_cluster,wire_length_um,360362
 ntb_cluster_ido,bench_cycles,6414
 ntb_cluster_ido,bench_hit_latency_cycles,9
 ntb_cluster_ido,bench_ido_bypasses,60
@@ -25,19 +25,19 @@ ntb_cluster_ido,bench_miss_latency_cycles,17
 ntb_cluster_ido,bench_sustained_beats_per_cycle,1
 ntb_cluster_ido,bench_traffic_end_ns,3962.3
 ntb_cluster_ido,bench_traffic_start_ns,1313.3
-ntb_cluster_ido,cell_area_um2,1688.2
+ntb_cluster_ido,cell_area_um2,1648.06
 ntb_cluster_ido,core_area_um2,101972
 ntb_cluster_ido,die_area_um2,101972
 ntb_cluster_ido,excepted_endpoints,1262
 ntb_cluster_ido,exceptions,17
-ntb_cluster_ido,hold_slack_ns,0.012507
+ntb_cluster_ido,hold_slack_ns,0.012118
 ntb_cluster_ido,max_delays_ns,10.8888
 ntb_cluster_ido,period_ns,0.8888
-ntb_cluster_ido,power_mw,229.038
-ntb_cluster_ido,setup_slack_ns,0.026316
+ntb_cluster_ido,power_mw,228.82
+ntb_cluster_ido,setup_slack_ns,0.075027
 ntb_cluster_ido,synth_cells,4741
 ntb_cluster_ido,timed_endpoints,13880
-ntb_cluster_ido,wire_length_um,353458
+ntb_cluster_ido,wire_length_um,360362
 ntb_port,bench_cycles,4527
 ntb_port,bench_hit_latency_cycles,9
 ntb_port,bench_miss_latency_cycles,17

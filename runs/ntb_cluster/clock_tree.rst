@@ -182,3 +182,69 @@ partitions' own hold margins thin at their pins), and the trials show that any p
 moves cells from one side to the other, with 1,071 the fewest found. The SRAMs' 321 pay their 50 ps of hold at every
 corner (the kit's fakeram views). The flop-data cells rose by 122. This record does
 not trace them path by path; the bounded tree no longer spends skew on the top's own paths, which is the likely cause.
+
+Result
+------
+
+The clean ``make signoff`` of commit 9fe4868 built this top (``runs/release.rst``, Release 1.0.1). Its arrivals
+(``make clock-record-ntb_cluster``, excerpt):
+
+.. code-block:: text
+
+   == SS
+   top registers                               1351    355.0   368.1   375.6
+     behind a clock gate                        886    358.1   369.1   375.6
+     free                                       465    355.0   366.0   374.6
+   top clock gates (CLK)                         15    283.5   301.0   321.1
+   top SRAMs                                     10    360.3   365.0   367.8
+   u_port0/clk    200.2; registers' mean 354.0 (pin + 153.8), view's paths 326.0 to 371.8; mean against the top's -14.1
+   u_port1/clk    192.3; registers' mean 346.1 (pin + 153.8), view's paths 318.1 to 363.9; mean against the top's -22.0
+   u_port2/clk    195.2; registers' mean 349.0 (pin + 153.8), view's paths 321.0 to 366.8; mean against the top's -19.1
+   u_port3/clk    202.2; registers' mean 356.0 (pin + 153.8), view's paths 328.0 to 373.8; mean against the top's -12.1
+   reference of the port budgets: u_walker.g_queue[3].slot0[11]$_SDFF_PP0_/CLK at 370.6 (top's register mean 368.1)
+   == FF
+   top registers                               1351    227.9   240.6   246.3
+   u_port0/clk    135.8; registers' mean 237.3 (pin + 101.6), ...; mean against the top's -3.3
+   u_port1/clk    128.1; registers' mean 229.7 (pin + 101.6), ...; mean against the top's -10.9
+   u_port2/clk    129.2; registers' mean 230.7 (pin + 101.6), ...; mean against the top's -9.9
+   u_port3/clk    135.6; registers' mean 237.1 (pin + 101.6), ...; mean against the top's -3.4
+   reference of the port budgets: u_walker.g_queue[3].slot0[11]$_SDFF_PP0_/CLK at 243.8 (top's register mean 240.6)
+
+The project's flat checks over both levels, on the sign-off command's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0
+     - Release 1.0.1
+     - Limit
+   * - Skew over all sinks, SS
+     - 111.6 ps
+     - 56.7 ps (324.7 at u_port1's data SRAM to 381.4 at ``port_mfill_rid[12]``)
+     - 100 ps
+   * - Window over the top's sinks and the partitions' flops, SS
+     - 96.8 ps
+     - 41.9 ps
+     - 100 ps
+   * - Insertion, SS, late arrival
+     - 472.3 ps
+     - 408.1 ps
+     - 595 ps
+   * - Removal of ``u_core_reset_sync.stage2`` in ``shift``, FF
+     - -7.85 ps
+     - +27.20 ps
+     - 0
+   * - Hold in ``shift``, FF, worst
+     - -7.85 ps
+     - +11.96 ps
+     - 0
+   * - Sign-off ``clocks``, top
+     - pass
+     - pass (own skew 21.5 ps, port registers 12.7 ps)
+     -
+
+The skew keeps 43.3 ps of margin at SS. The skew over all sinks still runs from a partition's data SRAM, which the
+partition clocks a level early on purpose, to a top register; the partitions' registers stand 12 to 22 ps before the
+top's at SS and 3 to 11 ps at FF, as aimed. The flat mean, which the partitions' registers set, is now 3 to 11 ps from
+the top's at FF, and the synchronizer's removal keeps 27 ps.

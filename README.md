@@ -4,21 +4,21 @@ Ambato-NTB is the receive buffer of four non-transparent ports of a PCIe Gen5 sw
 
 <img src="runs/ntb_cluster/route_small.png" alt="ntb_cluster routed" height="220"> <img src="runs/ntb_port/route_small.png" alt="ntb_port routed" height="220"> <img src="runs/ntb_port/eco_small.png" alt="cells of the ECO" height="220">
 
-*Left: the top `ntb_cluster` routed, four partitions in a row beside the column of descriptor and requester-ID SRAMs. Middle: the partition `ntb_port` routed, with the data SRAMs in two stacks at the sides and the header SRAM in the spine. Right: the 195 cells that the ECO revision adds to the routed partition. All are the layouts of the clean checkout's `make signoff` of commit c9ee556 (runs/release.rst).*
+*Left: the top `ntb_cluster` routed, four partitions in a row beside the column of descriptor and requester-ID SRAMs. Middle: the partition `ntb_port` routed, with the data SRAMs in two stacks at the sides and the header SRAM in the spine. Right: the 195 cells that the ECO revision adds to the routed partition. All are the layouts of the clean checkout's `make signoff` of commit 9fe4868 (runs/release.rst).*
 
-The base revision is signed off by the sign-off command: on the layouts that one `make signoff` of commit c9ee556 built from an empty build folder, it gives SIGNOFF PASS on `ntb_port` and on `ntb_cluster`, both inside their die-area goals, and the release bars pass on both (runs/release.rst). The base partition now carries tap points and 343 spare cells for the late change. Two of the project's own checks fail on the new top: the flat clock skew over all sinks at SS (111.6 ps against 100) and the flat hold of the core reset synchronizer's removal in shift mode at FF (-7.85 ps). The ECO revision is built on the base's spares and proved equal to its RTL; every sign-off check of it passes but one: it adds 195 cells against the bound of 150, so its partition stays OPEN and its top with it. Release 1.0 goes out with these items listed. See [Status](#status) and [Release 1.0](#release-10).
+The base revision is signed off by the sign-off command: on the layouts that one `make signoff` of commit 9fe4868 built from an empty build folder, beside the specification's lock, it gives SIGNOFF PASS on `ntb_port` and on `ntb_cluster`, both inside their die-area goals, and the release bars pass on both (runs/release.rst). Every project check passes on both revisions, the flat clock skew over all sinks (56.7 ps at SS) and the flat reset removal in shift mode (+27.2 ps at FF) included, since the top's clock tree was rebuilt at their cause (runs/ntb_cluster/clock_tree.rst). The base partition carries tap points and 343 spare cells for the late change. The ECO revision is built on the base's spares and proved equal to its RTL; every sign-off check of it passes but one: it adds 195 cells against the bound of 150, so its partition stays OPEN and its top with it. Release 1.0.1 goes out with that item listed. See [Status](#status) and [Release 1.0.1](#release-101).
 
 ## Targets and results
 
-Every figure below comes from one `make signoff` of commit c9ee556 in a clean checkout with an empty build folder (runs/release.rst): the sign-off command's own reports, and the project's flat checks (`make own-checks`, `make own-checks-ido`) on the sign-off command's parasitics. The one later commit changes documents, run records, pictures and the reason text of `signoff/pending` only.
+Every figure below comes from one `make signoff` of commit 9fe4868 in a clean checkout with an empty build folder (runs/release.rst, Release 1.0.1): the sign-off command's own reports, and the project's flat checks (`make own-checks`, `make own-checks-ido`) on the sign-off command's parasitics. The later commits change documents, run records, pictures and `runs/signoff.csv` only.
 
 | Target | Limit | Base revision | ECO revision | Run |
 |---|---|---|---|---|
-| Setup, `clk` at SS, 5% OCV, 27 ps uncertainty | 888.8 ps, slack at least 0 | partition +53.5 ps; top +26.4 ps; flat over both levels +52.4 ps | partition +50.5 ps; top +26.3 ps; flat +39.2 ps | runs/release.rst |
-| Hold at SS, TT and FF, 10 ps uncertainty | slack at least 0 | partition +11.9 ps at FF; top +12.5 ps at FF; flat +6.6 ps at FF | partition +11.9 ps; top +12.5 ps; flat +6.5 ps | same |
-| Scan shift at 100 MHz | slack at least 0 | partition setup +5,488 ps, hold +11.3 ps; top setup +173.1 ps, hold +12.5 ps; **flat hold -7.85 ps at FF, missed** (core reset synchronizer's removal) | partition setup +5,488 ps, hold +11.9 ps; top setup +173.1 ps, hold +12.5 ps; flat **hold -7.89 ps at FF, missed** (the same path) | same |
-| Core clock insertion delay | at most 595 ps to every flop, partitions included | 472.3 ps at SS (late arrival), flat | 472.3 ps | same |
-| Clock skew | at most 100 ps | **111.6 ps over all 31,513 sinks at SS, flat: missed**; partitions' window 96.8 ps | **111.5 ps over all 31,573 sinks: missed**; window 96.7 ps | same |
+| Setup, `clk` at SS, 5% OCV, 27 ps uncertainty | 888.8 ps, slack at least 0 | partition +53.5 ps; top +75.1 ps; flat over both levels +52.4 ps | partition +50.5 ps; top +75.0 ps; flat +39.2 ps | runs/release.rst |
+| Hold at SS, TT and FF, 10 ps uncertainty | slack at least 0 | partition +11.9 ps at FF; top +12.1 ps at FF; flat +12.0 ps at FF | partition +11.9 ps; top +12.1 ps; flat +11.9 ps | same |
+| Scan shift at 100 MHz | slack at least 0 | partition setup +5,488 ps, hold +11.3 ps; top setup +235.7 ps, hold +12.1 ps; flat hold +12.0 ps at FF (the core reset synchronizer's removal +27.2 ps) | partition setup +5,488 ps, hold +11.9 ps; top setup +235.7 ps, hold +12.1 ps; flat hold +11.9 ps at FF (removal +27.3 ps) | same |
+| Core clock insertion delay | at most 595 ps to every flop, partitions included | 408.1 ps at SS (late arrival), flat | 408.1 ps | same |
+| Clock skew | at most 100 ps | 56.7 ps over all 31,513 sinks at SS, flat; partitions' window 41.9 ps | 56.7 ps over all 31,573 sinks; window 41.8 ps | runs/ntb_cluster/clock_tree.rst |
 | Die area, partition | at most 16,920 um2 (54% utilization) | 85.104 x 192.51 um = 16,383 um2 | the base's outline, frozen | runs/ntb_port/eco_provisions.rst |
 | Die area, top | at most 104,830 um2, about 2:1 | 452.304 x 225.45 um = 101,972 um2 (2.01:1) | the base's outline | same |
 | Partition utilization, routed | 54% | 53.66% (cells, spares and taps over the core less SRAMs) | 53.91% | runs/release.rst |
@@ -26,8 +26,8 @@ Every figure below comes from one `make signoff` of commit c9ee556 in a clean ch
 | Hit latency, `ing_` to `egr_` | 10 cycles | 9 | 9 | bench `+test=latency` |
 | Fill latency, request to cache write | 10 cycles | 8 (specification, Latency); miss end to end 17 of 26 | 8; miss end to end 17 | bench `+test=latency` |
 | Partition cells | about 24,000 | 24,231 at synthesis with the tap points, 30,239 placed with 375 spare and tie cells (2,723 delay cells) | 24,443 at synthesis; 30,434 placed (195 added, 116 spares taken) | runs/ntb_port/eco_provisions.rst |
-| Top's own cells | about 15,000 | 4,741 at synthesis, 14,980 placed (3,215 delay cells) | the base's | runs/release.rst |
-| SLVT share | at most 35% of cells | partition 9.42%, whole design 9.09% | partition 9.93%, whole design 9.54% | same |
+| Top's own cells | about 15,000 | 4,741 at synthesis, 14,411 placed (2,159 delay cells) | the base's | runs/ntb_cluster/clock_tree.rst |
+| SLVT share | at most 35% of cells | partition 9.42%, whole design 9.03% | partition 9.93%, whole design 9.48% | runs/release.rst |
 | Static IR drop per rail | 0.75% partition, 2.25% top, 3% added | partition 0.54%, top 1.53%, added 2.07% (VDD) and 2.00% (VSS) | partition 0.56%, top 1.55%, added 2.12% (VDD) and 2.01% (VSS) | same |
 | Plain channels between partitions | at most 12 um | 1.296 um | 1.296 um | same |
 | Layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | as built | as built | tests/check_floorplan*.tcl |
@@ -50,25 +50,25 @@ Closed:
 - ECO provisions in the base partition (`doc/spec.rst`, ECO provisions; runs/ntb_port/eco_provisions.rst): tap points that synthesis keeps where the late change enters (`flow/ntb_port/tap_nets.txt`, 118 cells at synthesis), and 343 spare cells with 32 tie cells (39.9 um2) in 32 clusters around them, the spare flops on clock leaves and in the chains. The partition is four rows taller for them (85.104 by 192.51 um, inside its die-area goal).
 - The ECO revision's second formulation (`eco/ido/rtl.patch`): the bypass reads from the end of the last park's words, 22 new flops less two unused base flops, about 130 cells at synthesis against 210 for the first form; reviewed (R42 to R51), with the skip assertions and the 28-credit wrap check that the review asked for. The bench passes 12 of 12 runs, `make bench-ido-wrap` passes (and fails at 27 credits, as it must), and `make cycle-match-ido` matches the base reference with IDO clear.
 - The ECO revision's layout made on the provisions (`make final-ido`): the proved patch of 274 cells takes 116 spares, which keep their place and footprint and become SLVT, and adds 195 cells with its repair; no start cell moves. The equivalence checker proves the ECO netlist equal to the patched RTL from a reset (`make equiv-ido`).
-- Both levels of the base revision from synthesis to GDS with `make`, SIGNOFF PASS inside their die-area goals and through the release bars (runs/release.rst), with the project's checks, each seen to fail on a doctored input: flat timing over both levels on the sign-off's parasitics, clock insertion and skew, SLVT share, partition utilization held to 54% within a point, channel widths, IR drop of both levels added, scan shift through every chain, and four-state reset simulation. Two of them fail on these layouts (Open).
-- The ECO revision's sign-off and checks: every check of `signoff/ntb_port_ido.toml` passes but `goals` (the cell bound), `frozen` included, with only the 15 new registers that no spare flop took excepted as new clock sinks; every check of `signoff/ntb_cluster_ido.toml` passes but `levels`, which reads the partition. The project's checks pass on the ECO layouts, utilization included (53.91%), but the same two flat clock and reset-removal items as on the base layouts.
+- Both levels of the base revision from synthesis to GDS with `make`, SIGNOFF PASS inside their die-area goals and through the release bars (runs/release.rst), `lock` included, with the project's checks, each seen to fail on a doctored input and each passing on these layouts: flat timing over both levels in both modes on the sign-off's parasitics, clock insertion and skew, SLVT share, partition utilization held to 54% within a point, channel widths, IR drop of both levels added, scan shift through every chain, and four-state reset simulation.
+- The top's clock tree over both levels (runs/ntb_cluster/clock_tree.rst): the tree builder counted each partition's pin with the latest clock path of its slow view and, with no bound, spent skew on data paths, which put the partitions' registers 23 to 77 ps before the top's. The tree is now built with a skew bound of 30 ps and SLVT clock gates, each partition's pin is placed from the mean latency of its registers that the views step writes, and the top's flow repairs and reports `shift` beside `func` at both corners. Flat skew at SS 111.6 -> 56.7 ps, the shift reset removal at FF -7.85 -> +27.2 ps, the top's delay cells 3,215 -> 2,159 (output ports 1,753 -> 582); the partition came out byte for byte as before.
+- The ECO revision's sign-off and checks: every check of `signoff/ntb_port_ido.toml` passes but `goals` (the cell bound), `frozen` included, with only the 15 new registers that no spare flop took excepted as new clock sinks; every check of `signoff/ntb_cluster_ido.toml` passes but `levels`, which reads the partition. The project's checks pass in full on the ECO layouts, utilization included (53.91%).
 - Hand-off of both revisions (`make handoff`: `build/handoff/base` and `build/handoff/ido`, with a list of files each) and the integration notes for both (`doc/integration.rst`).
 
 Open:
 
-- The ECO's bound of 150 cells added or moved: 195 added, none moved, after the fourth approach (`signoff/pending`, runs/ntb_port/eco_provisions.rst). 158 cells of the patch find no spare of their function within 20 um, and spares further away, or adders on spares, miss setup on the path from the egress queue's pop into the read pointer's adder. The ECO partition is therefore SIGNOFF OPEN, the ECO top with it, and release 1.0 goes out with this item listed.
-- The base revision's flat clock skew at SS, 111.6 ps over all sinks against 100 ps, from a partition's data SRAM clock pin at 329.7 ps to a top flop at 441.3 ps, and the flat removal check of the core reset synchronizer in shift mode at FF, -7.85 ps. Both come from the top's own sinks, which this top tree places later than the one before (insertion 472.3 ps against 440.7 ps); the top's flow times `func` alone and did not see the second. A new top tree and new sign-off runs of both tops are needed (runs/release.rst).
-- The top carries 3,215 delay cells, 1,753 of them on output ports, whose hold the port budgets take from a mean arrival that this tree puts at a gated register's 344 ps, later than the partitions' egress outputs at FF. With the chains stitched again after the tree on the old partition it carried 1,387 (runs/ntb_cluster/chains.rst).
-- Thin margins: flat hold +6.6 ps at FF in `func`.
+- The ECO's bound of 150 cells added or moved: 195 added, none moved, after the fourth approach (`signoff/pending`, runs/ntb_port/eco_provisions.rst). 158 cells of the patch find no spare of their function within 20 um, and spares further away, or adders on spares, miss setup on the path from the egress queue's pop into the read pointer's adder. The ECO partition is therefore SIGNOFF OPEN, the ECO top with it, and release 1.0.1 goes out with this item listed.
+- The top carries 2,159 delay cells against the 1,387 of the top on the earlier partition (runs/ntb_cluster/clock_tree.rst). 582 pad output ports and 489 partition inputs: the two sides of the port budgets, which count from each level's register mean, with the partitions' own input hold closed thin; trials of where to place the partitions' clocks moved cells from one side to the other, and the committed aim took the fewest found. 321 pad the SRAMs' 50 ps of hold. The flop-data cells rose from 122 to 244, not traced path by path.
+- Thin margins: hold +11.3 ps in the partition and +12.1 ps at the top at FF, flat +12.0 ps at FF; the partitions' pins are placed from an offset fitted by trials at the tree's wire estimates (-30 ps), not from a model of the routed layout.
 - Not run: the deck's windows beyond one draw at each level of these layouts. SRAM timing and power rest on typical-only views and the specification's power figures, so paths through SRAMs, power and IR drop are estimates.
 - The ECO runs' survivors (doc/testbench.rst), each argued equivalent at the ports and not proved: the top's 108 (`ntb_ing_parse.sv`, a term of `push_untranslated` held at 1), and the partition's 108, the RO bit of non-posted slot 40 held in reset, which is the base's partition mutant 107.
 - Weaknesses listed: the model of the messages holds at most three TLPs at once and the release model one cache entry (`doc/models.rst`); a page turnover of more keys than entries re-walks some keys; equivalence of the restructured and reference release logic rests on simulation, not proof, and so does that of the two ECO formulations (R50); the top's chains 7 and 14 hold 2,815 and 2,816 flops against about 1,980 for the others, which sets the shift time, and balancing them needs a lockup latch between the two clock domains (runs/ntb_cluster/chains.rst); the ECO leaves start cells without loads in place, so as to move none, and 227 spare cells unused.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the cycle-match test, synthesis of both levels, the partition's flow with equivalence of the placed partition and its views for the top's placement, the early sign-off on both placed levels, and the floorplan, scan and bump-point checks. The two sign-off groups run in the background beside the flow's steps, each with its log in `build/ci`. It ends with a line `N passed, M failed`. On a clean clone of commit c9ee556, `.ci/run` passed 14 of 14 steps in 14 minutes.
+The test command is `make ci`, which `.ci/run` calls: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the cycle-match test, synthesis of both levels, the partition's flow with equivalence of the placed partition and its views for the top's placement, the early sign-off on both placed levels, and the floorplan, scan and bump-point checks. The two sign-off groups run in the background beside the flow's steps, each with its log in `build/ci`. It ends with a line `N passed, M failed`. On a clean clone of commit 9fe4868, `.ci/run` passed 14 of 14 steps in 10 minutes.
 
-`make signoff` builds the layouts of both revisions (both levels to GDS and their views, then the ECO revision's partition in the base's routed database and its top), and then judges the two revisions in two lanes side by side: the base lane checks the routed partition's floorplan, runs the sign-off command on both levels, the scan and reset simulations with their self-tests, the project's checks and their self-test; the ECO lane proves the ECO netlist equal to the patched RTL, runs the sign-off command on both ECO levels and the project's scan, reset and physical checks on them. The two tops' sign-off runs take turns, since two at once may not fit in memory. Last it gathers both hand-off folders. It runs outside CI. At commit c9ee556, from an empty build folder, it took 152 minutes and ended with the layouts built (7 of 7 steps), the base lane at 8 of 9 steps and the ECO lane at 4 of 5, the failed step in each being the project's own checks (Open), and both hand-off folders gathered (runs/release.rst). `make release` then applies the sign-off command's release bars to the four configurations, each in `build/release/<name>`, and `make bench-ido-wrap` runs the ECO bench's wrap case at 28 posted header credits, where it must trip the header store's assertion.
+`make signoff` builds the layouts of both revisions (both levels to GDS and their views, then the ECO revision's partition in the base's routed database and its top), and then judges the two revisions in two lanes side by side: the base lane checks the routed partition's floorplan, runs the sign-off command on both levels, the scan and reset simulations with their self-tests, the project's checks and their self-test; the ECO lane proves the ECO netlist equal to the patched RTL, runs the sign-off command on both ECO levels and the project's scan, reset and physical checks on them. The two tops' sign-off runs take turns, since two at once may not fit in memory. Last it gathers both hand-off folders. It runs outside CI. At commit 9fe4868, from an empty build folder, it took 100 minutes and ended with the layouts built (7 of 7 steps), the base lane at 9 of 9 steps and the ECO lane at 5 of 5, and both hand-off folders gathered (runs/release.rst). `make release` then applies the sign-off command's release bars to the four configurations, each in `build/release/<name>`, and `make bench-ido-wrap` runs the ECO bench's wrap case at 28 posted header credits, where it must trip the header store's assertion.
 
 | Target | What it does |
 |---|---|
@@ -78,6 +78,7 @@ The test command is `make ci`, which `.ci/run` calls: the sign-off checks `lock`
 | `make views-ntb_port` | the partition's LEF and Liberty views, one corner per session |
 | `make final-ntb_cluster` | the top from floorplan to GDS on the partition's views |
 | `make views-ntb_cluster` | the top's LEF and Liberty views for chip integration |
+| `make clock-record-ntb_cluster` | the core clock's arrivals on the routed top at SS and FF: the top's registers, gates and SRAMs, the partitions' pins and registers, the budgets' reference |
 | `make signoff-ntb_port`, `make signoff-ntb_cluster` | the sign-off command on one level, with `--record` |
 | `make own-checks`, `make checks-selftest` | the project's physical checks over both levels, and their negative cases |
 | `make scan-checks` | scan shift through every chain and the four-state reset simulation |
@@ -109,18 +110,20 @@ A stage runs again only when the content of its inputs changes. `build/` may be 
 
 These are the base revision's. The ECO revision's are the same files under `build/ido/ntb_port` and `build/ido/ntb_cluster` (its partition's LEF equals the base's). `make handoff` gathers each revision's files with the databases, the sign-off reports of timing, clocks and IR drop, the flat clock, timing and IR reports over both levels and the cycle-match logs into `build/handoff/base` and `build/handoff/ido`, each with a `MANIFEST` of its files. What chip integration must match, and how the revisions differ, is in `doc/integration.rst`.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is the base revision and the ECO revision of the tables above, at the commit that carries this section, whose layouts and figures are those of the `make signoff` of commit c9ee556 (the one later commit changes documents, run records, pictures and the reason text of `signoff/pending` only). `make release` ran the sign-off command with `--release` on the four configurations (runs/release.rst):
+Release 1.0.1 is the base revision and the ECO revision of the tables above; its layouts and figures are those of the `make signoff` of commit 9fe4868, run in a clean clone with an empty build folder beside the specification's lock (the later commits change documents, run records, pictures and `runs/signoff.csv` only). It rebuilds release 1.0's top clock tree at both revisions; the partitions are byte for byte those of release 1.0. `make release` ran the sign-off command with `--release` on the four configurations (runs/release.rst):
 
 | Configuration | Release bars | Open |
 |---|---|---|
-| `ntb_port` | SIGNOFF PASS, 28 checks passed | |
-| `ntb_cluster` | SIGNOFF PASS, 29 checks passed | |
-| `ntb_port_ido` | SIGNOFF FAIL on `goals`, 28 checks passed | the ECO cell bound, 195 against 150 (`signoff/pending`) |
-| `ntb_cluster_ido` | SIGNOFF FAIL on `levels`, 28 checks passed | follows the partition (`levels`) |
+| `ntb_port` | SIGNOFF PASS, 29 checks passed, `lock` included | |
+| `ntb_cluster` | SIGNOFF PASS, 30 checks passed, `lock` included | |
+| `ntb_port_ido` | SIGNOFF FAIL on `goals`, 29 checks passed | the ECO cell bound, 195 against 150 (`signoff/pending`) |
+| `ntb_cluster_ido` | SIGNOFF FAIL on `levels`, 29 checks passed | follows the partition (`levels`) |
 
-Release 1.0 goes out with the ECO cell bound listed in `signoff/pending`, as the specification allows, and with two of the project's own flat checks failing on both revisions' tops (clock skew over all sinks at SS, 111.6 ps, and the core reset synchronizer's removal in shift mode at FF, -7.85 ps; Status). The base revision passes the sign-off command's release bars at both levels; the ECO revision does not, on the cell bound alone.
+Release 1.0.1 goes out with the ECO cell bound listed in `signoff/pending`, as the specification allows, and with the chain lengths listed (Status: chains 7 and 14). The base revision passes the sign-off command's release bars at both levels, and every project check passes on both revisions; the ECO revision fails the release bars on the cell bound alone.
+
+Release 1.0, at commit ec73afb on the layouts of commit c9ee556, went out with two of the project's own flat checks failing on both revisions' tops (clock skew over all sinks at SS 111.6 ps, and the core reset synchronizer's removal in shift mode at FF -7.85 ps), which release 1.0.1 closes (runs/release.rst, Release 1.0).
 
 ## Tools
 
