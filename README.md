@@ -112,7 +112,7 @@ These are the base revision's. The ECO revision's are the same files under `buil
 
 ## Release 1.0.1
 
-Release 1.0.1 is the base revision and the ECO revision of the tables above; its layouts and figures are those of the `make signoff` of commit 9fe4868, run in a clean clone with an empty build folder beside the specification's lock (the later commits change documents, run records, pictures and `runs/signoff.csv` only). It rebuilds release 1.0's top clock tree at both revisions; the partitions are byte for byte those of release 1.0. `make release` ran the sign-off command with `--release` on the four configurations (runs/release.rst):
+Release 1.0.1 is commit 3071834: the base revision and the ECO revision of the tables above (the commits after it change this README only). Its layouts and figures are those of the `make signoff` of commit 9fe4868, run in a clean clone with an empty build folder beside the specification's lock (the commits from 9fe4868 to 3071834 change documents, run records, pictures and `runs/signoff.csv` only). It rebuilds release 1.0's top clock tree at both revisions; the partitions are byte for byte those of release 1.0. `make release` ran the sign-off command with `--release` on the four configurations (runs/release.rst):
 
 | Configuration | Release bars | Open |
 |---|---|---|
