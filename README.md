@@ -46,7 +46,7 @@ Closed:
 - Specification (`doc/spec.rst`), ports and registers (`doc/interface.rst`), constraints and budgets (`doc/constraints.rst`), integration notes (`doc/integration.rst`), the Murphi models (`doc/models.rst`), the design review with the run or test that covers each item (`doc/design_review.rst`, R1 to R51 and C1 to C8), the testbench (`doc/testbench.rst`) and the project's checks (`doc/own_checks.rst`, `doc/scan_and_reset_tests.rst`).
 - RTL of both levels at full size, with every SRAM, clock gate and synchronizer behind a wrapper, and the release decision restructured for timing and held to the first frozen version by the cycle-match test.
 - Self-checking testbench with twelve runs, passing the sign-off `design`, `bench`, `coverage` and `mutants` checks at both levels. The survivors (partition 107, top 15 and 106) cannot be caught at the ports, with the reason for each in `doc/testbench.rst`.
-- Hold padding by cause (runs/ntb_port/hold.rst): chains stitched again leaf by leaf after the tree at both levels, SRAM clocks fed a level higher, clock gates on SLVT cells in the partition.
+- Hold padding by cause (runs/ntb_port/hold.rst): chains stitched again leaf by leaf after the tree at both levels, SRAM clocks fed a level higher, clock gates on SLVT cells at both levels.
 - ECO provisions in the base partition (`doc/spec.rst`, ECO provisions; runs/ntb_port/eco_provisions.rst): tap points that synthesis keeps where the late change enters (`flow/ntb_port/tap_nets.txt`, 118 cells at synthesis), and 343 spare cells with 32 tie cells (39.9 um2) in 32 clusters around them, the spare flops on clock leaves and in the chains. The partition is four rows taller for them (85.104 by 192.51 um, inside its die-area goal).
 - The ECO revision's second formulation (`eco/ido/rtl.patch`): the bypass reads from the end of the last park's words, 22 new flops less two unused base flops, about 130 cells at synthesis against 210 for the first form; reviewed (R42 to R51), with the skip assertions and the 28-credit wrap check that the review asked for. The bench passes 12 of 12 runs, `make bench-ido-wrap` passes (and fails at 27 credits, as it must), and `make cycle-match-ido` matches the base reference with IDO clear.
 - The ECO revision's layout made on the provisions (`make final-ido`): the proved patch of 274 cells takes 116 spares, which keep their place and footprint and become SLVT, and adds 195 cells with its repair; no start cell moves. The equivalence checker proves the ECO netlist equal to the patched RTL from a reset (`make equiv-ido`).
@@ -66,7 +66,7 @@ Open:
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the cycle-match test, synthesis of both levels, the partition's flow with equivalence of the placed partition and its views for the top's placement, the early sign-off on both placed levels, and the floorplan, scan and bump-point checks. The two sign-off groups run in the background beside the flow's steps, each with its log in `build/ci`. It ends with a line `N passed, M failed`. On a clean clone of commit 9fe4868, `.ci/run` passed 14 of 14 steps in 10 minutes.
+The test command is `make ci`, which `.ci/run` calls: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the cycle-match test, synthesis of both levels, the partition's flow with equivalence of the placed partition and its views for the top's placement, the early sign-off on both placed levels, and the floorplan, scan and bump-point checks. The two sign-off groups run in the background beside the flow's steps, each with its log in `build/ci`. It ends with a line `N passed, M failed`. On clean clones of commits 9fe4868 and 2d4bb7c, `.ci/run` passed 14 of 14 steps in 10 and 8 minutes.
 
 `make signoff` builds the layouts of both revisions (both levels to GDS and their views, then the ECO revision's partition in the base's routed database and its top), and then judges the two revisions in two lanes side by side: the base lane checks the routed partition's floorplan, runs the sign-off command on both levels, the scan and reset simulations with their self-tests, the project's checks and their self-test; the ECO lane proves the ECO netlist equal to the patched RTL, runs the sign-off command on both ECO levels and the project's scan, reset and physical checks on them. The two tops' sign-off runs take turns, since two at once may not fit in memory. Last it gathers both hand-off folders. It runs outside CI. At commit 9fe4868, from an empty build folder, it took 100 minutes and ended with the layouts built (7 of 7 steps), the base lane at 9 of 9 steps and the ECO lane at 5 of 5, and both hand-off folders gathered (runs/release.rst). `make release` then applies the sign-off command's release bars to the four configurations, each in `build/release/<name>`, and `make bench-ido-wrap` runs the ECO bench's wrap case at 28 posted header credits, where it must trip the header store's assertion.
 
