@@ -144,3 +144,55 @@ Exceptions
      - The chain outputs carry no functional value, and the specification gives them no budget in this mode. ``shift`` times them.
 
 The crossings themselves are listed for sign-off in ``signoff/ntb_cluster.common.toml``.
+
+Speed grades
+------------
+
+The 1.2 GHz speed grade (configurations ``ntb_port_1200`` and ``ntb_cluster_1200``) is the base revision's RTL, bench,
+outlines and partition pins closed at a faster core clock. Its constraints stand in ``constraints/ntb_port_1200`` and
+``constraints/ntb_cluster_1200``, one file per mode, and differ from the base's in three places only: ``clk`` has a
+period of 833.3 ps in ``func``, and at the top the reset pin ``rst_n`` and both directions of the APB crossing are
+bounded to that period (in ``func``, and the crossing also in ``shift``), since each bound is one core period. The
+APB clock (10 ns, asynchronous), the shift clock (10 ns), the uncertainty (27 ps setup, 10 ps hold), the derates, the
+drive and load, and the top's port budgets in ps (ingress 310, egress and credits 445, APB 4 ns) are the base's, as
+the specification's limits of the grade give them. The grade's flow, sign-off and checks read these files through
+``make ... GRADE=1200`` (the README's Speed grades section).
+
+The partition's budgets, derived again for 833.3 ps, come out as the base's, because none of the three figures that
+enter them depends on the period: the far end is the top's budget, fixed in ps by the specification; the top path is
+a port buffer and under 30 um of wire (40 ps), or a channel wire to the top's pipeline flop (150 ps) and that flop's
+clock-to-output (60 ps) or setup (40 ps); and the clock allowance is half the skew target of 100 ps (50 ps). What the
+faster clock changes is the partition's share of the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Budget (ps)
+     - Left to the partition at 888.8 ps (ps)
+     - Left to the partition at 833.3 ps (ps)
+   * - ``ing_*`` in and out
+     - 400
+     - 461
+     - 406
+   * - ``egr_*``, ``crd_*`` in and out
+     - 535
+     - 327
+     - 271
+   * - ``rst_n``, ``mreq_credit``, ``mfill_*``, ``cfg_ro_enable`` in
+     - 260
+     - 602
+     - 546
+   * - ``mreq_*`` out, ``scan_out``
+     - 240
+     - 622
+     - 566
+
+The figures are the period less the setup uncertainty and the budget. Taking the 55.5 ps from the top's side instead
+would not serve: the top's share of an ingress or egress path is a port buffer and a short wire, which the grade's
+first layout shows at 30 to 37 ps of cells and 1 ps of wire (``runs/1200/path_classes.rst``), so the
+partition must meet the whole loss. The egress paths are the tightest, and the path-class record
+(``runs/1200/path_classes.rst``) shows how the grade's layout closes them. The allowance between the two levels' clock
+means was kept at 50 ps, although the base's routed layouts hold the two means within 41.9 ps of window at SS: the
+top's tree aims the partitions' registers 30 ps before its own (:doc:`spec`, clock tree), and a smaller allowance
+would rest on that aim, which is a fitted offset rather than a model.

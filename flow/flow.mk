@@ -236,6 +236,19 @@ pictures-route-ntb_cluster: $(NTB_CLUSTER_BUILD)/final/ntb_cluster.odb
 	  PICTURE_LEFS=$(NTB_PORT_VIEWS)/ntb_port.lef PICTURE_GROUPS='$(NTB_CLUSTER_GROUPS)' PICTURE_GRID_LAYERS='M7 M8 M9' \
 	  $(OPENROAD) -gui -no_splash flow/picture.tcl > $(NTB_CLUSTER_BUILD)/final/picture.log 2>&1
 
+# The path classes of each stage's near-path report, in the order of the flow (flow/path_classes.py), for the run
+# records; the first placement's are those of place/legal, before any repair.
+NEAR_PATH_REPORTS := place/legal place/ clock/tree clock/ route/global route/repaired route/detailed route/ eco/before eco/ \
+  final/
+.PHONY: path-classes-ntb_port path-classes-ntb_cluster
+path-classes-ntb_port path-classes-ntb_cluster: path-classes-%:
+	@found=0; for report in $(NEAR_PATH_REPORTS); do \
+	  case $$report in */) file=$(LEVEL_BUILD_$*)/$${report%/}/near_paths.rpt;; *) file=$(LEVEL_BUILD_$*)/$${report%/*}/$${report#*/}_near_paths.rpt;; esac; \
+	  [ -f $$file ] || continue; found=$$((found + 1)); \
+	  python3 flow/path_classes.py $$file $(PATH_CLASSES_ARGS) || exit 1; echo; \
+	done; \
+	[ $$found -gt 0 ] || { echo "path-classes-$*: no near-path report in $(LEVEL_BUILD_$*)"; exit 1; }
+
 .PHONY: floorplan-ntb_port place-ntb_port check-floorplan-ntb_port pictures-ntb_port views-ntb_port \
   clock-ntb_port route-ntb_port eco-ntb_port final-ntb_port check-routed-ntb_port pictures-route-ntb_port \
   floorplan-ntb_cluster place-ntb_cluster clock-ntb_cluster route-ntb_cluster final-ntb_cluster views-ntb_cluster \

@@ -5,13 +5,13 @@ HANDOFF := build/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
-# $(call handoff_files,PARTITION_BUILD,PARTITION_VIEWS,TOP_BUILD,TOP_VIEWS)
+# $(call handoff_files,PARTITION_BUILD,PARTITION_VIEWS,TOP_BUILD,TOP_VIEWS,CONSTRAINTS_SUFFIX)
 handoff_files = \
   $(1)/final/ntb_port.odb $(1)/final/ntb_port.def $(1)/final/ntb_port.gds $(1)/final/ntb_port.v $(1)/final/ntb_port.spef \
   $(2)/ntb_port.lef $(HANDOFF_CORNERS:%=$(2)/ntb_port_%.lib) \
   $(3)/final/ntb_cluster.odb $(3)/final/ntb_cluster.def $(3)/final/ntb_cluster.gds $(3)/final/ntb_cluster.v \
   $(3)/final/ntb_cluster.spef $(4)/ntb_cluster.lef $(HANDOFF_CORNERS:%=$(4)/ntb_cluster_%.lib) \
-  $(foreach mode,$(HANDOFF_MODES),constraints/ntb_port/$(mode).sdc constraints/ntb_cluster/$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),constraints/ntb_port$(5)/$(mode).sdc constraints/ntb_cluster$(5)/$(mode).sdc)
 
 # $(call handoff_reports,SIGNOFF_FOLDER): each level's sign-off report with its clock figures, timing paths by mode
 # and corner, and IR drop
@@ -28,14 +28,21 @@ HANDOFF_base_REPORTS = $(call handoff_reports,$(NTB_PORT_BUILD)/signoff) $(call 
 HANDOFF_ido = $(call handoff_files,$(ECO_PARTITION),$(ECO_PARTITION_VIEWS),$(ECO_TOP),$(ECO_TOP)/views)
 HANDOFF_ido_REPORTS = $(call handoff_reports,$(ECO_PARTITION)/signoff) $(call handoff_reports,$(ECO_TOP)/signoff) \
   $(call handoff_checks,$(ECO_BUILD)/checks)
+# a speed grade's folder is gathered with GRADE set (flow/grade.mk), which points the base's folders at the grade's
+$(foreach grade,$(GRADES),$(eval HANDOFF_$(grade) = $$(call handoff_files,$$(NTB_PORT_BUILD),$$(NTB_PORT_VIEWS),\
+  $$(NTB_CLUSTER_BUILD),$$(NTB_CLUSTER_VIEWS),_$(grade))))
+$(foreach grade,$(GRADES),$(eval HANDOFF_$(grade)_REPORTS = $$(HANDOFF_base_REPORTS)))
 
-.PHONY: handoff $(addprefix handoff-,base ido)
+.PHONY: handoff $(addprefix handoff-,base ido $(GRADES))
 handoff: handoff-base handoff-ido
 
 handoff-base: cycle-match
 handoff-ido: cycle-match-ido
+$(GRADES:%=handoff-%): cycle-match
 
-$(addprefix handoff-,base ido): handoff-%:
+$(addprefix handoff-,base ido $(GRADES)): handoff-%:
+	@$(if $(filter $*,$(GRADES)),[ "$(GRADE)" = "$*" ] || { echo "handoff $*: run it as make handoff-$* GRADE=$*"; exit 1; },\
+	  [ -z "$(GRADE)" ] || { echo "handoff $*: not with GRADE=$(GRADE)"; exit 1; })
 	@rm -rf $(HANDOFF)/$*
 	@mkdir -p $(HANDOFF)/$*/ntb_port $(HANDOFF)/$*/ntb_cluster $(HANDOFF)/$*/constraints $(HANDOFF)/$*/reports
 	@for file in $(HANDOFF_$*); do \

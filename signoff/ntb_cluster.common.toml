@@ -96,14 +96,6 @@ sources.VSS = [
   ["M9", 442.500, 205.975], ["M9", 442.500, 209.975], ["M9", 442.500, 213.975], ["M9", 442.500, 217.975], ["M9", 442.500, 221.975],
 ]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/ntb_cluster/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ntb_cluster/shift.sdc"]
-
 # The chain outputs carry nothing in func mode. The constraints time them as west-edge outputs all the same, so
 # that no endpoint is open: chains 0 to 14 against clk, chain 15 against apb_pclk like the APB outputs.
 [[timing.port]]

@@ -1,4 +1,4 @@
-include = ["signoff/ntb_cluster.limits.toml", "signoff/ntb_cluster.common.toml"]
+include = ["signoff/ntb_cluster.limits.toml", "signoff/ntb_cluster.common.toml", "signoff/ntb_cluster.modes.toml"]
 design = "designs/ntb_cluster.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/ntb_cluster.limits.toml", "signoff/ntb_cluster.common.toml"]
+include = ["signoff/ntb_cluster.limits.toml", "signoff/ntb_cluster.common.toml", "signoff/ntb_cluster.modes.toml"]
 name = "ntb_cluster_ido"
 design = "build/ido/src/designs/ntb_cluster.json"
 

@@ -51,14 +51,6 @@ sources.VSS = [
   ["M6", 2.000, 191.160], ["M6", 12.800, 191.160], ["M6", 23.600, 191.160], ["M6", 34.400, 191.160], ["M6", 45.200, 191.160], ["M6", 56.000, 191.160], ["M6", 66.800, 191.160], ["M6", 77.600, 191.160],
 ]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/ntb_port/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ntb_port/shift.sdc"]
-
 # the partition's port budgets, derived in doc/constraints.rst
 [[timing.port]]
 name = ["ing_*"]

@@ -1,4 +1,4 @@
-include = ["signoff/ntb_port.limits.toml", "signoff/ntb_port.common.toml"]
+include = ["signoff/ntb_port.limits.toml", "signoff/ntb_port.common.toml", "signoff/ntb_port.modes.toml"]
 design = "designs/ntb_port.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/ntb_port.limits.toml", "signoff/ntb_port.common.toml"]
+include = ["signoff/ntb_port.limits.toml", "signoff/ntb_port.common.toml", "signoff/ntb_port.modes.toml"]
 name = "ntb_port_ido"
 design = "build/ido/src/designs/ntb_port.json"
 

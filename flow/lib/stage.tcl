@@ -21,6 +21,14 @@ proc report_stage_timing {stage {step ""}} {
   report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -format full_clock_expanded \
     -digits 1 > $dir/${name}paths.rpt
   report_design_area > $dir/${name}area.rpt
+  report_near_paths $dir/${name}near_paths.rpt
+}
+
+# The worst setup path of every endpoint with less than $margin ps of slack, with each net's wire delay on its input pin
+# and the clock paths expanded, for the path classes (flow/path_classes.py).
+proc report_near_paths {file {margin 30}} {
+  report_checks -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin \
+    -fields {fanout input_pin} -format full_clock_expanded -digits 1 > $file
 }
 
 # A constraint that matches nothing stops the flow: the object queries are made strict while the SDC is read.

@@ -9,6 +9,8 @@ CHECKS_TOP_DEF ?= build/ntb_cluster/final/ntb_cluster.def
 CHECKS_TOP_IR ?= build/ntb_cluster/signoff/ir
 CHECKS_TOP_REPORT ?= build/ntb_cluster/signoff/report.json
 CHECKS_SDC_DIR ?= constraints/ntb_cluster
+# the core clock's period in the func constraints of CHECKS_SDC_DIR, which the self-test doctors
+CHECKS_CLOCK_PERIOD ?= 888.8
 CHECKS_PARTITION_NETLIST ?= build/ntb_port/final/ntb_port.v
 CHECKS_PARTITION_PARASITICS ?= build/ntb_port/signoff/parasitics
 CHECKS_PARTITION_DEF ?= build/ntb_port/final/ntb_port.def
@@ -115,4 +117,5 @@ checks-selftest:
 	@rm -rf $(CHECKS_SELFTEST); mkdir -p $(CHECKS_SELFTEST)
 	@CHECKS_SELFTEST=$(CHECKS_SELFTEST) DOCTOR='$(DOCTOR)' MAKE='$(CHECKS_MAKE)' bash tests/checks/selftest.sh \
 	  TOP_DEF=$(CHECKS_TOP_DEF) PARTITION_PARASITICS=$(CHECKS_PARTITION_PARASITICS) PARTITION_DEF=$(CHECKS_PARTITION_DEF) \
-	  PARTITION_IR=$(CHECKS_PARTITION_IR) SDC_DIR=$(CHECKS_SDC_DIR)
+	  PARTITION_IR=$(CHECKS_PARTITION_IR) SDC_DIR=$(CHECKS_SDC_DIR) \
+	  PERIOD=$(CHECKS_CLOCK_PERIOD)

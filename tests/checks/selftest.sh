@@ -43,7 +43,7 @@ control() {
 
 # flat timing
 mkdir -p $here/sdc-period $here/sdc-hold
-doctor replace $SDC_DIR/func.sdc $here/sdc-period/func.sdc "period 888.8" "period 500"
+doctor replace $SDC_DIR/func.sdc $here/sdc-period/func.sdc "period $PERIOD" "period 500"
 doctor replace $SDC_DIR/func.sdc $here/sdc-hold/func.sdc "uncertainty -hold 10" "uncertainty -hold 400"
 doctor spef-corners $PARTITION_PARASITICS $here/spef-half --cut SS TT FF
 doctor spef-corners $PARTITION_PARASITICS $here/spef-half-ff --cut FF

@@ -1,4 +1,4 @@
-SCAN_BUILD := build/scan
+SCAN_BUILD ?= build/scan
 SCAN_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_KIT_FILES := $(addprefix $(SCAN_KIT)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
