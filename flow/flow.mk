@@ -101,17 +101,21 @@ check-floorplan-ntb_port: $(NTB_PORT_BUILD)/place/ntb_port.odb
 	CHECK_DEF=$(NTB_PORT_BUILD)/place/ntb_port.def CHECK_STAGE=placed \
 	  $(OPENROAD) -no_splash -exit tests/check_floorplan.tcl
 
+# pictures go to the level's run records, a speed grade's to its own folder (flow/grade.mk)
+PICTURES_ntb_port ?= runs/ntb_port
+PICTURES_ntb_cluster ?= runs/ntb_cluster
+
 NTB_PORT_MODULES = u_ing_parse u_xlat_cache u_miss_if u_data_buf u_order_lists u_release u_credit u_egress
 
 pictures-ntb_port: $(NTB_PORT_BUILD)/place/ntb_port.odb
-	@mkdir -p runs/ntb_port
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(NTB_PORT_BUILD)/place/ntb_port.def PICTURE_PNG=runs/ntb_port/place \
+	@mkdir -p $(PICTURES_ntb_port)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(NTB_PORT_BUILD)/place/ntb_port.def PICTURE_PNG=$(PICTURES_ntb_port)/place \
 	  PICTURE_GROUPS='$(NTB_PORT_MODULES)' \
 	  $(OPENROAD) -gui -no_splash flow/picture.tcl > $(NTB_PORT_BUILD)/place/picture.log 2>&1
 
 pictures-route-ntb_port: $(NTB_PORT_BUILD)/route/ntb_port.odb
-	@mkdir -p runs/ntb_port
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(NTB_PORT_BUILD)/route/ntb_port.def PICTURE_PNG=runs/ntb_port/route \
+	@mkdir -p $(PICTURES_ntb_port)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(NTB_PORT_BUILD)/route/ntb_port.def PICTURE_PNG=$(PICTURES_ntb_port)/route \
 	  PICTURE_GROUPS='$(NTB_PORT_MODULES)' \
 	  $(OPENROAD) -gui -no_splash flow/picture.tcl > $(NTB_PORT_BUILD)/route/picture.log 2>&1
 
@@ -225,14 +229,14 @@ check-floorplan-ntb_cluster: $(NTB_CLUSTER_BUILD)/place/ntb_cluster.odb
 NTB_CLUSTER_GROUPS = u_walker u_apb_regs u_apb_core port_mfill walk_mreq input output
 
 pictures-ntb_cluster: $(NTB_CLUSTER_BUILD)/place/ntb_cluster.odb
-	@mkdir -p runs/ntb_cluster
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(NTB_CLUSTER_BUILD)/place/ntb_cluster.def PICTURE_PNG=runs/ntb_cluster/place \
+	@mkdir -p $(PICTURES_ntb_cluster)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(NTB_CLUSTER_BUILD)/place/ntb_cluster.def PICTURE_PNG=$(PICTURES_ntb_cluster)/place \
 	  PICTURE_LEFS=$(NTB_PORT_VIEWS)/ntb_port.lef PICTURE_GROUPS='$(NTB_CLUSTER_GROUPS)' PICTURE_GRID_LAYERS='M7 M8 M9' \
 	  $(OPENROAD) -gui -no_splash flow/picture.tcl > $(NTB_CLUSTER_BUILD)/place/picture.log 2>&1
 
 pictures-route-ntb_cluster: $(NTB_CLUSTER_BUILD)/final/ntb_cluster.odb
-	@mkdir -p runs/ntb_cluster
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(NTB_CLUSTER_BUILD)/final/ntb_cluster.def PICTURE_PNG=runs/ntb_cluster/route \
+	@mkdir -p $(PICTURES_ntb_cluster)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(NTB_CLUSTER_BUILD)/final/ntb_cluster.def PICTURE_PNG=$(PICTURES_ntb_cluster)/route \
 	  PICTURE_LEFS=$(NTB_PORT_VIEWS)/ntb_port.lef PICTURE_GROUPS='$(NTB_CLUSTER_GROUPS)' PICTURE_GRID_LAYERS='M7 M8 M9' \
 	  $(OPENROAD) -gui -no_splash flow/picture.tcl > $(NTB_CLUSTER_BUILD)/final/picture.log 2>&1
 

@@ -22,6 +22,10 @@ NTB_CLUSTER_SDC := constraints/ntb_cluster$(GRADE_SUFFIX)/func.sdc
 NTB_CLUSTER_SHIFT_SDC := constraints/ntb_cluster$(GRADE_SUFFIX)/shift.sdc
 NTB_CLUSTER_NETLIST := $(NTB_CLUSTER_BUILD)/synth/ntb_cluster.v
 
+# pictures of the grade's layouts
+PICTURES_ntb_port := runs/$(GRADE)/ntb_port
+PICTURES_ntb_cluster := runs/$(GRADE)/ntb_cluster
+
 # the project's checks on the grade's layouts, timed with the grade's constraints
 CHECKS_BUILD := $(GRADE_BUILD)/checks
 CHECKS_SDC_DIR := constraints/ntb_cluster$(GRADE_SUFFIX)
