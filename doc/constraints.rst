@@ -136,7 +136,7 @@ Exceptions
      - Both pins are asynchronous and reach only the clear pins of their synchronizers.
    * - top
      - both
-     - ``apb_pclk`` to ``clk`` and back bounded to 888.8 ps, hold not checked
+     - ``apb_pclk`` to ``clk`` and back bounded to 888.8 ps (833.3 ps in the 1.2 GHz grade), hold not checked
      - The request and acknowledge pass two-flop synchronizers, and the words they qualify are held until the far side takes them. The bound lets the held words settle before the synchronized request selects them.
    * - top
      - ``func``

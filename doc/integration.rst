@@ -220,3 +220,57 @@ The ECO revision's partition is the base partition's routed database with 116 of
      - 220, non-inverting
      - 220, non-inverting
 
+
+Speed grade 1.2 GHz
+-------------------
+
+The 1.2 GHz speed grade of the base revision runs ``clk`` at 833.3 ps and drops into the same chip floorplan: its top
+has the base's outline (452.304 by 225.45 um), pins, layers, power grid and bump places, and its partition the base's
+outline (85.104 by 192.51 um) and pins, and the grade's LEF abstracts of both levels are byte for byte the base's. Every other target
+is the base's: ``apb_pclk`` and the shift clock at 10 ns, the port budgets in ps of the table above, the 10 fF load
+and BUFx4 drive, the resets, the sixteen chains and the test plan. Its netlists, placement and routing are its own,
+from the same RTL synthesized for 833.3 ps, so a chip that takes the grade takes all of its files together
+(``make handoff-1200 GRADE=1200`` gathers them in ``build/handoff/1200``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Base revision
+     - 1.2 GHz grade
+   * - SDC by mode
+     - ``constraints/ntb_cluster/{func,shift}.sdc``
+     - ``constraints/ntb_cluster_1200/{func,shift}.sdc``: ``clk`` at 833.3 ps in ``func``; ``rst_n`` and the APB
+       crossing bounded to 833.3 ps
+   * - Liberty
+     - ``build/ntb_cluster/views/ntb_cluster_{SS,TT,FF}.lib``
+     - ``build/1200/ntb_cluster/views/ntb_cluster_{SS,TT,FF}.lib``
+   * - LEF
+     - ``build/ntb_cluster/views/ntb_cluster.lef``
+     - ``build/1200/ntb_cluster/views/ntb_cluster.lef``, byte for byte the base's
+   * - GDS, netlist, SPEF
+     - ``build/ntb_cluster/final/``
+     - ``build/1200/ntb_cluster/final/``
+
+The grade's core clock reaches its registers earlier than the base's, which the chip's tree must match for the
+budgets above (sign-off of the grade's layout, ``runs/release.rst``, Release 1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``, from the ``clk`` pin
+     - 361.9
+     - 281.1
+     - 237.2
+   * - ``apb_pclk``, from the ``apb_pclk`` pin
+     - 147.2
+     - 113.9
+     - 95.9
+
+Its power at the workload, simulated at 1.2 GHz, is 42.8 mW a partition (41.3 in the base) and 234.3 mW in the top's
+sign-off figure, which counts the four partitions with their own runs (225.9 in the base); its static IR drop over both levels 2.09% for VDD and 2.15% for VSS, inside the same shares.
+Its chains have the base's lengths and polarities (``make scan-checks GRADE=1200``).

@@ -37,6 +37,15 @@ Ambato-NTB is built in two levels: the partition ``ntb_port``, hardened once and
 
 The limits are make variables in ``tests/checks/checks.mk`` (``CHECKS_INSERTION_PS`` and the like), set once there.
 
+The 1.2 GHz speed grade runs the same checks on its own layouts (``make own-checks GRADE=1200``, results in
+``build/1200/checks``). ``flow/grade.mk`` points the checks' inputs at the grade's netlists, parasitics, DEFs and IR
+results, and the flat sessions at the grade's constraints (``constraints/ntb_cluster_1200``), so flat setup is timed
+at 833.3 ps; the limits are unchanged, since the grade's targets other than the clock are the base's. The one
+parameter that the grade adds is the core clock's period in those constraints (``CHECKS_CLOCK_PERIOD``, 888.8 for the
+base and 833.3 for the grade), which the self-test's case ``flat-period`` doctors to 500 ps: ``make checks-selftest
+GRADE=1200`` runs all 22 cases on the grade's layouts and constraints, and the doctored period fails flat setup there
+as on the base.
+
 Flat timing
 -----------
 

@@ -1,7 +1,7 @@
 Ambato-NTB specification
 ========================
 
-Ambato-NTB is the receive side of four non-transparent ports of a PCIe Gen5 switch. Each port takes TLPs from its transaction layer, translates address and requester ID through a small translation cache, parks TLPs that miss until a shared walker fills the cache, and releases TLPs to the crossbar in PCIe order under the crossbar's credits. It is built in ASAP7 at 1.125 GHz (888.8 ps) in two levels: the port partition ``ntb_port``, hardened once and placed four times as ``u_port0`` to ``u_port3``, and the top ``ntb_cluster``. The ports and registers are specified in :doc:`interface`, and this chapter describes how the design meets them.
+Ambato-NTB is the receive side of four non-transparent ports of a PCIe Gen5 switch. Each port takes TLPs from its transaction layer, translates address and requester ID through a small translation cache, parks TLPs that miss until a shared walker fills the cache, and releases TLPs to the crossbar in PCIe order under the crossbar's credits. It is built in ASAP7 at 1.125 GHz (888.8 ps) in two levels: the port partition ``ntb_port``, hardened once and placed four times as ``u_port0`` to ``u_port3``, and the top ``ntb_cluster``. A 1.2 GHz speed grade (833.3 ps) of the base revision is built from the same RTL in the same outlines and pins, with constraints of its own (:doc:`constraints`, Speed grades; :doc:`integration`, Speed grade 1.2 GHz). The ports and registers are specified in :doc:`interface`, and this chapter describes how the design meets them.
 
 Levels and sizes
 ----------------

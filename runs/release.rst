@@ -1,6 +1,173 @@
 Release records
 ===============
 
+Release 1.1
+-----------
+
+Release 1.1 adds the 1.2 GHz speed grade of the base revision (``ntb_port_1200`` and ``ntb_cluster_1200``: ``clk`` at
+833.3 ps in ``func``, every other target the base's) to the base and ECO revisions of release 1.0.1, which it leaves
+as they were. The grade is the base's RTL and bench, synthesized and laid out with the grade's constraints in the
+base's outlines, floorplans and pins with the base's flow (``runs/1200/path_classes.rst``).
+
+``make signoff`` ran in a clean clone of commit cf7466c with an empty build folder, placed beside the specification's
+lock so that the ``lock`` check compared the project with it. The release bars ran beside it, ``make release-<configuration>`` for each of the
+six configurations once the sign-off run of that configuration had written its report, the partitions' one at a time
+and the tops' one at a time. The sign-off runs used 4 threads each and the flow 6. The later commits change documents, run records, pictures
+and ``runs/signoff.csv`` only.
+
+.. code-block:: text
+
+   signoff-layouts: 7 passed, 0 failed
+   signoff-layouts-1200: 3 passed, 0 failed
+   signoff-base: 9 passed, 0 failed
+   signoff-eco: 5 passed, 0 failed
+   signoff-grade-1200: 6 passed, 0 failed
+   handoff base: 59 files in build/handoff/base
+   handoff ido: 59 files in build/handoff/ido
+   handoff 1200: 59 files in build/handoff/1200
+   signoff took 140 minutes
+
+The release bars (``make release-<configuration>``, the six steps of ``make release``):
+
+.. code-block:: text
+
+   SIGNOFF PASS ntb_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ntb_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL ntb_port_ido (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL ntb_cluster_ido (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ntb_port_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ntb_cluster_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The ECO configurations fail on the ECO cell bound alone (``signoff/pending``), as in release 1.0.1.
+
+The released revisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's change for the grade (each stage report now also writes its near-critical paths, ``near_paths.rpt``) and
+the split of the sign-off configurations' modes into files of their own leave the base and ECO revisions as they
+were: the databases, DEFs, GDS, netlists, SPEF and views of both levels of both revisions came out byte for byte as in
+release 1.0.1. The check compared SHA-256 sums of this run's build folder with those of release 1.0.1's run (first 16
+digits shown, each equal in both):
+
+.. code-block:: text
+
+   ee8640a3b530aba6  ntb_port/final/ntb_port.odb
+   2911fb3063abcce2  ntb_port/final/ntb_port.def
+   ed3769eb09667886  ntb_port/final/ntb_port.gds
+   a1b122a7413f4c6e  ntb_port/final/ntb_port.v
+   5d2e2d44a7cd494d  ntb_port/final/ntb_port.spef
+   4f3d733b9a27a3b5  ntb_port/views/ntb_port.lef
+   98642e7640757403  ntb_port/views/ntb_port_SS.lib
+   d059ec5ca134d014  ntb_port/views/ntb_port_TT.lib
+   e27025893c7536a0  ntb_port/views/ntb_port_FF.lib
+   b565694bb85573b2  ntb_cluster/final/ntb_cluster.odb
+   3b1a3f3239276b35  ntb_cluster/final/ntb_cluster.def
+   e6a36921394cc8f3  ntb_cluster/final/ntb_cluster.gds
+   fefbd5d04b68d5ac  ntb_cluster/final/ntb_cluster.v
+   a9ab6ce5417aaf85  ntb_cluster/final/ntb_cluster.spef
+   797f25cce9d356e9  ntb_cluster/views/ntb_cluster.lef
+   03f72ba52d43ca82  ntb_cluster/views/ntb_cluster_SS.lib
+   79b4d4fd1afe5156  ntb_cluster/views/ntb_cluster_TT.lib
+   74400cc8e7c73d6e  ntb_cluster/views/ntb_cluster_FF.lib
+   d7530f85ec3be868  ido/ntb_port/final/ntb_port.odb
+   e8b0dee828930147  ido/ntb_port/final/ntb_port.def
+   92b6ba9df66c659d  ido/ntb_port/final/ntb_port.gds
+   2556877a9bd8a8e2  ido/ntb_port/final/ntb_port.v
+   92e9dd5d149efbd6  ido/ntb_port/final/ntb_port.spef
+   4f3d733b9a27a3b5  ido/ntb_port/views/ntb_port.lef
+   91433c83cc1dfcd8  ido/ntb_port/views/ntb_port_SS.lib
+   d5e0d60b887f350f  ido/ntb_port/views/ntb_port_TT.lib
+   bbbcba6b81f184d9  ido/ntb_port/views/ntb_port_FF.lib
+   b565694bb85573b2  ido/ntb_cluster/final/ntb_cluster.odb
+   3b1a3f3239276b35  ido/ntb_cluster/final/ntb_cluster.def
+   f117b8a95bc30986  ido/ntb_cluster/final/ntb_cluster.gds
+   fefbd5d04b68d5ac  ido/ntb_cluster/final/ntb_cluster.v
+   a9ab6ce5417aaf85  ido/ntb_cluster/final/ntb_cluster.spef
+   797f25cce9d356e9  ido/ntb_cluster/views/ntb_cluster.lef
+   e7a8b0202e68dbf4  ido/ntb_cluster/views/ntb_cluster_SS.lib
+   b94730ce382d1e5b  ido/ntb_cluster/views/ntb_cluster_TT.lib
+   c81fefc0fe85a8a3  ido/ntb_cluster/views/ntb_cluster_FF.lib
+
+Their sign-off reports give the figures of release 1.0.1 (every figure equal but the simulator's run time), and so the
+same verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS ntb_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ntb_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN ntb_port_ido (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN ntb_cluster_ido (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's checks on both revisions print the lines of release 1.0.1 (``make own-checks``, ``make own-checks-ido``,
+every PASS line equal), and the scan, reset and self-test steps pass as they did (22 self-test cases caught).
+
+The 1.2 GHz grade
+~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   SIGNOFF PASS ntb_port_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ntb_cluster_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``lock`` ran and passed at both levels. The grade's partition has setup +18.0 ps at SS and hold +11.9 ps at FF, its
+top setup +36.9 ps and hold +9.9 ps (``timing/func/SS/setup.rpt`` and the figures of ``report.json``); the worst
+paths and their classes are in ``runs/1200/path_classes.rst``. The flow's final reports read ``final: ss max 12.6``
+and ``ff min 12.2`` for the partition, and ``final: ss max 25.5``, ``ff min 10.6``, ``ss_shift max 154.6`` and
+``ff_shift min 10.6`` for the top.
+
+``make own-checks GRADE=1200`` passed in full on the grade's layouts, flat timing read with the grade's constraints:
+
+.. code-block:: text
+
+   PASS setup func SS: WNS 18.33 ps at scan_out[14], TNS 0.0 ps, 0 of 69136 endpoints fail, at least 0
+   PASS hold func FF: WNS 9.87 ps at u_walker.g_queue[2].slot1[26]$_SDFF_PP0_/D, TNS 0.0 ps, 0 of 68981 endpoints fail, at least 0
+   PASS setup shift SS: WNS 165.03 ps at u_apb_core.cap_data[18]$_DFF_P_/D, TNS 0.0 ps, 0 of 69150 endpoints fail, at least 0
+   PASS hold shift FF: WNS 9.33 ps at port_mfill_page[65]$_SDFF_PP0_/SI, TNS 0.0 ps, 0 of 69001 endpoints fail, at least 0
+   PASS insertion SS: 400.2 ps late arrival at u_port0/u_egress.egr_data[91]$_SDFF_PP0_/CLK (flops: min 358.3, mean 375.9), at most 595 ps
+   PASS skew SS: 56.5 ps over all 31513 sinks, 316.7 at u_port2/u_data_buf.g_half[0].g_ram[0].u_ram.u_ram/clk to 373.2 at u_port0/u_egress.egr_data[91]$_SDFF_PP0_/CLK, mean 350.1, at most 100 ps
+   PASS window SS: 39.4 ps over the top's flops and SRAMs and the partitions' flops, 333.9 at u_port2/u_data_buf.g_half[1].data_q[145]$_SDFF_PP0_/CLK to 373.2 at u_port0/u_egress.egr_data[91]$_SDFF_PP0_/CLK, at most 100 ps
+   PASS slvt whole design, top and 4 partitions: 11.52% (15818 of 137313), at most 35%
+   PASS utilization: 54.06% (4978.9 um2 over 9209.4 um2), 53% to 55%
+   PASS channel u_port0-u_port1: 1.296 um, at most 12 um
+   PASS ir VDD: 2.093% (13.188 mV of 0.63 V: partition 0.509% plus the top's worst 1.585%), at most 3%
+   PASS ir VSS: 2.151% (13.550 mV of 0.63 V: partition 0.573% plus the top's worst 1.578%), at most 3%
+
+Flat setup in the partitions is +40.25 ps, against the partition's own sign-off of +18.0 ps: the partition's worst
+paths start at ``egr_ready``, whose budget of 535 ps is longer than the real top path, which the flat session times.
+The core reset synchronizer's removal in ``shift`` at FF has +43.80 ps (``checks/flat/shift/hold_FF.end``). The
+IR drop is taken with each level's power at 1.2 GHz (partition 42.78 mW, the bench's clock at 833.3 ps). Scan shift
+passed through all 7,533 flops of the partition and 31,701 of the top, with the base's chain lengths and polarities;
+the four-state reset simulation passed at both levels. ``make checks-selftest GRADE=1200`` caught all 22 of its cases
+on the grade's layouts, among them the doctored period of the grade's constraints:
+
+.. code-block:: text
+
+   flat-period: caught, FAIL setup func SS: WNS -314.97 ps at scan_out[14], TNS -2921027.6 ps, 24780 of 69136 endpoints fail, at least 0
+   checks-selftest: PASS, 22 cases
+
+The grade's layouts (first 16 digits of their SHA-256 sums, for the hand-off's ``MANIFEST`` to be checked against):
+
+.. code-block:: text
+
+   c469548f0259bc9e  1200/ntb_port/final/ntb_port.odb
+   32b0f1afb0293309  1200/ntb_port/final/ntb_port.gds
+   98c6d765e26e2cb2  1200/ntb_port/final/ntb_port.v
+   9fd2ab8dadf5e8ae  1200/ntb_port/final/ntb_port.spef
+   4f3d733b9a27a3b5  1200/ntb_port/views/ntb_port.lef
+   46fe0d7b0c1ea6bf  1200/ntb_port/views/ntb_port_SS.lib
+   676eaf4b21926295  1200/ntb_port/views/ntb_port_TT.lib
+   f5c44e0dbb2857da  1200/ntb_port/views/ntb_port_FF.lib
+   48f500bf1d7488fe  1200/ntb_cluster/final/ntb_cluster.odb
+   b203926d7f677b0f  1200/ntb_cluster/final/ntb_cluster.gds
+   fe793343e3eb6948  1200/ntb_cluster/final/ntb_cluster.v
+   c808562f2590dae2  1200/ntb_cluster/final/ntb_cluster.spef
+   797f25cce9d356e9  1200/ntb_cluster/views/ntb_cluster.lef
+   80ffe3e684b6d520  1200/ntb_cluster/views/ntb_cluster_SS.lib
+   94b37669820ff6bc  1200/ntb_cluster/views/ntb_cluster_TT.lib
+   562b575ea3784412  1200/ntb_cluster/views/ntb_cluster_FF.lib
+
+Both LEF abstracts are byte for byte the base revision's (``4f3d733b9a27a3b5`` and ``797f25cce9d356e9``).
+
 Release 1.0.1
 -------------
 

@@ -376,3 +376,53 @@ One row per run that decided something, newest last. Timing is at SS with 5% OCV
      - 0
      - the base top's
      - ``release.rst``
+   * - 1.2 GHz grade, first placement, before any setup repair (flow of commit dc44884, ``GRADE=1200``)
+     - ``ntb_port``
+     - placement (legal)
+     - -42.3
+     - -1,834.1
+     -
+     - 19 edges, estimate
+     -
+     - 4,573
+     - ``1200/path_classes.rst``
+   * - 1.2 GHz grade, first placement, before any setup repair (same flow)
+     - ``ntb_cluster``
+     - placement (legal)
+     - -189.8
+     - -4,585.9
+     -
+     - 0 edges, estimate
+     -
+     - 1,458
+     - ``1200/path_classes.rst``
+   * - 1.2 GHz grade partition (clean ``make signoff`` of commit cf7466c, beside the lock)
+     - ``ntb_port`` (grade)
+     - sign-off, SIGNOFF PASS
+     - +18.0
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 4,938 (31,015 placed cells, 3,332 delay cells)
+     - ``release.rst``, ``1200/path_classes.rst``
+   * - 1.2 GHz grade top (same run)
+     - ``ntb_cluster`` (grade)
+     - sign-off, SIGNOFF PASS; every project check passes (flat setup +18.3 ps)
+     - +36.9
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 13,253 placed cells, 1,427 delay cells
+     - ``release.rst``, ``1200/path_classes.rst``
+   * - Base and ECO revisions, byte for byte as in release 1.0.1 (same run)
+     - both
+     - sign-off, the verdicts of release 1.0.1
+     - as release 1.0.1
+     - 0
+     - as release 1.0.1
+     - 0
+     - 0
+     - as release 1.0.1
+     - ``release.rst``

@@ -18,6 +18,25 @@ ntb_cluster,setup_slack_ns,0.075062
 ntb_cluster,synth_cells,4741
 ntb_cluster,timed_endpoints,13880
 ntb_cluster,wire_length_um,360362
+ntb_cluster_1200,bench_cycles,4628
+ntb_cluster_1200,bench_hit_latency_cycles,9
+ntb_cluster_1200,bench_miss_latency_cycles,17
+ntb_cluster_1200,bench_sustained_beats_per_cycle,1
+ntb_cluster_1200,bench_traffic_end_ns,3798.9
+ntb_cluster_1200,bench_traffic_start_ns,1313.3
+ntb_cluster_1200,cell_area_um2,1591.42
+ntb_cluster_1200,core_area_um2,101972
+ntb_cluster_1200,die_area_um2,101972
+ntb_cluster_1200,excepted_endpoints,1262
+ntb_cluster_1200,exceptions,17
+ntb_cluster_1200,hold_slack_ns,0.009862
+ntb_cluster_1200,max_delays_ns,10.8333
+ntb_cluster_1200,period_ns,0.8333
+ntb_cluster_1200,power_mw,234.256
+ntb_cluster_1200,setup_slack_ns,0.036871
+ntb_cluster_1200,synth_cells,4749
+ntb_cluster_1200,timed_endpoints,13880
+ntb_cluster_1200,wire_length_um,349430
 ntb_cluster_ido,bench_cycles,6414
 ntb_cluster_ido,bench_hit_latency_cycles,9
 ntb_cluster_ido,bench_ido_bypasses,60
@@ -56,6 +75,24 @@ ntb_port,setup_slack_ns,0.053547
 ntb_port,synth_cells,24231
 ntb_port,timed_endpoints,32440
 ntb_port,wire_length_um,300111
+ntb_port_1200,bench_cycles,4628
+ntb_port_1200,bench_hit_latency_cycles,9
+ntb_port_1200,bench_miss_latency_cycles,17
+ntb_port_1200,bench_sustained_beats_per_cycle,1
+ntb_port_1200,bench_traffic_end_ns,3798.9
+ntb_port_1200,bench_traffic_start_ns,1313.3
+ntb_port_1200,cell_area_um2,4938.23
+ntb_port_1200,core_area_um2,16383.4
+ntb_port_1200,die_area_um2,16383.4
+ntb_port_1200,excepted_endpoints,0
+ntb_port_1200,exceptions,3
+ntb_port_1200,hold_slack_ns,0.011867
+ntb_port_1200,period_ns,0.8333
+ntb_port_1200,power_mw,42.7797
+ntb_port_1200,setup_slack_ns,0.017968
+ntb_port_1200,synth_cells,24496
+ntb_port_1200,timed_endpoints,32440
+ntb_port_1200,wire_length_um,289455
 ntb_port_ido,bench_cycles,6414
 ntb_port_ido,bench_hit_latency_cycles,9
 ntb_port_ido,bench_ido_bypasses,60

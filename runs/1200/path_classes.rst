@@ -266,10 +266,11 @@ The partition, ``ntb_port_1200``
      - 5.1
 
 Every class that fails at some stage starts at ``egr_ready``, the egress side's ready input, whose budget of 535 ps
-(:doc:`/doc/constraints`, Speed grades) leaves the partition 271 ps after uncertainty at 833.3 ps. The translation
-cache's lookup (``u_xlat_cache.result_page``), the next class at 888.8 ps on the base's layout, does not come within
-30 ps at any stage of the grade; the order lists' room counters (``u_release.replay_room``, 15 to 20 cells, about
-735 ps of cells) come within 20 ps at placement and are met from the tree on.
+(``doc/constraints.rst``, Speed grades) leaves the partition 271 ps after uncertainty at 833.3 ps. The translation
+cache's lookup (``u_xlat_cache.result_page``), the base's worst flat path at 888.8 ps, does not come within 30 ps at
+any stage of the grade; the release logic's room counters (``u_release.replay_room`` and ``class_room``, 15 to 20
+cells, about 735 to 750 ps of cells) come within 21 to 26 ps at placement and 19.4 ps after the routing repair, and
+are met at every stage.
 
 **P1, egr_ready to the 256 egress data registers' load enables** (``u_egress.egr_data[*]/D``, with
 ``egr_sop``, ``egr_eop`` and ``in_payload``). The first placement's worst path (``place/legal_paths.rpt``) shows the
@@ -303,17 +304,17 @@ shared hold stage for 20 ps more on a class that sign-off already passes at +18.
 
 **P2, egr_ready to the ingress parser's free counts** (``u_ing_parse.np_free[*]/D``). After the tree it is the worst
 class (-9.0 ps): its registers are clocked at 162.1 ps against the reference at 196.0 ps, 34 ps early, on nine cells
-and 32 ps of wire. The repair after the tree resized it, and it is met from then on (+20.8 ps before the global
-routing repair, out of the 30 ps window after it).
+and 32 ps of wire. The repair after the tree resized it, and it is met from then on (+28.9 ps after that repair,
++20.8 and +20.3 ps before and after the global routing repair, out of the 30 ps window once routed).
 
 **P3, egr_ready to the egress clock gate's enable** (``u_egress.u_egress_gate.u_icg/ENA``). The gate's clock pin is
 at 87.5 to 91.7 ps, about 115 ps before the reference: a gate near the root of the tree takes its early clock
 away from its enable path. The path is five cells (93 ps) long, so it keeps +18.7 ps at global routing and
-leaves the 30 ps window once routed. No change was made to it.
++20.5 ps after its repair, and leaves the 30 ps window once routed. No change was made to it.
 
 **P4, the egress registers to the egress outputs** (``u_egress.egr_data[*]`` to ``egr_data[*]``). Three cells and
-43 ps of wire to the north edge, launched 44 ps before the reference; +5.4 ps at global routing, met by its repair
-and out of the window once routed. It is the reason the egress branch was not moved (P1).
+43 ps of wire to the north edge, launched 44 ps before the reference; +5.4 ps at global routing, +12.5 ps after its
+repair, and out of the window once routed. It is the reason the egress branch was not moved (P1).
 
 The top, ``ntb_cluster_1200``
 -----------------------------
@@ -508,13 +509,14 @@ them but the address adder into ``u_walker.fill_page`` (+23.6 ps after it), and 
 **T2, the walker's address adder** (``u_walker.s3_base[*]`` to ``u_walker.fill_page[*]/D``). Twenty cells (FAx1,
 MAJx2, OR chains, 821 ps of cells) and 19 ps of wire. After the tree it fails by 83.5 ps, because its launch
 registers stand at 423.9 ps and its capture registers, behind the walker's fill gate, at 370.2 ps: 54 ps of the tree's
-skew lie against it. The repair after the tree sized the adder's cells (``clock/run.log``) and the class is met from
-then on (+27.2 ps after the global routing repair, out of the window once routed). The tree's skew bound of 30 ps
+skew lie against it. The repair after the tree met it (``clock/run.log``: 923 cells resized, 193 of them to a faster
+VT), and it stays met (the same adder from ``u_walker.s3_walk`` at +27.2 ps after the global routing repair, out of
+the window once routed). The tree's skew bound of 30 ps
 (flow/ntb_cluster/clock.tcl) holds the rest of the top; the gap here is between a gated and a free branch.
 
 **T3, a partition's chain output to the top's chain output** (``u_port3`` to ``scan_out[*]``, the partition's
 ``scan_out`` arc of its view and the west channel). In ``func`` the chain outputs carry nothing, but the constraints
-time them against a 300 ps budget so that no endpoint is open (:doc:`/doc/constraints`). The partition at the
+time them against a 300 ps budget so that no endpoint is open (``doc/constraints.rst``). The partition at the
 channel's east end reaches the west edge through 205 ps of wire at placement; the repair buffers the channel wire
 (77.5 ps after the tree, 46 ps at global routing), and the path closes at +25.5 ps once routed. It is the worst path of
 the flat timing over both levels (+18.3 ps, below).
@@ -562,3 +564,101 @@ proposal.
    * - top, routing
      - 152 resized (23 VT); 1,091 hold
      - 877 resized (313 VT); 638 hold
+
+Before and after: the grade against the base
+--------------------------------------------
+
+The base's figures are release 1.0.1's (unchanged in release 1.1), the grade's those of release 1.1's ``make
+signoff`` of commit cf7466c (``runs/release.rst``, Release 1.1): the sign-off command's reports, the project's flat
+checks on its parasitics, and the flow's logs and DEFs. Setup is at SS, hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, 888.8 ps
+     - Grade, 833.3 ps
+     - Why it moved
+   * - partition cells at synthesis (SLVT)
+     - 24,231 (22)
+     - 24,496 (40)
+     - synthesis maps for the shorter period: 265 more cells, 18 more of them SLVT
+   * - partition cells placed; delay cells
+     - 30,239; 2,723
+     - 31,015; 3,332
+     - 776 more cells: 609 more hold delay cells (the clock tree's hold repair took 1,825 against 1,378) and the
+       setup repairs' buffers and sizing (table above)
+   * - partition cell area; utilization
+     - 4,900.6 um2; 53.66%
+     - 4,938.2 um2; 54.06%
+     - the same cells' growth, inside the 53% to 55% band
+   * - partition SLVT share
+     - 9.42%
+     - 11.39%
+     - the placement's setup repair swapped 2,755 cells to a faster VT against 1,953; the clock gates are SLVT in
+       both
+   * - partition setup, sign-off
+     - +53.5 ps, ``egr_ready`` to the egress clock gate's enable
+     - +18.0 ps, ``egr_ready`` to ``u_egress.egr_data`` (P1)
+     - both are the ready input's paths, whose budget is fixed in ps, so they lose the 55.5 ps of the period less
+       what the grade's repairs won back
+   * - partition hold, sign-off
+     - +11.9 ps
+     - +11.9 ps
+     - the hold stage's margin sets it in both
+   * - top cells placed; delay cells
+     - 14,411; 2,159
+     - 13,253; 1,427
+     - fewer delay cells at the partitions' inputs (489 to 115; none on ``ing_data``, 346 in the base), the output
+       ports (582 to 468), flop data (244 to 99) and scan inputs (191 to 101), from ``hold_cells.rpt`` of each run; the
+       grade's partitions' registers stand 8 to 17 ps before the top's at SS against about 30 in the base
+       (``make clock-record-ntb_cluster GRADE=1200``), which leaves less hold to pad on both sides of the boundary.
+       Not traced path by path
+   * - top SLVT share, own cells
+     - 5.71%
+     - 12.69%
+     - the top's setup repairs took 611 more cells to a faster VT at placement and 290 more after routing
+   * - whole design SLVT share
+     - 9.03%
+     - 11.52%
+     - both levels' repairs, against a limit of 35%
+   * - top setup, sign-off
+     - +75.1 ps, ``egr1_ready`` into ``u_port1`` (the walker's adder +77.2 ps)
+     - +36.9 ps, ``u_port3`` to ``scan_out[14]`` (T3); the walker's adder (T2) +51.3 ps, the ready inputs (T4)
+       +51.4 ps
+     - the chain output's 300 ps budget is fixed in ps and its path loses most of the 55.5 ps; the base's worst
+       classes lose 24 to 26 ps, the rest won back by the grade's repairs
+   * - top hold, sign-off
+     - +12.1 ps
+     - +9.9 ps
+     - the hold repair's margin, met with fewer delay cells
+   * - flat setup over both levels
+     - +52.4 ps, in a partition
+     - +18.3 ps, ``u_port3`` to ``scan_out[14]`` (T3)
+     - the chain output's 300 ps budget in ``func`` is fixed in ps, so its path loses the whole 55.5 ps; in the
+       partitions flat setup is +40.3 ps, since the real top path into ``egr_ready`` is shorter than its budget
+   * - flat hold, ``func`` and ``shift``
+     - +12.0 and +12.0 ps
+     - +9.9 and +9.3 ps
+     - the top's hold margin as above; the worst ends are the walker's queue (``func``) and a chain input (``shift``)
+   * - core reset synchronizer's removal, ``shift`` at FF
+     - +27.2 ps
+     - +43.8 ps
+     - not traced; the synchronizer's reset path and its clock both come from the top's own tree
+   * - insertion; skew over all sinks; window, SS
+     - 408.1; 56.7; 41.9 ps
+     - 400.2; 56.5; 39.4 ps
+     - the same tree settings and aim; the grade's top tree ends 12.7 ps earlier at SS (clock arrival 361.9 against
+       374.6 ps)
+   * - partition power at the workload
+     - 41.3 mW
+     - 42.8 mW
+     - the bench runs at 1.2 GHz; internal power 21.6 to 23.1 mW, the SRAMs 30.7 to 31.7 mW
+   * - static IR drop over both levels, VDD and VSS
+     - 2.07% and 2.00%
+     - 2.09% and 2.15%
+     - the power at 1.2 GHz
+   * - wire, partition and top
+     - 300,111 and 360,362 um
+     - 289,455 and 349,430 um
+     - not traced
