@@ -430,23 +430,25 @@ module ntb_cluster
   );
 
   ntb_desc_mem u_desc_mem (
-    .clk   (clk),
-    .ce    (desc_ce),
-    .we    (mem_we),
-    .addr  (mem_addr),
-    .wdata (op_wdata),
-    .sel   (desc_sel),
-    .rdata (desc_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (desc_ce),
+    .we      (mem_we),
+    .addr    (mem_addr),
+    .wdata   (op_wdata),
+    .sel     (desc_sel),
+    .rdata   (desc_rdata)
   );
 
   ntb_rid_map u_rid_map (
-    .clk   (clk),
-    .ce    (map_ce),
-    .we    (mem_we),
-    .addr  (mem_addr),
-    .wdata (op_wdata[31:0]),
-    .sel   (map_sel),
-    .rdata (map_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (map_ce),
+    .we      (mem_we),
+    .addr    (mem_addr),
+    .wdata   (op_wdata[31:0]),
+    .sel     (map_sel),
+    .rdata   (map_rdata)
   );
 
   // APB registers

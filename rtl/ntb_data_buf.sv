@@ -80,12 +80,13 @@ module ntb_data_buf
     // two 256x128 per half; writes on even cycles, reads on odd
     for (genvar m = 0; m < 2; m++) begin : g_ram
       ntb_sram_256x128 u_ram (
-        .clk   (clk),
-        .ce    (stage_write[h] || (read_valid && phase_odd)),
-        .we    (stage_write[h]),
-        .addr  (phase_odd ? read_addr : stage_addr[h]),
-        .wdata (stage_data[h][128*m +: 128]),
-        .rdata (read_data[256*h + 128*m +: 128])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (stage_write[h] || (read_valid && phase_odd)),
+        .we          (stage_write[h]),
+        .addr        (phase_odd ? read_addr : stage_addr[h]),
+        .wdata       (stage_data[h][128*m +: 128]),
+        .rdata       (read_data[256*h + 128*m +: 128])
       );
     end
   end

@@ -1,5 +1,6 @@
 module ntb_desc_mem (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic [7:0]   ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -13,12 +14,13 @@ module ntb_desc_mem (
   // one bank per window, addressed by function
   for (genvar b = 0; b < 8; b++) begin : g_bank
     ntb_sram_256x128 u_sram (
-      .clk   (clk),
-      .ce    (ce[b]),
-      .we    (we),
-      .addr  (addr),
-      .wdata (wdata),
-      .rdata (bank_rdata[b])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (ce[b]),
+      .we          (we),
+      .addr        (addr),
+      .wdata       (wdata),
+      .rdata       (bank_rdata[b])
     );
   end
 

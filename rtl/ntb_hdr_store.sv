@@ -3,6 +3,7 @@ module ntb_hdr_store
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
   input  logic                               phase_odd,
 
   // writes, odd cycles; a hit is written translated
@@ -44,12 +45,13 @@ module ntb_hdr_store
   assign write_data = write_translate ? translate_header(write_header, write_page, write_rid) : write_header;
 
   ntb_sram_64x256 u_ram (
-    .clk   (clk),
-    .ce    ((write_valid && phase_odd) || lookup_grant || egress_grant),
-    .we    (write_valid && phase_odd),
-    .addr  (phase_odd ? write_slot : (lookup_grant ? lookup_slot : egress_slot)),
-    .wdata (write_data),
-    .rdata (read_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          ((write_valid && phase_odd) || lookup_grant || egress_grant),
+    .we          (write_valid && phase_odd),
+    .addr        (phase_odd ? write_slot : (lookup_grant ? lookup_slot : egress_slot)),
+    .wdata       (write_data),
+    .rdata       (read_data)
   );
 
   // The checks start once a reset has acted, because a random power-up state proves nothing. Only the

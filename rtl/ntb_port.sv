@@ -338,6 +338,7 @@ module ntb_port
   ntb_hdr_store u_hdr_store (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .phase_odd       (phase_odd),
     .write_valid     (write_valid),
     .write_slot      (write_slot),

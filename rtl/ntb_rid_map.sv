@@ -1,5 +1,6 @@
 module ntb_rid_map (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic [1:0]  ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -13,12 +14,13 @@ module ntb_rid_map (
   // entries 0 to 255 for requests, 256 to 511 for completions
   for (genvar k = 0; k < 2; k++) begin : g_kind
     ntb_sram_256x32 u_sram (
-      .clk   (clk),
-      .ce    (ce[k]),
-      .we    (we),
-      .addr  (addr),
-      .wdata (wdata),
-      .rdata (kind_rdata[k])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (ce[k]),
+      .we          (we),
+      .addr        (addr),
+      .wdata       (wdata),
+      .rdata       (kind_rdata[k])
     );
   end
 
