@@ -200,7 +200,8 @@ $(NTB_CLUSTER_VIEWS)/inputs.sha: $(NTB_CLUSTER_BUILD)/final/inputs.sha $(FLOW_LI
 $(NTB_CLUSTER_VIEWS)/ntb_cluster.lef: $(NTB_CLUSTER_VIEWS)/inputs.sha | $(NTB_CLUSTER_BUILD)/final/ntb_cluster.odb
 	$(call run_stage,flow/ntb_cluster/abstract.tcl,$(NTB_CLUSTER_BUILD),,$(NTB_CLUSTER_SDC),$(NTB_CLUSTER_ENV) FLOW_VIEW=$@,lef)
 
-$(NTB_CLUSTER_VIEWS)/ntb_cluster_%.lib: $(NTB_CLUSTER_VIEWS)/inputs.sha | $(NTB_CLUSTER_BUILD)/final/ntb_cluster.odb
+$(NTB_CLUSTER_VIEWS)/ntb_cluster_%.lib: $(NTB_CLUSTER_VIEWS)/inputs.sha | $(NTB_CLUSTER_BUILD)/final/ntb_cluster.odb \
+    $(NTB_PORT_VIEWS)/ntb_port_%.lib
 	$(call run_stage,flow/ntb_cluster/timing_model.tcl,$(NTB_CLUSTER_BUILD),,$(NTB_CLUSTER_SDC),\
 	  $(NTB_CLUSTER_ENV) FLOW_CORNER=$* FLOW_VIEW=$@,$*)
 

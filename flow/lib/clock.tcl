@@ -1,10 +1,19 @@
 # Left on the tree, an SRAM can end up on a branch of SRAMs alone, clocked apart from its registers. The SRAMs'
-# clock pins are taken off before the tree and hung on it after.
-proc detach_sram_clocks {net masters} {
+# clock pins are taken off before the tree and hung on it after. An SRAM behind a clock gate of its own (its
+# wrapper's, which lets the clock through only in cycles that access it) is taken off and hung by that gate's clock
+# pin, and the gate, which then drives the SRAM's clock pin alone, takes the master gate_master.
+proc detach_sram_clocks {net masters {gate_master ""}} {
   set pins {}
   foreach master $masters {
     foreach inst [find_macros $master *] {
       set pin [$inst findITerm clk]
+      set gate [sram_clock_gate $pin]
+      if {$gate ne ""} {
+        set pin [$gate findITerm CLK]
+        if {$gate_master ne ""} {
+          $gate swapMaster [[ord::get_db] findMaster $gate_master]
+        }
+      }
       if {[$pin getNet] ne $net} {
         error "clock: [$inst getName] is not clocked by [$net getName]"
       }
@@ -13,6 +22,27 @@ proc detach_sram_clocks {net masters} {
     }
   }
   return $pins
+}
+
+# the clock gate that drives an SRAM's clock pin and nothing else, or "" where the pin is on a clock net of its own
+proc sram_clock_gate {pin} {
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  if {[llength [$net getITerms]] != 2} {
+    error "clock: the gate [[$driver getInst] getName] drives more than the SRAM [[$pin getInst] getName]"
+  }
+  return [$driver getInst]
 }
 
 # ungated leaf buffers of the tree below a net, each with the net that feeds it
@@ -48,7 +78,8 @@ proc clock_leaves {root} {
 # Each SRAM gets a leaf buffer of its own, fed from one level above the leaf buffer nearest to it. Its clock pin
 # loads as much as 40 flops, and a buffer of its own keeps that load off its neighbours. Fed level with the leaves,
 # an SRAM was clocked about 15 ps after the registers that launch its inputs, which then needed that much more hold
-# padding on top of the SRAM's own 50 ps.
+# padding on top of the SRAM's own 50 ps. An SRAM behind a clock gate of its own is hung by the gate, which takes
+# the place of that buffer where placement put it.
 proc hang_sram_clocks {pins leaves} {
   set block [ord::get_db_block]
   set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
@@ -69,6 +100,11 @@ proc hang_sram_clocks {pins leaves} {
     set above [[net_driver $branch] getInst]
     if {[string match BUF* [[$above getMaster] getName]]} {
       set branch [[$above findITerm A] getNet]
+    }
+    if {[string match ICG* [[[$pin getInst] getMaster] getName]]} {
+      $pin connect $branch
+      puts "clock: the gate [[$pin getInst] getName] on [$branch getName] near [$driver getName]"
+      continue
     }
     set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
     $buffer setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]

@@ -17,7 +17,7 @@ set_wire_rc -clock -layer M5
 
 match_clock_gates SL
 set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
-set sram_clocks [detach_sram_clocks $clock_net {fakeram_256x128 fakeram7_64x256}]
+set sram_clocks [detach_sram_clocks $clock_net {fakeram_256x128 fakeram7_64x256} ICGx4_ASAP7_75t_SL]
 
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
   BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -sink_clustering_size 24 -sink_clustering_max_diameter 20
