@@ -3,7 +3,13 @@ CYCLE_MATCH_BUILD ?= build/cycle_match
 CYCLE_MATCH_THREADS := 3
 CYCLE_MATCH_SEEDS := 1 2 3
 CYCLE_MATCH_RTL ?= $(call rtl_files,ntb_port)
-CYCLE_MATCH_FILES = $(CYCLE_MATCH_RTL) $(sort $(wildcard tb/ref/*_ref.sv)) \
+# The reference instantiates the SRAM wrappers by their RTL names. It takes frozen copies of them, as they were when
+# the reference was made, so that a later change to the wrappers is compared against it rather than shared with it.
+CYCLE_MATCH_REF = $(CYCLE_MATCH_BUILD)/ref
+CYCLE_MATCH_REF_SRAMS = ntb_sram_256x128 ntb_sram_64x256
+CYCLE_MATCH_REF_PATTERN = ntb_sram_256x128|ntb_sram_64x256
+CYCLE_MATCH_FILES = $(CYCLE_MATCH_RTL) $(addprefix $(CYCLE_MATCH_REF)/,$(notdir $(sort $(wildcard tb/ref/*_ref.sv)))) \
+	$(CYCLE_MATCH_REF_SRAMS:%=tests/cycle_match/%_ref.sv) \
 	tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv \
 	tb/cycle_match_tb.sv
 
@@ -20,7 +26,13 @@ cycle_match_verdict = \
 .PHONY: cycle-match cycle-match-verilator cycle-match-reference cycle-match-files
 
 cycle-match-files:
-	@mkdir -p $(CYCLE_MATCH_BUILD)
+	@mkdir -p $(CYCLE_MATCH_REF)
+	@for file in tb/ref/*_ref.sv; do \
+	  sed -E 's/^( *)($(CYCLE_MATCH_REF_PATTERN)) /\1\2_ref /' $$file > $(CYCLE_MATCH_REF)/$$(basename $$file); \
+	done
+	@for sram in $(CYCLE_MATCH_REF_SRAMS); do \
+	  grep -q "^ *$${sram}_ref " $(CYCLE_MATCH_REF)/*.sv || { echo "cycle-match: no reference instance of $$sram"; exit 1; }; \
+	done
 	@printf '%s\n' $(CYCLE_MATCH_FILES) > $(CYCLE_MATCH_BUILD)/files.f
 
 cycle-match: cycle-match-files
