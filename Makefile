@@ -161,6 +161,17 @@ signoff-ntb_cluster:
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run $(call level_config,ntb_cluster) -j $(SIGNOFF_CORES) --record \
 	  --out $(NTB_CLUSTER_BUILD)/signoff
 
+# Power by group from a level's sign-off run, for the power record (runs/power/power_record.rst). The top's figure
+# holds each partition at the power_mw of the partition's own run.
+.PHONY: power-record-ntb_port power-record-ntb_cluster
+power-record-ntb_port:
+	python3 flow/power_record.py $(NTB_PORT_BUILD)/signoff $(NTB_PORT_BUILD)/final/ntb_port.def \
+	  signoff/ntb_port$(GRADE_SUFFIX).limits.toml
+
+power-record-ntb_cluster:
+	python3 flow/power_record.py $(NTB_CLUSTER_BUILD)/signoff $(NTB_CLUSTER_BUILD)/final/ntb_cluster.def \
+	  signoff/ntb_cluster$(GRADE_SUFFIX).limits.toml --partition-report $(NTB_PORT_BUILD)/signoff/report.json
+
 # The release bars on the six configurations, each in a folder of its own, on the layouts that make signoff built.
 RELEASE_CONFIGS := ntb_port ntb_cluster ntb_port_ido ntb_cluster_ido ntb_port_1200 ntb_cluster_1200
 
