@@ -19,8 +19,19 @@ stitch_top_scan_chains 16 8
 global_placement -timing_driven -routability_driven -density 0.6
 
 # The fences have placed the APB block and the walker. They go before repair, whose buffers join no fence and would
-# be pushed out of it, far from the cells they serve.
+# be pushed out of it, far from the cells they serve. Their boxes and registers are kept for the last legalization.
+set fences {}
 foreach region [[ord::get_db_block] getRegions] {
+  set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+  set registers {}
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      if {[[$inst getMaster] isSequential]} {
+        lappend registers $inst
+      }
+    }
+  }
+  lappend fences [list [$region getName] $boxes $registers]
   odb::dbRegion_destroy $region
 }
 
@@ -32,6 +43,25 @@ report_stage_timing place legal
 
 repair_timing -setup
 detailed_placement
+
+# Legalizing after repair can push a fenced register a row out of its fence, so the registers alone are fenced
+# again for one more legalization.
+foreach fence $fences {
+  lassign $fence name boxes registers
+  set region [odb::dbRegion_create [ord::get_db_block] ${name}_registers]
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region ${name}_registers]
+  foreach inst $registers {
+    $group addInst $inst
+  }
+}
+detailed_placement
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 global_connect
 check_placement
