@@ -288,7 +288,7 @@ their goals. Each item of that work is listed with the run or test that covers i
      - ``runs/ntb_port/signoff.rst``, ``runs/ntb_cluster/signoff.rst``
    * - C7
      - Three of the top's mutants survived with no written argument.
-     - A credits case catches mutant 7. Mutant 15 shows only through the SRAM model's unknown output, which the sign-off's two-state simulation fixes to one value, and mutant 106 changes no port's behaviour.
+     - A credits case catches mutant 7. Mutant 15 showed only through the SRAM model's unknown output, which the sign-off's two-state simulation fixes to one value, until the SRAMs' clock gates made it visible (R56), and mutant 106 changes no port's behaviour.
      - ``doc/testbench.rst``, the top's ``mutants`` check
    * - C8
      - Two documents said the port budgets were agreed with chip integration, which never happened.
@@ -359,3 +359,48 @@ A cheaper formulation of the IDO bypass was reviewed against the ECO rule of :do
      - fault (minor)
      - Rewritten: :doc:`spec` (ECO revision: IDO bypass), R33, R34 and ``eco/ido/keep_nets.txt``. The path from the pop into ``p_read`` is the one that decides where the ECO may take spares (:doc:`spec`, ECO revision: IDO bypass).
      - ``runs/ntb_port/eco_provisions.rst``
+
+Review of the SRAM clock gates
+------------------------------
+
+Each SRAM's clock was put behind a clock gate in its wrapper, enabled by the SRAM's chip enable, to recover the clock
+pin energy that the SRAM models charge in every cycle (``runs/power/power_record.rst``). The change was reviewed in
+the same way, in two forms: first with the gate's test enable tied low, then with it driven from ``scan_en``. The
+review ran the bench, the cycle match with shared and with frozen wrappers, the ECO bench on the patched RTL, a
+two-state build of the bench for the top's mutant 15, and timing reports on the flow's databases. It did not run the
+layout flow, the sign-off command or the netlist simulations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Case
+     - Verdict
+     - Fix
+     - Covered by
+   * - R52
+     - Every reader of SRAM read data, after a cycle without access: egress words and headers, the parser's look-up of untranslated heads, the walker's descriptor and map reads, APB reads.
+     - holds
+     - None needed. Each reader takes read data only in the cycle after its own access, and the walker masks banks it did not read.
+     - ``make cycle-match`` on seeds 1 to 3, the twelve bench runs, and the ECO bench on the patched RTL
+   * - R53
+     - The gate slows the SRAM's clock against the buffer it replaces (ICGx4 against BUFx6f, about 5 ps at FF and 10 ps at SS), so a gated SRAM is clocked up to 16 ps after the registers that launch its write data.
+     - fault (minor)
+     - Kept: hold is met and setup is not limited by it. The cost is hold padding on the SRAMs' inputs, which is counted in the power record. The specification's clock section now says so. Hanging each gate one level higher cut the partition's delay cells by 47 in a trial, against a loss of setup slack.
+     - ``runs/power/power_record.rst``
+   * - R54
+     - With the test enable tied low, the floorplan checks find five gates in the partition and ten at the top whose test enable is off ``scan_en``.
+     - fault (major), first form
+     - ``scan_en`` drives every SRAM gate's test enable, so the SRAMs are clocked in every shift cycle as before the change.
+     - ``make check-routed-ntb_port`` (``scan_enable``), CI's placed floorplan checks
+   * - R55
+     - The cycle-match reference instantiates the SRAM wrappers by their RTL names, so it shared the change instead of being compared with it. With the new port unconnected, the reference's header SRAM clock was unknown on 2,618 of 8,926 edges, and the test still passed.
+     - fault (minor)
+     - The reference now takes frozen copies of the wrappers under their own names (``tests/cycle_match``).
+     - ``make cycle-match``, which fails at cycle 58 with the header SRAM's gate closed on writes
+   * - R56
+     - The top's mutant 15 (bit 2 of the completion map SRAM's output unmasked) was recorded as caught only through the SRAM model's unknown output. With the gate the SRAM holds its last output, and a two-state build kills it in 11 of 12 runs.
+     - fault (minor)
+     - The survivors were taken again from the ``mutants`` check on the gated RTL at both levels (:doc:`testbench`).
+     - sign-off ``mutants``

@@ -70,13 +70,16 @@ from the sign-off of the layout that the README names, within the block's own sk
      - TT (ps)
      - FF (ps)
    * - ``clk``, from the ``clk`` pin
-     - 374.6
-     - 291.9
-     - 246.8
+     - 374.9
+     - 291.9 (release 1.1)
+     - 243.2
    * - ``apb_pclk``, from the ``apb_pclk`` pin
-     - 160.3
-     - 125.0
-     - 105.6
+     - 160.3 (release 1.1)
+     - 125.0 (release 1.1)
+     - 105.6 (release 1.1)
+
+The ``clk`` figures at SS and FF are the mean of the top's registers in the clock record of release 1.2's layout
+(``make clock-record-ntb_cluster``). The others are release 1.1's and were not measured again on this layout.
 
 The Liberty views are written from constraints without driving cells, so their arcs hold the block alone. The block's
 ports were timed with a BUFx4 driver and a 10 fF load.
@@ -97,8 +100,11 @@ The block has one supply, VDD, and ground, VSS, at 0.7 V nominal. Its grid ends 
 12.5 um apart, and it expects bumps over them on a pitch of 50 um across and 45 um up for each rail, the ground
 columns about 30 um east of the supply columns and the ground rows halfway between the supply rows: 45 bumps for each
 rail, whose places ``signoff/ntb_cluster.common.toml`` lists under ``[power]``. Static IR drop is held to 3% for each rail
-over both levels, shared as 0.75% for a partition and 2.25% for the top. On the signed-off layouts (``runs/signoff_outline.rst``) the top drops
-at most 1.52% and a partition 0.60%, 2.09% for VDD and 2.11% for VSS in all (:doc:`own_checks`). These rest on the SRAMs' stated power and
+over both levels, shared as 0.75% for a partition and 2.25% for the top. On the signed-off layouts the top drops at most 1.22% and a partition 0.57%, 1.78% for VDD
+and 1.58% for VSS in all (:doc:`own_checks`, ``runs/release.rst``, Release 1.2). At the bench's sustained workload at
+SS the sign-off command gives 32.8 mW for a partition and 162.9 mW for the block, of which 84.0 mW are the SRAMs'
+stated figures. Each SRAM's clock passes a clock gate enabled by its chip enable, so an SRAM that is not accessed
+draws no clock power (``runs/power/power_record.rst``). Release 1.1 drew 41.3 and 225.9 mW. These rest on the SRAMs' stated power and
 typical views and are estimates.
 
 Test
@@ -132,7 +138,7 @@ with IDO set may pass parked posted misses that share one bus number other than 
 Its transaction layers must start with 27 posted header credits, not 28; every other credit is the same. Pins,
 outline, timing budgets, power feed and test plan are the same in both.
 
-The ECO revision's partition is the base partition's routed database with 116 of its spare cells taken (same places and footprints, swapped to SLVT) and 195 cells added, none moved, so its LEF is the base's, and its Liberty views, netlist, SPEF and GDS are its own (``make views-ido``, ``make final-ido``, runs/ntb_port/eco_provisions.rst). Its power at the workload rises from 41.3 to 41.9 mW a partition, and the IR drop over both levels from 2.07% to 2.12% (VDD) and from 2.00% to 2.01% (VSS), with the same shares of 0.75% for a partition and 2.25% for the top. Seven of its 22 new registers stand on spare flops, which were in the base's chains already, and the other 15 join existing chains, so the partition's chains are longer and some change polarity; the top's chains through the partitions grow with them. A test program must take the chain lengths of the revision it tests:
+The ECO revision is delivered as released in release 1.1 (commit 01b7440), on release 1.1's base: patched on the base with SRAM clock gates it misses setup and its cell bound (``runs/ntb_port/eco_provisions.rst``), and the figures of this paragraph are release 1.1's. The ECO revision's partition is the base partition's routed database with 116 of its spare cells taken (same places and footprints, swapped to SLVT) and 195 cells added, none moved, so its LEF is the base's, and its Liberty views, netlist, SPEF and GDS are its own (``make views-ido``, ``make final-ido``, runs/ntb_port/eco_provisions.rst). Its power at the workload rises from 41.3 to 41.9 mW a partition, and the IR drop over both levels from 2.07% to 2.12% (VDD) and from 2.00% to 2.01% (VSS), with the same shares of 0.75% for a partition and 2.25% for the top. Seven of its 22 new registers stand on spare flops, which were in the base's chains already, and the other 15 join existing chains, so the partition's chains are longer and some change polarity; the top's chains through the partitions grow with them. A test program must take the chain lengths of the revision it tests:
 
 .. list-table:: Partition chains (``make scan-checks`` and ``make scan-checks-ido``)
    :header-rows: 1
@@ -253,7 +259,8 @@ from the same RTL synthesized for 833.3 ps, so a chip that takes the grade takes
      - ``build/1200/ntb_cluster/final/``
 
 The grade's core clock reaches its registers earlier than the base's, which the chip's tree must match for the
-budgets above (sign-off of the grade's layout, ``runs/release.rst``, Release 1.1):
+budgets above (sign-off of the grade's layout of release 1.1, ``runs/release.rst``, Release 1.1; not measured again on
+release 1.2's layout, whose own-checks put the grade's register mean at 391.5 ps at SS against 401.5 ps in the base):
 
 .. list-table::
    :header-rows: 1
@@ -271,6 +278,7 @@ budgets above (sign-off of the grade's layout, ``runs/release.rst``, Release 1.1
      - 113.9
      - 95.9
 
-Its power at the workload, simulated at 1.2 GHz, is 42.8 mW a partition (41.3 in the base) and 234.3 mW in the top's
-sign-off figure, which counts the four partitions with their own runs (225.9 in the base); its static IR drop over both levels 2.09% for VDD and 2.15% for VSS, inside the same shares.
+Its power at the workload, simulated at 1.2 GHz, is 34.1 mW a partition (32.8 in the base) and 167.9 mW in the top's
+sign-off figure, which counts the four partitions with their own runs (162.9 in the base), against 42.8 and 234.3 mW in
+release 1.1. Its static IR drop over both levels is 1.89% for VDD and 1.60% for VSS, inside the same shares.
 Its chains have the base's lengths and polarities (``make scan-checks GRADE=1200``).

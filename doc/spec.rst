@@ -356,7 +356,7 @@ Top
 Clock and power
 ---------------
 
-The core clock enters at the south-west corner, where the switch's clock spine ends. A trunk of five buffers runs along the middle of the south channel to a tap under the column, at most 60 um apart, and a balanced tree goes from the tap to the four partitions' clock pins and the column's sinks, so that ``u_port3`` is not served last. Insertion delay is at most 595 ps to every flop, partitions included, and skew at most 100 ps. The budget is a partition tree of at most 250 ps from its pin and a top tree of at most 300 ps to the partition pins. The top's own flops and SRAM clock pins are delayed into the same 100 ps window as the partitions' flops, using the partitions' insertion delay from their timing views (R18). The tree builder counts a partition's pin with the latest clock path of its slow view, and it spends skew on data paths unless a bound is given, so the top's tree is built with a skew bound of 30 ps; after it, each partition's pin is delayed where needed so that the mean of the partition's registers, which the partition's views step writes beside each view, stands 30 ps before the mean of the top's registers at the tree's wire estimates, 12 to 22 ps on the routed layout. That is where the partitions' inputs and outputs together take the fewest hold cells, since both levels' port budgets count from their own register means (``runs/ntb_cluster/clock_tree.rst``). SRAM clock pins hang on the register tree, not on a macro tree of their own: in the partition each gets a buffer of its own, fed from one level above the nearest register leaf after the tree is built, so that it is clocked no later than the registers that launch its inputs, and at the top the tree builder balances them with the column's flops. The clock gates of both levels take the SLVT cell, like the tree's buffers, so that gated and free branches stay level at every corner. From the tree on, the top's flow repairs and reports ``shift`` beside ``func`` at both corners, so that it sees the reset synchronizers' test bypass that only ``shift`` times.
+The core clock enters at the south-west corner, where the switch's clock spine ends. A trunk of five buffers runs along the middle of the south channel to a tap under the column, at most 60 um apart, and a balanced tree goes from the tap to the four partitions' clock pins and the column's sinks, so that ``u_port3`` is not served last. Insertion delay is at most 595 ps to every flop, partitions included, and skew at most 100 ps. The budget is a partition tree of at most 250 ps from its pin and a top tree of at most 300 ps to the partition pins. The top's own flops and SRAM clock pins are delayed into the same 100 ps window as the partitions' flops, using the partitions' insertion delay from their timing views (R18). The tree builder counts a partition's pin with the latest clock path of its slow view, and it spends skew on data paths unless a bound is given, so the top's tree is built with a skew bound of 30 ps; after it, each partition's pin is delayed where needed so that the mean of the partition's registers, which the partition's views step writes beside each view, stands 30 ps before the mean of the top's registers at the tree's wire estimates, 12 to 22 ps on the routed layout. That is where the partitions' inputs and outputs together take the fewest hold cells, since both levels' port budgets count from their own register means (``runs/ntb_cluster/clock_tree.rst``). Each SRAM's clock passes a clock gate in its wrapper, enabled by the SRAM's chip enable, because the SRAM draws its clock pin's energy at every edge it sees, accessed or not. The gate is transparent in every cycle that reads or writes the SRAM, and in the other cycles the SRAM keeps its contents and its read data. SRAM clocks hang on the register tree, not on a macro tree of their own: in the partition each SRAM's gate drives its clock pin alone, fed from one level above the nearest register leaf after the tree is built, where a buffer of its own clocked the SRAM level with the registers that launch its inputs. The gate is slower than that buffer, so the SRAM is clocked up to 16 ps after those registers, and hold padding on its inputs covers the difference (R53). At the top the tree builder balances the gates with the column's flops. The clock gates of both levels take the SLVT cell, like the tree's buffers, so that gated and free branches stay level at every corner. From the tree on, the top's flow repairs and reports ``shift`` beside ``func`` at both corners, so that it sees the reset synchronizers' test bypass that only ``shift`` times.
 
 The top's grid uses M7 to reach the partitions' M6 supply straps, and M8 and M9 straps of 2.0 um, the layers' widest, with each net's straps 12.5 um apart, since no signal uses these layers. Bumps feed M9 on a pitch of 50 um per rail across and 45 um up, the ground columns about 30 um east of the supply columns and the ground rows halfway between the supply rows, 45 of each. They are given to sign-off as pad-wide sources on the M9 straps (R11), and each partition draws its own sign-off's power at the top. Static IR drop is at most 3% per rail over both levels: 0.75% is allotted to a partition and 2.25% to the top, and the project's script adds the two. For IR analysis each 256x128 draws 3 mW, each 64x256 2.5 mW and each 256x32 1 mW.
 

@@ -198,7 +198,7 @@ Two changes pass every run, and a third passes the ECO cases once its flops star
 Mutants
 -------
 
-The sign-off's ``mutants`` check simulates the bench on mutated copies of the RTL, read without its assertions, so a mutant has to show at the ports. Each level draws its own mutants, so a number names a mutant of one level only. With the present bench, ``signoff run signoff/ntb_port.toml --only bench,mutants,coverage`` (default draw) catches all 30 of the partition's mutants over all modules and 19 of 20 in control logic, with 100% of lines and branches covered. ``signoff run signoff/ntb_cluster.toml --only bench,mutants,coverage`` catches 29 of 30 and 19 of 20 at the top, with 100% of lines and 99.8% of branches. In the top's sign-off run (``runs/ntb_cluster/signoff.rst``) the bench of that time caught 28 of 30 and 19 of 20.
+The sign-off's ``mutants`` check simulates the bench on mutated copies of the RTL, read without its assertions, so a mutant has to show at the ports. Each level draws its own mutants, so a number names a mutant of one level only. With the present bench, ``signoff run signoff/ntb_port.toml --only bench,mutants,coverage`` (default draw) catches all 30 of the partition's mutants over all modules and 19 of 20 in control logic, with 100% of lines and branches covered. ``signoff run signoff/ntb_cluster.toml --only bench,mutants,coverage`` catches 30 of 30 and 19 of 20 at the top, with 100% of lines and 99.8% of branches, since the SRAMs' clock gates (Top mutant 15); before them it caught 29 of 30. In the top's sign-off run (``runs/ntb_cluster/signoff.rst``) the bench of that time caught 28 of 30 and 19 of 20.
 
 The table lists each survivor and each mutant that a case of the bench was written for, with its line in the present RTL.
 
@@ -274,6 +274,8 @@ Top mutant 15
 ``rdata`` of the requester-ID map is the output of the request SRAM or of the completion SRAM, each masked by ``sel``, the registered chip enable. The mutant stops masking bit 2 of the completion SRAM, so bit 2 of every request map read (a walk's requester ID or an APB read) is ORed with that SRAM's output in a cycle in which it was not read. The SRAM models, like the kit's own, drive that output unknown (``'x``) after any edge without ``ce_in``, and only one of the two SRAMs is enabled in a cycle. The value is therefore unknown exactly when it is ORed in.
 
 The four-state simulator keeps it unknown, and 11 of the 12 runs fail on the first request whose map entry has bit 2 low (``egress outputs unknown``). In the ``random`` run with seed 2 the request map entries that its TLPs use all have bit 2 high, so the OR changes nothing. The sign-off runs the bench two-state, and there the simulator replaces each ``'x`` with a constant drawn from its seed at start-up. With the sign-off's seed (``+verilator+seed+1``) bit 2 of that constant is 0, so the mutated design gives the same outputs as the RTL for any stimulus. Built the same way, the ``headers`` run passes on the mutant with seeds 1 and 2 and fails with seeds 3, 4 and 5 (``left with a wrong header``). No bench can catch this mutant in the sign-off's runs.
+
+With the SRAMs' clock gates (:doc:`spec`, Clock and power) an SRAM no longer sees an edge without access, so the completion SRAM holds its last output instead of turning unknown, and the OR changes bit 2 of request map reads that the walker uses. The sign-off's ``mutants`` check on the gated RTL catches the mutant, and the top's survivors are mutant 106 alone.
 
 Top mutant 106
 ~~~~~~~~~~~~~~

@@ -1,6 +1,84 @@
 Release records
 ===============
 
+Release 1.2
+-----------
+
+Release 1.2 is the base revision and its 1.2 GHz grade with a clock gate on each SRAM, on the chip enable
+(``runs/power/power_record.rst``), in release 1.1's outlines, pins and LEF views. ``make signoff`` of commit baec535
+ran in a clean clone with an empty build folder, placed beside the specification's lock, with the sign-off runs at 4
+threads and the flow at 6. The partitions' release bars (``make release-ntb_port``, ``make release-ntb_port_1200``)
+ran beside it once their sign-off runs had written their reports.
+
+.. code-block:: text
+
+   signoff-layouts: 7 passed, 0 failed
+   signoff-layouts-1200: 3 passed, 0 failed
+   signoff-base: 9 passed, 0 failed
+   signoff-eco: 2 passed, 3 failed (failed: signoff-ntb_port_ido signoff-ntb_cluster_ido own-checks-ido)
+   signoff-grade-1200: 6 passed, 0 failed
+   handoff base: 59 files in build/handoff/base
+   handoff ido: report build/ido/ntb_cluster/signoff/report.json is missing
+   handoff 1200: 59 files in build/handoff/1200
+   signoff took 112 minutes
+   SIGNOFF PASS ntb_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ntb_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS ntb_port_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ntb_cluster_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL ntb_port_ido (not signed off): 26 passed; failed: frozen, slack; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS ntb_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ntb_port_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL ntb_port_ido (not signed off): 27 passed; failed: frozen, slack, goals; not applicable: antenna, rebuilt, levels, faults
+
+``runs/signoff.csv`` holds this run's figures, and release 1.1's for ``ntb_cluster_ido``, whose run was stopped. Not
+run: the release bars of the three tops, and the sign-off run of the ECO top, which was stopped so that the
+grade's top could run in the time left; the ECO lane's project checks, which read that run's parasitics, therefore
+failed with no result. The ECO partition's netlist is proved equal to its patched RTL (``make equiv-ido``, EQUIVALENT
+from a reset of two cycles) and its scan checks pass.
+
+The base lane's project checks on the base layouts (``make own-checks``):
+
+.. code-block:: text
+
+   PASS setup func SS: WNS 34.88 ps at u_port3/u_egress.in_payload$_SDFFE_PP0P_/D, TNS 0.0 ps, 0 of 69166 endpoints fail, at least 0
+   PASS hold func FF: WNS 9.98 ps at u_walker.fill_window[0]$_SDFF_PP0_/SI, TNS 0.0 ps, 0 of 69011 endpoints fail, at least 0
+   PASS hold shift FF: WNS 9.98 ps at u_walker.fill_window[0]$_SDFF_PP0_/SI, TNS 0.0 ps, 0 of 69031 endpoints fail, at least 0
+   PASS insertion SS: 422.6 ps late arrival at u_port2/u_egress.egr_data[21]$_SDFF_PP0_/CLK (flops: min 381.1, mean 401.5), at most 595 ps
+   PASS skew SS: 40.8 ps over all 31513 sinks, 353.7 at u_port1/u_data_buf.g_half[0].g_ram[1].u_ram.u_ram/clk to 394.5 at u_port2/u_egress.egr_data[21]$_SDFF_PP0_/CLK, mean 373.9, at most 100 ps
+   PASS slvt whole design, top and 4 partitions: 5.63% (7822 of 138980), at most 35%
+   PASS utilization: 53.78% (4952.4 um2 over 9209.4 um2), 53% to 55%
+   PASS ir VDD: 1.784% (11.239 mV of 0.63 V: partition 0.569% plus the top's worst 1.215%), at most 3%
+   PASS ir VSS: 1.578% (9.941 mV of 0.63 V: partition 0.416% plus the top's worst 1.162%), at most 3%
+   scan shift ntb_port: PASS, 8 chains, 7533 of 7533 scan flops shifted
+   scan shift ntb_cluster: PASS, 16 chains, 31701 of 31701 scan flops shifted
+   checks-selftest: PASS, 22 cases
+
+The grade's lane (``make own-checks GRADE=1200``, with the grade's constraints):
+
+.. code-block:: text
+
+   PASS setup func SS: WNS 18.04 ps at u_port2/u_egress.egr_data[16]$_SDFF_PP0_/D, TNS 0.0 ps, 0 of 69166 endpoints fail, at least 0
+   PASS hold func FF: WNS 9.78 ps at port_rst_n[0]$_DFF_P_/SI, TNS 0.0 ps, 0 of 69011 endpoints fail, at least 0
+   PASS hold shift FF: WNS 9.78 ps at port_rst_n[0]$_DFF_P_/SI, TNS 0.0 ps, 0 of 69031 endpoints fail, at least 0
+   PASS insertion SS: 411.1 ps late arrival at u_port2/u_egress.spill[92]$_SDFF_PP0_/CLK (flops: min 378.8, mean 391.5), at most 595 ps
+   PASS skew SS: 39.7 ps over all 31513 sinks, 342.9 at u_port1/u_data_buf.g_half[0].g_ram[1].u_ram.u_ram/clk to 382.6 at u_port2/u_egress.spill[92]$_SDFF_PP0_/CLK, mean 364.2, at most 100 ps
+   PASS slvt whole design, top and 4 partitions: 12.39% (17315 of 139746), at most 35%
+   PASS utilization: 53.98% (4970.8 um2 over 9209.4 um2), 53% to 55%
+   PASS ir VDD: 1.888% (11.893 mV of 0.63 V: partition 0.625% plus the top's worst 1.262%), at most 3%
+   PASS ir VSS: 1.601% (10.088 mV of 0.63 V: partition 0.393% plus the top's worst 1.208%), at most 3%
+
+An earlier clean ``make signoff`` of commit 0d16ee1, the same design before the top placement's last fence step,
+gave the same partitions byte for byte and SIGNOFF PASS on ``ntb_cluster`` with setup +69.1 ps and hold +10.6 ps,
+162.064 mW, 13,920 placed cells and 1,965 delay cells, and the base lane at 9 of 9 steps. Its placed top failed the
+floorplan check in CI (a walker register a row out of its fence), which commit baec535 mended at the cost recorded in
+``runs/power/power_record.rst``. CI (``.ci/run``) on a clean clone of commit baec535 passed 20 of 20 steps in 9
+minutes 47 seconds, beside this run (the top's background sign-off group, 585 s, the long pole).
+
 Release 1.1
 -----------
 

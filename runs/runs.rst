@@ -426,3 +426,93 @@ One row per run that decided something, newest last. Timing is at SS with 5% OCV
      - 0
      - as release 1.0.1
      - ``release.rst``
+   * - Release 1.1 layouts rebuilt from commit 01b7440, the sign-off power check alone
+     - both, and the grade
+     - sign-off ``power``
+     - as release 1.1
+     -
+     - as release 1.1
+     -
+     -
+     - byte for byte release 1.1's
+     - ``power/power_record.rst``
+   * - SRAM clock gates, test enable tied low
+     - ``ntb_port``
+     - routed, the sign-off power check; the placed and routed floorplan checks fail (5 gates off ``scan_en``)
+     - +34.0 (flow)
+     - 0
+     - +12.0 (flow)
+     - 0
+     - 0
+     - 3,066 delay cells; ``power_mw`` 32.74
+     - ``power/power_record.rst``, design review R54
+   * - The same, gates hung one level higher (trial)
+     - ``ntb_port``
+     - routed
+     - +19.9 (flow)
+     - 0
+     - +12.1 (flow)
+     - 0
+     - 0
+     - 3,019 delay cells; not kept
+     - design review R53
+   * - SRAM clock gates with ``scan_en`` (clean ``make signoff`` of commit 0d16ee1, beside the lock)
+     - ``ntb_port``
+     - sign-off, SIGNOFF PASS; ``power_mw`` 32.80 against 41.28
+     - +30.7
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 4,912 (30,407 placed cells, 3,254 delay cells)
+     - ``power/power_record.rst``, ``release.rst``
+   * - The grade's partition (same run)
+     - ``ntb_port`` (grade)
+     - sign-off, SIGNOFF PASS; ``power_mw`` 34.08 against 42.78
+     - +17.9
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 4,930 (30,905 placed cells, 3,390 delay cells)
+     - ``power/power_record.rst``, ``release.rst``
+   * - The top (same run)
+     - ``ntb_cluster``
+     - sign-off, SIGNOFF PASS; the placed floorplan check in CI failed (a walker register one row out of its fence), fixed in commit baec535
+     - +69.1
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 13,920 placed cells, 1,965 delay cells
+     - ``release.rst``
+   * - The ECO revision on the new base (same run)
+     - ``ntb_port`` (ECO)
+     - sign-off, SIGNOFF FAIL on ``slack`` and ``frozen``, ``goals`` open (233 cells)
+     - -168.6
+     - -4,894
+     - +11.9
+     - 0
+     - 0
+     - 4,935
+     - ``ntb_port/eco_provisions.rst``
+   * - ECO stage trials on the same patch: spares within 10 um, spare flops left to new flops, both
+     - ``ntb_port`` (ECO)
+     - ECO stage, after the placed repair
+     - -178.9, -234.2, -179.7 (flow)
+     -
+     -
+     -
+     -
+     - not kept
+     - ``ntb_port/eco_provisions.rst``
+   * - The top with its registers fenced again after repair (clean ``make signoff`` of commit baec535, beside the lock)
+     - ``ntb_cluster``
+     - sign-off, SIGNOFF PASS; every project check passes; placed at -2,322 ps after the last legalization
+     - +32.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 2,031 (17,352 placed cells, 1,700 delay cells)
+     - ``power/power_record.rst``, ``release.rst``

@@ -216,3 +216,41 @@ Not done
 A spare mapping that reads timing (leaving cells of failing paths to new cells) was not tried, nor a formulation
 that moves the skip off the pop cycle, which would add a flop and a review. The trials ran once each, at one
 placement of the base.
+
+On the base with SRAM clock gates
+---------------------------------
+
+The base with a clock gate in each SRAM wrapper (``runs/power/power_record.rst``) was placed and routed afresh, so
+its cells, the spares' places and the tap points' neighbours all moved. The same ECO stage, run unchanged on it, does
+not close. From ``build/ido/ntb_port/eco/run.log`` of the clean checkout's ``make signoff`` of commit 0d16ee1 (the
+layout is byte for byte that of the working build):
+
+.. code-block:: text
+
+   eco: 262 cells added by the patch
+   eco: 146 spare cells taken, 116 of the patch's 262 cells added
+   eco: 0 violations after detailed routing
+   eco: 233 cells more than the base, fill aside
+   tns max -8817.7
+   wns max -191.4
+
+The failing paths run from the order lists' ring counters and ``u_release.posted_right`` into the release logic's
+new ``shared_bus`` registers. They cross the block twice, from the order lists near 90 um up to the release logic
+near 150 um and back, through base cells whose loads the patch raised and which the stage may not resize (an
+``INVx1`` at 217 ps of slew drives six patch inputs). The final round's hold repair also added 113 buffers. In three
+trials on the same patch, a reach of 10 um for spares gave -178.9 ps after the placed repair, spare flops left to
+new flops -234.2 ps, and both -179.7 ps, against -248.2 ps for the stage as it stands. None was kept.
+
+The ECO revision therefore misses setup on this base, besides its cell bound. The sign-off command's run on it ends:
+
+.. code-block:: text
+
+   slack setup/func/SS -0.16861 ns (at least 0), u_order_lists.ring_count[1]$_SDFFE_PP0P_/QN to spare_168/D; 151 of 15951 endpoints miss, by 4.894 ns in all
+   frozen listed 1 frozen.except names that match no change: u_release.bus_shared*
+   goals eco_cells 233 (at most 150)
+   SIGNOFF FAIL ntb_port_ido (not signed off): 26 passed; failed: frozen, slack; open: goals
+
+The ``frozen`` failure follows from the new base too: ``u_release.bus_shared`` now stands on a spare flop, so the
+configuration's exception for it as a new clock sink matches nothing. The next attempt would let the stage resize the base cells whose
+nets the patch takes over, within their rows, and count them as moved, and would place the spare clusters from
+where the release logic and the order lists meet rather than from the tap points alone.
