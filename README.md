@@ -121,7 +121,7 @@ These are the base revision's. The ECO revision's are the same files under `buil
 
 ## Release 1.2
 
-Release 1.2 is commit REL12_COMMIT: the base revision and its 1.2 GHz grade of the tables above, with a clock gate on each SRAM, and the same outlines, pins and LEF views as release 1.1 (the commits after baec535 change documents, run records, pictures and `runs/signoff.csv` only). `make signoff` of commit baec535 ran in a clean clone with an empty build folder beside the specification's lock (runs/release.rst, Release 1.2):
+Release 1.2 is commit f612d71: the base revision and its 1.2 GHz grade of the tables above, with a clock gate on each SRAM, and the same outlines, pins and LEF views as release 1.1 (the commits from baec535 to f612d71 change documents, run records, pictures and `runs/signoff.csv` only, and those after it this README only). `make signoff` of commit baec535 ran in a clean clone with an empty build folder beside the specification's lock (runs/release.rst, Release 1.2):
 
 | Configuration | `make signoff` | Release bars (`make release-<configuration>`) | Open |
 |---|---|---|---|
