@@ -110,6 +110,25 @@ module ntb_cluster
     walker_rst_n <= core_rst_sync_n;
   end
 
+  // A partition's registers clear only on its synchronous reset, which follows the pin by two edges. Its
+  // handshakes are closed at the port from the moment the pin falls, by the asynchronously asserted
+  // synchronizer output, until the partition has left reset: no beat is taken, offered or credited meanwhile,
+  // whatever the width of the pulse.
+  logic [3:0] port_open;
+  logic [3:0] port_ing_valid;
+  logic [3:0] port_ing_ready;
+  logic [3:0] port_ing_fc_valid;
+  logic [3:0] port_egr_valid;
+  logic [3:0] port_egr_ready;
+
+  assign port_open = port_rst_n & {4{core_rst_sync_n}};
+
+  assign port_ing_valid = {ing3_valid, ing2_valid, ing1_valid, ing0_valid} & port_open;
+  assign port_egr_ready = {egr3_ready, egr2_ready, egr1_ready, egr0_ready} & port_open;
+  assign {ing3_ready, ing2_ready, ing1_ready, ing0_ready} = port_ing_ready & port_open;
+  assign {ing3_fc_valid, ing2_fc_valid, ing1_fc_valid, ing0_fc_valid} = port_ing_fc_valid & port_open;
+  assign {egr3_valid, egr2_valid, egr1_valid, egr0_valid} = port_egr_valid & port_open;
+
   // partition side of the channels
   logic [3:0]                   port_mreq_valid;
   logic [3:0]                   port_mreq_kind;
@@ -151,15 +170,15 @@ module ntb_cluster
   ntb_port u_port0 (
     .clk           (clk),
     .rst_n         (port_rst_n[0]),
-    .ing_valid     (ing0_valid),
-    .ing_ready     (ing0_ready),
+    .ing_valid     (port_ing_valid[0]),
+    .ing_ready     (port_ing_ready[0]),
     .ing_sop       (ing0_sop),
     .ing_data      (ing0_data),
-    .ing_fc_valid  (ing0_fc_valid),
+    .ing_fc_valid  (port_ing_fc_valid[0]),
     .ing_fc_cls    (ing0_fc_cls),
     .ing_fc_data   (ing0_fc_data),
-    .egr_valid     (egr0_valid),
-    .egr_ready     (egr0_ready),
+    .egr_valid     (port_egr_valid[0]),
+    .egr_ready     (port_egr_ready[0]),
     .egr_sop       (egr0_sop),
     .egr_eop       (egr0_eop),
     .egr_data      (egr0_data),
@@ -190,15 +209,15 @@ module ntb_cluster
   ntb_port u_port1 (
     .clk           (clk),
     .rst_n         (port_rst_n[1]),
-    .ing_valid     (ing1_valid),
-    .ing_ready     (ing1_ready),
+    .ing_valid     (port_ing_valid[1]),
+    .ing_ready     (port_ing_ready[1]),
     .ing_sop       (ing1_sop),
     .ing_data      (ing1_data),
-    .ing_fc_valid  (ing1_fc_valid),
+    .ing_fc_valid  (port_ing_fc_valid[1]),
     .ing_fc_cls    (ing1_fc_cls),
     .ing_fc_data   (ing1_fc_data),
-    .egr_valid     (egr1_valid),
-    .egr_ready     (egr1_ready),
+    .egr_valid     (port_egr_valid[1]),
+    .egr_ready     (port_egr_ready[1]),
     .egr_sop       (egr1_sop),
     .egr_eop       (egr1_eop),
     .egr_data      (egr1_data),
@@ -229,15 +248,15 @@ module ntb_cluster
   ntb_port u_port2 (
     .clk           (clk),
     .rst_n         (port_rst_n[2]),
-    .ing_valid     (ing2_valid),
-    .ing_ready     (ing2_ready),
+    .ing_valid     (port_ing_valid[2]),
+    .ing_ready     (port_ing_ready[2]),
     .ing_sop       (ing2_sop),
     .ing_data      (ing2_data),
-    .ing_fc_valid  (ing2_fc_valid),
+    .ing_fc_valid  (port_ing_fc_valid[2]),
     .ing_fc_cls    (ing2_fc_cls),
     .ing_fc_data   (ing2_fc_data),
-    .egr_valid     (egr2_valid),
-    .egr_ready     (egr2_ready),
+    .egr_valid     (port_egr_valid[2]),
+    .egr_ready     (port_egr_ready[2]),
     .egr_sop       (egr2_sop),
     .egr_eop       (egr2_eop),
     .egr_data      (egr2_data),
@@ -268,15 +287,15 @@ module ntb_cluster
   ntb_port u_port3 (
     .clk           (clk),
     .rst_n         (port_rst_n[3]),
-    .ing_valid     (ing3_valid),
-    .ing_ready     (ing3_ready),
+    .ing_valid     (port_ing_valid[3]),
+    .ing_ready     (port_ing_ready[3]),
     .ing_sop       (ing3_sop),
     .ing_data      (ing3_data),
-    .ing_fc_valid  (ing3_fc_valid),
+    .ing_fc_valid  (port_ing_fc_valid[3]),
     .ing_fc_cls    (ing3_fc_cls),
     .ing_fc_data   (ing3_fc_data),
-    .egr_valid     (egr3_valid),
-    .egr_ready     (egr3_ready),
+    .egr_valid     (port_egr_valid[3]),
+    .egr_ready     (port_egr_ready[3]),
     .egr_sop       (egr3_sop),
     .egr_eop       (egr3_eop),
     .egr_data      (egr3_data),

@@ -106,6 +106,23 @@ module ntb_egress
     end
   end
 
+  // output sequence (below); the capture registers read when it sends
+  logic                 in_payload;
+  logic [255:0]         spill;
+  logic                 spill_valid;
+  logic                 spill_eop;
+  logic                 egress_free;
+  logic                 send_header;
+  logic                 send_spill;
+  logic                 send_word;
+  logic                 spill_load;
+  logic                 egress_load;
+  logic [1:0]           current_cls;
+  logic [TLP_CRD_W-1:0] current_credits;
+  logic [SLOT_W-1:0]    current_slot;
+  logic                 spill_clk;
+  logic                 egress_clk;
+
   // header fetch, one read in flight
   logic       header_pending;
   logic       header_index;
@@ -119,7 +136,8 @@ module ntb_egress
                   && (!command_header_done[command_head]
                       || (command_count == 2'd2 && !command_header_done[!command_head]));
     header_slot    = command_slot[fetch_index];
-    header_capture = header_pending && !queue_header_valid;
+    // the capture register takes a returning read when it is empty or sends its header at this edge
+    header_capture = header_pending && (!queue_header_valid || send_header);
   end
 
   // data fetch for the oldest command
@@ -156,7 +174,8 @@ module ntb_egress
       end
     endcase
     data_read_valid = phase_odd && command_count != 2'd0 && word_index != head_words && word_available;
-    word_capture    = word_pending && !queue_word_valid;
+    // the capture register takes a returning read when it is empty or sends its low beat at this edge
+    word_capture    = word_pending && (!queue_word_valid || send_word);
     command_pop     = command_count != 2'd0
                    && (command_header_done[command_head] || (header_capture && header_index == command_head))
                    && (word_index == head_words || (word_capture && word_last));
@@ -249,21 +268,6 @@ module ntb_egress
   end
 
   // output sequence: header, then low and high beats of each word
-  logic                 in_payload;
-  logic [255:0]         spill;
-  logic                 spill_valid;
-  logic                 spill_eop;
-  logic                 egress_free;
-  logic                 send_header;
-  logic                 send_spill;
-  logic                 send_word;
-  logic                 spill_load;
-  logic                 egress_load;
-  logic [1:0]           current_cls;
-  logic [TLP_CRD_W-1:0] current_credits;
-  logic [SLOT_W-1:0]    current_slot;
-  logic                 spill_clk;
-  logic                 egress_clk;
 
   always_comb begin
     egress_free = !egr_valid || egr_ready;

@@ -828,21 +828,26 @@ module ntb_tb;
     end
     wait_idle(2000, "warm-up");
 
-    for (int p = 0; p < PORTS; p++)
-      for (int i = 0; i < 640; i++) begin
-        key = keys[p][rng.below(keys[p].size())];
-        void'(send(p, drawn_on_key(p, key, 1, 50, 30)));
+    // every payload size from one data beat to the maximum of eight, each on its own
+    figure = 1.0;
+    for (int beats = 1; beats <= 8; beats++) begin
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 2000 / (beats + 1) + 1; i++) begin
+          key = keys[p][rng.below(keys[p].size())];
+          void'(send(p, drawn_on_key(p, key, beats, 50, 30)));
+        end
+      cycles(200);
+      for (int p = 0; p < PORTS; p++)
+        first[p] = ports[p].beats_out;
+      cycles(1000);
+      for (int p = 0; p < PORTS; p++) begin
+        last[p] = ports[p].beats_out - first[p];
+        note($sformatf("port %0d, %0d data beats: %0d egress beats in the 1000-cycle window", p, beats, last[p]));
       end
-    cycles(200);
-    for (int p = 0; p < PORTS; p++)
-      first[p] = ports[p].beats_out;
-    cycles(1000);
-    for (int p = 0; p < PORTS; p++) begin
-      last[p] = ports[p].beats_out - first[p];
-      note($sformatf("port %0d: %0d egress beats in the 1000-cycle window", p, last[p]));
+      if (real'(min_beats(last)) / 1000.0 < figure)
+        figure = real'(min_beats(last)) / 1000.0;
+      wait_idle(3000, "all-hit phase");
     end
-    figure = real'(min_beats(last)) / 1000.0;
-    wait_idle(3000, "all-hit phase");
 
     for (int p = 0; p < PORTS; p++) begin
       ports[p].link_rate = 1'b1;

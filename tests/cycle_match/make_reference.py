@@ -40,6 +40,62 @@ CORRECTIONS = [
      """      for (int c = 0; c < 3; c++)
         list_tail[c] <= SLOT_W'(SLOT_BASE[c]);
 """),
+    # each capture register of egress takes a returning read also in the cycle in which it sends its content, so
+    # that a TLP that ends on the other memory phase loses no cycle (one beat per cycle at every payload size);
+    # the output sequence's signals are declared ahead of the capture logic that reads them
+    ("rtl/ntb_egress.sv",
+     """  // output sequence: header, then low and high beats of each word
+  logic                 in_payload;
+  logic [255:0]         spill;
+  logic                 spill_valid;
+  logic                 spill_eop;
+  logic                 egress_free;
+  logic                 send_header;
+  logic                 send_spill;
+  logic                 send_word;
+  logic                 spill_load;
+  logic                 egress_load;
+  logic [1:0]           current_cls;
+  logic [TLP_CRD_W-1:0] current_credits;
+  logic [SLOT_W-1:0]    current_slot;
+  logic                 spill_clk;
+  logic                 egress_clk;
+""",
+     """  // output sequence: header, then low and high beats of each word
+"""),
+    ("rtl/ntb_egress.sv",
+     """  // header fetch, one read in flight
+""",
+     """  // output sequence (below); the capture registers read when it sends
+  logic                 in_payload;
+  logic [255:0]         spill;
+  logic                 spill_valid;
+  logic                 spill_eop;
+  logic                 egress_free;
+  logic                 send_header;
+  logic                 send_spill;
+  logic                 send_word;
+  logic                 spill_load;
+  logic                 egress_load;
+  logic [1:0]           current_cls;
+  logic [TLP_CRD_W-1:0] current_credits;
+  logic [SLOT_W-1:0]    current_slot;
+  logic                 spill_clk;
+  logic                 egress_clk;
+  // header fetch, one read in flight
+"""),
+    ("rtl/ntb_egress.sv",
+     """    header_capture = header_pending && !queue_header_valid;
+""",
+     """    // the capture register takes a returning read when it is empty or sends its header at this edge
+    header_capture = header_pending && (!queue_header_valid || send_header);
+"""),
+    ("rtl/ntb_egress.sv",
+     """    word_capture    = word_pending && !queue_word_valid;
+""",
+     """    // the capture register takes a returning read when it is empty or sends its low beat at this edge
+    word_capture    = word_pending && (!queue_word_valid || send_word);
+"""),
 ]
 
 
