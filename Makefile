@@ -8,6 +8,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tests/cycle_match/cycle_match.mk
 -include tests/scan/scan.mk
+-include tests/reset/reset.mk
 -include tests/checks/checks.mk
 -include eco/eco.mk
 -include flow/handoff.mk
@@ -101,8 +102,8 @@ $(LEVELS:%=ci-signoff-%): ci-signoff-%:
 # and the result counts them. It runs outside CI.
 SIGNOFF_LAYOUTS := views-ntb_port final-ntb_cluster views-ntb_cluster final-ido views-ido final-ido-top views-ido-top
 SIGNOFF_BASE := check-routed-ntb_port $(LEVELS:%=signoff-%) scan-checks scan-shift-selftest \
-	scan-shift-selftest-ntb_cluster reset-sim-selftest own-checks checks-selftest
-SIGNOFF_ECO := equiv-ido signoff-ntb_port_ido signoff-ntb_cluster_ido scan-checks-ido own-checks-ido
+	scan-shift-selftest-ntb_cluster reset-sim-selftest reset-pulse own-checks checks-selftest
+SIGNOFF_ECO := equiv-ido reset-pulse-ido signoff-ntb_port_ido signoff-ntb_cluster_ido scan-checks-ido own-checks-ido
 SIGNOFF_LOCK := build/.top-signoff.lock
 
 # $(call run_steps,NAME,STEPS) runs every step, also after a failure, and counts the results
@@ -190,8 +191,8 @@ $(RELEASE_CONFIGS:%=release-%): release-%:
 FLOORPLAN_CHECK ?= check-floorplan-ntb_port check-floorplan-ntb_cluster
 CI_BACKGROUND := $(LEVELS:%=ci-signoff-%)
 CI_GRADE_STEPS := $(LEVELS:%=synth-%) views-ntb_port place-ntb_cluster $(LEVELS:%=early-%)
-CI_STEPS := cycle-match $(LEVELS:%=synth-%) place-ntb_port equiv-ntb_port views-ntb_port place-ntb_cluster \
-	check-bump-sources $(LEVELS:%=early-%) $(FLOORPLAN_CHECK) \
+CI_STEPS := cycle-match reset-pulse reset-pulse-ido $(LEVELS:%=synth-%) place-ntb_port equiv-ntb_port views-ntb_port \
+	place-ntb_cluster check-bump-sources $(LEVELS:%=early-%) $(FLOORPLAN_CHECK) \
 	$(foreach grade,$(GRADES),$(CI_GRADE_STEPS:%=grade-$(grade)-%))
 
 .PHONY: ci
