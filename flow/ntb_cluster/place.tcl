@@ -44,19 +44,37 @@ report_stage_timing place legal
 repair_timing -setup
 detailed_placement
 
-# Legalizing after repair can push a fenced register a row out of its fence, so the registers alone are fenced
-# again for one more legalization.
+# Legalizing after repair can push a fenced register a row out of its fence. Each fence is made again for one more
+# legalization, holding its registers and every cell that stands in it by then, so that the others stay where they are.
 foreach fence $fences {
   lassign $fence name boxes registers
-  set region [odb::dbRegion_create [ord::get_db_block] ${name}_registers]
+  set region [odb::dbRegion_create [ord::get_db_block] ${name}_last]
   foreach box $boxes {
     odb::dbBox_create $region {*}$box
   }
   $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region ${name}_registers]
+  set group [odb::dbGroup_create $region ${name}_last]
+  set members [dict create]
   foreach inst $registers {
+    dict set members [$inst getName] $inst
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$bbox xMax] > $x0 && [$bbox xMin] < $x1 && [$bbox yMax] > $y0 && [$bbox yMin] < $y1} {
+        dict set members [$inst getName] $inst
+        break
+      }
+    }
+  }
+  dict for {inst_name inst} $members {
     $group addInst $inst
   }
+  puts "place: fence $name made again with [dict size $members] cells"
 }
 detailed_placement
 foreach region [[ord::get_db_block] getRegions] {
