@@ -49,7 +49,9 @@ The top's budgets are fixed by the specification:
      - ``apb_pclk``
      - 4 ns
 
-The partition's budgets are derived from them. Three figures enter the derivation:
+In ``func`` the chain outputs carry no functional value, but they are timed as west-edge outputs so that every endpoint has a check. ``scan_out[14:0]`` has an output delay of 300 ps against ``clk``, and ``scan_out[15]``, whose chain holds the ``apb_pclk`` flops, has 4 ns against ``apb_pclk``.
+
+The partition's budgets are derived from the top's. Three figures enter the derivation:
 
 * The top path between a top pin and the partition pin above or below it is 40 ps: the port buffer that the top places at the pin, and under 30 um of wire in the south channel or the north strip.
 * The path between a partition pin and the top's pipeline flop is 150 ps, for up to 200 um of buffered wire between the outermost partition and the central column. A flop placed next to the partition pin shortens it. The flop adds 60 ps of clock-to-output delay or 40 ps of setup at SS.
@@ -138,10 +140,6 @@ Exceptions
      - both
      - ``apb_pclk`` to ``clk`` and back bounded to 888.8 ps (833.3 ps in the 1.2 GHz grade), hold not checked
      - The request and acknowledge pass two-flop synchronizers, and the words they qualify are held until the far side takes them. The bound lets the held words settle before the synchronized request selects them.
-   * - top
-     - ``func``
-     - no path to ``scan_out``
-     - The chain outputs carry no functional value, and the specification gives them no budget in this mode. ``shift`` times them.
 
 The crossings themselves are listed for sign-off in ``signoff/ntb_cluster.common.toml``.
 

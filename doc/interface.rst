@@ -1,7 +1,7 @@
 Ports and registers
 ===================
 
-This chapter states what is seen at the ports of the two levels, ``ntb_cluster`` and ``ntb_port``, and at the APB registers. A testbench can be written from it alone. Sizes come from ``rtl/ntb_pkg.sv``.
+This chapter states what is seen at the ports of the two levels, ``ntb_cluster`` and ``ntb_port``, and at the APB registers. A testbench can be written from it alone.
 
 Clocks and resets
 -----------------
@@ -20,7 +20,7 @@ Clocks and resets
      - Core reset, active low. At the top it is asynchronous and is synchronized once (asynchronous assertion, release two ``clk`` edges after the pin rises). At ``ntb_port`` it is synchronous to ``clk``.
    * - ``apb_pclk``
      - top
-     - APB clock, 100 MHz, asynchronous to ``clk``.
+     - APB clock, 100 MHz, asynchronous to ``clk``. The core domain does not use it, and it may stop while no APB access is in flight.
    * - ``apb_presetn``
      - top
      - APB reset, active low, asynchronous, synchronized to ``apb_pclk`` like ``rst_n``.
@@ -162,12 +162,12 @@ Data credits are sized so that any mix of TLPs fits in the data words. A TLP of 
 ``ing_ready``
 ^^^^^^^^^^^^^
 
-Credits bound the space that the transaction layer can fill, so ``ing_ready`` never falls for lack of space. It is low in reset and in cycles that pace header beats. The header store takes one header every two cycles, and the parser holds headers in a short queue for their write slot. A stream whose header beats are at least two cycles apart is never stalled. A burst of back-to-back header beats is taken at one header every two cycles on average, with ``ing_ready`` low in some cycles.
+Credits bound the space that the transaction layer can fill, so ``ing_ready`` never falls for lack of space. It is low in reset and in cycles that pace header beats. The header store takes one header every two cycles, and the parser holds headers in a short queue for their write slot. A header beat offered two or more cycles after the previous header beat was taken is never stalled. A burst of back-to-back header beats is taken at one header every two cycles on average, with ``ing_ready`` low in some cycles.
 
 Translation
 -----------
 
-Every TLP is translated through the port's cache of ``CACHE_ENTRIES`` entries, keyed by kind, function, window and page:
+Every TLP is translated through the port's cache of 19 entries (``CACHE_ENTRIES``), keyed by kind, function, window and page:
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +187,7 @@ Every TLP is translated through the port's cache of ``CACHE_ENTRIES`` entries, k
 
 ``base`` is bits 63:0 of the descriptor, and the sum is taken modulo 2\ :sup:`43`. Address bits 20:0 and every other header field and data beat leave unchanged.
 
-A TLP whose key is in the cache is a hit. Otherwise it misses, and the walker at the top reads the descriptor and map and fills the cache. The walker sees exactly one request per missing key while the key's entry is pending: later TLPs with the same key wait on that entry. An entry that is pending, or whose data a TLP in the lookup pipeline still has to take, is never replaced. A miss takes an invalid entry while there is one, so a port that has seen at most ``CACHE_ENTRIES`` keys since its reset or its last invalidate walks each key once. Otherwise the entries that may be replaced take turns (round robin), and filling an invalid entry does not move the turn.
+A TLP whose key is in the cache is a hit. Otherwise it misses, and the walker at the top reads the descriptor and map and fills the cache. The walker sees exactly one request per missing key while the key's entry is pending: later TLPs with the same key wait on that entry. An entry that is pending, or whose data a TLP in the lookup pipeline still has to take, is never replaced. A miss takes an invalid entry while there is one, so a port that has seen at most ``CACHE_ENTRIES`` keys since its reset or its last invalidate walks each key once. With more keys than entries a key may be walked again, and ``WALKS`` counts every walk. When no entry is invalid, the entries that may be replaced take turns (round robin), and filling an invalid entry does not move the turn.
 
 A miss parks in a replay entry of its class, which later receives the translation from the fill. When its class has no free replay entry, or when every cache entry is pending, the TLP waits untranslated in its class's queue and is looked up again when it reaches the head of that queue. Neither case stalls ingress or stops another class.
 
@@ -230,11 +230,11 @@ Egress stream
      - 24
      - Bits ``8k+7:8k`` return that many egress data credits of class ``k``.
 
-Egress credits count from zero after reset, and the crossbar grants its initial credits on ``crd_*`` like any later return. A TLP leaves only when its class holds one header credit and its data credits, which it then consumes. The counters hold up to 255 header and 4,095 data credits per class, and the crossbar never grants more. A TLP's header beat never appears before the credits that it consumes have been returned.
+Egress credits count from zero after reset, and the crossbar grants its initial credits on ``crd_*`` like any later return. After a core reset the crossbar grants its initial credits no earlier than the first ``clk`` edge at which ``ing_ready`` is high. A TLP leaves only when its class holds one header credit and its data credits, which it then consumes. The counters hold up to 255 header and 4,095 data credits per class, and the crossbar never grants more. A TLP's header beat never appears before the credits that it consumes have been returned.
 
 The beats of a TLP leave in order, header first, and TLPs are not interleaved. ``egr_valid`` may be low between beats of one TLP.
 
-While ``egr_valid`` is low, ``egr_sop``, ``egr_eop`` and ``egr_data`` keep the values of the last beat offered, and are zero from reset until the first beat. Likewise ``ing_fc_cls`` and ``ing_fc_data`` keep their last values while ``ing_fc_valid`` is low, and the ``mreq_`` fields while ``mreq_valid`` is low.
+While ``egr_valid`` is low, ``egr_sop``, ``egr_eop`` and ``egr_data`` keep the values of the last beat offered, and are zero from reset until the first beat. Likewise ``ing_fc_cls`` and ``ing_fc_data`` keep their last values while ``ing_fc_valid`` is low and are zero from reset until the first return. The ``mreq_`` fields behave in the same way with ``mreq_valid``.
 
 Ordering
 --------
@@ -273,7 +273,7 @@ The port is delivered in two revisions, base and ECO, which differ only in the o
 
 - the passing TLP has ``ido`` set
 - the earlier posted TLPs that it passes all have one bus number, and that number differs from its own
-- at any time, at most one posted TLP taken after the oldest posted TLP in flight has already left
+- at any time, at most one posted TLP taken after the oldest posted TLP in flight has had its header beat taken on ``egr_``
 
 A TLP is in flight from when its header beat is taken on ``ing_`` until its last beat is taken on ``egr_``. The bus number is header bits 31:24 as taken on ``ing_``, before translation. Different bus numbers mean different requester IDs, so every pass is one that A2b allows. Translation replaces the requester ID by the map entry of the function alone, so a posted TLP and one that it passes can leave with one translated requester ID. That case is what the qualification of IDO across the bridge has to accept.
 
@@ -390,7 +390,7 @@ Configuration
      - 1
      - Copy of ``CTRL.ro_enable``. With it low, the ``ro`` bit gives no completion the right to pass a posted TLP.
 
-It changes only through an APB write. A TLP whose header beat is taken after that write has completed sees the new value.
+It changes only through an APB write. A TLP whose header beat is taken after that write has completed sees the new value. The release reads ``cfg_ro_enable``, registered once at the port, when it decides, so a write also reaches completions already held.
 
 Scan
 ----
@@ -448,7 +448,7 @@ The APB port is an APB3 completer on ``apb_pclk`` with ``apb_paddr[11:0]`` and 3
      - ``STATUS``
      - read
      - APB
-     - Bit 0 is 1 while the core domain is in reset.
+     - Bit 0 is 1 while the core domain is in reset. Other bits read 0.
    * - 0x00C
      - ``WALKS``
      - read
@@ -470,7 +470,7 @@ The APB port is an APB3 completer on ``apb_pclk`` with ``apb_paddr[11:0]`` and 3
      - core
      - Requester-ID map, entry ``paddr[10:2]``. Bits 15:0 are used, bits 31:16 are stored.
 
-``apb_prdata`` is zero except in the cycle that completes a read, ``apb_pslverr`` is low except in the cycle that completes an access with an error, and ``apb_pready`` is low outside the access phase. An access to a core-domain register waits, with ``apb_pready`` low, until the core has carried it out. It completes with ``apb_pslverr`` low if and only if it took effect. While the core domain is in reset an access to a core-domain register completes with ``apb_pslverr`` high and no effect. Descriptors and map entries keep their contents through either reset, since the SRAMs are not reset.
+``apb_prdata`` is zero except in the cycle that completes a read without error, ``apb_pslverr`` is low except in the cycle that completes an access with an error, and ``apb_pready`` is low outside the access phase. An access to a core-domain register waits, with ``apb_pready`` low, until the core has carried it out. It completes with ``apb_pslverr`` low if and only if it took effect. While the core domain is in reset an access to a core-domain register completes with ``apb_pslverr`` high and no effect. Descriptors and map entries keep their contents through either reset, since the SRAMs are not reset.
 
 Requests that meet
 ------------------
@@ -493,7 +493,7 @@ Requests that meet
    * - APB access to the core domain when ``rst_n`` asserts (R7)
      - If the core carried the access out before its reset, it completes without error. Otherwise it completes with ``apb_pslverr`` and had no effect.
    * - APB access in flight when ``apb_presetn`` asserts (R7)
-     - The access ends with the APB reset. The request stays raised until the first ``apb_pclk`` edge of the reset, and a write whose request the core captures by then is carried out in full, from registers that the APB reset does not clear. Otherwise it has no effect. No partial descriptor is ever written.
+     - The access ends with the APB reset. The request stays raised until the first ``apb_pclk`` edge of the reset, and a write whose request the core captures by then is carried out in full, from registers that the APB reset does not clear. Otherwise it has no effect. No partial descriptor is ever written. A write to ``DESC_DATA0`` to ``DESC_DATA3`` takes effect on the edge that ends its setup phase, so an APB reset in its access phase leaves it written.
    * - ``rst_n`` alone
      - The ports, walker and caches reset, with every held TLP and credit dropped. ``CTRL`` returns to 1 and ``WALKS`` to 0. The APB domain keeps running, and descriptors and map entries keep their contents.
    * - ``apb_presetn`` alone

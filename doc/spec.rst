@@ -118,7 +118,7 @@ The ECO revision advertises 27 posted header credits against the 28 posted slots
 
 Credits cover space and not rate. Replay entries are not counted in the credits: a miss that finds no free replay entry of its class waits untranslated in its class queue, as described below, so credits never depend on the number of misses in flight.
 
-The header store takes one header every two cycles. The link can deliver header-only TLPs faster than that for a short burst (a memory read takes about 24 bytes of the 28 that the link carries per core cycle), so the parser holds headers in a short queue and lowers ``ing_ready`` in some cycles of such a burst. One header every two cycles is still sustained, and a stream whose header beats are two or more cycles apart is never stalled.
+The header store takes one header every two cycles. The link can deliver header-only TLPs faster than that for a short burst (a memory read takes about 24 bytes of the 28 that the link carries per core cycle), so the parser holds headers in a short queue and lowers ``ing_ready`` in some cycles of such a burst. One header every two cycles is still sustained, and a header beat offered two or more cycles after the previous header beat was taken is never stalled.
 
 Ordering
 ^^^^^^^^
@@ -177,7 +177,7 @@ The core decides the outcome of an access that a core reset meets on the first e
 
 A reset of the APB domain alone drops the request at its first ``apb_pclk`` edge. If the core had captured the access, it carries it out in full from its own registers and raises no ``ack`` once the request is gone. Otherwise nothing happens. The next access is launched only when the synchronized ``busy``, ``ack`` and ``err`` all read low, which they can only do once the previous access has drained. This relies on an APB reset lasting at least two ``apb_pclk`` periods, which are longer than the three ``clk`` cycles the core needs to see a request fall.
 
-Local registers (``ID``, ``STATUS``, ``DESC_DATA0`` to ``DESC_DATA3``) answer without wait states. A core-domain access takes five to six ``apb_pclk`` cycles. An unaligned address, a write to a read-only register and a read of ``DESC_CMD`` complete with ``apb_pslverr``. Unused bits of ``CTRL`` and ``DESC_CMD`` writes are ignored.
+Local registers (``ID``, ``STATUS``, ``DESC_DATA0`` to ``DESC_DATA3``) answer without wait states, except an access that starts before the APB domain has left reset, which waits until it has. A core-domain access takes five to six ``apb_pclk`` cycles. An unaligned address, a write to a read-only register and a read of ``DESC_CMD`` complete with ``apb_pslverr``. Unused bits of ``CTRL`` and ``DESC_CMD`` writes are ignored.
 
 Latency
 -------
