@@ -135,7 +135,7 @@ Exceptions
    * - top
      - ``func``
      - ``rst_n`` and ``apb_presetn`` bounded to one period of their clock, hold not checked
-     - Both pins are asynchronous and reach only the clear pins of their synchronizers.
+     - Both pins are asynchronous and reach the clear pins of their synchronizers. ``rst_n`` also reaches the ports' handshake outputs through the core synchronizer's clear and the port gates, where the bound less the output budget is the time in which the outputs fall (578.8 ps at ``ing<p>_ready`` and ``ing<p>_fc_valid``, 443.8 ps at ``egr<p>_valid``, 55.5 ps less each in the 1.2 GHz grade).
    * - top
      - both
      - ``apb_pclk`` to ``clk`` and back bounded to 888.8 ps (833.3 ps in the 1.2 GHz grade), hold not checked

@@ -3,7 +3,7 @@ Scan shift and reset simulations
 
 Every register of both levels is a scan flop (SDFHx1 or SDFHx2) except the two stages of each reset synchronizer at the top. The kit's scan flops have no reset pin and only a QN output, so every flop resets synchronously through its D input and inverts the data that passes along its chain. The partition ``ntb_port`` has 8 chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. The top ``ntb_cluster`` has 16. Chains 0 to 14 start with a run of the top's own ``clk`` flops and then pass through two or three of the partitions' chains, and chain 15 holds the ``apb_pclk`` flops alone.
 
-Two short simulations check what the sign-off command does not: that every chain shifts in ``shift`` mode while both resets are held (the design review, R14), and that no control output is unknown after reset (the requirements, Verification and sign-off). Both run four-state from an unknown start, without any initial value or random two-state start. The netlists run without timing, with the kit's RVT cell models, the project's SRAM and clock-gate models in ``tb/models``, and a generated module for each LVT and SLVT cell that passes its pins to the RVT model of the same cell.
+Three short simulations check what the sign-off command does not: that every chain shifts in ``shift`` mode while both resets are held (the design review, R14), that no control output is unknown after reset (the requirements, Verification and sign-off), and that no port takes, offers or credits a beat while its partition is in reset, whatever the width of the ``rst_n`` pulse. The first two run four-state from an unknown start, without any initial value or random two-state start. The netlists run without timing, with the kit's RVT cell models, the project's SRAM and clock-gate models in ``tb/models``, and a generated module for each LVT and SLVT cell that passes its pins to the RVT model of the same cell.
 
 Scan shift simulation
 ---------------------
@@ -45,7 +45,7 @@ Reset simulation
 
 The testbench ``tests/reset/reset_tb.sv`` runs the level in ``func`` mode with ``clk`` at 888.8 ps and ``apb_pclk`` at 10 ns, the APB clock starting 1.7 ns later. Both resets are asserted at 0.2 ns, before the first clock edge and away from any edge. ``rst_n`` rises at 60.2 ns and ``apb_presetn`` at 64.8 ns, and the run ends at 144.8 ns. At the top both reset pins are asynchronous. At ``ntb_port`` ``rst_n`` is synchronous to ``clk``.
 
-Every valid, ready, credit and APB select input is held low and ``cfg_ro_enable`` high. Data inputs, their qualifiers (``ing_sop``, the ``mfill_`` fields, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``) and ``scan_in`` are left unknown, as their valid is low. The outputs are sampled on every falling edge of their clock, from the fourth ``clk`` edge after ``rst_n`` falls (``ing_ready`` is low from the third) and from the third ``apb_pclk`` edge after ``apb_presetn`` falls. That gives 160 core samples, 96 of them after the release, and 12 APB samples, 8 of them after the release. Any unknown or high-impedance bit in any sample fails the run.
+Every valid, ready, credit and APB select input is held low and ``cfg_ro_enable`` high. Data inputs, their qualifiers (``ing_sop``, the ``mfill_`` fields, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``) and ``scan_in`` are left unknown, as their valid is low. The outputs are sampled on every falling edge of their clock, from the fourth ``clk`` edge after ``rst_n`` falls, by which the partitions' registers have cleared, and from the third ``apb_pclk`` edge after ``apb_presetn`` falls. That gives 160 core samples, 96 of them after the release, and 12 APB samples, 8 of them after the release. Any unknown or high-impedance bit in any sample fails the run.
 
 .. list-table::
    :header-rows: 1
@@ -63,6 +63,29 @@ Every valid, ready, credit and APB select input is held low and ``cfg_ro_enable`
 The design has no interrupt output. The data outputs are checked as well because :doc:`interface` allows none of them to be unknown: the egress fields are zero from reset until the first beat, ``apb_prdata`` is zero outside a read, and the credit-return and miss-request fields keep their last values. ``scan_out`` is not checked, since its value in ``func`` mode is not specified.
 
 The RTL's immediate assertions fail on the unknown state if the clocks run before either reset is asserted, because the synchronizers then release a reset that they never saw. The resets are therefore asserted before the first clock edge.
+
+Reset pulse simulation
+----------------------
+
+The testbench ``tests/reset/reset_pulse_tb.sv`` runs the top's RTL in traffic through three core resets. Its transaction layer is reset by ``rst_n`` like the design and restarts with its initial credits. Its crossbar is always ready and grants its initial credits from the eighth edge after each rise. Each port has one descriptor and one map entry, written through APB, and a scoreboard that checks every egress beat and credit return against the TLPs taken since the last reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``rst_n``
+     - Traffic when it falls
+   * - short pulse
+     - falls 0.3 ns after an edge and rises 0.14 ns later, before the next edge
+     - port 0 idle with its key cached, a TLP leaving on egress and a credit owed
+   * - one-edge pulse
+     - falls 0.5 ns after an edge and rises 0.3 ns after the next
+     - ingress and egress in mid-TLP, a credit owed
+   * - long reset
+     - low across six edges
+     - ingress and egress in mid-TLP, a credit owed
+
+Every port offers a posted write (a header and one data beat) from the first edge after the rise and holds it until it is taken. A run fails if at any edge from edge 1 after the fall through edge 4 after the rise a port has ``ing_ready``, ``egr_valid`` or ``ing_fc_valid`` high or unknown, or takes a beat. It also fails if the write is not then taken whole, does not leave translated or does not return its credit exactly once, if a beat or credit of a TLP from before the reset appears, or on a time-out. Two further TLPs per port and 50 quiet cycles close each case. ``make reset-pulse`` runs it on the base revision and ``make reset-pulse-ido`` on the ECO sources. Every case fails on the RTL without the ports' reset gating (``ing_ready`` high at edges 1 and 2 after the short pulse, and the write lost).
 
 Running the checks
 ------------------

@@ -32,7 +32,7 @@ A run is chosen by ``+test`` and ``+seed``. The same twelve runs are listed in `
    * - Run
      - What it checks
    * - ``workload``
-     - All hits with one data beat on 13 keys per port, measured over 1,000 cycles after the pipes fill. ``FIGURE sustained_beats_per_cycle`` is the lowest port's egress beats per cycle and must be at least 1.0. Then 700 TLPs per port at the link rate (252 of 288 Gb/s), 12% of them on a new key, so that misses and replays mix with hits.
+     - All hits on 13 keys per port at each payload size from one to eight data beats in turn. For each size every port is sent enough TLPs to fill the window, and its egress beats are counted over 1,000 cycles after 200 cycles of fill. ``FIGURE sustained_beats_per_cycle`` is the lowest port's egress beats per cycle at the lowest size and must be at least 1.0. Then 700 TLPs per port at the link rate (252 of 288 Gb/s), 12% of them on a new key, so that misses and replays mix with hits.
    * - ``latency``
      - A 512-cycle scan shift with both resets held, then per port a request, read and completion miss (bound 26 cycles), hits of each kind and a stream of hits one header in four cycles (bound 10 cycles). Then the registers: reset values, ``CTRL`` bits that do not exist, the staged descriptor and map entries read back, and unlisted addresses that complete with ``apb_pslverr`` and no effect.
    * - ``ordering``
