@@ -27,7 +27,7 @@ Clocks and resets
 
 With ``test_mode`` high both synchronizers are bypassed and the reset pins act directly, so that scan controls the resets.
 
-The top's reset path to the partitions adds one pipeline flop, so every partition and the walker leave reset in the same cycle: their reset is released at the third rising edge of ``clk`` after ``rst_n`` rises at the top, and their registers run from the fourth. Edges are counted from a change of ``rst_n``, the first rising edge of ``clk`` after it being edge 1. ``ing<p>_ready``, ``egr<p>_valid`` and ``ing<p>_fc_valid`` fall as soon as ``rst_n`` falls, through the synchronizer's asynchronous clear, and are low at every edge from edge 1 after the fall through edge 4 after the rise, however short the pulse, also when no edge falls inside it. The fall reaches these outputs within one ``clk`` period less their output budget (:doc:`constraints`). No beat is taken or offered and no credit is returned in that time, and ``ing_valid`` and ``egr_ready`` are not seen by the partition. ``ing<p>_ready`` is high again at edge 5 after the rise. ``egr<p>_valid`` and ``ing<p>_fc_valid`` stay low until a TLP taken after the reset leaves and its credits return.
+The top's reset path to the partitions adds one pipeline flop, so every partition and the walker leave reset in the same cycle: their reset is released at the third rising edge of ``clk`` after ``rst_n`` rises at the top, and their registers run from the fourth. Edges are counted from a change of ``rst_n``, the first rising edge of ``clk`` after it being edge 1. ``ing<p>_ready``, ``egr<p>_valid`` and ``ing<p>_fc_valid`` fall as soon as ``rst_n`` falls, through the synchronizer's asynchronous clear, and are low at every edge from edge 1 after the fall through edge 4 after the rise, however short the pulse, also when no edge falls inside it. The fall reaches these outputs within one ``clk`` period less their output budget (:doc:`constraints`). No beat is taken or offered and no credit is returned in that time. ``ing<p>_ready`` is high again at edge 5 after the rise. ``egr<p>_valid`` and ``ing<p>_fc_valid`` stay low until a TLP taken after the reset leaves and its credits return.
 
 Ingress stream
 --------------

@@ -111,20 +111,16 @@ module ntb_cluster
   end
 
   // A partition's registers clear only on its synchronous reset, which follows the pin by two edges. Its
-  // handshakes are closed at the port from the moment the pin falls, by the asynchronously asserted
+  // handshake outputs are closed at the port from the moment the pin falls, by the asynchronously asserted
   // synchronizer output, until the partition has left reset: no beat is taken, offered or credited meanwhile,
-  // whatever the width of the pulse.
+  // whatever the width of the pulse. What a partition takes at the first edge, before its own reset, that reset clears.
   logic [3:0] port_open;
-  logic [3:0] port_ing_valid;
   logic [3:0] port_ing_ready;
   logic [3:0] port_ing_fc_valid;
   logic [3:0] port_egr_valid;
-  logic [3:0] port_egr_ready;
 
   assign port_open = port_rst_n & {4{core_rst_sync_n}};
 
-  assign port_ing_valid = {ing3_valid, ing2_valid, ing1_valid, ing0_valid} & port_open;
-  assign port_egr_ready = {egr3_ready, egr2_ready, egr1_ready, egr0_ready} & port_open;
   assign {ing3_ready, ing2_ready, ing1_ready, ing0_ready} = port_ing_ready & port_open;
   assign {ing3_fc_valid, ing2_fc_valid, ing1_fc_valid, ing0_fc_valid} = port_ing_fc_valid & port_open;
   assign {egr3_valid, egr2_valid, egr1_valid, egr0_valid} = port_egr_valid & port_open;
@@ -170,7 +166,7 @@ module ntb_cluster
   ntb_port u_port0 (
     .clk           (clk),
     .rst_n         (port_rst_n[0]),
-    .ing_valid     (port_ing_valid[0]),
+    .ing_valid     (ing0_valid),
     .ing_ready     (port_ing_ready[0]),
     .ing_sop       (ing0_sop),
     .ing_data      (ing0_data),
@@ -178,7 +174,7 @@ module ntb_cluster
     .ing_fc_cls    (ing0_fc_cls),
     .ing_fc_data   (ing0_fc_data),
     .egr_valid     (port_egr_valid[0]),
-    .egr_ready     (port_egr_ready[0]),
+    .egr_ready     (egr0_ready),
     .egr_sop       (egr0_sop),
     .egr_eop       (egr0_eop),
     .egr_data      (egr0_data),
@@ -209,7 +205,7 @@ module ntb_cluster
   ntb_port u_port1 (
     .clk           (clk),
     .rst_n         (port_rst_n[1]),
-    .ing_valid     (port_ing_valid[1]),
+    .ing_valid     (ing1_valid),
     .ing_ready     (port_ing_ready[1]),
     .ing_sop       (ing1_sop),
     .ing_data      (ing1_data),
@@ -217,7 +213,7 @@ module ntb_cluster
     .ing_fc_cls    (ing1_fc_cls),
     .ing_fc_data   (ing1_fc_data),
     .egr_valid     (port_egr_valid[1]),
-    .egr_ready     (port_egr_ready[1]),
+    .egr_ready     (egr1_ready),
     .egr_sop       (egr1_sop),
     .egr_eop       (egr1_eop),
     .egr_data      (egr1_data),
@@ -248,7 +244,7 @@ module ntb_cluster
   ntb_port u_port2 (
     .clk           (clk),
     .rst_n         (port_rst_n[2]),
-    .ing_valid     (port_ing_valid[2]),
+    .ing_valid     (ing2_valid),
     .ing_ready     (port_ing_ready[2]),
     .ing_sop       (ing2_sop),
     .ing_data      (ing2_data),
@@ -256,7 +252,7 @@ module ntb_cluster
     .ing_fc_cls    (ing2_fc_cls),
     .ing_fc_data   (ing2_fc_data),
     .egr_valid     (port_egr_valid[2]),
-    .egr_ready     (port_egr_ready[2]),
+    .egr_ready     (egr2_ready),
     .egr_sop       (egr2_sop),
     .egr_eop       (egr2_eop),
     .egr_data      (egr2_data),
@@ -287,7 +283,7 @@ module ntb_cluster
   ntb_port u_port3 (
     .clk           (clk),
     .rst_n         (port_rst_n[3]),
-    .ing_valid     (port_ing_valid[3]),
+    .ing_valid     (ing3_valid),
     .ing_ready     (port_ing_ready[3]),
     .ing_sop       (ing3_sop),
     .ing_data      (ing3_data),
@@ -295,7 +291,7 @@ module ntb_cluster
     .ing_fc_cls    (ing3_fc_cls),
     .ing_fc_data   (ing3_fc_data),
     .egr_valid     (port_egr_valid[3]),
-    .egr_ready     (port_egr_ready[3]),
+    .egr_ready     (egr3_ready),
     .egr_sop       (egr3_sop),
     .egr_eop       (egr3_eop),
     .egr_data      (egr3_data),
