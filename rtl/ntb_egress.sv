@@ -346,9 +346,11 @@ module ntb_egress
     end
   end
 
+  // The spill register is read only once spill_valid is set, so its gate may open for any word that would spill,
+  // sent or not, and its enable needs no egr_ready.
   ntb_clock_gate u_spill_gate (
     .clk         (clk),
-    .enable      (spill_load || !rst_n),
+    .enable      ((in_payload && !spill_valid && queue_word_valid && queue_word_has_high) || !rst_n),
     .test_enable (scan_en),
     .gclk        (spill_clk)
   );
@@ -367,12 +369,13 @@ module ntb_egress
     .gclk        (egress_clk)
   );
 
+  // the gate opens only for a beat that is sent, so the state alone selects it, without egr_ready
   always_ff @(posedge egress_clk) begin
     if (!rst_n)
       egr_data <= '0;
-    else if (send_header)
+    else if (!in_payload)
       egr_data <= queue_header;
-    else if (send_spill)
+    else if (spill_valid)
       egr_data <= spill;
     else
       egr_data <= queue_word[255:0];
