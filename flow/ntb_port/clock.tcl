@@ -23,6 +23,28 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_S
   BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -sink_clustering_size 24 -sink_clustering_max_diameter 20
 
 hang_sram_clocks $sram_clocks [clock_leaves $clock_net]
+
+# The partition's lowest VDD supply pin runs 5.4 um above its south edge, over rows crowded with the ingress ports'
+# buffers. An SRAM clock gate, which switches with every access of its SRAM, set the partition's worst drop when
+# placed below it, so such a gate is moved up to the row under that pin.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach pin $sram_clocks {
+  set gate [$pin getInst]
+  lassign [$gate getLocation] x y
+  if {[string match ICG* [[$gate getMaster] getName]] && $y < round(5.13 * $dbu)} {
+    $gate setLocation $x [expr {round(5.13 * $dbu)}]
+    puts "clock: the gate [$gate getName] moved up to the row under the lowest VDD pin"
+  }
+}
+
+# The header and word gates of egress take their enables from egr_ready, whose budget counts from the registers'
+# mean clock arrival, and the tree clocks each of them about 110 ps ahead of its registers. A buffer ahead of each
+# moves the gate and its registers later: the registers take SRAM read data, which gains the time, and feed the
+# egress register through a mux, which has far more to spare.
+foreach gate {u_egress.u_header_gate.u_icg u_egress.u_word_gate.u_icg} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $gate/CLK] \
+    -buffer_name [string map {. _} $gate]_delay -net_name [string map {. _} $gate]_clock
+}
 restitch_scan_chains 8 scan_in scan_out
 detailed_placement
 
