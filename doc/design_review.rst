@@ -404,3 +404,34 @@ layout flow, the sign-off command or the netlist simulations.
      - fault (minor)
      - The survivors were taken again from the ``mutants`` check on the gated RTL at both levels (:doc:`testbench`).
      - sign-off ``mutants``
+
+Faults found after release 1.2
+------------------------------
+
+Two faults of the RTL and one gap in the bench were found after release 1.2 by directed cases against the
+requirements. They are mended in both revisions and in the 1.2 GHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R57
+     - Posted writes of four data beats back to back on one port, all hits, ``egr_ready`` high: egress sends H D0 D1, then no beat for a cycle, then D2 D3, so 0.833 beats per cycle. A header or word read that returns while its capture register still holds the beat being sent is dropped and issued again two cycles later, on its memory phase.
+     - fault (major)
+     - Each capture register also loads in the cycle in which it sends its content. The egress register then takes its select from the state alone, and the spill register's gate opens for every word that would spill, so that ``egr_ready`` reaches only the gates and control registers that need it. The cycle-match reference takes the same change as a named correction.
+     - ``workload`` (every payload size from one to eight data beats, 1.0000 against 0.8440), ``make cycle-match``
+   * - R58
+     - A ``rst_n`` pulse of 0.14 ns between two ``clk`` edges, with a posted write offered from the first edge after it: ``ing_ready`` is still high at edges 1 and 2, the header is taken into a partition whose reset asserts at edge 2, and the data beat is then taken alone. ``egr_valid`` and ``ing_fc_valid`` also keep their values through edges 1 and 2 after any fall of ``rst_n``.
+     - fault (major)
+     - At the top each port's ``ing_ready``, ``egr_valid`` and ``ing_fc_valid`` are gated by the asynchronously asserted synchronizer output and the partition's reset, so they fall with the pin and stay low through edge 4 after the rise (:doc:`interface`, Clocks and resets).
+     - ``make reset-pulse`` and ``make reset-pulse-ido`` (:doc:`scan_and_reset_tests`), which fail on the RTL without the gates
+   * - R59
+     - The ``workload`` run's all-hit phase sent TLPs of one data beat only, the one shape at which R57 does not show, so its sustained rate of 1.0 held for that size alone.
+     - fault (minor)
+     - The locked bench measures each payload size from one to eight data beats and takes the lowest (:doc:`testbench`).
+     - ``workload``, sign-off ``goals`` (``bench_sustained_beats_per_cycle``)
