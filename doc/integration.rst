@@ -126,7 +126,9 @@ Resets
 pins, and each is synchronized once inside the block, so the chip may drive them from any clock or none. Each may be
 asserted alone: a core reset drops the translations and every TLP and credit held, and the transaction layers and
 the crossbar must reset with it, since the credits held on both sides are lost; an APB reset ends the APB access in
-flight and leaves traffic running. :doc:`interface` gives the outcome of an access that either reset meets. An APB
+flight and leaves traffic running. :doc:`interface` gives the outcome of an access that either reset meets. A core
+reset needs no minimum width: the ports' ``ing<p>_ready``, ``egr<p>_valid`` and ``ing<p>_fc_valid`` fall with
+``rst_n`` and stay low through the fourth ``clk`` edge after it rises (:doc:`interface`, Clocks and resets). An APB
 reset must last at least two ``apb_pclk`` periods.
 
 Revisions

@@ -123,6 +123,7 @@ module ntb_egress_ref
   logic [SLOT_W-1:0]    current_slot;
   logic                 spill_clk;
   logic                 egress_clk;
+
   // header fetch, one read in flight
   logic       header_pending;
   logic       header_index;

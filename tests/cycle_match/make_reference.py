@@ -19,6 +19,23 @@ def show(commit, path):
     return result.stdout
 
 
+EGRESS_OUTPUT_SIGNALS = """  logic                 in_payload;
+  logic [255:0]         spill;
+  logic                 spill_valid;
+  logic                 spill_eop;
+  logic                 egress_free;
+  logic                 send_header;
+  logic                 send_spill;
+  logic                 send_word;
+  logic                 spill_load;
+  logic                 egress_load;
+  logic [1:0]           current_cls;
+  logic [TLP_CRD_W-1:0] current_credits;
+  logic [SLOT_W-1:0]    current_slot;
+  logic                 spill_clk;
+  logic                 egress_clk;
+"""
+
 # Corrections made to the design after the reference was frozen, applied to the reference alike. Each names a file,
 # the text it replaces, which must occur exactly once, and the new text.
 CORRECTIONS = [
@@ -44,46 +61,12 @@ CORRECTIONS = [
     # that a TLP that ends on the other memory phase loses no cycle (one beat per cycle at every payload size);
     # the output sequence's signals are declared ahead of the capture logic that reads them
     ("rtl/ntb_egress.sv",
-     """  // output sequence: header, then low and high beats of each word
-  logic                 in_payload;
-  logic [255:0]         spill;
-  logic                 spill_valid;
-  logic                 spill_eop;
-  logic                 egress_free;
-  logic                 send_header;
-  logic                 send_spill;
-  logic                 send_word;
-  logic                 spill_load;
-  logic                 egress_load;
-  logic [1:0]           current_cls;
-  logic [TLP_CRD_W-1:0] current_credits;
-  logic [SLOT_W-1:0]    current_slot;
-  logic                 spill_clk;
-  logic                 egress_clk;
-""",
-     """  // output sequence: header, then low and high beats of each word
-"""),
+     "  // output sequence: header, then low and high beats of each word\n" + EGRESS_OUTPUT_SIGNALS,
+     "  // output sequence: header, then low and high beats of each word\n"),
     ("rtl/ntb_egress.sv",
-     """  // header fetch, one read in flight
-""",
-     """  // output sequence (below); the capture registers read when it sends
-  logic                 in_payload;
-  logic [255:0]         spill;
-  logic                 spill_valid;
-  logic                 spill_eop;
-  logic                 egress_free;
-  logic                 send_header;
-  logic                 send_spill;
-  logic                 send_word;
-  logic                 spill_load;
-  logic                 egress_load;
-  logic [1:0]           current_cls;
-  logic [TLP_CRD_W-1:0] current_credits;
-  logic [SLOT_W-1:0]    current_slot;
-  logic                 spill_clk;
-  logic                 egress_clk;
-  // header fetch, one read in flight
-"""),
+     "  // header fetch, one read in flight\n",
+     "  // output sequence (below); the capture registers read when it sends\n" + EGRESS_OUTPUT_SIGNALS
+     + "\n  // header fetch, one read in flight\n"),
     ("rtl/ntb_egress.sv",
      """    header_capture = header_pending && !queue_header_valid;
 """,
