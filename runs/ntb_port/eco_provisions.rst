@@ -254,3 +254,33 @@ The ``frozen`` failure follows from the new base too: ``u_release.bus_shared`` n
 configuration's exception for it as a new clock sink matches nothing. The next attempt would let the stage resize the base cells whose
 nets the patch takes over, within their rows, and count them as moved, and would place the spare clusters from
 where the release logic and the order lists meet rather than from the tap points alone.
+
+On the base with the egress and reset repairs
+---------------------------------------------
+
+The egress repair (the capture registers load as they send, design review R57) changed the base's egress logic, and
+the base was placed and routed afresh with it. The ECO stage, run unchanged on that base by the clean checkout's
+``make signoff`` of commit 2fda5da (the ECO configuration's frozen exceptions brought up to date, since
+``retire_pending`` now stands on a spare flop), gives:
+
+.. code-block:: text
+
+   sat patch: 260 cells created, 59522 proofs in all
+   eco: 121 spare cells taken, 139 of the patch's 260 cells added
+   eco: 244 cells more than the base, fill aside
+   fail setup/func/SS: -0.18559 ns (at least 0), u_order_lists.ring_count[1]$_SDFFE_PP0P_/QN to u_release.p_class_in_order$_SDFF_PP1_/D; 293 of 15953 endpoints miss, by 16.35 ns in all
+   fail setup/func/TT: -0.041903 ns (at least 0), egr_ready to u_egress.p_read[4]$_SDFFE_PP0P_/D; 6 of 15953 endpoints miss, by 0.1538 ns in all
+   fail slew/func/SS: 1 pins over; worst hold7138/Y 0.3659 ns (at most 0.32)
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: egr_ready
+   fail eco_cells: 244 (at most 150)
+   SIGNOFF FAIL ntb_port_ido (not signed off): 26 passed; failed: slack, electrical; open: goals
+
+The failing setup paths are those of the base with SRAM clock gates (above), from the order lists' ring counters
+into the release logic's new registers through base cells whose loads the patch raised, and a new class: the patch's
+read pointer adds its skip at the queue's pop, and the pop now follows ``egr_ready`` through the word capture, so
+``egr_ready`` reaches the adder. The two electrical failures come from the stage's own repairs: its hold repair
+still pads with HB1xp67, which drove one net at 0.366 ns of slew, and its setup repair's unbuffering step removed
+``egr_ready``'s port buffer. The base's routed hold stage no longer uses HB1xp67 for the same reason; the ECO stage
+was not changed, so that its result is the one recorded here. The sign-off's ``bench`` (15 of 15 items, 107 IDO
+bypasses in the workload), ``gatesim``, ``equiv`` and ``frozen`` pass, ``make equiv-ido`` gives EQUIVALENT from a
+reset, and ``make reset-pulse-ido`` passes.
