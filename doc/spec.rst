@@ -184,6 +184,8 @@ Latency
 
 The SRAM phases alternate from reset. Even cycles carry the ingress lookup, the header read and the data write. Odd cycles carry the header write, the data read and the lookup of untranslated queue heads. A hit therefore takes eight or nine cycles from ``ing_`` to ``egr_``, depending on the phase in which its header beat arrives.
 
+Egress holds one header and one data word (two beats) in capture registers beside the memories. Each register takes a returning read also in the cycle in which it sends its content, since a read that found it full would be issued again only on its next phase, two cycles later. TLPs of every size then leave back to back at one beat per cycle.
+
 .. list-table:: Hit, header beat taken in cycle 0
    :header-rows: 1
 
