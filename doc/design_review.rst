@@ -249,6 +249,7 @@ The specification of the ECO revision (IDO bypass) was reviewed in the same way,
      - serious
      - Fixed in both revisions: each list's tail resets to the first slot of its own class. The cycle-match reference takes the same correction. It is the second change to the RTL after its freeze.
      - ``fill_race`` seeds 19 and 26 and ``rewrite`` seeds 4 and 25, which fail without the fix, and a directed case in ``core_reset``
+
 Closure at the 54% outline
 --------------------------
 
