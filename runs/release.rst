@@ -1,6 +1,186 @@
 Release records
 ===============
 
+Release 1.3
+-----------
+
+Release 1.3 is the base revision and its 1.2 GHz grade with two faults of the RTL mended (design review R57 and
+R58): egress's capture registers load as they send, so that every TLP size leaves at one beat per cycle, and the top
+closes each port's ``ing_ready``, ``egr_valid`` and ``ing_fc_valid`` from the fall of ``rst_n`` until the partition
+has left reset. The bench's workload measures every payload size from one to eight data beats (R59). Every level was
+placed and routed afresh. ``make signoff`` of commit 2fda5da ran in a clean clone with an empty build folder, beside
+the specification's lock, with the sign-off runs at 4 threads and the flow at 6. The partitions' release bars ran
+beside it once their sign-off runs had written their reports. The ECO top's sign-off run was started by hand beside
+the base top's, with a lock file of its own, to fit the session (``make signoff-ntb_cluster_ido
+SIGNOFF_LOCK=build/.eco-top.lock``), after its turn in the ECO lane had been stopped; the ECO lane's own steps for the
+top therefore count as failed, and ``make own-checks-ido`` was run by hand after it.
+
+.. code-block:: text
+
+   signoff-layouts: 7 passed, 0 failed
+   signoff-layouts-1200: 3 passed, 0 failed
+   signoff-base: 10 passed, 0 failed
+   signoff-eco: 3 passed, 3 failed (signoff-ntb_port_ido; signoff-ntb_cluster_ido and own-checks-ido, stopped and run by hand)
+   signoff-grade-1200: 5 passed, 1 failed (own-checks: flat setup)
+   handoff base: 59 files in build/handoff/base
+   handoff ido: 59 files in build/handoff/ido
+   handoff 1200: 59 files in build/handoff/1200
+   signoff took 203 minutes
+   SIGNOFF PASS ntb_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ntb_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS ntb_port_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ntb_cluster_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL ntb_port_ido (not signed off): 26 passed; failed: slack, electrical; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL ntb_cluster_ido (not signed off): 27 passed; failed: slack, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS ntb_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ntb_port_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   @@RELLINES@@
+
+The sign-off figures (``runs/signoff.csv`` holds them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup (ps)
+     - Hold (ps)
+     - ``power_mw``
+     - Cells
+   * - ``ntb_port``
+     - +32.2
+     - +12.1
+     - 37.991
+     - 24,399 at synthesis
+   * - ``ntb_cluster``
+     - +53.0
+     - +12.2
+     - 182.783
+     - 4,768 at synthesis, 13,884 placed
+   * - ``ntb_port_1200``
+     - +20.2
+     - +11.8
+     - 39.357
+     - 24,485 at synthesis
+   * - ``ntb_cluster_1200``
+     - +39.9
+     - +12.1
+     - 188.706
+     - 4,787 at synthesis, 14,613 placed
+   * - ``ntb_port_ido``
+     - -185.6
+     - +12.1
+     - 38.001
+     - 244 added to the base
+   * - ``ntb_cluster_ido``
+     - -161.2 (``egr3_ready`` into the ECO partition)
+     - +12.2
+     - 183.04
+     - the base's
+
+The base lane's project checks on the base layouts (``make own-checks``):
+
+.. code-block:: text
+
+   PASS setup func SS: WNS 12.63 ps at egr1_valid, TNS 0.0 ps, 0 of 69166 endpoints fail, at least 0
+   PASS hold func FF: WNS 12.12 ps at u_port3/u_egress.spill[249]$_SDFF_PP0_/SI, TNS 0.0 ps, 0 of 69011 endpoints fail, at least 0
+   PASS setup shift SS: WNS 344.23 ps at u_apb_core.cap_data[10]$_DFF_P_/D, TNS 0.0 ps, 0 of 69180 endpoints fail, at least 0
+   PASS hold shift FF: WNS 12.12 ps at u_port3/u_egress.spill[249]$_SDFF_PP0_/SI, TNS 0.0 ps, 0 of 69031 endpoints fail, at least 0
+   PASS insertion SS: 443.4 ps late arrival at u_port2/u_egress.queue_header[92]$_SDFF_PP0_/CLK (flops: min 388.5, mean 407.2), at most 595 ps
+   PASS skew SS: 52.5 ps over all 31513 sinks, 361.3 at u_port3/u_data_buf.g_half[0].g_ram[1].u_ram.u_ram/clk to 413.8 at port_cfg_ro_enable[0]$_SDFF_PP1_/CLK, mean 379.3, at most 100 ps
+   PASS slvt whole design, top and 4 partitions: 8.21% (11199 of 136440), at most 35%
+   PASS utilization: 53.84% (4958.1 um2 over 9209.4 um2), 53% to 55%
+   PASS ir VDD: 2.028% (12.779 mV of 0.63 V: partition 0.620% plus the top's worst 1.408%), at most 3%
+   PASS ir VSS: 1.882% (11.858 mV of 0.63 V: partition 0.535% plus the top's worst 1.347%), at most 3%
+   scan shift ntb_port: PASS, 8 chains, 7533 of 7533 scan flops shifted
+   scan shift ntb_cluster: PASS, 16 chains, 31701 of 31701 scan flops shifted
+   reset-pulse: pass (designs/ntb_cluster.json)
+   checks-selftest: PASS, 22 cases
+
+The flat setup's worst path runs from the core reset synchronizer's second stage, clocked 426 ps after the edge at
+the end of a long branch of the top's tree, through the port gate into ``egr1_valid``: the gate's release is timed
+like any register output. The top's own sign-off, which reads the partitions' views, gives that port +53.0 ps.
+
+The grade's lane (``make own-checks GRADE=1200``, with the grade's constraints) fails one check:
+
+.. code-block:: text
+
+   FAIL setup func SS: WNS -27.02 ps at egr3_valid, TNS -60.8 ps, 4 of 69166 endpoints fail, at least 0
+   PASS hold func FF: WNS 11.79 ps at u_port0/u_data_buf.stage_addr[4]$_SDFFE_PP0P_/SI, TNS 0.0 ps, 0 of 69011 endpoints fail, at least 0
+   PASS setup shift SS: WNS 314.05 ps at u_apb_core.cap_data[28]$_DFF_P_/D, TNS 0.0 ps, 0 of 69180 endpoints fail, at least 0
+   PASS hold shift FF: WNS 11.79 ps at u_port0/u_data_buf.stage_addr[4]$_SDFFE_PP0P_/SI, TNS 0.0 ps, 0 of 69031 endpoints fail, at least 0
+   PASS insertion SS: 469.4 ps late arrival at u_port0/u_egress.queue_header[91]$_SDFF_PP0_/CLK (flops: min 414.3, mean 429.8), at most 595 ps
+   PASS skew SS: 55.9 ps over all 31513 sinks, 382.2 at u_port1/u_hdr_store.u_ram.u_ram/clk to 438.1 at u_port0/u_egress.queue_header[91]$_SDFF_PP0_/CLK, mean 400.9, at most 100 ps
+   PASS slvt whole design, top and 4 partitions: 9.95% (13633 of 136981), at most 35%
+   PASS utilization: 53.80% (4955.0 um2 over 9209.4 um2), 53% to 55%
+   PASS ir VDD: 2.022% (12.741 mV of 0.63 V: partition 0.562% plus the top's worst 1.460%), at most 3%
+   PASS ir VSS: 1.953% (12.301 mV of 0.63 V: partition 0.557% plus the top's worst 1.396%), at most 3%
+
+The four failing endpoints are the ``egr<p>_valid`` outputs, on the same path as the base's worst: the core reset
+synchronizer's second stage is clocked at 449 ps, at the end of a long branch of the top's tree, and its release
+crosses the die through the port gate, while the output budget counts from the partitions' registers (372 ps at the
+capturing one). The top's own sign-off reads the partitions' views and gives +39.9 ps. A reset synchronizer of its
+own beside each port's outputs would start the gate's release there; it needs a new top layout and sign-off runs,
+which did not fit in this session.
+
+The ECO lane's project checks (``make own-checks-ido``, run by hand after the ECO top's sign-off run) fail flat setup
+with the partition's own miss (``WNS -185.66 ps at u_port2/u_release.p_class_in_order$_SDFF_PP1_/D``, 1,056 of 69,314
+endpoints); flat hold (+12.12 ps at FF), clock insertion (443.6 ps) and skew (52.4 ps), SLVT share (8.66%),
+utilization (54.12%), channels and IR drop (2.027% and 1.880%) pass.
+
+The layouts (first 16 digits of their SHA-256 sums; the working build gave the same partition, top and grade
+partition GDS byte for byte):
+
+.. code-block:: text
+
+   efefe80054519217  ntb_port/final/ntb_port.odb
+   50aa50b4009cfa13  ntb_port/final/ntb_port.gds
+   4e9beab8b4f01091  ntb_port/final/ntb_port.v
+   7c54a42aff224250  ntb_port/final/ntb_port.spef
+   4f3d733b9a27a3b5  ntb_port/views/ntb_port.lef
+   1e36aec3987f81e7  ntb_port/views/ntb_port_SS.lib
+   3bb13715454231f7  ntb_port/views/ntb_port_TT.lib
+   881d22f4cb0d23e9  ntb_port/views/ntb_port_FF.lib
+   5aad6f137968383b  ntb_cluster/final/ntb_cluster.odb
+   202ee54636ea8d27  ntb_cluster/final/ntb_cluster.gds
+   35ced0298498d665  ntb_cluster/final/ntb_cluster.v
+   0077a27540f595db  ntb_cluster/final/ntb_cluster.spef
+   797f25cce9d356e9  ntb_cluster/views/ntb_cluster.lef
+   33a4dd50687de52c  1200/ntb_port/final/ntb_port.gds
+   82884f854d99141c  1200/ntb_cluster/final/ntb_cluster.gds
+   563ad1546bd7b2d4  ido/ntb_port/final/ntb_port.gds
+   31b6f441f97664f9  ido/ntb_cluster/final/ntb_cluster.gds
+
+The LEF abstracts of both levels, of the grade and of the ECO partition are byte for byte release 1.2's and 1.1's
+(``4f3d733b9a27a3b5`` and ``797f25cce9d356e9``).
+
+
+What changed on the way, in the working build (``runs/runs.rst``):
+
+* The top on the repaired RTL first ended at -280.8 ps (the flow's report): the last legalization of release 1.2,
+  which fenced the walker's and the APB block's registers alone, pushed every other cell out of the fences' boxes
+  (20.6 um on average, up to 208 um). Each fence is now made again with every cell that stands in it, and that
+  legalization moves nothing; the top then ended at +36.6 ps, and +53.0 ps at sign-off on the final RTL.
+* With the capture registers on ``egr_ready``, four clock gates' enables and the egress register's 256 selects
+  followed that input, and the grade's partition missed setup by 8.0 ps at ``egr_ready`` to the egress register's
+  gate, with the gates clocked about 110 ps ahead of the registers that the input's budget counts from. The egress
+  register now selects from the state alone, the spill register's gate opens for every word that would spill, and a
+  buffer ahead of the header and word gates clocks them later: +20.2 ps at sign-off.
+* The first sign-off of the new base partition failed ``ir`` (VDD 0.771% against 0.75%, at an SRAM clock gate in
+  the south rows, 4.6 um below the lowest VDD supply pin and among the ingress buffers, where the larger workload
+  draws more current) and ``electrical`` (three HB1xp67 hold cells of the routed hold stage on SRAM inputs at up to
+  0.39 ns of slew). The SRAM gates now stand in the row under that pin, and the routed hold stage pads with HB2xp67
+  to HB4xp67: 0.620% and no slew violator.
+* The inward gates of ``ing_valid`` and ``egr_ready`` were taken out again: a beat that a partition takes at the first
+  edge after the fall is cleared by its own reset one edge later, so they changed nothing at the ports, and they cost
+  the grade's top 2 ps.
+
+Not run: the deck's windows beyond one draw at each level, and @@NOTRUN@@.
+
 Release 1.2
 -----------
 

@@ -516,3 +516,103 @@ One row per run that decided something, newest last. Timing is at SS with 5% OCV
      - 0
      - 2,031 (17,352 placed cells, 1,700 delay cells)
      - ``power/power_record.rst``, ``release.rst``
+   * - The top on the egress and reset repairs, registers alone fenced again (working build)
+     - ``ntb_cluster``
+     - route, flow's report; the last legalization moved cells 20.6 um on average, up to 208 um
+     - -280.8 (flow)
+     -
+     - +13.0 (flow)
+     -
+     -
+     -
+     - not kept; ``release.rst``, Release 1.3
+   * - The same, each fence made again with every cell standing in it (working build)
+     - ``ntb_cluster``
+     - route, flow's report; the last legalization moved nothing
+     - +36.6 (flow)
+     - 0
+     - +13.0 (flow)
+     -
+     -
+     -
+     - commit d7a92a8; ``release.rst``, Release 1.3
+   * - 1.2 GHz grade's partition with the capture registers loading as they send (working build)
+     - ``ntb_port_1200``
+     - sign-off ``--only timing``
+     - -8.0, ``egr_ready`` to the egress register's gate
+     -
+     -
+     -
+     -
+     -
+     - not kept; ``release.rst``, Release 1.3
+   * - The same with later clocks for the header and egress gates (working build)
+     - ``ntb_port_1200``
+     - sign-off ``--only timing``
+     - -3.4, ``egr_ready`` to the egress register's select
+     -
+     -
+     -
+     -
+     -
+     - not kept
+   * - The same with the egress select and the spill gate free of ``egr_ready``, the egress gate's clock unchanged (working build)
+     - ``ntb_port_1200``
+     - sign-off ``--only timing``, ``electrical``, ``power``, ``ir``
+     - +20.1 (flow), passed
+     - 0
+     -
+     -
+     -
+     -
+     - commits 064bd54 and 9442ff0
+   * - The base partition before the SRAM gates left the south rows (working build)
+     - ``ntb_port``
+     - sign-off, SIGNOFF FAIL on ``ir`` (VDD 0.771% against 0.75%) and ``electrical`` (3 HB1xp67 outputs at up to 0.39 ns)
+     - +29.6
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 4,963
+     - ``release.rst``, Release 1.3
+   * - The base with the egress and reset repairs (clean ``make signoff`` of commit 2fda5da, beside the lock)
+     - ``ntb_port``
+     - sign-off, SIGNOFF PASS, release bars PASS
+     - +32.2
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 4,917 (30,639 placed cells, 2,542 delay cells)
+     - ``release.rst``, Release 1.3
+   * - The same
+     - ``ntb_cluster``
+     - sign-off, SIGNOFF PASS; every project check passes (flat setup +12.6 ps)
+     - +53.0
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 1,618 (13,884 placed cells, 1,208 delay cells)
+     - ``release.rst``, ``power/power_record.rst``
+   * - The same, 1.2 GHz grade
+     - ``ntb_port_1200``, ``ntb_cluster_1200``
+     - sign-off, SIGNOFF PASS at both levels, the partition's release bars PASS; flat setup -27.0 ps at ``egr<p>_valid``
+     - +20.2, +39.9
+     - 0
+     - +11.8, +12.1
+     - 0
+     - 0
+     - 4,914 and 1,658
+     - ``release.rst``, Release 1.3
+   * - The same, ECO revision
+     - ``ntb_port_ido``, ``ntb_cluster_ido``
+     - sign-off, SIGNOFF FAIL on ``slack`` and ``electrical`` (partition), ``slack`` and ``levels`` (top); 244 cells added
+     - -185.6, -161.2
+     -
+     - +12.1, +12.2
+     - 0
+     - 0
+     - 4,944 (partition)
+     - ``ntb_port/eco_provisions.rst``

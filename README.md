@@ -4,74 +4,73 @@ Ambato-NTB is the receive buffer of four non-transparent ports of a PCIe Gen5 sw
 
 <img src="runs/ntb_cluster/route_small.png" alt="ntb_cluster routed" height="220"> <img src="runs/ntb_port/route_small.png" alt="ntb_port routed" height="220"> <img src="runs/ntb_port/eco_small.png" alt="cells of the ECO" height="220">
 
-*Left: the top `ntb_cluster` routed, four partitions in a row beside the column of descriptor and requester-ID SRAMs. Middle: the partition `ntb_port` routed, with the data SRAMs in two stacks at the sides and the header SRAM in the spine. Right: the 233 cells that the ECO revision adds to the routed partition. All are the layouts of the clean checkout's `make signoff` of commit baec535 (runs/release.rst, Release 1.2); the 1.2 GHz grade's layouts, in the same outlines, are pictured in runs/1200.*
+*Left: the top `ntb_cluster` routed, four partitions in a row beside the column of descriptor and requester-ID SRAMs. Middle: the partition `ntb_port` routed, with the data SRAMs in two stacks at the sides and the header SRAM in the spine. Right: the 244 cells that the ECO revision adds to the routed partition. All are the layouts of the clean checkout's `make signoff` of commit 2fda5da (runs/release.rst, Release 1.3); the 1.2 GHz grade's layouts, in the same outlines, are pictured in runs/1200.*
 
-Release 1.2 is the base revision and its 1.2 GHz grade with the same function at the same speed and less power: each SRAM's clock passes a clock gate enabled by its chip enable, since the SRAM models draw their clock pin's energy in every cycle, accessed or not. At the bench's workload the partition's power at SS falls from 41.3 to 32.8 mW and the block's from 225.9 to 162.9 mW, 31.7% and 44.4% less outside the SRAMs' fixed figures, against a target of 15% (runs/power/power_record.rst). On the layouts that one `make signoff` of commit baec535 built from an empty build folder, beside the specification's lock, the sign-off command gives SIGNOFF PASS on `ntb_port` and `ntb_cluster` and on `ntb_port_1200` and `ntb_cluster_1200`, inside the same outlines and pins as release 1.1 (the LEF views are byte for byte release 1.1's), and every project check passes on both. The ECO revision, patched again on the new base's spares, misses setup by 168.6 ps and adds 233 cells against the bound of 150, so it fails sign-off and stays as it was released in 1.1. See [Status](#status) and [Release 1.2](#release-12).
+Release 1.3 is release 1.2 with two faults of the RTL mended and laid out afresh: egress now sends one beat per cycle for TLPs of every size (it lost a cycle inside every TLP that ended on the other SRAM phase, 0.833 beats per cycle at four data beats), and a core reset closes the ports' handshake outputs from the moment `rst_n` falls, however short the pulse. The bench's workload now measures the sustained rate at every payload size from one to eight data beats. On the layouts that one `make signoff` of commit 2fda5da built from an empty build folder, beside the specification's lock, the sign-off command gives SIGNOFF PASS on `ntb_port`, `ntb_cluster`, `ntb_port_1200` and `ntb_cluster_1200`, in release 1.2's outlines and pins, and every project check passes on the base. On the grade one project check misses: flat setup over both levels, by 27.0 ps at the `egr<p>_valid` outputs (Status, Open). The ECO revision, patched again on the new base, misses setup by 185.6 ps and adds 244 cells against the bound of 150, so it fails sign-off. See [Status](#status) and [Release 1.3](#release-13).
 
 ## Targets and results
 
-Every figure below comes from one `make signoff` of commit baec535 in a clean checkout with an empty build folder (runs/release.rst, Release 1.2): the sign-off command's own reports, and the project's flat checks (`make own-checks`, `make own-checks-ido`, `make own-checks GRADE=1200`) on the sign-off command's parasitics. Release 1.1's figures are in runs/release.rst and, for power, runs/power/power_record.rst. The grade's timing limits are those of the base at 833.3 ps; every other limit is the base's.
+Every figure below comes from one `make signoff` of commit 2fda5da in a clean checkout with an empty build folder (runs/release.rst, Release 1.3): the sign-off command's own reports, and the project's flat checks (`make own-checks`, `make own-checks-ido`, `make own-checks GRADE=1200`) on the sign-off command's parasitics. Earlier releases' figures are in runs/release.rst and, for power, runs/power/power_record.rst. The grade's timing limits are those of the base at 833.3 ps; every other limit is the base's.
 
 | Target | Limit | Base revision | 1.2 GHz grade | ECO revision on this base | Run |
 |---|---|---|---|---|---|
-| Power at the workload, SS (sign-off `power_mw`) | outside the SRAMs' fixed figures, 15% below release 1.1: partition at most 37.26 mW, block at most 204.65 mW | partition 32.80 mW (41.28 in release 1.1); block 162.93 mW (225.94) | partition 34.08 mW (42.78); block 167.95 mW (234.26) | partition 34.10 mW | runs/power/power_record.rst |
-| Setup, `clk` at SS, 5% OCV, 27 ps uncertainty | 888.8 ps (grade 833.3 ps), slack at least 0 | partition +30.7 ps; top +32.1 ps; flat over both levels +34.9 ps | partition +17.9 ps; top +15.5 ps; flat +18.0 ps | **partition -168.6 ps: missed** | runs/release.rst |
-| Hold at SS, TT and FF, 10 ps uncertainty | slack at least 0 | partition +11.8 ps at FF; top +10.0 ps at FF; flat +10.0 ps at FF | partition +12.0 ps; top +9.8 ps; flat +9.8 ps | partition +11.9 ps | same |
-| Scan shift at 100 MHz | slack at least 0 | partition setup +5,445 ps, hold +11.8 ps; top setup +118.0 ps, hold +10.0 ps; flat hold +10.0 ps at FF (the core reset synchronizer's removal +50.3 ps at the top) | partition setup +5,478 ps, hold +12.0 ps; top setup +156.6 ps, hold +9.8 ps; flat hold +9.8 ps at FF (removal +49.2 ps at the top) | | same |
-| Core clock insertion delay | at most 595 ps to every flop, partitions included | 422.6 ps at SS (late arrival), flat | 411.1 ps | | same |
-| Clock skew | at most 100 ps | 40.8 ps over all 31,513 sinks at SS, flat; partitions' window 40.0 ps | 39.7 ps over all 31,513 sinks; window 30.8 ps | | runs/power/power_record.rst |
+| Sustained egress rate, all hits | 1.0 beat per cycle at every payload size | 1.0 on every port at each size from one to eight data beats (0.844 at four data beats before the egress repair) | 1.0, the bench at 833.3 ps | 1.0, with 107 IDO bypasses in the workload | bench `+test=workload`, sign-off `goals` |
+| Core reset pulse of any width | no beat taken, offered or credited while a partition is in reset | `ing_ready`, `egr_valid`, `ing_fc_valid` low from the fall through edge 4 after the rise, for pulses of no edge, one edge and six edges | the same RTL | the same | `make reset-pulse`, `make reset-pulse-ido` |
+| Setup, `clk` at SS, 5% OCV, 27 ps uncertainty | 888.8 ps (grade 833.3 ps), slack at least 0 | partition +32.2 ps; top +53.0 ps; flat over both levels +12.6 ps | partition +20.2 ps; top +39.9 ps; flat **-27.0 ps at `egr3_valid`: missed** | **partition -185.6 ps: missed** | runs/release.rst |
+| Hold at SS, TT and FF, 10 ps uncertainty | slack at least 0 | partition +12.1 ps; top +12.2 ps; flat +12.1 ps at FF | partition +11.8 ps; top +12.1 ps; flat +11.8 ps at FF | partition +12.1 ps | same |
+| Power at the workload, SS (sign-off `power_mw`) | release 1.2's target: outside the SRAMs' fixed figures, 15% below release 1.1, at the workload of that time (one data beat in the all-hit phase): partition at most 37.26 mW, block at most 204.65 mW | at this workload (every size, 15,610 ns): partition 37.99 mW, block 182.78 mW; release 1.2 at its workload: 32.80 and 162.93 mW | partition 39.36 mW; block 188.71 mW | partition 38.00 mW | runs/power/power_record.rst |
+| Core clock insertion delay | at most 595 ps to every flop, partitions included | 443.4 ps at SS (late arrival), flat | 469.4 ps | | runs/release.rst |
+| Clock skew | at most 100 ps | 52.5 ps over all 31,513 sinks at SS, flat | 55.9 ps over all 31,513 sinks | | same |
 | Die area, partition | at most 16,920 um2 (54% utilization) | 85.104 x 192.51 um = 16,383 um2, release 1.1's | the base's outline and pins | the base's outline, frozen | runs/ntb_port/eco_provisions.rst |
 | Die area, top | at most 104,830 um2, about 2:1 | 452.304 x 225.45 um = 101,972 um2 (2.01:1), release 1.1's | the base's outline and pins | the base's outline | same |
-| Partition utilization, routed | 54% | 53.78% (cells, spares and taps over the core less SRAMs) | 53.98% | | runs/release.rst |
-| Sustained egress rate, all hits | 1.0 beat per cycle | 1.0 on every port | 1.0 on every port, the bench at 833.3 ps | 1.0, with 60 IDO bypasses in the workload | bench `+test=workload`, sign-off `goals` |
+| Partition utilization, routed | 54% | 53.84% (cells, spares and taps over the core less SRAMs) | 53.80% | | runs/release.rst |
 | Hit latency, `ing_` to `egr_` | 10 cycles | 9 | 9 | 9 | bench `+test=latency` |
 | Fill latency, request to cache write | 10 cycles | 8 (specification, Latency); miss end to end 17 of 26 | 8; miss end to end 17 | 8; miss end to end 17 | bench `+test=latency` |
-| Partition cells | about 24,000 | 24,280 at synthesis with the tap points and SRAM gates, 30,407 placed with 375 spare and tie cells (3,254 delay cells) | 24,376 at synthesis; 30,905 placed (3,390 delay cells) | 233 added, 146 spares taken | runs/power/power_record.rst |
-| Top's own cells | about 15,000 | 4,732 at synthesis, 17,352 placed (1,700 delay cells) | 4,767 at synthesis; 16,126 placed (2,421 delay cells) | the base's | same |
-| SLVT share | at most 35% of cells | partition 3.46%, top's own 20.83%, whole design 5.63% | partition 11.35%, top's own 20.38%, whole design 12.39% | | runs/release.rst |
-| Static IR drop per rail | 0.75% partition, 2.25% top, 3% added | partition 0.57%, top 1.22%, added 1.78% (VDD) and 1.58% (VSS) | partition 0.63%, top 1.26%, added 1.89% (VDD) and 1.60% (VSS), power at 1.2 GHz | | same |
+| Partition cells | about 24,000 | 24,399 at synthesis with the tap points and SRAM gates, 30,639 placed with 375 spare and tie cells (2,542 delay cells) | 24,485 at synthesis | 244 added, 121 spares taken | runs/power/power_record.rst |
+| Top's own cells | about 15,000 | 4,768 at synthesis, 13,884 placed (1,208 delay cells) | 4,787 at synthesis, 14,613 placed | the base's | same |
+| SLVT share | at most 35% of cells | partition 8.22%, top's own 8.15%, whole design 8.21% | partition 10.16%, top's own 8.25%, whole design 9.95% | | runs/release.rst |
+| Static IR drop per rail | 0.75% partition, 2.25% top, 3% added | partition 0.620%, top 1.408%, added 2.028% (VDD) and 1.882% (VSS) | partition 0.562%, top 1.460%, added 2.022% (VDD) and 1.953% (VSS), power at 1.2 GHz | added 2.027% (VDD) and 1.880% (VSS) | same |
 | Plain channels between partitions | at most 12 um | 1.296 um | 1.296 um | 1.296 um | same |
 | Layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | as built | as built | as built | tests/check_floorplan*.tcl |
 | Router and DRC markers | none | 0 and 0 at both levels | 0 and 0 at both levels | | runs/release.rst |
-| Coverage | 90% of lines and branches at each level | partition 100% and 100%; top 100% and 99.8% | partition 100% and 100% | | sign-off `coverage` |
-| Mutants | the sign-off's bars | partition 100% and 95% (control); top 100% and 95% | partition 100% and 95% | | doc/testbench.rst |
-| ECO cells | at most 150 cells added or moved | | not part of the grade | **233 added, 0 moved: missed** | signoff/pending, runs/ntb_port/eco_provisions.rst |
+| Coverage | 90% of lines and branches at each level | partition 100% and 100%; top 100% and 99.8% | partition 100% and 100% | partition 100% and 100% | sign-off `coverage` |
+| Mutants | the sign-off's bars | partition 100% and 95% (control); top 100% and 95% | partition 100% and 95% | partition 100% and 95% | doc/testbench.rst |
+| ECO cells | at most 150 cells added or moved | | not part of the grade | **244 added, 0 moved: missed** | tb/pending, runs/ntb_port/eco_provisions.rst |
 | ECO equivalence | the ECO netlist equal to the patched RTL | | not part of the grade | EQUIVALENT from a reset (`make equiv-ido`), sign-off `equiv` and `rtl` pass | runs/ntb_port/eco_provisions.rst |
 
 ## Status
 
-The RTL was frozen at commit 628be2b. Three corrections followed, each from a review, a failing run or a record: reads no longer pass posted TLPs on RO (R40), the class lists' tails reset to slots of their own class (R41), and each SRAM's clock passes a clock gate on its chip enable, with `scan_en` as its test enable (commit cc34aac, from the power record, R52 to R56). A later change to `rtl/` needs a reason of that kind, named in its commit. The ECO revision's RTL is a patch (`eco/ido/rtl.patch`), reformulated once after its own review (R42 to R51).
+The RTL was frozen at commit 628be2b. Five corrections followed, each from a review, a failing run or a record: reads no longer pass posted TLPs on RO (R40), the class lists' tails reset to slots of their own class (R41), each SRAM's clock passes a clock gate on its chip enable, with `scan_en` as its test enable (commit cc34aac, from the power record, R52 to R56), egress's capture registers load as they send so that every TLP size leaves at one beat per cycle (commits 53045b5 and 064bd54, R57), and the top closes each port's handshake outputs through a core reset (commits 53045b5 and 864c5cb, R58). A later change to `rtl/` needs a reason of that kind, named in its commit. The ECO revision's RTL is a patch (`eco/ido/rtl.patch`), reformulated once after its own review (R42 to R51); it applies unchanged on the corrected RTL.
 
 Closed:
 
-- Specification (`doc/spec.rst`), ports and registers (`doc/interface.rst`), constraints and budgets (`doc/constraints.rst`), integration notes (`doc/integration.rst`), the Murphi models (`doc/models.rst`), the design review with the run or test that covers each item (`doc/design_review.rst`, R1 to R56 and C1 to C8), the testbench (`doc/testbench.rst`) and the project's checks (`doc/own_checks.rst`, `doc/scan_and_reset_tests.rst`).
-- RTL of both levels at full size, with every SRAM, clock gate and synchronizer behind a wrapper, and the release decision restructured for timing and held to the first frozen version by the cycle-match test, whose reference keeps frozen copies of the SRAM wrappers.
-- Self-checking testbench with twelve runs, passing the sign-off `design`, `bench`, `coverage` and `mutants` checks at both levels. The survivors (partition 107, top 106) cannot be caught at the ports, with the reason for each in `doc/testbench.rst`. The top's mutant 15 is caught since the SRAM clock gates.
-- Power recovery (runs/power/power_record.rst): the power at the workload by group at both levels from the sign-off run's own reports (`make power-record-ntb_port`, `make power-record-ntb_cluster`), the largest cause (the SRAMs' clock pins, 15.2 of the partition's 26.8 mW and 30.3 of the top's own 34.8 mW outside the fixed figures) removed by the SRAM clock gates, both targets met at the first change, and the other causes' bounds recorded.
-- Hold padding by cause (runs/ntb_port/hold.rst): chains stitched again leaf by leaf after the tree at both levels, SRAM clocks fed a level above the register leaves, clock gates on SLVT cells at both levels.
-- ECO provisions in the base partition (`doc/spec.rst`, ECO provisions; runs/ntb_port/eco_provisions.rst): tap points that synthesis keeps where the late change enters (`flow/ntb_port/tap_nets.txt`), and 343 spare cells with 32 tie cells in 32 clusters around them, the spare flops on clock leaves and in the chains.
-- The ECO revision's second formulation (`eco/ido/rtl.patch`), reviewed (R42 to R51), with the skip assertions and the 28-credit wrap check. The bench passes 12 of 12 runs, `make bench-ido-wrap` passes (and fails at 27 credits, as it must), and `make cycle-match-ido` matches the base reference with IDO clear.
-- Both levels of the base revision and of the 1.2 GHz grade from synthesis to GDS with `make`, SIGNOFF PASS inside their die-area goals (runs/release.rst), `lock` included, with the project's checks, each seen to fail on a doctored input and each passing on these layouts: flat timing over both levels in both modes on the sign-off's parasitics, clock insertion and skew, SLVT share, partition utilization held to 54% within a point, channel widths, IR drop of both levels added, scan shift through every chain, and four-state reset simulation.
-- The top's clock tree over both levels (runs/ntb_cluster/clock_tree.rst): a skew bound of 30 ps, SLVT clock gates, each partition's pin placed from the mean latency of its registers that the views step writes, and the top's flow repairing and reporting `shift` beside `func` at both corners.
-- The 1.2 GHz speed grade of the base revision (`ntb_port_1200`, `ntb_cluster_1200`): its own constraints by mode (`constraints/*_1200`), the partition's budgets derived again for 833.3 ps (`doc/constraints.rst`, Speed grades), its own synthesis and layout from the base's RTL, flow, floorplans and pins (`make ... GRADE=1200`, `build/1200`), and the path classes of release 1.1's layouts with their causes (runs/1200/path_classes.rst).
-- Hand-off of the base revision and the grade (`make handoff`, `make handoff-1200 GRADE=1200`), and the integration notes (`doc/integration.rst`).
+- Specification (`doc/spec.rst`), ports and registers (`doc/interface.rst`, with the ports' edges in a core reset), constraints and budgets (`doc/constraints.rst`), integration notes (`doc/integration.rst`), the Murphi models (`doc/models.rst`), the design review with the run or test that covers each item (`doc/design_review.rst`, R1 to R59 and C1 to C8), the testbench (`doc/testbench.rst`) and the project's checks (`doc/own_checks.rst`, `doc/scan_and_reset_tests.rst`).
+- RTL of both levels at full size, with every SRAM, clock gate and synchronizer behind a wrapper, and the release decision restructured for timing and held to the first frozen version by the cycle-match test, whose reference takes the named corrections of `tests/cycle_match/make_reference.py` (R40, R41 and the egress capture) and keeps frozen copies of the SRAM wrappers.
+- The sustained egress rate at every payload size (R57, R59): the workload of the specification's bench measures each size from one to eight data beats, and gives 1.0000 on the base, the grade and the ECO revision, against 0.8440 before the repair.
+- A core reset of any width (R58): `make reset-pulse` and `make reset-pulse-ido` run pulses of no edge, one edge and six edges in traffic, with the transaction layer offering from the first edge after; they pass, and fail on the RTL without the port gates.
+- Self-checking testbench with twelve runs, passing the sign-off `design`, `bench`, `coverage` and `mutants` checks at both levels. The survivors (partition 107, top 106) cannot be caught at the ports, with the reason for each in `doc/testbench.rst`.
+- Power recovery of release 1.2 (runs/power/power_record.rst): both targets met at that workload by the SRAM clock gates; this release's power at the new workload is recorded there by group, without a target.
+- Hold padding by cause (runs/ntb_port/hold.rst), ECO provisions in the base partition (runs/ntb_port/eco_provisions.rst), and the ECO revision's second formulation with its review, assertions and wrap check (`make bench-ido-wrap`, `make cycle-match-ido`).
+- Both levels of the base revision and of the 1.2 GHz grade from synthesis to GDS with `make`, SIGNOFF PASS inside their die-area goals (runs/release.rst, Release 1.3), `lock` included, with the project's checks, each seen to fail on a doctored input and each passing on these layouts: flat timing over both levels in both modes on the sign-off's parasitics, clock insertion and skew, SLVT share, partition utilization held to 54% within a point, channel widths, IR drop of both levels added, scan shift through every chain, and four-state reset simulation.
+- The top's placement: each fence is made again for the last legalization with every cell that stands in it, so that legalization moves nothing (release 1.2's regression: 23.7 um on average, 3,400 more cells, top setup +32.1 ps). The top now has 13,884 placed cells against 17,352, 8.15% SLVT against 20.8%, and setup +53.0 ps.
+- The top's clock tree over both levels (runs/ntb_cluster/clock_tree.rst), the 1.2 GHz speed grade (`ntb_port_1200`, `ntb_cluster_1200`, `make ... GRADE=1200`), and the hand-off of the base revision and the grade (`make handoff`, `make handoff-1200 GRADE=1200`).
 
 Open:
 
-- The ECO revision on this base (runs/ntb_port/eco_provisions.rst, On the base with SRAM clock gates). Patched again on the new base's spares by the unchanged ECO stage, it misses setup at SS by 168.6 ps (151 endpoints, from the order lists' ring counters and the release logic's `posted_right` into the new `shared_bus` registers, through base cells whose loads the patch raised), adds 233 cells against the bound of 150 (`signoff/pending`), and fails `frozen` on an exception for a register that now stands on a spare flop. `ntb_port_ido` and `ntb_cluster_ido` therefore fail sign-off. Three trials of the stage's spare rules did not close it; the next attempt would let the stage resize the base cells on the patch's nets. The ECO revision's released form stays release 1.1's (commit 01b7440), on release 1.1's base.
-- The top's placement (runs/power/power_record.rst, Change 1). Its last step fences the walker's and the APB block's registers again for one more legalization, which the placed floorplan check needed after a walker register was pushed a row out of its fence; that legalization displaced the top's cells by 23.7 um on average, so the top left placement at -2,322 ps and the later repairs closed it with 3,400 more cells, 3,614 SLVT cells (20.8% of its own) and 0.68 mW more in standard cells, and top setup fell from +69.1 to +32.1 ps. Moving the stray registers alone back into their fences kept the placement's slack (+82.0 ps) in a trial but left the walker register outside, so the check still failed; the next attempt would widen the fence's lower edge by a row or keep the registers' places through repair.
-- Thin margins: hold +11.8 ps in the partition and +10.0 ps at the top at FF, flat +10.0 ps at FF (a scan input of the walker); setup +30.7 ps in the partition (the `egr_ready` input class) and +32.1 ps at the top; in the 1.2 GHz grade setup +17.9 ps in the partition, +15.5 ps at the top and +18.0 ps flat, hold +9.8 ps at the top and flat at FF. The partitions' pins are placed from an offset fitted by trials at the tree's wire estimates (-30 ps), not from a model of the routed layout; on this layout the partitions' tree is one level deeper than in release 1.1 (mean register latency 179.4 against 153.8 ps at SS), and the pins stand 14 to 25 ps behind the aim.
-- Each gated SRAM is clocked up to 16 ps after the registers that launch its inputs, which hold padding covers (R53): the partition carries 3,254 delay cells against 2,723 in release 1.1.
-- Candidates of the power record not taken, with their bounds: gating of the 2,865 registers clocked in every cycle, threshold voltages (0.64 mW of leakage in the partition), hold padding (0.32 mW) and the clock tree (2.25 mW).
-- Not run: the deck's windows beyond one draw at each level of these layouts. SRAM timing and power rest on typical-only views and the specification's power figures, so paths through SRAMs, power and IR drop are estimates.
+- The ECO revision on this base (runs/ntb_port/eco_provisions.rst, On the base with the egress and reset repairs). The unchanged ECO stage misses setup at SS by 185.6 ps (293 endpoints, from the order lists' ring counters into the release logic's new registers through base cells whose loads the patch raised, and from `egr_ready` into the patch's read-pointer adder, which the pop now follows), adds 244 cells against the bound of 150 (`tb/pending`), and fails `electrical` on two results of its own repairs (an HB1xp67 hold cell at 0.366 ns of slew, and `egr_ready`'s port buffer removed). `ntb_port_ido` and `ntb_cluster_ido` therefore fail sign-off; the next attempt would let the stage resize the base cells on the patch's nets and bar those two repairs. The ECO revision's released form stays release 1.1's (commit 01b7440), on release 1.1's base.
+- The 1.2 GHz grade's flat setup over both levels misses by 27.0 ps at `egr0_valid` to `egr3_valid` (4 endpoints, `make own-checks GRADE=1200`), although both levels pass their own sign-off (top +39.9 ps). The path runs from the core reset synchronizer's second stage, clocked 449 ps after the edge at the end of a long branch of the top's tree, across the die through the port gate, against the partitions' mean register clock (372 ps) that the output budget counts from. The next step is a reset synchronizer of its own beside each port's outputs, so that the gate's release starts there.
+- Thin margins: flat setup +12.6 ps at the top's `egr1_valid` (the same path) in the base; hold +12.1 ps in the partition and +12.2 ps at the top at FF; setup +20.2 ps in the 1.2 GHz grade's partition. The `rst_n` fall reaches the ports' handshake outputs asynchronously within one period less their output budget (`doc/constraints.rst`), so a fall later than that before an edge may not close them at that edge.
+- The workload's power has no target of its own: release 1.2's target was set and met at the workload of that time, and release 1.1 was not measured at this one.
+- Candidates of the power record not taken, with their bounds: gating of the registers clocked in every cycle, threshold voltages, hold padding and the clock tree.
+- Not run: the release bars of @@RELNOTRUN@@; the deck's windows beyond one draw at each level of these layouts. SRAM timing and power rest on typical-only views and the specification's power figures, so paths through SRAMs, power and IR drop are estimates.
 - The ECO runs' survivors of release 1.1 (doc/testbench.rst), each argued equivalent at the ports and not proved.
-- Weaknesses listed: the model of the messages holds at most three TLPs at once and the release model one cache entry (`doc/models.rst`); a page turnover of more keys than entries re-walks some keys; equivalence of the restructured and reference release logic rests on simulation, not proof, and so does that of the two ECO formulations (R50); the top's chains 7 and 14 hold about 2,815 flops against about 1,980 for the others, which sets the shift time, and balancing them needs a lockup latch between the two clock domains (runs/ntb_cluster/chains.rst).
+- Weaknesses listed: the model of the messages holds at most three TLPs at once and the release model one cache entry (`doc/models.rst`); equivalence of the restructured and reference release logic rests on simulation, not proof, and so does that of the two ECO formulations (R50); the reset pulse test covers posted writes on one key per port, with no miss, walk or APB access pending across the reset, one pulse phase per case, and cannot see the partitions' inputs in the edge before their reset; the top's chains 7 and 14 hold about 2,815 flops against about 1,980 for the others, which sets the shift time, and balancing them needs a lockup latch between the two clock domains (runs/ntb_cluster/chains.rst).
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the cycle-match test, synthesis of both levels, the partition's flow with equivalence of the placed partition and its views for the top's placement, the early sign-off on both placed levels, and the floorplan, scan and bump-point checks; then, for the 1.2 GHz grade, synthesis of both levels, the partition's flow to its views, the top's placement on them and the early sign-off on both. The grade's `lock`, `design`, `bench`, `coverage` and `mutants` groups are not in CI: they read the same RTL and bench as the base's, with the bench's clock at 833.3 ps, and run in `make signoff`. The two sign-off groups run in the background beside the flow's steps, each with its log in `build/ci`. It ends with a line `N passed, M failed`. On a clean clone of commit baec535, `.ci/run` passed 20 of 20 steps in 9 minutes 47 seconds, beside a `make signoff` run; the top's background sign-off group, 585 s, is the long pole.
+The test command is `make ci`, which `.ci/run` calls: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the cycle-match test, the reset pulse test on both revisions, synthesis of both levels, the partition's flow with equivalence of the placed partition and its views for the top's placement, the early sign-off on both placed levels, and the floorplan, scan and bump-point checks; then, for the 1.2 GHz grade, synthesis of both levels, the partition's flow to its views, the top's placement on them and the early sign-off on both. The grade's `lock`, `design`, `bench`, `coverage` and `mutants` groups are not in CI: they read the same RTL and bench as the base's, with the bench's clock at 833.3 ps, and run in `make signoff`. The two sign-off groups run in the background beside the flow's steps, each with its log in `build/ci`. It ends with a line `N passed, M failed`. @@CI@@
 
-`make signoff` builds the layouts of both revisions (both levels to GDS and their views, then the ECO revision's partition in the base's routed database and its top) and of the 1.2 GHz grade, and then judges them in three lanes side by side: the base lane checks the routed partition's floorplan, runs the sign-off command on both levels, the scan and reset simulations with their self-tests, the project's checks and their self-test; the ECO lane proves the ECO netlist equal to the patched RTL, runs the sign-off command on both ECO levels and the project's scan, reset and physical checks on them; the grade's lane runs the routed partition's floorplan check, the sign-off command on both grade levels, the scan and reset simulations, the project's checks with the grade's constraints and their self-test. The tops' sign-off runs take turns, since two at once may not fit in memory. Last it gathers the three hand-off folders. It runs outside CI. At commit baec535, from an empty build folder beside the specification's lock, it took 112 minutes and ended with the layouts built (7 of 7 steps, and 3 of 3 for the grade), the base lane at 9 of 9 steps, the grade's lane at 6 of 6 steps and the ECO lane at 2 of 5, whose top sign-off run was stopped for time, and with the base's and the grade's hand-off folders gathered (59 files each) and the ECO revision's refused for want of its top's report (runs/release.rst, Release 1.2). At commit cf7466c (release 1.1) it took 140 minutes with every lane passing. `make release` then applies the sign-off command's release bars to the six configurations, each in `build/release/<name>`, and `make bench-ido-wrap` runs the ECO bench's wrap case at 28 posted header credits, where it must trip the header store's assertion.
+`make signoff` builds the layouts of both revisions (both levels to GDS and their views, then the ECO revision's partition in the base's routed database and its top) and of the 1.2 GHz grade, and then judges them in three lanes side by side: the base lane checks the routed partition's floorplan, runs the sign-off command on both levels, the scan, reset and reset pulse simulations with their self-tests, the project's checks and their self-test; the ECO lane proves the ECO netlist equal to the patched RTL, runs the reset pulse test on the ECO sources, the sign-off command on both ECO levels and the project's scan, reset and physical checks on them; the grade's lane runs the routed partition's floorplan check, the sign-off command on both grade levels, the scan and reset simulations, the project's checks with the grade's constraints and their self-test. The tops' sign-off runs take turns, since two at once may not fit in memory. Last it gathers the three hand-off folders. It runs outside CI. @@SIGNOFFRUN@@ `make release` then applies the sign-off command's release bars to the six configurations, each in `build/release/<name>`, and `make bench-ido-wrap` runs the ECO bench's wrap case at 28 posted header credits, where it must trip the header store's assertion.
 
 Every flow, sign-off, check and hand-off target of the base takes the speed grade with `GRADE=1200` on the command line (`flow/grade.mk`): for example `make views-ntb_cluster GRADE=1200` builds the grade's partition and top into `build/1200`, `make signoff-ntb_port GRADE=1200` runs `signoff/ntb_port_1200.toml`, and `make own-checks GRADE=1200` runs the project's checks on the grade's layouts with the grade's constraints. `make path-classes-ntb_port` and `make path-classes-ntb_cluster` group each stage's near-critical paths by class (`flow/path_classes.py`).
 
@@ -89,6 +88,7 @@ Every flow, sign-off, check and hand-off target of the base takes the speed grad
 | `make scan-checks` | scan shift through every chain and the four-state reset simulation |
 | `make cycle-match`, `make cycle-match-ido` | the partition (base, or ECO with IDO clear) against the frozen reference |
 | `make bench` | every testbench run in the simulator |
+| `make reset-pulse`, `make reset-pulse-ido` | core reset pulses of no edge, one edge and six edges in traffic, on the base or the ECO sources |
 | `make eco-sources` | the ECO revision's sources, `eco/ido/*.patch` applied to a copy in `build/ido/src` |
 | `make synth-ido`, `make patch-ido`, `make final-ido`, `make views-ido`, `make equiv-ido` | the ECO revision's partition: synthesis, proved patch, layout on the base's spares, views, equivalence |
 | `make bench-ido-wrap` | the ECO bench's wrap case at 28 posted header credits, which must trip the header store's assertion |
@@ -118,6 +118,21 @@ A stage runs again only when the content of its inputs changes. `build/` may be 
 | SDC | `constraints/ntb_cluster/{func,shift}.sdc`, `constraints/ntb_port/{func,shift}.sdc` |
 
 These are the base revision's. The ECO revision's are the same files under `build/ido/ntb_port` and `build/ido/ntb_cluster` (its partition's LEF equals the base's). `make handoff` gathers each revision's files with the databases, the sign-off reports of timing, clocks and IR drop, the flat clock, timing and IR reports over both levels and the cycle-match logs into `build/handoff/base` and `build/handoff/ido`, each with a `MANIFEST` of its files. The 1.2 GHz grade's are the same files under `build/1200/ntb_port` and `build/1200/ntb_cluster`, with the SDC of `constraints/ntb_port_1200` and `constraints/ntb_cluster_1200`; `make handoff-1200 GRADE=1200` gathers them into `build/handoff/1200`. What chip integration must match, and how the revisions differ, is in `doc/integration.rst`.
+
+## Release 1.3
+
+Release 1.3 is commit @@RELCOMMIT@@: the base revision and its 1.2 GHz grade of the tables above, with egress at one beat per cycle for every TLP size and the ports' handshakes closed through a core reset, in release 1.2's outlines and pins. The repairs went into a new layout run of every level, not an ECO on release 1.2's databases, so no ECO script of theirs stands in the tree. `make signoff` of commit 2fda5da ran in a clean clone with an empty build folder beside the specification's lock (runs/release.rst, Release 1.3); the commits after it change documents, run records, pictures, `runs/signoff.csv` and the pending row's text only.
+
+| Configuration | `make signoff` | Release bars (`make release-<configuration>`) | Open |
+|---|---|---|---|
+| `ntb_port` | SIGNOFF PASS, 28 checks passed, `lock` included | SIGNOFF PASS, 29 checks passed | |
+| `ntb_cluster` | SIGNOFF PASS, 29 checks passed, `lock` included | @@RELTOP@@ | |
+| `ntb_port_1200` | SIGNOFF PASS, 28 checks passed, `lock` included | SIGNOFF PASS, 29 checks passed | |
+| `ntb_cluster_1200` | SIGNOFF PASS, 29 checks passed, `lock` included | @@RELGTOP@@ | |
+| `ntb_port_ido` | SIGNOFF FAIL on `slack` and `electrical`, `goals` open | SIGNOFF FAIL on `slack`, `electrical` and `goals`, 27 checks passed | the ECO on this base (Status, Open) |
+| `ntb_cluster_ido` | SIGNOFF FAIL on `slack` and `levels`, 27 checks passed (run by hand beside the base top, runs/release.rst) | not run | follows the partition |
+
+The ECO revision is not part of release 1.3: patched on this base it misses setup and its cell bound (Status, Open), and its released form stays release 1.1's.
 
 ## Release 1.2
 
