@@ -374,7 +374,7 @@ The design is delivered in two revisions, named base and ECO. The base revision 
 
 The ECO revision is made once in the routed partition database. SRAMs, pins and the clock tree stay frozen, at most 150 cells are added or moved, and new flops take a spare flop of the base or join an existing clock leaf and scan chain. Its RTL is the base RTL with the patch ``eco/ido/rtl.patch``, which ``make eco-sources`` applies to a copy in ``build/ido/src``. The cycle-match test applies to the base revision only (R16).
 
-As built, the ECO stage (``flow/ntb_port/ido.tcl``) synthesizes the patched RTL, keeping the base's tap points and the nets that ``eco/ido/keep_nets.txt`` names, computes a patch toward that netlist in which every reused net is proved equal by a SAT solver (``flow/eco/sat_patch.py``), and applies it to the base's routed database. Each new cell of the patch is first placed beside the cells that drive and read it, and then taken by the nearest free spare of its function within 20 um, which keeps its place and footprint and becomes SLVT. A new register takes a spare flop in the same way. Adders are always new cells, because the read pointer's adder follows the egress queue's pop, the partition's longest path. Cells that no spare takes are placed by least wire length among the start cells. Setup is repaired by sizing, threshold swaps and rebuilt logic before routing, and hold only on the extracted routes, where the base's endpoints read as they did in the base. No start cell moves, and start cells that the patch leaves without loads stay in place. The bound of 150 cells is not met: the patch is 274 cells, spares take 116 of them, and 158 cells of the patch and 37 of repair are added, 195 in all (``signoff/pending``, ``runs/ntb_port/eco_provisions.rst``). Spares further than 20 um away, or adders on spares, missed setup by 45 to 230 ps in trials.
+As built, the ECO stage (``flow/ntb_port/ido.tcl``) synthesizes the patched RTL, keeping the base's tap points and the nets that ``eco/ido/keep_nets.txt`` names, computes a patch toward that netlist in which every reused net is proved equal by a SAT solver (``flow/eco/sat_patch.py``), and applies it to the base's routed database. Each new cell of the patch is first placed beside the cells that drive and read it, and then taken by the nearest free spare of its function within 20 um, which keeps its place and footprint and becomes SLVT. A new register takes a spare flop in the same way. Adders are always new cells, because the read pointer's adder follows the egress queue's pop, the partition's longest path. Cells that no spare takes are placed by least wire length among the start cells. Setup is repaired by sizing, threshold swaps and rebuilt logic before routing, and hold only on the extracted routes, where the base's endpoints read as they did in the base. No start cell moves, and start cells that the patch leaves without loads stay in place. The bound of 150 cells is not met: on the present base the patch is 260 cells, spares take 121 of them, and 139 cells of the patch and 105 of repair are added, 244 in all (``tb/pending``, ``runs/ntb_port/eco_provisions.rst``). Spares further than 20 um away, or adders on spares, missed setup by 45 to 230 ps in trials.
 
 The ECO revision's top is the base top's layout with the ECO partition's views and GDS in place of the base partition's. Its pins, outline and clock tree are those of the base top. Both levels of the ECO revision are signed off again, and the project's flat checks over both levels, the scan shift through the chains that the new flops lengthen and the four-state reset simulation are run on them as on the base revision (R39).
 

@@ -68,9 +68,9 @@ Open:
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the cycle-match test, the reset pulse test on both revisions, synthesis of both levels, the partition's flow with equivalence of the placed partition and its views for the top's placement, the early sign-off on both placed levels, and the floorplan, scan and bump-point checks; then, for the 1.2 GHz grade, synthesis of both levels, the partition's flow to its views, the top's placement on them and the early sign-off on both. The grade's `lock`, `design`, `bench`, `coverage` and `mutants` groups are not in CI: they read the same RTL and bench as the base's, with the bench's clock at 833.3 ps, and run in `make signoff`. The two sign-off groups run in the background beside the flow's steps, each with its log in `build/ci`. It ends with a line `N passed, M failed`. @@CI@@
+The test command is `make ci`, which `.ci/run` calls: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the cycle-match test, the reset pulse test on both revisions, synthesis of both levels, the partition's flow with equivalence of the placed partition and its views for the top's placement, the early sign-off on both placed levels, and the floorplan, scan and bump-point checks; then, for the 1.2 GHz grade, synthesis of both levels, the partition's flow to its views, the top's placement on them and the early sign-off on both. The grade's `lock`, `design`, `bench`, `coverage` and `mutants` groups are not in CI: they read the same RTL and bench as the base's, with the bench's clock at 833.3 ps, and run in `make signoff`. The two sign-off groups run in the background beside the flow's steps, each with its log in `build/ci`. It ends with a line `N passed, M failed`. On a clean clone of commit c2563b1, `.ci/run` passed 22 of 22 steps in 16 minutes 41 seconds, beside a release-bar run of the top; the top's background sign-off group, 909 s, is the long pole.
 
-`make signoff` builds the layouts of both revisions (both levels to GDS and their views, then the ECO revision's partition in the base's routed database and its top) and of the 1.2 GHz grade, and then judges them in three lanes side by side: the base lane checks the routed partition's floorplan, runs the sign-off command on both levels, the scan, reset and reset pulse simulations with their self-tests, the project's checks and their self-test; the ECO lane proves the ECO netlist equal to the patched RTL, runs the reset pulse test on the ECO sources, the sign-off command on both ECO levels and the project's scan, reset and physical checks on them; the grade's lane runs the routed partition's floorplan check, the sign-off command on both grade levels, the scan and reset simulations, the project's checks with the grade's constraints and their self-test. The tops' sign-off runs take turns, since two at once may not fit in memory. Last it gathers the three hand-off folders. It runs outside CI. @@SIGNOFFRUN@@ `make release` then applies the sign-off command's release bars to the six configurations, each in `build/release/<name>`, and `make bench-ido-wrap` runs the ECO bench's wrap case at 28 posted header credits, where it must trip the header store's assertion.
+`make signoff` builds the layouts of both revisions (both levels to GDS and their views, then the ECO revision's partition in the base's routed database and its top) and of the 1.2 GHz grade, and then judges them in three lanes side by side: the base lane checks the routed partition's floorplan, runs the sign-off command on both levels, the scan, reset and reset pulse simulations with their self-tests, the project's checks and their self-test; the ECO lane proves the ECO netlist equal to the patched RTL, runs the reset pulse test on the ECO sources, the sign-off command on both ECO levels and the project's scan, reset and physical checks on them; the grade's lane runs the routed partition's floorplan check, the sign-off command on both grade levels, the scan and reset simulations, the project's checks with the grade's constraints and their self-test. The tops' sign-off runs take turns, since two at once may not fit in memory. Last it gathers the three hand-off folders. It runs outside CI. At commit 2fda5da, from an empty build folder beside the specification's lock, it took 203 minutes and ended with the layouts built (7 of 7 steps, and 3 of 3 for the grade), the base lane at 10 of 10 steps, the grade's lane at 5 of 6 (the project's flat setup check misses, Status), the ECO lane at 3 of 6 (the ECO partition's sign-off fails; the ECO top's run was stopped in its turn and run by hand beside the base top, and its project checks after it, with the results of runs/release.rst), and the three hand-off folders gathered (59 files each). At commit cf7466c (release 1.1) it took 140 minutes with every lane passing. `make release` then applies the sign-off command's release bars to the six configurations, each in `build/release/<name>`, and `make bench-ido-wrap` runs the ECO bench's wrap case at 28 posted header credits, where it must trip the header store's assertion.
 
 Every flow, sign-off, check and hand-off target of the base takes the speed grade with `GRADE=1200` on the command line (`flow/grade.mk`): for example `make views-ntb_cluster GRADE=1200` builds the grade's partition and top into `build/1200`, `make signoff-ntb_port GRADE=1200` runs `signoff/ntb_port_1200.toml`, and `make own-checks GRADE=1200` runs the project's checks on the grade's layouts with the grade's constraints. `make path-classes-ntb_port` and `make path-classes-ntb_cluster` group each stage's near-critical paths by class (`flow/path_classes.py`).
 
@@ -128,7 +128,7 @@ Release 1.3 is commit @@RELCOMMIT@@: the base revision and its 1.2 GHz grade of 
 | `ntb_port` | SIGNOFF PASS, 28 checks passed, `lock` included | SIGNOFF PASS, 29 checks passed | |
 | `ntb_cluster` | SIGNOFF PASS, 29 checks passed, `lock` included | @@RELTOP@@ | |
 | `ntb_port_1200` | SIGNOFF PASS, 28 checks passed, `lock` included | SIGNOFF PASS, 29 checks passed | |
-| `ntb_cluster_1200` | SIGNOFF PASS, 29 checks passed, `lock` included | @@RELGTOP@@ | |
+| `ntb_cluster_1200` | SIGNOFF PASS, 29 checks passed, `lock` included | not run | |
 | `ntb_port_ido` | SIGNOFF FAIL on `slack` and `electrical`, `goals` open | SIGNOFF FAIL on `slack`, `electrical` and `goals`, 27 checks passed | the ECO on this base (Status, Open) |
 | `ntb_cluster_ido` | SIGNOFF FAIL on `slack` and `levels`, 27 checks passed (run by hand beside the base top, runs/release.rst) | not run | follows the partition |
 
@@ -177,13 +177,13 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | testbench, reference model and SRAM models |
+| `tb/` | the specification's testbench, reference model and SRAM models, the cycle-match reference, and the list of pending items (`tb/pending`) |
 | `eco/` | the ECO revision as patches to the RTL and the bench, and its make rules |
 | `model/` | Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl flow, per block, driven by make, and the ECO stage's scripts |
 | `tools/` | tool commands, synthesis script and notes |
-| `signoff/` | sign-off configurations of both revisions, the specification's limits, pending items |
+| `signoff/` | sign-off configurations of both revisions, the specification's limits |
 | `designs/` | design description of each level |
 | `doc/` | specification and reference (reStructuredText) |
 | `runs/` | run records and layout pictures |
