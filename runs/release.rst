@@ -39,7 +39,10 @@ The release bars:
 
    SIGNOFF PASS ntb_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS ntb_port_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   @@RELLINES@@
+   SIGNOFF FAIL ntb_port_ido (not signed off): 27 passed; failed: slack, electrical, goals; not applicable: antenna, rebuilt, levels, faults
+
+The top's release bars (``make release-ntb_cluster``) ran beside CI and were stopped for time after 26 checks had
+passed with no failure, before ``drc``, ``goals`` and ``levels``.
 
 The sign-off figures (``runs/signoff.csv`` holds them):
 
@@ -179,7 +182,7 @@ What changed on the way, in the working build (``runs/runs.rst``):
   edge after the fall is cleared by its own reset one edge later, so they changed nothing at the ports, and they cost
   the grade's top 2 ps.
 
-Not run: the deck's windows beyond one draw at each level, and @@NOTRUN@@.
+Not run: the deck's windows beyond one draw at each level, and the release bars of ``ntb_cluster_1200`` and ``ntb_cluster_ido`` and the end of ``ntb_cluster``'s.
 
 Release 1.2
 -----------

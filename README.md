@@ -62,7 +62,7 @@ Open:
 - Thin margins: flat setup +12.6 ps at the top's `egr1_valid` (the same path) in the base; hold +12.1 ps in the partition and +12.2 ps at the top at FF; setup +20.2 ps in the 1.2 GHz grade's partition. The `rst_n` fall reaches the ports' handshake outputs asynchronously within one period less their output budget (`doc/constraints.rst`), so a fall later than that before an edge may not close them at that edge.
 - The workload's power has no target of its own: release 1.2's target was set and met at the workload of that time, and release 1.1 was not measured at this one.
 - Candidates of the power record not taken, with their bounds: gating of the registers clocked in every cycle, threshold voltages, hold padding and the clock tree.
-- Not run: the release bars of @@RELNOTRUN@@; the deck's windows beyond one draw at each level of these layouts. SRAM timing and power rest on typical-only views and the specification's power figures, so paths through SRAMs, power and IR drop are estimates.
+- Not run: the release bars of `ntb_cluster_1200` and `ntb_cluster_ido`, and the end of `ntb_cluster`'s (stopped for time before `drc`); the deck's windows beyond one draw at each level of these layouts. SRAM timing and power rest on typical-only views and the specification's power figures, so paths through SRAMs, power and IR drop are estimates.
 - The ECO runs' survivors of release 1.1 (doc/testbench.rst), each argued equivalent at the ports and not proved.
 - Weaknesses listed: the model of the messages holds at most three TLPs at once and the release model one cache entry (`doc/models.rst`); equivalence of the restructured and reference release logic rests on simulation, not proof, and so does that of the two ECO formulations (R50); the reset pulse test covers posted writes on one key per port, with no miss, walk or APB access pending across the reset, one pulse phase per case, and cannot see the partitions' inputs in the edge before their reset; the top's chains 7 and 14 hold about 2,815 flops against about 1,980 for the others, which sets the shift time, and balancing them needs a lockup latch between the two clock domains (runs/ntb_cluster/chains.rst).
 
@@ -121,12 +121,12 @@ These are the base revision's. The ECO revision's are the same files under `buil
 
 ## Release 1.3
 
-Release 1.3 is commit @@RELCOMMIT@@: the base revision and its 1.2 GHz grade of the tables above, with egress at one beat per cycle for every TLP size and the ports' handshakes closed through a core reset, in release 1.2's outlines and pins. The repairs went into a new layout run of every level, not an ECO on release 1.2's databases, so no ECO script of theirs stands in the tree. `make signoff` of commit 2fda5da ran in a clean clone with an empty build folder beside the specification's lock (runs/release.rst, Release 1.3); the commits after it change documents, run records, pictures, `runs/signoff.csv` and the pending row's text only.
+Release 1.3 is commit 23f9d59: the base revision and its 1.2 GHz grade of the tables above, with egress at one beat per cycle for every TLP size and the ports' handshakes closed through a core reset, in release 1.2's outlines and pins. The repairs went into a new layout run of every level, not an ECO on release 1.2's databases, so no ECO script of theirs stands in the tree. `make signoff` of commit 2fda5da ran in a clean clone with an empty build folder beside the specification's lock (runs/release.rst, Release 1.3); the commits from it to 23f9d59 change documents, run records, pictures, `runs/signoff.csv` and the pending row's text only, and those after 23f9d59 this README and the release record only.
 
 | Configuration | `make signoff` | Release bars (`make release-<configuration>`) | Open |
 |---|---|---|---|
 | `ntb_port` | SIGNOFF PASS, 28 checks passed, `lock` included | SIGNOFF PASS, 29 checks passed | |
-| `ntb_cluster` | SIGNOFF PASS, 29 checks passed, `lock` included | @@RELTOP@@ | |
+| `ntb_cluster` | SIGNOFF PASS, 29 checks passed, `lock` included | stopped for time after 26 checks had passed with no failure (`drc`, `goals`, `levels` and the rest not reached) | |
 | `ntb_port_1200` | SIGNOFF PASS, 28 checks passed, `lock` included | SIGNOFF PASS, 29 checks passed | |
 | `ntb_cluster_1200` | SIGNOFF PASS, 29 checks passed, `lock` included | not run | |
 | `ntb_port_ido` | SIGNOFF FAIL on `slack` and `electrical`, `goals` open | SIGNOFF FAIL on `slack`, `electrical` and `goals`, 27 checks passed | the ECO on this base (Status, Open) |
