@@ -267,16 +267,37 @@ module ntb_egress
       queue_word <= data_read_data;
   end
 
-  // output sequence: header, then low and high beats of each word
+  // Output sequence: header, then low and high beats of each word. A beat is sent into the output stage, the egress
+  // register and a skid register behind it, whenever the skid register is empty. The output stage alone reads
+  // egr_ready, so the capture registers, the fetches and the command pop depend on registered state only.
+  logic stage_free;
+  logic beat_send;
+  logic beat_sop;
+  logic beat_eop;
+  logic skid_valid;
 
   always_comb begin
-    egress_free = !egr_valid || egr_ready;
-    send_header = egress_free && !in_payload && queue_header_valid;
-    send_spill  = egress_free && in_payload && spill_valid;
-    send_word   = egress_free && in_payload && !spill_valid && queue_word_valid;
+    stage_free  = !skid_valid;
+    send_header = stage_free && !in_payload && queue_header_valid;
+    send_spill  = stage_free && in_payload && spill_valid;
+    send_word   = stage_free && in_payload && !spill_valid && queue_word_valid;
     spill_load  = send_word && queue_word_has_high;
-    egress_load = send_header || send_spill || send_word;
+    beat_send   = send_header || send_spill || send_word;
+    beat_sop    = !in_payload;
+    beat_eop    = !in_payload ? queue_header_eop : spill_valid ? spill_eop : queue_word_low_eop;
+    // the egress register takes the skid register's beat, or else the beat sent, when it is empty or sends
+    egress_free = !egr_valid || egr_ready;
+    egress_load = egress_free && (skid_valid || beat_send);
   end
+
+  // skid register: the beat sent in a cycle in which the egress register holds
+  logic [255:0]         skid;
+  logic                 skid_sop;
+  logic                 skid_eop;
+  logic [1:0]           skid_cls;
+  logic [TLP_CRD_W-1:0] skid_credits;
+  logic [SLOT_W-1:0]    skid_slot;
+  logic                 skid_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -292,6 +313,7 @@ module ntb_egress
       in_payload           <= 1'b0;
       spill_valid          <= 1'b0;
       spill_eop            <= 1'b0;
+      skid_valid           <= 1'b0;
       egr_valid            <= 1'b0;
       egr_sop              <= 1'b0;
       egr_eop              <= 1'b0;
@@ -325,32 +347,32 @@ module ntb_egress
         spill_valid <= 1'b0;
       end
 
+      if (beat_send)
+        in_payload <= !beat_eop;
+
       if (egress_free)
-        egr_valid <= egress_load;
-      if (send_header) begin
-        egr_sop         <= 1'b1;
-        egr_eop         <= queue_header_eop;
-        in_payload      <= !queue_header_eop;
-        current_cls     <= queue_header_cls;
-        current_credits <= queue_header_credits;
-        current_slot    <= queue_header_slot;
-      end else if (send_spill) begin
-        egr_sop    <= 1'b0;
-        egr_eop    <= spill_eop;
-        in_payload <= !spill_eop;
-      end else if (send_word) begin
-        egr_sop    <= 1'b0;
-        egr_eop    <= queue_word_low_eop;
-        in_payload <= !queue_word_low_eop;
+        skid_valid <= 1'b0;
+      else if (beat_send)
+        skid_valid <= 1'b1;
+
+      if (egress_free)
+        egr_valid <= skid_valid || beat_send;
+      if (egress_load) begin
+        egr_sop <= skid_valid ? skid_sop : beat_sop;
+        egr_eop <= skid_valid ? skid_eop : beat_eop;
+      end
+      // the TLP of the beat in the egress register, for the credits that its last beat returns
+      if (egress_load && (skid_valid ? skid_sop : beat_sop)) begin
+        current_cls     <= skid_valid ? skid_cls : queue_header_cls;
+        current_credits <= skid_valid ? skid_credits : queue_header_credits;
+        current_slot    <= skid_valid ? skid_slot : queue_header_slot;
       end
     end
   end
 
-  // The spill register is read only once spill_valid is set, so its gate may open for any word that would spill,
-  // sent or not, and its enable needs no egr_ready.
   ntb_clock_gate u_spill_gate (
     .clk         (clk),
-    .enable      ((in_payload && !spill_valid && queue_word_valid && queue_word_has_high) || !rst_n),
+    .enable      (spill_load || !rst_n),
     .test_enable (scan_en),
     .gclk        (spill_clk)
   );
@@ -362,6 +384,31 @@ module ntb_egress
       spill <= queue_word[511:256];
   end
 
+  ntb_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      ((beat_send && !egress_free) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    if (!rst_n) begin
+      skid         <= '0;
+      skid_sop     <= 1'b0;
+      skid_eop     <= 1'b0;
+      skid_cls     <= '0;
+      skid_credits <= '0;
+      skid_slot    <= '0;
+    end else begin
+      skid         <= !in_payload ? queue_header : spill_valid ? spill : queue_word[255:0];
+      skid_sop     <= beat_sop;
+      skid_eop     <= beat_eop;
+      skid_cls     <= queue_header_cls;
+      skid_credits <= queue_header_credits;
+      skid_slot    <= queue_header_slot;
+    end
+  end
+
   ntb_clock_gate u_egress_gate (
     .clk         (clk),
     .enable      (egress_load || !rst_n),
@@ -369,10 +416,12 @@ module ntb_egress
     .gclk        (egress_clk)
   );
 
-  // the gate opens only for a beat that is sent, so the state alone selects it, without egr_ready
+  // the gate opens only for a beat that is taken, so registered state alone selects it, without egr_ready
   always_ff @(posedge egress_clk) begin
     if (!rst_n)
       egr_data <= '0;
+    else if (skid_valid)
+      egr_data <= skid;
     else if (!in_payload)
       egr_data <= queue_header;
     else if (spill_valid)

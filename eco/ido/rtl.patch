@@ -1,6 +1,6 @@
 --- a/rtl/ntb_data_buf.sv
 +++ b/rtl/ntb_data_buf.sv
-@@ -140,11 +140,29 @@
+@@ -141,11 +141,29 @@
        checks_on <= 1'b1;
    end
  
@@ -65,7 +65,7 @@
  
    for (genvar e = 0; e < 2; e++) begin : g_command
      logic                 push_here;
-@@ -126,7 +134,7 @@
+@@ -144,7 +152,7 @@
    logic [3:0]           head_beats;
    logic [2:0]           head_words;
    logic [2:0]           word_index;
@@ -74,7 +74,7 @@
    logic [WORD_W-1:0]    cpl_read;
    logic [6:0]           cpl_index;
    logic                 word_available;
-@@ -135,12 +143,19 @@
+@@ -153,12 +161,19 @@
    logic                 queue_word_valid;
    logic                 word_last;
    logic [3:0]           np_index;
@@ -94,7 +94,7 @@
      case (command_cls[command_head])
        CLS_NP: begin
          data_read_addr = WORD_W'(NP_WORD_BASE) + WORD_W'(np_index);
-@@ -151,8 +166,10 @@
+@@ -169,8 +184,10 @@
          word_available = cpl_written != cpl_read;
        end
        default: begin
@@ -107,7 +107,7 @@
        end
      endcase
      data_read_valid = phase_odd && command_count != 2'd0 && word_index != head_words && word_available;
-@@ -160,6 +177,36 @@
+@@ -179,6 +196,36 @@
      command_pop     = command_count != 2'd0
                     && (command_header_done[command_head] || (header_capture && header_index == command_head))
                     && (word_index == head_words || (word_capture && word_last));
@@ -144,7 +144,7 @@
    end
  
    always_ff @(posedge clk) begin
-@@ -193,8 +240,6 @@
+@@ -212,8 +259,6 @@
        word_pending <= data_read_valid;
        if (word_capture) begin
          word_index <= word_index + 3'd1;
@@ -153,7 +153,7 @@
          if (command_cls[command_head] == CLS_CPL) begin
            cpl_read  <= cpl_read + WORD_W'(1);
            cpl_index <= (int'(cpl_index) == CPL_WORDS - 1) ? '0 : cpl_index + 7'd1;
-@@ -202,6 +247,7 @@
+@@ -221,6 +266,7 @@
        end
        if (command_pop)
          word_index <= '0;
@@ -161,7 +161,7 @@
      end
    end
  
-@@ -387,12 +433,35 @@
+@@ -443,12 +489,35 @@
        checks_on <= 1'b1;
    end
  
@@ -199,7 +199,7 @@
  
 --- a/rtl/ntb_hdr_store.sv
 +++ b/rtl/ntb_hdr_store.sv
-@@ -60,10 +60,26 @@
+@@ -62,10 +62,26 @@
        checks_on <= 1'b1;
    end
  
@@ -346,7 +346,7 @@
      .untranslated_any   (untranslated_any),
      .class_valid        (class_valid),
      .class_untranslated (class_untranslated),
-@@ -413,7 +430,8 @@
+@@ -414,7 +431,8 @@
      .replay_next_cseq    (replay_next_cseq),
      .replay_next_credits (replay_next_credits),
      .replay_free         (replay_free),
@@ -356,7 +356,7 @@
    );
  
    ntb_release u_release (
-@@ -421,6 +439,7 @@
+@@ -422,6 +440,7 @@
      .rst_n               (rst_n),
      .cfg_ro_enable       (ro_enable),
      .egress_room         (egress_room),
@@ -364,7 +364,7 @@
      .class_valid         (class_valid),
      .class_untranslated  (class_untranslated),
      .class_slot          (class_slot),
-@@ -453,6 +472,13 @@
+@@ -454,6 +473,13 @@
      .replay_next_pseq    (replay_next_pseq),
      .replay_next_cseq    (replay_next_cseq),
      .replay_next_credits (replay_next_credits),
@@ -378,7 +378,7 @@
      .credit_hdr          (credit_hdr),
      .credit_data         (credit_data),
      .credit_hdr_kept     (credit_hdr_kept),
-@@ -468,7 +494,10 @@
+@@ -469,7 +495,10 @@
      .release_rid         (release_rid),
      .release_take        (release_take),
      .release_from_replay (release_from_replay),
@@ -390,7 +390,7 @@
    );
  
    ntb_credit u_credit (
-@@ -506,7 +535,10 @@
+@@ -507,7 +536,10 @@
      .release_credits (release_credits),
      .release_page    (release_page),
      .release_rid     (release_rid),
@@ -401,7 +401,7 @@
      .header_request  (header_request),
      .header_slot     (header_slot),
      .header_grant    (header_grant),
-@@ -517,6 +549,8 @@
+@@ -518,6 +550,8 @@
      .p_written       (p_written),
      .cpl_written     (cpl_written),
      .np_written      (np_written),
