@@ -111,15 +111,45 @@ module ntb_cluster
   end
 
   // A partition's registers clear only on its synchronous reset, which follows the pin by two edges. Its
-  // handshake outputs are closed at the port from the moment the pin falls, by the asynchronously asserted
-  // synchronizer output, until the partition has left reset: no beat is taken, offered or credited meanwhile,
-  // whatever the width of the pulse. What a partition takes at the first edge, before its own reset, that reset clears.
+  // handshake outputs are closed at the port from the moment the pin falls, by the asynchronously asserted output
+  // of a reset synchronizer of its own beside its ports, until the partition has left reset: no beat is taken,
+  // offered or credited meanwhile, whatever the width of the pulse. Each port synchronizer releases at the same edge
+  // as the core synchronizer. What a partition takes at the first edge, before its own reset, that reset clears.
   logic [3:0] port_open;
+  logic [3:0] port_sync_n;
   logic [3:0] port_ing_ready;
   logic [3:0] port_ing_fc_valid;
   logic [3:0] port_egr_valid;
 
-  assign port_open = port_rst_n & {4{core_rst_sync_n}};
+  ntb_reset_sync u_port0_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (port_sync_n[0])
+  );
+
+  ntb_reset_sync u_port1_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (port_sync_n[1])
+  );
+
+  ntb_reset_sync u_port2_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (port_sync_n[2])
+  );
+
+  ntb_reset_sync u_port3_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (port_sync_n[3])
+  );
+
+  assign port_open = port_rst_n & port_sync_n;
 
   assign {ing3_ready, ing2_ready, ing1_ready, ing0_ready} = port_ing_ready & port_open;
   assign {ing3_fc_valid, ing2_fc_valid, ing1_fc_valid, ing0_fc_valid} = port_ing_fc_valid & port_open;

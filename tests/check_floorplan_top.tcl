@@ -467,7 +467,7 @@ result bump_straps $bump_ok "[join $bump_detail {, }], at most 25"
 
 # Scan: every register a scan flop but the reset synchronizers' stages, every enable on scan_en. The chains are
 # stitched in a later stage.
-set exempt {u_core_reset_sync.stage* u_apb_reset_sync.stage*}
+set exempt {u_*_reset_sync.stage*}
 set scan_flops {}
 set plain {}
 set kept {}
@@ -487,7 +487,7 @@ foreach inst $cells {
     }
   }
 }
-result scan_flops [expr {[llength $scan_flops] > 0 && [llength $plain] == 0 && [llength $kept] == 4}] \
+result scan_flops [expr {[llength $scan_flops] > 0 && [llength $plain] == 0 && [llength $kept] == 12}] \
   "[llength $scan_flops] scan flops, [llength $plain] registers without scan [lrange $plain 0 3],\
  [llength $kept] synchronizer stages kept"
 

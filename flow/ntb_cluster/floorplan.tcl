@@ -116,7 +116,7 @@ source [file join [file dirname [info script]] pdn.tcl]
 source [file join [file dirname [info script]] pins.tcl]
 
 # The reset synchronizers' stages clear asynchronously and have no scan twin. The chains are stitched later.
-swap_scan_flops scan_en {u_core_reset_sync.stage* u_apb_reset_sync.stage*}
+swap_scan_flops scan_en {u_*_reset_sync.stage*}
 global_connect
 
 # The APB block stands in the west half of the column's south end, beside the channel that brings its wires from
