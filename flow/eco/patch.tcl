@@ -27,10 +27,27 @@ proc eco_find_inst {name} {
   error "eco: no instance $name"
 }
 
-# Only the patch's own nets are created. Any other name must be found, or the patch would read a floating net.
+# Only the patch's own nets are created. Any other name must be found, or the patch would read a floating net. An
+# input port's net feeds only its port buffer, so the patch reads the buffer's output, as the base's logic does.
 proc patch_net {name} {
   set net [eco_find_net $name]
   if {$net ne ""} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "INPUT" || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              return [$output getNet]
+            }
+          }
+        }
+      }
+      error "eco: input port $name has no port buffer to read from"
+    }
     return $net
   }
   if {![string match ${::eco_prefix}* $name]} {

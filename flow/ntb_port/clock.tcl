@@ -37,14 +37,6 @@ foreach pin $sram_clocks {
   }
 }
 
-# The header and word gates of egress take their enables from egr_ready, whose budget counts from the registers'
-# mean clock arrival, and the tree clocks each of them about 110 ps ahead of its registers. A buffer ahead of each
-# moves the gate and its registers later: the registers take SRAM read data, which gains the time, and feed the
-# egress register through a mux, which has far more to spare.
-foreach gate {u_egress.u_header_gate.u_icg u_egress.u_word_gate.u_icg} {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $gate/CLK] \
-    -buffer_name [string map {. _} $gate]_delay -net_name [string map {. _} $gate]_clock
-}
 restitch_scan_chains 8 scan_in scan_out
 detailed_placement
 

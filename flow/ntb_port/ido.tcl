@@ -4,7 +4,9 @@ source [file join [file dirname [info script]] .. eco patch.tcl]
 
 read_db $::env(FLOW_BASE)/final/ntb_port.odb
 set_dont_use $dont_use
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Hold is padded with the kit's delay cells but the weakest, as in the base's routed hold repair: HB1xp67 broke the
+# slew limit where it drove a long net.
+unset_dont_use {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set ::clock_tree_built 1
 read_constraints [write_repair_sdc $::env(FLOW_SDC) [stage_dir eco]/repair.sdc $early_inputs]
 set_wire_values
