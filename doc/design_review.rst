@@ -424,15 +424,41 @@ requirements. They are mended in both revisions and in the 1.2 GHz grade.
    * - R57
      - Posted writes of four data beats back to back on one port, all hits, ``egr_ready`` high: egress sends H D0 D1, then no beat for a cycle, then D2 D3, so 0.833 beats per cycle. A header or word read that returns while its capture register still holds the beat being sent is dropped and issued again two cycles later, on its memory phase.
      - fault (major)
-     - Each capture register also loads in the cycle in which it sends its content. The egress register then takes its select from the state alone, and the spill register's gate opens for every word that would spill, so that ``egr_ready`` reaches only the gates and control registers that need it. The cycle-match reference takes the same change as a named correction.
+     - Each capture register also loads in the cycle in which it sends its content. The cycle-match reference takes the same change as a named correction. R60 keeps ``egr_ready`` out of the capture enables that this fix made depend on it.
      - ``workload`` (every payload size from one to eight data beats, 1.0000 against 0.8440), ``make cycle-match``
    * - R58
      - A ``rst_n`` pulse of 0.14 ns between two ``clk`` edges, with a posted write offered from the first edge after it: ``ing_ready`` is still high at edges 1 and 2, the header is taken into a partition whose reset asserts at edge 2, and the data beat is then taken alone. ``egr_valid`` and ``ing_fc_valid`` also keep their values through edges 1 and 2 after any fall of ``rst_n``.
      - fault (major)
-     - At the top each port's ``ing_ready``, ``egr_valid`` and ``ing_fc_valid`` are gated by the asynchronously asserted synchronizer output and the partition's reset, so they fall with the pin and stay low through edge 4 after the rise (:doc:`interface`, Clocks and resets).
+     - At the top each port's ``ing_ready``, ``egr_valid`` and ``ing_fc_valid`` are gated by the asynchronously asserted output of a reset synchronizer beside the port (R61) and the partition's reset, so they fall with the pin and stay low through edge 4 after the rise (:doc:`interface`, Clocks and resets).
      - ``make reset-pulse`` and ``make reset-pulse-ido`` (:doc:`scan_and_reset_tests`), which fail on the RTL without the gates
    * - R59
      - The ``workload`` run's all-hit phase sent TLPs of one data beat only, the one shape at which R57 does not show, so its sustained rate of 1.0 held for that size alone.
      - fault (minor)
      - The locked bench measures each payload size from one to eight data beats and takes the lowest (:doc:`testbench`).
      - ``workload``, sign-off ``goals`` (``bench_sustained_beats_per_cycle``)
+
+Faults found after release 1.3
+------------------------------
+
+Two consequences of the fixes R57 and R58 were found in the layouts of release 1.3, by the ECO revision's sign-off
+and by the 1.2 GHz grade's flat timing. They are mended in both revisions and in the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R60
+     - With R57 the capture enables follow the send of the beat, and so ``egr_ready``, an input with 445 ps of input delay, reaches the release command pop, the word index and the read pointers, and in the ECO revision the read pointer's skip adder: the ECO partition missed setup at TT by 41.9 ps from ``egr_ready``, its top by 161.2 ps at ``egr3_ready``.
+     - fault (major)
+     - Egress sends each beat into an output stage of the egress register and a skid register behind it whenever the skid register is empty, a registered condition; only the output stage reads ``egr_ready`` (:doc:`spec`, Egress). With ``egr_ready`` high the cycles are those of R57's fix. The cycle-match reference takes the output stage as a named correction.
+     - ``make cycle-match``, ``make cycle-match-ido``, ``workload``, sign-off ``slack`` of both revisions
+   * - R61
+     - With R58 the port gates take the core synchronizer's output, which is clocked at the end of a long branch of the top's tree and crosses the die to the gates at the north edge: at 1.2 GHz the flat setup missed by 27.0 ps at ``egr0_valid`` to ``egr3_valid``.
+     - fault (minor)
+     - Each port has a reset synchronizer of its own beside its gates, asserted by ``rst_n`` and released at the same edge as the core synchronizer; the closed window is unchanged.
+     - ``make own-checks GRADE=1200`` (flat setup), ``make reset-pulse``, ``make reset-pulse-ido``

@@ -110,7 +110,7 @@ typical views and are estimates.
 Test
 ----
 
-``scan_en`` selects shift and ``test_mode`` bypasses both reset synchronizers, so that the reset pins act directly in
+``scan_en`` selects shift and ``test_mode`` bypasses the reset synchronizers, so that the reset pins act directly in
 test. In functional use both must be held low. The block has sixteen chains. Chains 0 to 14 are in the ``clk`` domain
 and run from ``scan_in[k]`` through a strip of the top's flops and two or three of the partitions' chains to
 ``scan_out[k]``, 1,986 to 2,825 flops long in the base revision and 1,986 to 2,826 in the ECO revision (Revisions). Chain 15 holds the 220 flops of the ``apb_pclk`` domain and is shifted on
@@ -123,7 +123,7 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``apb_presetn`` the APB domain. Both are active low and asynchronous at the
-pins, and each is synchronized once inside the block, so the chip may drive them from any clock or none. Each may be
+pins, and each is synchronized inside the block, so the chip may drive them from any clock or none. Each may be
 asserted alone: a core reset drops the translations and every TLP and credit held, and the transaction layers and
 the crossbar must reset with it, since the credits held on both sides are lost; an APB reset ends the APB access in
 flight and leaves traffic running. :doc:`interface` gives the outcome of an access that either reset meets. A core
