@@ -133,8 +133,30 @@ proc repair_new_paths {start_names setup_margin hold_margin args} {
     }
   }
   report_moved "threshold swaps"
+  # Hold is repaired on the nets of the patch and of its repairs only. The base's own nets met hold at sign-off, and
+  # the repair pads ends that meet the margin narrowly: on the base's nets that took 135 cells in a trial.
   if {$hold_margin ne ""} {
+    set base_nets {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net isDoNotTouch]} {
+        continue
+      }
+      set patched 0
+      foreach iterm [$net getITerms] {
+        if {[lsearch -exact -sorted $start_names [[$iterm getInst] getName]] < 0} {
+          set patched 1
+          break
+        }
+      }
+      if {!$patched} {
+        $net setDoNotTouch 1
+        lappend base_nets $net
+      }
+    }
     repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+    foreach net $base_nets {
+      $net setDoNotTouch 0
+    }
     report_moved "hold repair"
   }
   set resized 0
