@@ -6,12 +6,12 @@ set_dont_use $dont_use
 read_constraints $::env(FLOW_SDC)
 set_wire_values
 
-# Die and core coincide, so that the top abuts its channels directly. The 85.1 by 192.5 um leave 9,209 um2 beside
-# the SRAMs, of which the routed cell area, spare cells included, is to take 54%. The width is a multiple of 0.432 um,
-# so that copies at the top stand on the same M3 and M5 tracks and site grid. The row count stays odd, so that the
-# top row ends in VDD.
+# Die and core coincide, so that the top abuts its channels directly. The 85.1 by 196.8 um leave about 9,580 um2
+# beside the SRAMs, of which the routed cell area, spare cells included, is to take 54%. The width is a multiple of
+# 0.432 um, so that copies at the top stand on the same M3 and M5 tracks and site grid. The row count stays odd, so
+# that the top row ends in VDD; 16 rows more (4.32 um) is one step between the M6 straps of VDD and VSS.
 set die_width [expr {1576 * 0.054}]
-set die_height [expr {713 * 0.27}]
+set die_height [expr {729 * 0.27}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
