@@ -429,7 +429,7 @@ requirements. They are mended in both revisions and in the 1.2 GHz grade.
    * - R58
      - A ``rst_n`` pulse of 0.14 ns between two ``clk`` edges, with a posted write offered from the first edge after it: ``ing_ready`` is still high at edges 1 and 2, the header is taken into a partition whose reset asserts at edge 2, and the data beat is then taken alone. ``egr_valid`` and ``ing_fc_valid`` also keep their values through edges 1 and 2 after any fall of ``rst_n``.
      - fault (major)
-     - At the top each port's ``ing_ready``, ``egr_valid`` and ``ing_fc_valid`` are gated by the asynchronously asserted output of a reset synchronizer beside the port (R61) and the partition's reset, so they fall with the pin and stay low through edge 4 after the rise (:doc:`interface`, Clocks and resets).
+     - At the top each port's ``ing_ready``, ``egr_valid`` and ``ing_fc_valid`` are gated by an asynchronously asserted synchronizer output and the partition's reset (R61), so they fall with the pin and stay low through edge 4 after the rise (:doc:`interface`, Clocks and resets).
      - ``make reset-pulse`` and ``make reset-pulse-ido`` (:doc:`scan_and_reset_tests`), which fail on the RTL without the gates
    * - R59
      - The ``workload`` run's all-hit phase sent TLPs of one data beat only, the one shape at which R57 does not show, so its sustained rate of 1.0 held for that size alone.
@@ -460,5 +460,5 @@ and by the 1.2 GHz grade's flat timing. They are mended in both revisions and in
    * - R61
      - With R58 the port gates take the core synchronizer's output, which is clocked at the end of a long branch of the top's tree and crosses the die to the gates at the north edge: at 1.2 GHz the flat setup missed by 27.0 ps at ``egr0_valid`` to ``egr3_valid``.
      - fault (minor)
-     - Each port has a reset synchronizer of its own beside its gates, asserted by ``rst_n`` and released at the same edge as the core synchronizer; the closed window is unchanged.
+     - Each port's ``egr_valid`` gate takes a reset synchronizer and a copy of the partition's reset flop of its own, fenced in the north strip over the partition, which release at the same edges as the core synchronizer and the partition's reset; ``ing_ready`` and ``ing_fc_valid``, at the south edge beside the core synchronizer, keep its output. The closed window is unchanged. A first trial with one synchronizer a port for all three outputs, unfenced, was placed in the south channel by the placer, and at the flow's end the grade missed the ``rst_n`` bound at ``egr0_valid`` by 43.3 ps.
      - ``make own-checks GRADE=1200`` (flat setup), ``make reset-pulse``, ``make reset-pulse-ido``

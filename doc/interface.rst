@@ -17,7 +17,7 @@ Clocks and resets
      - Core clock, 1.125 GHz (888.8 ps). Every port except the APB and scan ports is sampled and driven on its rising edge.
    * - ``rst_n``
      - both
-     - Core reset, active low. At the top it is asynchronous and is synchronized in the core domain and beside each port's handshake outputs (asynchronous assertion, release two ``clk`` edges after the pin rises). At ``ntb_port`` it is synchronous to ``clk``.
+     - Core reset, active low. At the top it is asynchronous and is synchronized in the core domain and beside each port's ``egr<p>_valid`` output (asynchronous assertion, release two ``clk`` edges after the pin rises). At ``ntb_port`` it is synchronous to ``clk``.
    * - ``apb_pclk``
      - top
      - APB clock, 100 MHz, asynchronous to ``clk``. The core domain does not use it, and it may stop while no APB access is in flight.
@@ -27,7 +27,7 @@ Clocks and resets
 
 With ``test_mode`` high every reset synchronizer is bypassed and the reset pins act directly, so that scan controls the resets.
 
-The top's reset path to the partitions adds one pipeline flop, so every partition and the walker leave reset in the same cycle: their reset is released at the third rising edge of ``clk`` after ``rst_n`` rises at the top, and their registers run from the fourth. Edges are counted from a change of ``rst_n``, the first rising edge of ``clk`` after it being edge 1. ``ing<p>_ready``, ``egr<p>_valid`` and ``ing<p>_fc_valid`` fall as soon as ``rst_n`` falls, through the asynchronous clear of the port's reset synchronizer, and are low at every edge from edge 1 after the fall through edge 4 after the rise, however short the pulse, also when no edge falls inside it. The fall reaches these outputs within one ``clk`` period less their output budget (:doc:`constraints`). No beat is taken or offered and no credit is returned in that time. ``ing<p>_ready`` is high again at edge 5 after the rise. ``egr<p>_valid`` and ``ing<p>_fc_valid`` stay low until a TLP taken after the reset leaves and its credits return.
+The top's reset path to the partitions adds one pipeline flop, so every partition and the walker leave reset in the same cycle: their reset is released at the third rising edge of ``clk`` after ``rst_n`` rises at the top, and their registers run from the fourth. Edges are counted from a change of ``rst_n``, the first rising edge of ``clk`` after it being edge 1. ``ing<p>_ready``, ``egr<p>_valid`` and ``ing<p>_fc_valid`` fall as soon as ``rst_n`` falls, through the asynchronous clear of the reset synchronizers, and are low at every edge from edge 1 after the fall through edge 4 after the rise, however short the pulse, also when no edge falls inside it. The fall reaches these outputs within one ``clk`` period less their output budget (:doc:`constraints`). No beat is taken or offered and no credit is returned in that time. ``ing<p>_ready`` is high again at edge 5 after the rise. ``egr<p>_valid`` and ``ing<p>_fc_valid`` stay low until a TLP taken after the reset leaves and its credits return.
 
 Ingress stream
 --------------

@@ -45,7 +45,7 @@ Clocks, modes and resets
 
 ``func`` holds ``scan_en`` and ``test_mode`` low and ``shift`` holds both high. Uncertainty is 27 ps for setup and 10 ps for hold in both modes, with 5% OCV early and late. Setup is signed off at SS (0.63 V, 100 C), and hold at SS and FF.
 
-Each clock domain has its own reset, active low and asynchronous at the top's pins, synchronized at the top with asynchronous assertion and synchronous release. The core reset has a synchronizer for the core domain and one beside each port's handshake outputs, which releases at the same edge and closes those outputs while the reset acts. ``test_mode`` bypasses every synchronizer so that scan controls the resets. The synchronized core reset reaches the walker and each partition through one pipeline flop each, so all of them leave reset in the same cycle. Every flop except the synchronizers' stages resets synchronously, because the kit's scan flops have no reset pin. The only other flops without reset are the APB command, address and data registers and the descriptor staging registers, which must survive a reset of either domain (R7).
+Each clock domain has its own reset, active low and asynchronous at the top's pins, synchronized at the top with asynchronous assertion and synchronous release. The core reset has a synchronizer for the core domain, and each port one more in the north strip beside its ``egr<p>_valid`` output, with a copy of the partition's reset flop; they release at the same edges and close that output while the reset acts. ``test_mode`` bypasses every synchronizer so that scan controls the resets. The synchronized core reset reaches the walker and each partition through one pipeline flop each, so all of them leave reset in the same cycle. Every flop except the synchronizers' stages resets synchronously, because the kit's scan flops have no reset pin. The only other flops without reset are the APB command, address and data registers and the descriptor staging registers, which must survive a reset of either domain (R7).
 
 A reset of the core domain alone clears the four ports, the walker, the caches and every held TLP and credit, and sets ``CTRL`` to 1 and ``WALKS`` to 0. The transaction layers and the crossbar are expected to reset with it, since they share ``clk`` and the credits held on both sides are dropped. Descriptors and map entries stay in their SRAMs. A reset of the APB domain alone ends any APB access in flight and leaves traffic running. :doc:`interface` gives the outcome of an APB access that either reset meets.
 

@@ -111,49 +111,58 @@ module ntb_cluster
   end
 
   // A partition's registers clear only on its synchronous reset, which follows the pin by two edges. Its
-  // handshake outputs are closed at the port from the moment the pin falls, by the asynchronously asserted output
-  // of a reset synchronizer of its own beside its ports, until the partition has left reset: no beat is taken,
-  // offered or credited meanwhile, whatever the width of the pulse. Each port synchronizer releases at the same edge
-  // as the core synchronizer. What a partition takes at the first edge, before its own reset, that reset clears.
-  logic [3:0] port_open;
-  logic [3:0] port_sync_n;
+  // handshake outputs are closed at the ports from the moment the pin falls, by an asynchronously asserted
+  // synchronizer output, until the partition has left reset: no beat is taken, offered or credited meanwhile,
+  // whatever the width of the pulse. What a partition takes at the first edge, before its own reset, that reset clears.
+  // ing_ready and ing_fc_valid leave at the south edge, beside the core synchronizer, and are gated by it and the
+  // partition's reset flop. egr_valid leaves at the north edge: each port has there a synchronizer of its own and a
+  // copy of the reset flop, which release at the same edges as the core synchronizer and the partition's reset.
+  logic [3:0] ing_open;
+  logic [3:0] egr_open;
+  logic [3:0] egr_sync_n;
+  logic [3:0] egr_rst_n;
   logic [3:0] port_ing_ready;
   logic [3:0] port_ing_fc_valid;
   logic [3:0] port_egr_valid;
 
-  ntb_reset_sync u_port0_reset_sync (
+  ntb_reset_sync u_egr0_reset_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .test_mode (test_mode),
-    .rst_out_n (port_sync_n[0])
+    .rst_out_n (egr_sync_n[0])
   );
 
-  ntb_reset_sync u_port1_reset_sync (
+  ntb_reset_sync u_egr1_reset_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .test_mode (test_mode),
-    .rst_out_n (port_sync_n[1])
+    .rst_out_n (egr_sync_n[1])
   );
 
-  ntb_reset_sync u_port2_reset_sync (
+  ntb_reset_sync u_egr2_reset_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .test_mode (test_mode),
-    .rst_out_n (port_sync_n[2])
+    .rst_out_n (egr_sync_n[2])
   );
 
-  ntb_reset_sync u_port3_reset_sync (
+  ntb_reset_sync u_egr3_reset_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .test_mode (test_mode),
-    .rst_out_n (port_sync_n[3])
+    .rst_out_n (egr_sync_n[3])
   );
 
-  assign port_open = port_rst_n & port_sync_n;
+  always_ff @(posedge clk) begin
+    egr_rst_n <= egr_sync_n;
+  end
 
-  assign {ing3_ready, ing2_ready, ing1_ready, ing0_ready} = port_ing_ready & port_open;
-  assign {ing3_fc_valid, ing2_fc_valid, ing1_fc_valid, ing0_fc_valid} = port_ing_fc_valid & port_open;
-  assign {egr3_valid, egr2_valid, egr1_valid, egr0_valid} = port_egr_valid & port_open;
+  assign ing_open = port_rst_n & {4{core_rst_sync_n}};
+  assign egr_open = egr_rst_n & egr_sync_n;
+
+  assign {ing3_ready, ing2_ready, ing1_ready, ing0_ready} = port_ing_ready & ing_open;
+  assign {ing3_fc_valid, ing2_fc_valid, ing1_fc_valid, ing0_fc_valid} = port_ing_fc_valid & ing_open;
+  assign {egr3_valid, egr2_valid, egr1_valid, egr0_valid} = port_egr_valid & egr_open;
 
   // partition side of the channels
   logic [3:0]                   port_mreq_valid;

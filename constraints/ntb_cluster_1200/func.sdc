@@ -60,7 +60,7 @@ set_output_delay {*}$apb -min 0 $apb_out
 
 # Both resets are asynchronous at the pins, so bound them to one period of
 # their clock and leave hold to the synchronizers. rst_n also reaches the
-# ports' handshake outputs through the port synchronizers' clear, which the
+# ports' handshake outputs through the synchronizers' clear, which the
 # bound less the output budget then covers.
 set_max_delay 833.3 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -133,6 +133,15 @@ foreach strip_west $strip_x0 {
 }
 fence_block walker $walker_boxes {u_walker.*}
 
+# Each port's egress reset synchronizer and reset flop stand in the north strip over its partition, beside the gate
+# of egr<p>_valid, so that the release of that output starts at the north edge and the pin's fall reaches it directly.
+set north_y0 [expr {$die_height - $north_height}]
+for {set port 0} {$port < 4} {incr port} {
+  set x0 [lindex $partition_x $port]
+  fence_block egr${port}_reset [list [list $x0 $north_y0 [expr {$x0 + $partition_width}] $die_height]] \
+    [list "u_egr${port}_reset_sync.*" "egr_rst_n\\\[${port}\\\]*"]
+}
+
 check_macros
 check_supplies
 save_stage floorplan
