@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``ntb_cluster`` is delivered as a hard block of 452.304 by 225.45 um with its GDS, LEF, Liberty views at SS, TT and
+``ntb_cluster`` is delivered as a hard block of 452.304 by 229.77 um with its GDS, LEF, Liberty views at SS, TT and
 FF, netlist, SPEF and constraints by mode (``make views-ntb_cluster``, described in the README). It holds four copies
 of the hardened partition ``ntb_port``, whose own views are delivered too. This chapter gives what the blocks around
 it and the chip's clock, power and test plans must match. The ports themselves are specified in :doc:`interface`.
@@ -233,8 +233,8 @@ Speed grade 1.2 GHz
 -------------------
 
 The 1.2 GHz speed grade of the base revision runs ``clk`` at 833.3 ps and drops into the same chip floorplan: its top
-has the base's outline (452.304 by 225.45 um), pins, layers, power grid and bump places, and its partition the base's
-outline (85.104 by 192.51 um) and pins, and the grade's LEF abstracts of both levels are byte for byte the base's. Every other target
+has the base's outline (452.304 by 229.77 um), pins, layers, power grid and bump places, and its partition the base's
+outline (85.104 by 196.83 um) and pins, and the grade's LEF abstracts of both levels are byte for byte the base's. Every other target
 is the base's: ``apb_pclk`` and the shift clock at 10 ns, the port budgets in ps of the table above, the 10 fF load
 and BUFx4 drive, the resets, the sixteen chains and the test plan. Its netlists, placement and routing are its own,
 from the same RTL synthesized for 833.3 ps, so a chip that takes the grade takes all of its files together

@@ -284,7 +284,7 @@ The partition's utilization is standard-cell area, taps included and fill and de
      - 5,027
      -
 
-Flops are 58% of the cell area, so scan alone adds 15% and the routed area is 1.39 times the synthesized one. At 54% the routed cells of this estimate need 9,309 um2 beside the SRAMs (7,174 um2). The first routed partition, at 85.104 by 194.13 um (9,347 um2), came out at 5,176 um2 of cells, 55.4%, with more hold buffers than estimated. The partition was then made 85.104 by 202.23 um (749 rows) and used 52.4%, most of its hold padding in chain steps between leaf buffers and on the SRAM inputs. With the chains stitched leaf by leaf, the SRAM clocks fed earlier and the clock gates on SLVT cells (``runs/ntb_port/hold.rst``), the routed cells and taps fell to 4,934 um2, and the partition was made 85.104 by 191.43 um (709 rows), 9,117 um2 beside the SRAMs, at 54.1% (``runs/ntb_port/outline.rst``). The ECO provisions below add 40 um2 of spare cells and about 60 um2 of repair around the tap points, so the partition is now 85.104 by 192.51 um (713 rows, 16,383 um2), 9,209 um2 beside the SRAMs (``runs/ntb_port/eco_provisions.rst``). Its height is set by the two 84 um data SRAMs of a stack and a strip above them, and its width by the spine, which must hold the 33.25 um header SRAM with at least 10 um free on its pin side (R9). The width was chosen so that four partitions and the column make a die of about 2:1 (``runs/ntb_cluster/place.rst``).
+Flops are 58% of the cell area, so scan alone adds 15% and the routed area is 1.39 times the synthesized one. At 54% the routed cells of this estimate need 9,309 um2 beside the SRAMs (7,174 um2). The first routed partition, at 85.104 by 194.13 um (9,347 um2), came out at 5,176 um2 of cells, 55.4%, with more hold buffers than estimated. The partition was then made 85.104 by 202.23 um (749 rows) and used 52.4%, most of its hold padding in chain steps between leaf buffers and on the SRAM inputs. With the chains stitched leaf by leaf, the SRAM clocks fed earlier and the clock gates on SLVT cells (``runs/ntb_port/hold.rst``), the routed cells and taps fell to 4,934 um2, and the partition was made 85.104 by 191.43 um (709 rows), 9,117 um2 beside the SRAMs, at 54.1% (``runs/ntb_port/outline.rst``). The ECO provisions below add 40 um2 of spare cells and about 60 um2 of repair around the tap points, so the partition was made 85.104 by 192.51 um (713 rows, 16,383 um2), 9,209 um2 beside the SRAMs (``runs/ntb_port/eco_provisions.rst``). The egress output stage (R60) adds 256 data flops and their selects, about 220 um2, so the partition is now 85.104 by 196.83 um (729 rows, 16,751 um2), 9,577 um2 beside the SRAMs, and the top 4.32 um taller with it (``runs/release.rst``, Release 1.4). Its height is set by the two 84 um data SRAMs of a stack and a strip above them, and its width by the spine, which must hold the 33.25 um header SRAM with at least 10 um free on its pin side (R9). The width was chosen so that four partitions and the column make a die of about 2:1 (``runs/ntb_cluster/place.rst``).
 
 The data SRAMs stand in two stacks of two along the west and east edges, flush with the core edge, with their pins facing the spine. The west stack is turned R180 and the east stack mirrored MX, so that write data and address pins face south and read data pins north. The SRAM pair that holds bits 127:0 of each beat is on the west. The header SRAM stands in the spine 100 um up, mirrored MX with its pins facing west, with an 11.4 um pin channel and a 7 um channel behind it, neither with rows. The placer puts the parser, cache and miss interface south of it and the order lists, release logic, credit and egress registers north of it. All pins are on the south and north edges and are placed once by rule and then fixed: on the south edge ``ing_data[127:0]``, the controls, the miss, fill, reset, configuration and scan pins with ``clk`` in the middle, then ``ing_data[255:128]``; on the north edge the egress data by halves with the credits in the middle. The grid has M1 and M2 rails, M5 straps on a 4.32 um pitch and M6 straps on an 8.64 um pitch, which are the partition's supply pins. Signals route on M1 to M6.
 
@@ -341,9 +341,9 @@ Top
    * - Item
      - Size
    * - Die
-     - 452.304 by 225.45 um (2.01:1, 101,972 um2)
+     - 452.304 by 229.77 um (1.97:1, 103,926 um2)
    * - Partitions
-     - four of 85.104 by 192.51 um in one row, on the 4.32 um strap pitch
+     - four of 85.104 by 196.83 um in one row, on the 4.32 um strap pitch
    * - Plain channels between blocks
      - 1.296 um, without cells (limit 12 um)
    * - South channel
@@ -353,7 +353,7 @@ Top
    * - Column
      - 106.704 um, with two logic strips of 19.912 um
 
-``u_port0`` and ``u_port1`` stand west of the central column and ``u_port2`` and ``u_port3`` east of it. Each partition's ingress pins stand on the die's south edge directly under its own pins, and its egress and credit pins on the north edge over them, on the same layers. The south channel holds the ingress port buffers and carries everything that runs east and west: the clock trunk from the south-west corner, the miss and fill buses to the column, the reset, the configuration bus and scan (R17). The north strip holds the egress and credit port buffers. The column holds four stacks of two descriptor SRAMs facing the two logic strips, in which the walker sits, with the requester-ID SRAMs upright in the strips and the APB block at the column's south end. APB and scan pins are on the west edge at the south end. The partitions use M1 to M6, so the top crosses them only on M7, which runs north and south. The top routes signals on M1 to M7 and uses M8 and M9 for power.
+``u_port0`` and ``u_port1`` stand west of the central column and ``u_port2`` and ``u_port3`` east of it. Each partition's ingress pins stand on the die's south edge directly under its own pins, and its egress and credit pins on the north edge over them, on the same layers. The south channel holds the ingress port buffers and carries everything that runs east and west: the clock trunk from the south-west corner, the miss and fill buses to the column, the reset, the configuration bus and scan (R17). The north strip holds the egress and credit port buffers, and over each partition, in a fence, the reset synchronizer and reset flop of its ``egr<p>_valid`` gate. The column holds four stacks of two descriptor SRAMs facing the two logic strips, in which the walker sits, with the requester-ID SRAMs upright in the strips and the APB block at the column's south end. APB and scan pins are on the west edge at the south end. The partitions use M1 to M6, so the top crosses them only on M7, which runs north and south. The top routes signals on M1 to M7 and uses M8 and M9 for power.
 
 Clock and power
 ---------------
