@@ -14,8 +14,8 @@ gds = "build/ido/ntb_port/final/ntb_port.gds"
 [frozen]
 start = "build/ntb_port/final/ntb_port.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_release.shared_bus*", "u_release.bus_shared*", "u_release.posted_right*", "u_egress.bypass_word*"]
-reason = "the 15 new registers that no spare flop within reach could take (bypass_word, shared_bus[6:1], bus_shared and posted_right) are new sinks of existing clock leaf buffers, each in an existing scan chain; the other 7 (head_bypass, bypass_words, retire_pending, shared_bus[0] and shared_bus[7]) stand on spare flops of the base, which were sinks already"
+except = ["u_release.shared_bus*", "u_release.bus_shared*", "u_egress.bypass_word*"]
+reason = "the 18 new registers that no spare flop within reach could take (bypass_word, bypass_words[2:1], shared_bus and bus_shared) are new sinks of existing clock leaf buffers, each in an existing scan chain; the other 4 (head_bypass, bypass_words[0], retire_pending and posted_right) stand on spare flops of the base, which were sinks already"
 
 # the requirements' bound on the late change
 [[goal]]
