@@ -2,98 +2,98 @@
 # each bump of a rail on a 50 um grid is taken as five points along its M9 strap across the 16 um pad.
 [power]
 sources.VDD = [
-  ["M9", 11.250, 3.475], ["M9", 11.250, 7.475], ["M9", 11.250, 11.475], ["M9", 11.250, 15.475], ["M9", 11.250, 19.475],
-  ["M9", 11.250, 48.475], ["M9", 11.250, 52.475], ["M9", 11.250, 56.475], ["M9", 11.250, 60.475], ["M9", 11.250, 64.475],
-  ["M9", 11.250, 93.475], ["M9", 11.250, 97.475], ["M9", 11.250, 101.475], ["M9", 11.250, 105.475], ["M9", 11.250, 109.475],
-  ["M9", 11.250, 138.475], ["M9", 11.250, 142.475], ["M9", 11.250, 146.475], ["M9", 11.250, 150.475], ["M9", 11.250, 154.475],
-  ["M9", 11.250, 183.475], ["M9", 11.250, 187.475], ["M9", 11.250, 191.475], ["M9", 11.250, 195.475], ["M9", 11.250, 199.475],
-  ["M9", 61.250, 3.475], ["M9", 61.250, 7.475], ["M9", 61.250, 11.475], ["M9", 61.250, 15.475], ["M9", 61.250, 19.475],
-  ["M9", 61.250, 48.475], ["M9", 61.250, 52.475], ["M9", 61.250, 56.475], ["M9", 61.250, 60.475], ["M9", 61.250, 64.475],
-  ["M9", 61.250, 93.475], ["M9", 61.250, 97.475], ["M9", 61.250, 101.475], ["M9", 61.250, 105.475], ["M9", 61.250, 109.475],
-  ["M9", 61.250, 138.475], ["M9", 61.250, 142.475], ["M9", 61.250, 146.475], ["M9", 61.250, 150.475], ["M9", 61.250, 154.475],
-  ["M9", 61.250, 183.475], ["M9", 61.250, 187.475], ["M9", 61.250, 191.475], ["M9", 61.250, 195.475], ["M9", 61.250, 199.475],
-  ["M9", 111.250, 3.475], ["M9", 111.250, 7.475], ["M9", 111.250, 11.475], ["M9", 111.250, 15.475], ["M9", 111.250, 19.475],
-  ["M9", 111.250, 48.475], ["M9", 111.250, 52.475], ["M9", 111.250, 56.475], ["M9", 111.250, 60.475], ["M9", 111.250, 64.475],
-  ["M9", 111.250, 93.475], ["M9", 111.250, 97.475], ["M9", 111.250, 101.475], ["M9", 111.250, 105.475], ["M9", 111.250, 109.475],
-  ["M9", 111.250, 138.475], ["M9", 111.250, 142.475], ["M9", 111.250, 146.475], ["M9", 111.250, 150.475], ["M9", 111.250, 154.475],
-  ["M9", 111.250, 183.475], ["M9", 111.250, 187.475], ["M9", 111.250, 191.475], ["M9", 111.250, 195.475], ["M9", 111.250, 199.475],
-  ["M9", 161.250, 3.475], ["M9", 161.250, 7.475], ["M9", 161.250, 11.475], ["M9", 161.250, 15.475], ["M9", 161.250, 19.475],
-  ["M9", 161.250, 48.475], ["M9", 161.250, 52.475], ["M9", 161.250, 56.475], ["M9", 161.250, 60.475], ["M9", 161.250, 64.475],
-  ["M9", 161.250, 93.475], ["M9", 161.250, 97.475], ["M9", 161.250, 101.475], ["M9", 161.250, 105.475], ["M9", 161.250, 109.475],
-  ["M9", 161.250, 138.475], ["M9", 161.250, 142.475], ["M9", 161.250, 146.475], ["M9", 161.250, 150.475], ["M9", 161.250, 154.475],
-  ["M9", 161.250, 183.475], ["M9", 161.250, 187.475], ["M9", 161.250, 191.475], ["M9", 161.250, 195.475], ["M9", 161.250, 199.475],
-  ["M9", 211.250, 3.475], ["M9", 211.250, 7.475], ["M9", 211.250, 11.475], ["M9", 211.250, 15.475], ["M9", 211.250, 19.475],
-  ["M9", 211.250, 48.475], ["M9", 211.250, 52.475], ["M9", 211.250, 56.475], ["M9", 211.250, 60.475], ["M9", 211.250, 64.475],
-  ["M9", 211.250, 93.475], ["M9", 211.250, 97.475], ["M9", 211.250, 101.475], ["M9", 211.250, 105.475], ["M9", 211.250, 109.475],
-  ["M9", 211.250, 138.475], ["M9", 211.250, 142.475], ["M9", 211.250, 146.475], ["M9", 211.250, 150.475], ["M9", 211.250, 154.475],
-  ["M9", 211.250, 183.475], ["M9", 211.250, 187.475], ["M9", 211.250, 191.475], ["M9", 211.250, 195.475], ["M9", 211.250, 199.475],
-  ["M9", 261.250, 3.475], ["M9", 261.250, 7.475], ["M9", 261.250, 11.475], ["M9", 261.250, 15.475], ["M9", 261.250, 19.475],
-  ["M9", 261.250, 48.475], ["M9", 261.250, 52.475], ["M9", 261.250, 56.475], ["M9", 261.250, 60.475], ["M9", 261.250, 64.475],
-  ["M9", 261.250, 93.475], ["M9", 261.250, 97.475], ["M9", 261.250, 101.475], ["M9", 261.250, 105.475], ["M9", 261.250, 109.475],
-  ["M9", 261.250, 138.475], ["M9", 261.250, 142.475], ["M9", 261.250, 146.475], ["M9", 261.250, 150.475], ["M9", 261.250, 154.475],
-  ["M9", 261.250, 183.475], ["M9", 261.250, 187.475], ["M9", 261.250, 191.475], ["M9", 261.250, 195.475], ["M9", 261.250, 199.475],
-  ["M9", 311.250, 3.475], ["M9", 311.250, 7.475], ["M9", 311.250, 11.475], ["M9", 311.250, 15.475], ["M9", 311.250, 19.475],
-  ["M9", 311.250, 48.475], ["M9", 311.250, 52.475], ["M9", 311.250, 56.475], ["M9", 311.250, 60.475], ["M9", 311.250, 64.475],
-  ["M9", 311.250, 93.475], ["M9", 311.250, 97.475], ["M9", 311.250, 101.475], ["M9", 311.250, 105.475], ["M9", 311.250, 109.475],
-  ["M9", 311.250, 138.475], ["M9", 311.250, 142.475], ["M9", 311.250, 146.475], ["M9", 311.250, 150.475], ["M9", 311.250, 154.475],
-  ["M9", 311.250, 183.475], ["M9", 311.250, 187.475], ["M9", 311.250, 191.475], ["M9", 311.250, 195.475], ["M9", 311.250, 199.475],
-  ["M9", 361.250, 3.475], ["M9", 361.250, 7.475], ["M9", 361.250, 11.475], ["M9", 361.250, 15.475], ["M9", 361.250, 19.475],
-  ["M9", 361.250, 48.475], ["M9", 361.250, 52.475], ["M9", 361.250, 56.475], ["M9", 361.250, 60.475], ["M9", 361.250, 64.475],
-  ["M9", 361.250, 93.475], ["M9", 361.250, 97.475], ["M9", 361.250, 101.475], ["M9", 361.250, 105.475], ["M9", 361.250, 109.475],
-  ["M9", 361.250, 138.475], ["M9", 361.250, 142.475], ["M9", 361.250, 146.475], ["M9", 361.250, 150.475], ["M9", 361.250, 154.475],
-  ["M9", 361.250, 183.475], ["M9", 361.250, 187.475], ["M9", 361.250, 191.475], ["M9", 361.250, 195.475], ["M9", 361.250, 199.475],
-  ["M9", 411.250, 3.475], ["M9", 411.250, 7.475], ["M9", 411.250, 11.475], ["M9", 411.250, 15.475], ["M9", 411.250, 19.475],
-  ["M9", 411.250, 48.475], ["M9", 411.250, 52.475], ["M9", 411.250, 56.475], ["M9", 411.250, 60.475], ["M9", 411.250, 64.475],
-  ["M9", 411.250, 93.475], ["M9", 411.250, 97.475], ["M9", 411.250, 101.475], ["M9", 411.250, 105.475], ["M9", 411.250, 109.475],
-  ["M9", 411.250, 138.475], ["M9", 411.250, 142.475], ["M9", 411.250, 146.475], ["M9", 411.250, 150.475], ["M9", 411.250, 154.475],
-  ["M9", 411.250, 183.475], ["M9", 411.250, 187.475], ["M9", 411.250, 191.475], ["M9", 411.250, 195.475], ["M9", 411.250, 199.475],
+  ["M9", 11.250, 5.635], ["M9", 11.250, 9.635], ["M9", 11.250, 13.635], ["M9", 11.250, 17.635], ["M9", 11.250, 21.635],
+  ["M9", 11.250, 50.635], ["M9", 11.250, 54.635], ["M9", 11.250, 58.635], ["M9", 11.250, 62.635], ["M9", 11.250, 66.635],
+  ["M9", 11.250, 95.635], ["M9", 11.250, 99.635], ["M9", 11.250, 103.635], ["M9", 11.250, 107.635], ["M9", 11.250, 111.635],
+  ["M9", 11.250, 140.635], ["M9", 11.250, 144.635], ["M9", 11.250, 148.635], ["M9", 11.250, 152.635], ["M9", 11.250, 156.635],
+  ["M9", 11.250, 185.635], ["M9", 11.250, 189.635], ["M9", 11.250, 193.635], ["M9", 11.250, 197.635], ["M9", 11.250, 201.635],
+  ["M9", 61.250, 5.635], ["M9", 61.250, 9.635], ["M9", 61.250, 13.635], ["M9", 61.250, 17.635], ["M9", 61.250, 21.635],
+  ["M9", 61.250, 50.635], ["M9", 61.250, 54.635], ["M9", 61.250, 58.635], ["M9", 61.250, 62.635], ["M9", 61.250, 66.635],
+  ["M9", 61.250, 95.635], ["M9", 61.250, 99.635], ["M9", 61.250, 103.635], ["M9", 61.250, 107.635], ["M9", 61.250, 111.635],
+  ["M9", 61.250, 140.635], ["M9", 61.250, 144.635], ["M9", 61.250, 148.635], ["M9", 61.250, 152.635], ["M9", 61.250, 156.635],
+  ["M9", 61.250, 185.635], ["M9", 61.250, 189.635], ["M9", 61.250, 193.635], ["M9", 61.250, 197.635], ["M9", 61.250, 201.635],
+  ["M9", 111.250, 5.635], ["M9", 111.250, 9.635], ["M9", 111.250, 13.635], ["M9", 111.250, 17.635], ["M9", 111.250, 21.635],
+  ["M9", 111.250, 50.635], ["M9", 111.250, 54.635], ["M9", 111.250, 58.635], ["M9", 111.250, 62.635], ["M9", 111.250, 66.635],
+  ["M9", 111.250, 95.635], ["M9", 111.250, 99.635], ["M9", 111.250, 103.635], ["M9", 111.250, 107.635], ["M9", 111.250, 111.635],
+  ["M9", 111.250, 140.635], ["M9", 111.250, 144.635], ["M9", 111.250, 148.635], ["M9", 111.250, 152.635], ["M9", 111.250, 156.635],
+  ["M9", 111.250, 185.635], ["M9", 111.250, 189.635], ["M9", 111.250, 193.635], ["M9", 111.250, 197.635], ["M9", 111.250, 201.635],
+  ["M9", 161.250, 5.635], ["M9", 161.250, 9.635], ["M9", 161.250, 13.635], ["M9", 161.250, 17.635], ["M9", 161.250, 21.635],
+  ["M9", 161.250, 50.635], ["M9", 161.250, 54.635], ["M9", 161.250, 58.635], ["M9", 161.250, 62.635], ["M9", 161.250, 66.635],
+  ["M9", 161.250, 95.635], ["M9", 161.250, 99.635], ["M9", 161.250, 103.635], ["M9", 161.250, 107.635], ["M9", 161.250, 111.635],
+  ["M9", 161.250, 140.635], ["M9", 161.250, 144.635], ["M9", 161.250, 148.635], ["M9", 161.250, 152.635], ["M9", 161.250, 156.635],
+  ["M9", 161.250, 185.635], ["M9", 161.250, 189.635], ["M9", 161.250, 193.635], ["M9", 161.250, 197.635], ["M9", 161.250, 201.635],
+  ["M9", 211.250, 5.635], ["M9", 211.250, 9.635], ["M9", 211.250, 13.635], ["M9", 211.250, 17.635], ["M9", 211.250, 21.635],
+  ["M9", 211.250, 50.635], ["M9", 211.250, 54.635], ["M9", 211.250, 58.635], ["M9", 211.250, 62.635], ["M9", 211.250, 66.635],
+  ["M9", 211.250, 95.635], ["M9", 211.250, 99.635], ["M9", 211.250, 103.635], ["M9", 211.250, 107.635], ["M9", 211.250, 111.635],
+  ["M9", 211.250, 140.635], ["M9", 211.250, 144.635], ["M9", 211.250, 148.635], ["M9", 211.250, 152.635], ["M9", 211.250, 156.635],
+  ["M9", 211.250, 185.635], ["M9", 211.250, 189.635], ["M9", 211.250, 193.635], ["M9", 211.250, 197.635], ["M9", 211.250, 201.635],
+  ["M9", 261.250, 5.635], ["M9", 261.250, 9.635], ["M9", 261.250, 13.635], ["M9", 261.250, 17.635], ["M9", 261.250, 21.635],
+  ["M9", 261.250, 50.635], ["M9", 261.250, 54.635], ["M9", 261.250, 58.635], ["M9", 261.250, 62.635], ["M9", 261.250, 66.635],
+  ["M9", 261.250, 95.635], ["M9", 261.250, 99.635], ["M9", 261.250, 103.635], ["M9", 261.250, 107.635], ["M9", 261.250, 111.635],
+  ["M9", 261.250, 140.635], ["M9", 261.250, 144.635], ["M9", 261.250, 148.635], ["M9", 261.250, 152.635], ["M9", 261.250, 156.635],
+  ["M9", 261.250, 185.635], ["M9", 261.250, 189.635], ["M9", 261.250, 193.635], ["M9", 261.250, 197.635], ["M9", 261.250, 201.635],
+  ["M9", 311.250, 5.635], ["M9", 311.250, 9.635], ["M9", 311.250, 13.635], ["M9", 311.250, 17.635], ["M9", 311.250, 21.635],
+  ["M9", 311.250, 50.635], ["M9", 311.250, 54.635], ["M9", 311.250, 58.635], ["M9", 311.250, 62.635], ["M9", 311.250, 66.635],
+  ["M9", 311.250, 95.635], ["M9", 311.250, 99.635], ["M9", 311.250, 103.635], ["M9", 311.250, 107.635], ["M9", 311.250, 111.635],
+  ["M9", 311.250, 140.635], ["M9", 311.250, 144.635], ["M9", 311.250, 148.635], ["M9", 311.250, 152.635], ["M9", 311.250, 156.635],
+  ["M9", 311.250, 185.635], ["M9", 311.250, 189.635], ["M9", 311.250, 193.635], ["M9", 311.250, 197.635], ["M9", 311.250, 201.635],
+  ["M9", 361.250, 5.635], ["M9", 361.250, 9.635], ["M9", 361.250, 13.635], ["M9", 361.250, 17.635], ["M9", 361.250, 21.635],
+  ["M9", 361.250, 50.635], ["M9", 361.250, 54.635], ["M9", 361.250, 58.635], ["M9", 361.250, 62.635], ["M9", 361.250, 66.635],
+  ["M9", 361.250, 95.635], ["M9", 361.250, 99.635], ["M9", 361.250, 103.635], ["M9", 361.250, 107.635], ["M9", 361.250, 111.635],
+  ["M9", 361.250, 140.635], ["M9", 361.250, 144.635], ["M9", 361.250, 148.635], ["M9", 361.250, 152.635], ["M9", 361.250, 156.635],
+  ["M9", 361.250, 185.635], ["M9", 361.250, 189.635], ["M9", 361.250, 193.635], ["M9", 361.250, 197.635], ["M9", 361.250, 201.635],
+  ["M9", 411.250, 5.635], ["M9", 411.250, 9.635], ["M9", 411.250, 13.635], ["M9", 411.250, 17.635], ["M9", 411.250, 21.635],
+  ["M9", 411.250, 50.635], ["M9", 411.250, 54.635], ["M9", 411.250, 58.635], ["M9", 411.250, 62.635], ["M9", 411.250, 66.635],
+  ["M9", 411.250, 95.635], ["M9", 411.250, 99.635], ["M9", 411.250, 103.635], ["M9", 411.250, 107.635], ["M9", 411.250, 111.635],
+  ["M9", 411.250, 140.635], ["M9", 411.250, 144.635], ["M9", 411.250, 148.635], ["M9", 411.250, 152.635], ["M9", 411.250, 156.635],
+  ["M9", 411.250, 185.635], ["M9", 411.250, 189.635], ["M9", 411.250, 193.635], ["M9", 411.250, 197.635], ["M9", 411.250, 201.635],
 ]
 sources.VSS = [
-  ["M9", 42.500, 25.975], ["M9", 42.500, 29.975], ["M9", 42.500, 33.975], ["M9", 42.500, 37.975], ["M9", 42.500, 41.975],
-  ["M9", 42.500, 70.975], ["M9", 42.500, 74.975], ["M9", 42.500, 78.975], ["M9", 42.500, 82.975], ["M9", 42.500, 86.975],
-  ["M9", 42.500, 115.975], ["M9", 42.500, 119.975], ["M9", 42.500, 123.975], ["M9", 42.500, 127.975], ["M9", 42.500, 131.975],
-  ["M9", 42.500, 160.975], ["M9", 42.500, 164.975], ["M9", 42.500, 168.975], ["M9", 42.500, 172.975], ["M9", 42.500, 176.975],
-  ["M9", 42.500, 205.975], ["M9", 42.500, 209.975], ["M9", 42.500, 213.975], ["M9", 42.500, 217.975], ["M9", 42.500, 221.975],
-  ["M9", 92.500, 25.975], ["M9", 92.500, 29.975], ["M9", 92.500, 33.975], ["M9", 92.500, 37.975], ["M9", 92.500, 41.975],
-  ["M9", 92.500, 70.975], ["M9", 92.500, 74.975], ["M9", 92.500, 78.975], ["M9", 92.500, 82.975], ["M9", 92.500, 86.975],
-  ["M9", 92.500, 115.975], ["M9", 92.500, 119.975], ["M9", 92.500, 123.975], ["M9", 92.500, 127.975], ["M9", 92.500, 131.975],
-  ["M9", 92.500, 160.975], ["M9", 92.500, 164.975], ["M9", 92.500, 168.975], ["M9", 92.500, 172.975], ["M9", 92.500, 176.975],
-  ["M9", 92.500, 205.975], ["M9", 92.500, 209.975], ["M9", 92.500, 213.975], ["M9", 92.500, 217.975], ["M9", 92.500, 221.975],
-  ["M9", 142.500, 25.975], ["M9", 142.500, 29.975], ["M9", 142.500, 33.975], ["M9", 142.500, 37.975], ["M9", 142.500, 41.975],
-  ["M9", 142.500, 70.975], ["M9", 142.500, 74.975], ["M9", 142.500, 78.975], ["M9", 142.500, 82.975], ["M9", 142.500, 86.975],
-  ["M9", 142.500, 115.975], ["M9", 142.500, 119.975], ["M9", 142.500, 123.975], ["M9", 142.500, 127.975], ["M9", 142.500, 131.975],
-  ["M9", 142.500, 160.975], ["M9", 142.500, 164.975], ["M9", 142.500, 168.975], ["M9", 142.500, 172.975], ["M9", 142.500, 176.975],
-  ["M9", 142.500, 205.975], ["M9", 142.500, 209.975], ["M9", 142.500, 213.975], ["M9", 142.500, 217.975], ["M9", 142.500, 221.975],
-  ["M9", 192.500, 25.975], ["M9", 192.500, 29.975], ["M9", 192.500, 33.975], ["M9", 192.500, 37.975], ["M9", 192.500, 41.975],
-  ["M9", 192.500, 70.975], ["M9", 192.500, 74.975], ["M9", 192.500, 78.975], ["M9", 192.500, 82.975], ["M9", 192.500, 86.975],
-  ["M9", 192.500, 115.975], ["M9", 192.500, 119.975], ["M9", 192.500, 123.975], ["M9", 192.500, 127.975], ["M9", 192.500, 131.975],
-  ["M9", 192.500, 160.975], ["M9", 192.500, 164.975], ["M9", 192.500, 168.975], ["M9", 192.500, 172.975], ["M9", 192.500, 176.975],
-  ["M9", 192.500, 205.975], ["M9", 192.500, 209.975], ["M9", 192.500, 213.975], ["M9", 192.500, 217.975], ["M9", 192.500, 221.975],
-  ["M9", 242.500, 25.975], ["M9", 242.500, 29.975], ["M9", 242.500, 33.975], ["M9", 242.500, 37.975], ["M9", 242.500, 41.975],
-  ["M9", 242.500, 70.975], ["M9", 242.500, 74.975], ["M9", 242.500, 78.975], ["M9", 242.500, 82.975], ["M9", 242.500, 86.975],
-  ["M9", 242.500, 115.975], ["M9", 242.500, 119.975], ["M9", 242.500, 123.975], ["M9", 242.500, 127.975], ["M9", 242.500, 131.975],
-  ["M9", 242.500, 160.975], ["M9", 242.500, 164.975], ["M9", 242.500, 168.975], ["M9", 242.500, 172.975], ["M9", 242.500, 176.975],
-  ["M9", 242.500, 205.975], ["M9", 242.500, 209.975], ["M9", 242.500, 213.975], ["M9", 242.500, 217.975], ["M9", 242.500, 221.975],
-  ["M9", 292.500, 25.975], ["M9", 292.500, 29.975], ["M9", 292.500, 33.975], ["M9", 292.500, 37.975], ["M9", 292.500, 41.975],
-  ["M9", 292.500, 70.975], ["M9", 292.500, 74.975], ["M9", 292.500, 78.975], ["M9", 292.500, 82.975], ["M9", 292.500, 86.975],
-  ["M9", 292.500, 115.975], ["M9", 292.500, 119.975], ["M9", 292.500, 123.975], ["M9", 292.500, 127.975], ["M9", 292.500, 131.975],
-  ["M9", 292.500, 160.975], ["M9", 292.500, 164.975], ["M9", 292.500, 168.975], ["M9", 292.500, 172.975], ["M9", 292.500, 176.975],
-  ["M9", 292.500, 205.975], ["M9", 292.500, 209.975], ["M9", 292.500, 213.975], ["M9", 292.500, 217.975], ["M9", 292.500, 221.975],
-  ["M9", 342.500, 25.975], ["M9", 342.500, 29.975], ["M9", 342.500, 33.975], ["M9", 342.500, 37.975], ["M9", 342.500, 41.975],
-  ["M9", 342.500, 70.975], ["M9", 342.500, 74.975], ["M9", 342.500, 78.975], ["M9", 342.500, 82.975], ["M9", 342.500, 86.975],
-  ["M9", 342.500, 115.975], ["M9", 342.500, 119.975], ["M9", 342.500, 123.975], ["M9", 342.500, 127.975], ["M9", 342.500, 131.975],
-  ["M9", 342.500, 160.975], ["M9", 342.500, 164.975], ["M9", 342.500, 168.975], ["M9", 342.500, 172.975], ["M9", 342.500, 176.975],
-  ["M9", 342.500, 205.975], ["M9", 342.500, 209.975], ["M9", 342.500, 213.975], ["M9", 342.500, 217.975], ["M9", 342.500, 221.975],
-  ["M9", 392.500, 25.975], ["M9", 392.500, 29.975], ["M9", 392.500, 33.975], ["M9", 392.500, 37.975], ["M9", 392.500, 41.975],
-  ["M9", 392.500, 70.975], ["M9", 392.500, 74.975], ["M9", 392.500, 78.975], ["M9", 392.500, 82.975], ["M9", 392.500, 86.975],
-  ["M9", 392.500, 115.975], ["M9", 392.500, 119.975], ["M9", 392.500, 123.975], ["M9", 392.500, 127.975], ["M9", 392.500, 131.975],
-  ["M9", 392.500, 160.975], ["M9", 392.500, 164.975], ["M9", 392.500, 168.975], ["M9", 392.500, 172.975], ["M9", 392.500, 176.975],
-  ["M9", 392.500, 205.975], ["M9", 392.500, 209.975], ["M9", 392.500, 213.975], ["M9", 392.500, 217.975], ["M9", 392.500, 221.975],
-  ["M9", 442.500, 25.975], ["M9", 442.500, 29.975], ["M9", 442.500, 33.975], ["M9", 442.500, 37.975], ["M9", 442.500, 41.975],
-  ["M9", 442.500, 70.975], ["M9", 442.500, 74.975], ["M9", 442.500, 78.975], ["M9", 442.500, 82.975], ["M9", 442.500, 86.975],
-  ["M9", 442.500, 115.975], ["M9", 442.500, 119.975], ["M9", 442.500, 123.975], ["M9", 442.500, 127.975], ["M9", 442.500, 131.975],
-  ["M9", 442.500, 160.975], ["M9", 442.500, 164.975], ["M9", 442.500, 168.975], ["M9", 442.500, 172.975], ["M9", 442.500, 176.975],
-  ["M9", 442.500, 205.975], ["M9", 442.500, 209.975], ["M9", 442.500, 213.975], ["M9", 442.500, 217.975], ["M9", 442.500, 221.975],
+  ["M9", 42.500, 28.135], ["M9", 42.500, 32.135], ["M9", 42.500, 36.135], ["M9", 42.500, 40.135], ["M9", 42.500, 44.135],
+  ["M9", 42.500, 73.135], ["M9", 42.500, 77.135], ["M9", 42.500, 81.135], ["M9", 42.500, 85.135], ["M9", 42.500, 89.135],
+  ["M9", 42.500, 118.135], ["M9", 42.500, 122.135], ["M9", 42.500, 126.135], ["M9", 42.500, 130.135], ["M9", 42.500, 134.135],
+  ["M9", 42.500, 163.135], ["M9", 42.500, 167.135], ["M9", 42.500, 171.135], ["M9", 42.500, 175.135], ["M9", 42.500, 179.135],
+  ["M9", 42.500, 208.135], ["M9", 42.500, 212.135], ["M9", 42.500, 216.135], ["M9", 42.500, 220.135], ["M9", 42.500, 224.135],
+  ["M9", 92.500, 28.135], ["M9", 92.500, 32.135], ["M9", 92.500, 36.135], ["M9", 92.500, 40.135], ["M9", 92.500, 44.135],
+  ["M9", 92.500, 73.135], ["M9", 92.500, 77.135], ["M9", 92.500, 81.135], ["M9", 92.500, 85.135], ["M9", 92.500, 89.135],
+  ["M9", 92.500, 118.135], ["M9", 92.500, 122.135], ["M9", 92.500, 126.135], ["M9", 92.500, 130.135], ["M9", 92.500, 134.135],
+  ["M9", 92.500, 163.135], ["M9", 92.500, 167.135], ["M9", 92.500, 171.135], ["M9", 92.500, 175.135], ["M9", 92.500, 179.135],
+  ["M9", 92.500, 208.135], ["M9", 92.500, 212.135], ["M9", 92.500, 216.135], ["M9", 92.500, 220.135], ["M9", 92.500, 224.135],
+  ["M9", 142.500, 28.135], ["M9", 142.500, 32.135], ["M9", 142.500, 36.135], ["M9", 142.500, 40.135], ["M9", 142.500, 44.135],
+  ["M9", 142.500, 73.135], ["M9", 142.500, 77.135], ["M9", 142.500, 81.135], ["M9", 142.500, 85.135], ["M9", 142.500, 89.135],
+  ["M9", 142.500, 118.135], ["M9", 142.500, 122.135], ["M9", 142.500, 126.135], ["M9", 142.500, 130.135], ["M9", 142.500, 134.135],
+  ["M9", 142.500, 163.135], ["M9", 142.500, 167.135], ["M9", 142.500, 171.135], ["M9", 142.500, 175.135], ["M9", 142.500, 179.135],
+  ["M9", 142.500, 208.135], ["M9", 142.500, 212.135], ["M9", 142.500, 216.135], ["M9", 142.500, 220.135], ["M9", 142.500, 224.135],
+  ["M9", 192.500, 28.135], ["M9", 192.500, 32.135], ["M9", 192.500, 36.135], ["M9", 192.500, 40.135], ["M9", 192.500, 44.135],
+  ["M9", 192.500, 73.135], ["M9", 192.500, 77.135], ["M9", 192.500, 81.135], ["M9", 192.500, 85.135], ["M9", 192.500, 89.135],
+  ["M9", 192.500, 118.135], ["M9", 192.500, 122.135], ["M9", 192.500, 126.135], ["M9", 192.500, 130.135], ["M9", 192.500, 134.135],
+  ["M9", 192.500, 163.135], ["M9", 192.500, 167.135], ["M9", 192.500, 171.135], ["M9", 192.500, 175.135], ["M9", 192.500, 179.135],
+  ["M9", 192.500, 208.135], ["M9", 192.500, 212.135], ["M9", 192.500, 216.135], ["M9", 192.500, 220.135], ["M9", 192.500, 224.135],
+  ["M9", 242.500, 28.135], ["M9", 242.500, 32.135], ["M9", 242.500, 36.135], ["M9", 242.500, 40.135], ["M9", 242.500, 44.135],
+  ["M9", 242.500, 73.135], ["M9", 242.500, 77.135], ["M9", 242.500, 81.135], ["M9", 242.500, 85.135], ["M9", 242.500, 89.135],
+  ["M9", 242.500, 118.135], ["M9", 242.500, 122.135], ["M9", 242.500, 126.135], ["M9", 242.500, 130.135], ["M9", 242.500, 134.135],
+  ["M9", 242.500, 163.135], ["M9", 242.500, 167.135], ["M9", 242.500, 171.135], ["M9", 242.500, 175.135], ["M9", 242.500, 179.135],
+  ["M9", 242.500, 208.135], ["M9", 242.500, 212.135], ["M9", 242.500, 216.135], ["M9", 242.500, 220.135], ["M9", 242.500, 224.135],
+  ["M9", 292.500, 28.135], ["M9", 292.500, 32.135], ["M9", 292.500, 36.135], ["M9", 292.500, 40.135], ["M9", 292.500, 44.135],
+  ["M9", 292.500, 73.135], ["M9", 292.500, 77.135], ["M9", 292.500, 81.135], ["M9", 292.500, 85.135], ["M9", 292.500, 89.135],
+  ["M9", 292.500, 118.135], ["M9", 292.500, 122.135], ["M9", 292.500, 126.135], ["M9", 292.500, 130.135], ["M9", 292.500, 134.135],
+  ["M9", 292.500, 163.135], ["M9", 292.500, 167.135], ["M9", 292.500, 171.135], ["M9", 292.500, 175.135], ["M9", 292.500, 179.135],
+  ["M9", 292.500, 208.135], ["M9", 292.500, 212.135], ["M9", 292.500, 216.135], ["M9", 292.500, 220.135], ["M9", 292.500, 224.135],
+  ["M9", 342.500, 28.135], ["M9", 342.500, 32.135], ["M9", 342.500, 36.135], ["M9", 342.500, 40.135], ["M9", 342.500, 44.135],
+  ["M9", 342.500, 73.135], ["M9", 342.500, 77.135], ["M9", 342.500, 81.135], ["M9", 342.500, 85.135], ["M9", 342.500, 89.135],
+  ["M9", 342.500, 118.135], ["M9", 342.500, 122.135], ["M9", 342.500, 126.135], ["M9", 342.500, 130.135], ["M9", 342.500, 134.135],
+  ["M9", 342.500, 163.135], ["M9", 342.500, 167.135], ["M9", 342.500, 171.135], ["M9", 342.500, 175.135], ["M9", 342.500, 179.135],
+  ["M9", 342.500, 208.135], ["M9", 342.500, 212.135], ["M9", 342.500, 216.135], ["M9", 342.500, 220.135], ["M9", 342.500, 224.135],
+  ["M9", 392.500, 28.135], ["M9", 392.500, 32.135], ["M9", 392.500, 36.135], ["M9", 392.500, 40.135], ["M9", 392.500, 44.135],
+  ["M9", 392.500, 73.135], ["M9", 392.500, 77.135], ["M9", 392.500, 81.135], ["M9", 392.500, 85.135], ["M9", 392.500, 89.135],
+  ["M9", 392.500, 118.135], ["M9", 392.500, 122.135], ["M9", 392.500, 126.135], ["M9", 392.500, 130.135], ["M9", 392.500, 134.135],
+  ["M9", 392.500, 163.135], ["M9", 392.500, 167.135], ["M9", 392.500, 171.135], ["M9", 392.500, 175.135], ["M9", 392.500, 179.135],
+  ["M9", 392.500, 208.135], ["M9", 392.500, 212.135], ["M9", 392.500, 216.135], ["M9", 392.500, 220.135], ["M9", 392.500, 224.135],
+  ["M9", 442.500, 28.135], ["M9", 442.500, 32.135], ["M9", 442.500, 36.135], ["M9", 442.500, 40.135], ["M9", 442.500, 44.135],
+  ["M9", 442.500, 73.135], ["M9", 442.500, 77.135], ["M9", 442.500, 81.135], ["M9", 442.500, 85.135], ["M9", 442.500, 89.135],
+  ["M9", 442.500, 118.135], ["M9", 442.500, 122.135], ["M9", 442.500, 126.135], ["M9", 442.500, 130.135], ["M9", 442.500, 134.135],
+  ["M9", 442.500, 163.135], ["M9", 442.500, 167.135], ["M9", 442.500, 171.135], ["M9", 442.500, 175.135], ["M9", 442.500, 179.135],
+  ["M9", 442.500, 208.135], ["M9", 442.500, 212.135], ["M9", 442.500, 216.135], ["M9", 442.500, 220.135], ["M9", 442.500, 224.135],
 ]
 
 # The chain outputs carry nothing in func mode. The constraints time them as west-edge outputs all the same, so
