@@ -140,7 +140,7 @@ with IDO set may pass parked posted misses that share one bus number other than 
 Its transaction layers must start with 27 posted header credits, not 28; every other credit is the same. Pins,
 outline, timing budgets, power feed and test plan are the same in both.
 
-The ECO revision is delivered as released in release 1.1 (commit 01b7440), on release 1.1's base: patched on the base with SRAM clock gates it misses setup and its cell bound (``runs/ntb_port/eco_provisions.rst``), and the figures of this paragraph are release 1.1's. The ECO revision's partition is the base partition's routed database with 116 of its spare cells taken (same places and footprints, swapped to SLVT) and 195 cells added, none moved, so its LEF is the base's, and its Liberty views, netlist, SPEF and GDS are its own (``make views-ido``, ``make final-ido``, runs/ntb_port/eco_provisions.rst). Its power at the workload rises from 41.3 to 41.9 mW a partition, and the IR drop over both levels from 2.07% to 2.12% (VDD) and from 2.00% to 2.01% (VSS), with the same shares of 0.75% for a partition and 2.25% for the top. Seven of its 22 new registers stand on spare flops, which were in the base's chains already, and the other 15 join existing chains, so the partition's chains are longer and some change polarity; the top's chains through the partitions grow with them. A test program must take the chain lengths of the revision it tests:
+The ECO revision is delivered as released in release 1.1 (commit 01b7440), on release 1.1's base: patched on each later base it misses setup and its cell bound (``runs/ntb_port/eco_provisions.rst``), and the figures of this paragraph are release 1.1's. That revision keeps release 1.1's outlines (452.304 by 225.45 um, partition 85.104 by 192.51 um), which differ from the base's, and has neither repair of release 1.3: it sends 0.833 beats per cycle for TLPs of four data beats, and its ports' handshakes stay live through a short core reset (design review R57, R58). The ECO revision's partition is the base partition's routed database with 116 of its spare cells taken (same places and footprints, swapped to SLVT) and 195 cells added, none moved, so its LEF is the base's, and its Liberty views, netlist, SPEF and GDS are its own (``make views-ido``, ``make final-ido``, runs/ntb_port/eco_provisions.rst). Its power at the workload rises from 41.3 to 41.9 mW a partition, and the IR drop over both levels from 2.07% to 2.12% (VDD) and from 2.00% to 2.01% (VSS), with the same shares of 0.75% for a partition and 2.25% for the top. Seven of its 22 new registers stand on spare flops, which were in the base's chains already, and the other 15 join existing chains, so the partition's chains are longer and some change polarity; the top's chains through the partitions grow with them. A test program must take the chain lengths of the revision it tests:
 
 .. list-table:: Partition chains (``make scan-checks`` and ``make scan-checks-ido``)
    :header-rows: 1

@@ -284,3 +284,48 @@ still pads with HB1xp67, which drove one net at 0.366 ns of slew, and its setup 
 was not changed, so that its result is the one recorded here. The sign-off's ``bench`` (15 of 15 items, 107 IDO
 bypasses in the workload), ``gatesim``, ``equiv`` and ``frozen`` pass, ``make equiv-ido`` gives EQUIVALENT from a
 reset, and ``make reset-pulse-ido`` passes.
+
+On the base with the egress output stage
+----------------------------------------
+
+The egress repair of release 1.3 made the capture enables follow the send of the beat, so that ``egr_ready`` reached
+the pop of the release command queue, and through it the patch's read-pointer adder (design review R60). Egress now
+sends each beat into an output stage of the egress register and a skid register whenever the skid register is empty,
+and only that stage reads ``egr_ready``. The base was placed and routed afresh with it, in an outline 16 rows taller.
+The ECO stage was mended in three places, each at the fault that the release 1.3 run showed:
+
+* Its hold repair pads with HB2xp67 to HB4xp67, as the base's routed hold stage does; HB1xp67 had driven one net at
+  0.366 ns of slew against 0.32.
+* A patch cell that reads an input port now reads the port buffer's output (``patch_net`` in ``flow/eco/patch.tcl``).
+  In release 1.3 the patch's ``eco_cell_82`` (an OAI21x1) was joined to the net of ``egr_ready`` itself, which left
+  the port meeting logic without its buffer; ``port_buffers`` failed on it. The record above put that on the setup
+  repair's unbuffering, which was wrong: the patch file shows the connection.
+* The hold repair of the last round works on the patch's nets only: the base's nets are dont_touch during it. With
+  them free, the repair padded 135 base endpoints that met the 10 ps margin narrowly (95 BUFx2 and 43 HB2xp67 in a
+  trial on this base, 305 cells added in all); without, it adds 9 hold cells, and hold at sign-off is +11.2 ps at FF.
+
+The run in the working build on commit 828859d (the ECO lane of ``make signoff`` started by hand, with the top's
+lock file of its own; ``runs/release.rst``, Release 1.4):
+
+.. code-block:: text
+
+   sat patch: 245 cells created, 59634 proofs in all
+   eco: 106 spare cells taken, 139 of the patch's 245 cells added
+   eco: 181 cells more than the base, fill aside
+   fail setup/func/SS: -0.082602 ns (at least 0), u_order_lists.ring_count[1]$_SDFFE_PP0P_/QN to u_egress.g_command[1].page_q[25]$_SDFF_PP0_/D; 259 of 16497 endpoints miss, by 7.538 ns in all
+   fail eco_cells: 181 (at most 150)
+   SIGNOFF FAIL ntb_port_ido (not signed off): 27 passed; failed: slack; open: goals
+
+Setup passes at TT (+123.0 ps) and FF (+163.0 ps), hold is +11.2 ps at FF, and ``electrical`` passes. The failing
+class at SS is the one of the earlier bases, from the order lists' ring counters through base cells whose loads the
+patch raised into the release logic's and the command queue's new paths; no failing path starts at ``egr_ready``.
+Against release 1.3's ECO revision on its base the miss is smaller (-82.6 against -185.6 ps, 259 endpoints and
+7.5 ns against 293 and 16.4 ns) and so is the patch (181 cells against 244), but the revision still fails
+``slack`` and the cell bound.
+
+The ECO top (``make signoff-ntb_cluster_ido``) fails ``slack`` on ``min_period`` at SS, -101.6 ps at the ECO
+partitions' clock pins, which is the partition's own miss seen through its timing view, and ``levels``, since the
+partition is not signed off; the top's own setup is +33.4 ps, against -161.2 ps at ``egr3_ready`` into the ECO
+partition on release 1.3's base. ``make own-checks-ido`` fails flat setup with the partition's class (-83.13 ps at
+``u_port3/u_egress.g_command[1].page_q[25]``, 1,072 of 71,514 endpoints) and passes the rest. Each miss stands in
+``tb/pending``.
