@@ -616,3 +616,73 @@ One row per run that decided something, newest last. Timing is at SS with 5% OCV
      - 0
      - 4,944 (partition)
      - ``ntb_port/eco_provisions.rst``
+   * - The base with the egress output stage and per-port reset synchronizers in release 1.3's outline (working build)
+     - ``ntb_port``
+     - partition floorplan check, FAIL on utilization (56.3%, range 53 to 55)
+     - +36.3 (flow)
+     - 0
+     -
+     -
+     -
+     - 5,184
+     - commit c8a9b5a
+   * - The top with one reset synchronizer a port for all three gated outputs, unfenced, 1.2 GHz grade (working build)
+     - ``ntb_cluster_1200``
+     - route, flow's report; the synchronizers stood in the south channel
+     - -43.3 (flow), ``rst_n`` bound at ``egr0_valid``
+     - -80.0 (flow)
+     -
+     -
+     -
+     -
+     - commit 1a0b890
+   * - The ECO stage with hold repair free on the base's nets (working build)
+     - ``ntb_port_ido``
+     - ECO stage; 305 cells more than the base, 138 of them hold cells
+     - -116.8 (flow)
+     -
+     - +12.5 (flow)
+     -
+     -
+     -
+     - commit 63950f9
+   * - Release 1.4: the base in the 16-row taller outline (layouts of commit 1a0b890, sign-off on 828859d)
+     - ``ntb_port``
+     - sign-off, SIGNOFF PASS, release bars PASS
+     - +45.1
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 5,174 (31,826 placed cells, 3,480 delay cells)
+     - ``release.rst``, Release 1.4
+   * - The same
+     - ``ntb_cluster``
+     - sign-off, SIGNOFF PASS; every project check passes (flat setup +7.1 ps)
+     - +33.1
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 15,847 placed cells, 2,827 delay cells
+     - ``release.rst``, Release 1.4
+   * - The same, 1.2 GHz grade
+     - ``ntb_port_1200``, ``ntb_cluster_1200``
+     - sign-off, SIGNOFF PASS on the partition (release bars PASS), SIGNOFF PASS on the top; flat setup -3.9 ps at ``scan_out[14]``
+     - +31.5, +28.7
+     - 0
+     - +11.5, +9.8
+     - 0
+     - 0
+     - 31,562 and 14,575 placed cells
+     - ``release.rst``, Release 1.4
+   * - The same, ECO revision
+     - ``ntb_port_ido``, ``ntb_cluster_ido``
+     - sign-off, SIGNOFF FAIL on ``slack`` (partition, ``goals`` open: 181 cells added), SIGNOFF FAIL on ``slack`` (``min_period`` -101.6 ps of the partition's view) and ``levels`` (top)
+     - -82.6, +33.4 (top's own)
+     -
+     - +11.2, +10.1
+     - 0
+     - 0
+     - 32,007 placed cells (partition)
+     - ``ntb_port/eco_provisions.rst``

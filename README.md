@@ -4,73 +4,75 @@ Ambato-NTB is the receive buffer of four non-transparent ports of a PCIe Gen5 sw
 
 <img src="runs/ntb_cluster/route_small.png" alt="ntb_cluster routed" height="220"> <img src="runs/ntb_port/route_small.png" alt="ntb_port routed" height="220"> <img src="runs/ntb_port/eco_small.png" alt="cells of the ECO" height="220">
 
-*Left: the top `ntb_cluster` routed, four partitions in a row beside the column of descriptor and requester-ID SRAMs. Middle: the partition `ntb_port` routed, with the data SRAMs in two stacks at the sides and the header SRAM in the spine. Right: the 244 cells that the ECO revision adds to the routed partition. All are the layouts of the clean checkout's `make signoff` of commit 2fda5da (runs/release.rst, Release 1.3); the 1.2 GHz grade's layouts, in the same outlines, are pictured in runs/1200.*
+*Left: the top `ntb_cluster` routed, four partitions in a row beside the column of descriptor and requester-ID SRAMs. Middle: the partition `ntb_port` routed, with the data SRAMs in two stacks at the sides and the header SRAM in the spine. Right: the 181 cells that the ECO revision adds to the routed partition. All are the layouts of commit 1a0b890 that the sign-off runs of release 1.4 judged (runs/release.rst, Release 1.4); the 1.2 GHz grade's layouts, in the same outlines, are pictured in runs/1200.*
 
-Release 1.3 is release 1.2 with two faults of the RTL mended and laid out afresh: egress now sends one beat per cycle for TLPs of every size (it lost a cycle inside every TLP that ended on the other SRAM phase, 0.833 beats per cycle at four data beats), and a core reset closes the ports' handshake outputs from the moment `rst_n` falls, however short the pulse. The bench's workload now measures the sustained rate at every payload size from one to eight data beats. On the layouts that one `make signoff` of commit 2fda5da built from an empty build folder, beside the specification's lock, the sign-off command gives SIGNOFF PASS on `ntb_port`, `ntb_cluster`, `ntb_port_1200` and `ntb_cluster_1200`, in release 1.2's outlines and pins, and every project check passes on the base. On the grade one project check misses: flat setup over both levels, by 27.0 ps at the `egr<p>_valid` outputs (Status, Open). The ECO revision, patched again on the new base, misses setup by 185.6 ps and adds 244 cells against the bound of 150, so it fails sign-off. See [Status](#status) and [Release 1.3](#release-13).
+Release 1.4 is release 1.3 with two consequences of its repairs mended and laid out afresh: egress sends each beat into an output stage of the egress register and a skid register, so that only that stage reads `egr_ready` and the capture registers, the reads and the command queue's pop depend on registered state alone (R60), and each port's `egr_valid` gate takes a reset synchronizer and reset flop of its own in the north strip over its partition (R61). The output stage's flops took the partition 16 rows taller, 85.104 x 196.83 um, to keep 54% utilization, and the top with it, 452.304 x 229.77 um: the outlines and LEF views are new. The sign-off command gives SIGNOFF PASS on `ntb_port`, `ntb_cluster`, `ntb_port_1200` and `ntb_cluster_1200`, and every project check passes on the base. On the grade one project check misses, by 3.9 ps: flat setup at `scan_out[14]`, a chain output timed in `func` (Status, Open); the `egr<p>_valid` outputs that missed by 27.0 ps in release 1.3 pass with +53.1 ps. The ECO revision on this base misses setup by 82.6 ps at SS and adds 181 cells against the bound of 150, so it fails sign-off; the ECO revision delivered is still release 1.1's, which has neither repair of release 1.3 (Status). See [Status](#status) and [Release 1.4](#release-14).
 
 ## Targets and results
 
-Every figure below comes from one `make signoff` of commit 2fda5da in a clean checkout with an empty build folder (runs/release.rst, Release 1.3): the sign-off command's own reports, and the project's flat checks (`make own-checks`, `make own-checks-ido`, `make own-checks GRADE=1200`) on the sign-off command's parasitics. Earlier releases' figures are in runs/release.rst and, for power, runs/power/power_record.rst. The grade's timing limits are those of the base at 833.3 ps; every other limit is the base's.
+Every figure below comes from the sign-off runs of release 1.4 on the layouts of commit 1a0b890 (runs/release.rst, Release 1.4): the sign-off command's own reports, and the project's flat checks (`make own-checks`, `make own-checks-ido`, `make own-checks GRADE=1200`) on the sign-off command's parasitics. Earlier releases' figures are in runs/release.rst and, for power, runs/power/power_record.rst. The grade's timing limits are those of the base at 833.3 ps; every other limit is the base's.
 
 | Target | Limit | Base revision | 1.2 GHz grade | ECO revision on this base | Run |
 |---|---|---|---|---|---|
-| Sustained egress rate, all hits | 1.0 beat per cycle at every payload size | 1.0 on every port at each size from one to eight data beats (0.844 at four data beats before the egress repair) | 1.0, the bench at 833.3 ps | 1.0, with 107 IDO bypasses in the workload | bench `+test=workload`, sign-off `goals` |
+| Sustained egress rate, all hits | 1.0 beat per cycle at every payload size | 1.0 on every port at each size from one to eight data beats | 1.0, the bench at 833.3 ps | 1.0 | bench `+test=workload`, sign-off `goals` |
 | Core reset pulse of any width | no beat taken, offered or credited while a partition is in reset | `ing_ready`, `egr_valid`, `ing_fc_valid` low from the fall through edge 4 after the rise, for pulses of no edge, one edge and six edges | the same RTL | the same | `make reset-pulse`, `make reset-pulse-ido` |
-| Setup, `clk` at SS, 5% OCV, 27 ps uncertainty | 888.8 ps (grade 833.3 ps), slack at least 0 | partition +32.2 ps; top +53.0 ps; flat over both levels +12.6 ps | partition +20.2 ps; top +39.9 ps; flat **-27.0 ps at `egr3_valid`: missed** | **partition -185.6 ps: missed** | runs/release.rst |
-| Hold at SS, TT and FF, 10 ps uncertainty | slack at least 0 | partition +12.1 ps; top +12.2 ps; flat +12.1 ps at FF | partition +11.8 ps; top +12.1 ps; flat +11.8 ps at FF | partition +12.1 ps | same |
-| Power at the workload, SS (sign-off `power_mw`) | release 1.2's target: outside the SRAMs' fixed figures, 15% below release 1.1, at the workload of that time (one data beat in the all-hit phase): partition at most 37.26 mW, block at most 204.65 mW | at this workload (every size, 15,610 ns): partition 37.99 mW, block 182.78 mW; release 1.2 at its workload: 32.80 and 162.93 mW | partition 39.36 mW; block 188.71 mW | partition 38.00 mW | runs/power/power_record.rst |
-| Core clock insertion delay | at most 595 ps to every flop, partitions included | 443.4 ps at SS (late arrival), flat | 469.4 ps | | runs/release.rst |
-| Clock skew | at most 100 ps | 52.5 ps over all 31,513 sinks at SS, flat | 55.9 ps over all 31,513 sinks | | same |
-| Die area, partition | at most 16,920 um2 (54% utilization) | 85.104 x 192.51 um = 16,383 um2, release 1.1's | the base's outline and pins | the base's outline, frozen | runs/ntb_port/eco_provisions.rst |
-| Die area, top | at most 104,830 um2, about 2:1 | 452.304 x 225.45 um = 101,972 um2 (2.01:1), release 1.1's | the base's outline and pins | the base's outline | same |
-| Partition utilization, routed | 54% | 53.84% (cells, spares and taps over the core less SRAMs) | 53.80% | | runs/release.rst |
+| Setup, `clk` at SS, 5% OCV, 27 ps uncertainty | 888.8 ps (grade 833.3 ps), slack at least 0 | partition +45.1 ps; top +33.1 ps; flat over both levels +7.1 ps at `ing0_fc_valid` | partition +31.5 ps; top +28.7 ps; flat **-3.9 ps at `scan_out[14]`: missed** (`egr<p>_valid` +53.1 ps) | **partition -82.6 ps: missed**; top's own +33.4 ps, `min_period` -101.6 ps at the ECO partitions' clock pins; flat -83.1 ps at `u_port3/u_egress.g_command[1].page_q[25]` | runs/release.rst |
+| Hold at SS, TT and FF, 10 ps uncertainty | slack at least 0 | partition +11.9 ps; top +10.1 ps; flat +9.7 ps at FF (shift, `port_rst_n[0]`) | partition +11.5 ps; top +9.8 ps; flat +9.9 ps at FF | partition +11.2 ps | same |
+| Power at the workload, SS (sign-off `power_mw`) | release 1.2's target: outside the SRAMs' fixed figures, 15% below release 1.1, at the workload of that time: partition at most 37.26 mW, block at most 204.65 mW | at this workload: partition 38.18 mW, block 184.45 mW (release 1.3: 37.99 and 182.78 mW) | partition 39.60 mW; block 190.06 mW | partition 38.18 mW | runs/release.rst; earlier releases in runs/power/power_record.rst |
+| Core clock insertion delay | at most 595 ps to every flop, partitions included | 479.6 ps at SS (late arrival), flat | 445.5 ps | 479.6 ps | runs/release.rst |
+| Clock skew | at most 100 ps | 55.0 ps over all 32,605 sinks at SS, flat | 39.7 ps over all 32,605 sinks | 54.8 ps over all 32,677 sinks | same |
+| Die area, partition | at most 16,920 um2 (54% utilization) | 85.104 x 196.83 um = 16,751 um2 | the base's outline and pins | the base's outline, frozen | runs/release.rst |
+| Die area, top | at most 104,830 um2, about 2:1 | 452.304 x 229.77 um = 103,926 um2 (1.97:1) | the base's outline and pins | the base's outline | same |
+| Partition utilization, routed | 54% | 54.03% (cells, spares and taps over the core less SRAMs) | 53.76% | 54.27% | runs/release.rst |
 | Hit latency, `ing_` to `egr_` | 10 cycles | 9 | 9 | 9 | bench `+test=latency` |
 | Fill latency, request to cache write | 10 cycles | 8 (specification, Latency); miss end to end 17 of 26 | 8; miss end to end 17 | 8; miss end to end 17 | bench `+test=latency` |
-| Partition cells | about 24,000 | 24,399 at synthesis with the tap points and SRAM gates, 30,639 placed with 375 spare and tie cells (2,542 delay cells) | 24,485 at synthesis | 244 added, 121 spares taken | runs/power/power_record.rst |
-| Top's own cells | about 15,000 | 4,768 at synthesis, 13,884 placed (1,208 delay cells) | 4,787 at synthesis, 14,613 placed | the base's | same |
-| SLVT share | at most 35% of cells | partition 8.22%, top's own 8.15%, whole design 8.21% | partition 10.16%, top's own 8.25%, whole design 9.95% | | runs/release.rst |
-| Static IR drop per rail | 0.75% partition, 2.25% top, 3% added | partition 0.620%, top 1.408%, added 2.028% (VDD) and 1.882% (VSS) | partition 0.562%, top 1.460%, added 2.022% (VDD) and 1.953% (VSS), power at 1.2 GHz | added 2.027% (VDD) and 1.880% (VSS) | same |
+| Partition cells | about 24,000 | 24,847 at synthesis with the tap points and SRAM gates, 31,826 placed with 375 spare and tie cells (3,480 delay cells) | 24,935 at synthesis, 31,562 placed | 181 added, 106 spares taken | runs/release.rst |
+| Top's own cells | about 15,000 | 4,796 at synthesis, 15,847 placed (2,827 delay cells) | 14,575 placed (1,864 delay cells) | the base's | same |
+| SLVT share | at most 35% of cells | partition 2.91%, top's own 8.30%, whole design 3.50% | partition 8.52%, top's own 11.36%, whole design 8.81% | partition 3.31%, whole design 3.86% | runs/release.rst |
+| Static IR drop per rail | 0.75% partition, 2.25% top, 3% added | partition 0.745%, top 1.370%, added 2.114% (VDD) and 1.900% (VSS) | partition 0.705%, top 1.420%, added 2.124% (VDD) and 1.845% (VSS), power at 1.2 GHz | added 2.113% (VDD) and 1.928% (VSS) | same |
 | Plain channels between partitions | at most 12 um | 1.296 um | 1.296 um | 1.296 um | same |
 | Layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | as built | as built | as built | tests/check_floorplan*.tcl |
-| Router and DRC markers | none | 0 and 0 at both levels | 0 and 0 at both levels | | runs/release.rst |
-| Coverage | 90% of lines and branches at each level | partition 100% and 100%; top 100% and 99.8% | partition 100% and 100% | partition 100% and 100% | sign-off `coverage` |
-| Mutants | the sign-off's bars | partition 100% and 95% (control); top 100% and 95% | partition 100% and 95% | partition 100% and 95% | doc/testbench.rst |
-| ECO cells | at most 150 cells added or moved | | not part of the grade | **244 added, 0 moved: missed** | tb/pending, runs/ntb_port/eco_provisions.rst |
+| Router and DRC markers | none | 0 and 0 at both levels | 0 and 0 at the partition; 0 and 0 at the top | 0 and 0 at the partition | runs/release.rst |
+| Coverage | 90% of lines and branches at each level | partition 100% and 100%; top 100% and 99.8% | sign-off `coverage` passes at the partition | sign-off `coverage` passes at the partition | sign-off `coverage` |
+| Mutants | the sign-off's bars | partition 100% and 95% (control); top 96.7% and 95% | partition 100% and 95% | partition 100% and 95% | doc/testbench.rst |
+| ECO cells | at most 150 cells added or moved | | not part of the grade | **181 added, 0 moved: missed** | tb/pending, runs/ntb_port/eco_provisions.rst |
 | ECO equivalence | the ECO netlist equal to the patched RTL | | not part of the grade | EQUIVALENT from a reset (`make equiv-ido`), sign-off `equiv` and `rtl` pass | runs/ntb_port/eco_provisions.rst |
 
 ## Status
 
-The RTL was frozen at commit 628be2b. Five corrections followed, each from a review, a failing run or a record: reads no longer pass posted TLPs on RO (R40), the class lists' tails reset to slots of their own class (R41), each SRAM's clock passes a clock gate on its chip enable, with `scan_en` as its test enable (commit cc34aac, from the power record, R52 to R56), egress's capture registers load as they send so that every TLP size leaves at one beat per cycle (commits 53045b5 and 064bd54, R57), and the top closes each port's handshake outputs through a core reset (commits 53045b5 and 864c5cb, R58). A later change to `rtl/` needs a reason of that kind, named in its commit. The ECO revision's RTL is a patch (`eco/ido/rtl.patch`), reformulated once after its own review (R42 to R51); it applies unchanged on the corrected RTL.
+The RTL was frozen at commit 628be2b. Seven corrections followed, each from a review, a failing run or a record: reads no longer pass posted TLPs on RO (R40), the class lists' tails reset to slots of their own class (R41), each SRAM's clock passes a clock gate on its chip enable, with `scan_en` as its test enable (commit cc34aac, from the power record, R52 to R56), egress's capture registers load as they send so that every TLP size leaves at one beat per cycle (commits 53045b5 and 064bd54, R57), the top closes each port's handshake outputs through a core reset (commits 53045b5 and 864c5cb, R58), egress's output stage keeps `egr_ready` off the capture registers and the command queue (commit ef3d6bc, R60), and each port's `egr_valid` gate has its own reset synchronizer and reset flop at the north edge (commits 64b1f70 and 1a0b890, R61). A later change to `rtl/` needs a reason of that kind, named in its commit. The ECO revision's RTL is a patch (`eco/ido/rtl.patch`), reformulated once after its own review (R42 to R51); it applies on the corrected RTL, made again against the egress output stage with the same hunks (commit ef3d6bc).
 
 Closed:
 
-- Specification (`doc/spec.rst`), ports and registers (`doc/interface.rst`, with the ports' edges in a core reset), constraints and budgets (`doc/constraints.rst`), integration notes (`doc/integration.rst`), the Murphi models (`doc/models.rst`), the design review with the run or test that covers each item (`doc/design_review.rst`, R1 to R59 and C1 to C8), the testbench (`doc/testbench.rst`) and the project's checks (`doc/own_checks.rst`, `doc/scan_and_reset_tests.rst`).
-- RTL of both levels at full size, with every SRAM, clock gate and synchronizer behind a wrapper, and the release decision restructured for timing and held to the first frozen version by the cycle-match test, whose reference takes the named corrections of `tests/cycle_match/make_reference.py` (R40, R41 and the egress capture) and keeps frozen copies of the SRAM wrappers.
-- The sustained egress rate at every payload size (R57, R59): the workload of the specification's bench measures each size from one to eight data beats, and gives 1.0000 on the base, the grade and the ECO revision, against 0.8440 before the repair.
+- Specification (`doc/spec.rst`), ports and registers (`doc/interface.rst`, with the ports' edges in a core reset), constraints and budgets (`doc/constraints.rst`), integration notes (`doc/integration.rst`), the Murphi models (`doc/models.rst`), the design review with the run or test that covers each item (`doc/design_review.rst`, R1 to R61 and C1 to C8), the testbench (`doc/testbench.rst`) and the project's checks (`doc/own_checks.rst`, `doc/scan_and_reset_tests.rst`).
+- RTL of both levels at full size, with every SRAM, clock gate and synchronizer behind a wrapper, and the release decision restructured for timing and held to the first frozen version by the cycle-match test, whose reference takes the named corrections of `tests/cycle_match/make_reference.py` (R40, R41, the egress capture and the egress output stage) and keeps frozen copies of the SRAM wrappers.
+- The sustained egress rate at every payload size (R57, R59): the workload of the specification's bench measures each size from one to eight data beats, and gives 1.0 on the base, the grade and the ECO revision (0.8440 before release 1.3's repair). With `egr_ready` high the output stage's skid register stays empty, so the cycles are those of release 1.3.
 - A core reset of any width (R58): `make reset-pulse` and `make reset-pulse-ido` run pulses of no edge, one edge and six edges in traffic, with the transaction layer offering from the first edge after; they pass, and fail on the RTL without the port gates.
 - Self-checking testbench with twelve runs, passing the sign-off `design`, `bench`, `coverage` and `mutants` checks at both levels. The survivors (partition 107, top 106) cannot be caught at the ports, with the reason for each in `doc/testbench.rst`.
 - Power recovery of release 1.2 (runs/power/power_record.rst): both targets met at that workload by the SRAM clock gates; this release's power at the new workload is recorded there by group, without a target.
 - Hold padding by cause (runs/ntb_port/hold.rst), ECO provisions in the base partition (runs/ntb_port/eco_provisions.rst), and the ECO revision's second formulation with its review, assertions and wrap check (`make bench-ido-wrap`, `make cycle-match-ido`).
-- Both levels of the base revision and of the 1.2 GHz grade from synthesis to GDS with `make`, SIGNOFF PASS inside their die-area goals (runs/release.rst, Release 1.3), `lock` included, with the project's checks, each seen to fail on a doctored input and each passing on these layouts: flat timing over both levels in both modes on the sign-off's parasitics, clock insertion and skew, SLVT share, partition utilization held to 54% within a point, channel widths, IR drop of both levels added, scan shift through every chain, and four-state reset simulation.
-- The top's placement: each fence is made again for the last legalization with every cell that stands in it, so that legalization moves nothing (release 1.2's regression: 23.7 um on average, 3,400 more cells, top setup +32.1 ps). The top now has 13,884 placed cells against 17,352, 8.15% SLVT against 20.8%, and setup +53.0 ps.
+- Both levels of the base revision and of the 1.2 GHz grade from synthesis to GDS with `make`, SIGNOFF PASS inside their die-area goals (runs/release.rst, Release 1.4), `lock` included, with the project's checks, each seen to fail on a doctored input (`make checks-selftest`, 22 cases) and each passing on the base's layouts and on the grade's but for the flat setup at `scan_out[14]` (Open): flat timing over both levels in both modes on the sign-off's parasitics, clock insertion and skew, SLVT share, partition utilization held to 54% within a point, channel widths, IR drop of both levels added, scan shift through every chain, and four-state reset simulation.
+- The top's placement: each fence is made again for the last legalization with every cell that stands in it, so that legalization moves nothing (release 1.2's regression: 23.7 um on average, 3,400 more cells, top setup +32.1 ps; mended in release 1.3). The fences now include the egress reset synchronizers in the north strip.
 - The top's clock tree over both levels (runs/ntb_cluster/clock_tree.rst), the 1.2 GHz speed grade (`ntb_port_1200`, `ntb_cluster_1200`, `make ... GRADE=1200`), and the hand-off of the base revision and the grade (`make handoff`, `make handoff-1200 GRADE=1200`).
 
 Open:
 
-- The ECO revision on this base (runs/ntb_port/eco_provisions.rst, On the base with the egress and reset repairs). The unchanged ECO stage misses setup at SS by 185.6 ps (293 endpoints, from the order lists' ring counters into the release logic's new registers through base cells whose loads the patch raised, and from `egr_ready` into the patch's read-pointer adder, which the pop now follows), adds 244 cells against the bound of 150 (`tb/pending`), and fails `electrical` on two results of its own repairs (an HB1xp67 hold cell at 0.366 ns of slew, and `egr_ready`'s port buffer removed). `ntb_port_ido` and `ntb_cluster_ido` therefore fail sign-off; the next attempt would let the stage resize the base cells on the patch's nets and bar those two repairs. The ECO revision's released form stays release 1.1's (commit 01b7440), on release 1.1's base.
-- The 1.2 GHz grade's flat setup over both levels misses by 27.0 ps at `egr0_valid` to `egr3_valid` (4 endpoints, `make own-checks GRADE=1200`), although both levels pass their own sign-off (top +39.9 ps). The path runs from the core reset synchronizer's second stage, clocked 449 ps after the edge at the end of a long branch of the top's tree, across the die through the port gate, against the partitions' mean register clock (372 ps) that the output budget counts from. The next step is a reset synchronizer of its own beside each port's outputs, so that the gate's release starts there.
-- Thin margins: flat setup +12.6 ps at the top's `egr1_valid` (the same path) in the base; hold +12.1 ps in the partition and +12.2 ps at the top at FF; setup +20.2 ps in the 1.2 GHz grade's partition. The `rst_n` fall reaches the ports' handshake outputs asynchronously within one period less their output budget (`doc/constraints.rst`), so a fall later than that before an edge may not close them at that edge.
+- The ECO revision on this base (runs/ntb_port/eco_provisions.rst, On the base with the egress output stage). The ECO stage, with hold padded on the patch's nets only and without HB1xp67, and with input ports read through their buffers, misses setup at SS by 82.6 ps (259 endpoints, 7.5 ns in all; TT and FF pass), from the order lists' ring counters through base cells whose loads the patch raised, and adds 181 cells against the bound of 150; `electrical` passes, and no path within 30 ps of failing in the stage's report starts at `egr_ready`. `ntb_port_ido` fails `slack` with `goals` open, and `ntb_cluster_ido` fails `slack` (`min_period` -101.6 ps at the ECO partitions' clock pins, the partition's miss through its view; the top's own setup is +33.4 ps, against -161.2 ps at `egr3_ready` in release 1.3) and `levels`; the flat setup of `make own-checks-ido` misses by 83.1 ps on the partition's class. Both misses stand in `tb/pending`. Release 1.3's ECO revision on its base missed by 185.6 ps with 244 cells.
+- **The ECO revision delivered is release 1.1's** (commit 01b7440, on release 1.1's base), since no ECO revision on a repaired base is signed off. It has neither repair of release 1.3: it sends 0.833 beats per cycle for TLPs of four data beats (0.844 in the workload, against 1.0 here), and leaves the ports' handshakes live through a short core reset (R58). It also keeps release 1.1's outlines (partition 85.104 x 192.51 um, top 452.304 x 225.45 um), so it does not drop into this release's floorplan.
+- The 1.2 GHz grade's flat setup over both levels misses by 3.9 ps at `scan_out[14]` (1 endpoint, `make own-checks GRADE=1200`; `tb/pending`), although both levels pass their own sign-off. The path is a `func`-mode check of a chain output, which carries no functional value (`doc/constraints.rst`): from `u_port3`'s last chain flop, now the skid register's `u_egress.skid[239]`, clocked at 428 ps behind its gate against 367 ps at the budget's reference register, through the partition's BUFx2 output buffer into 15.7 fF of the top's wire across the die. The `egr<p>_valid` outputs of release 1.3's miss pass with +53.1 ps. Mends not tried: a stronger output buffer on the partition's chain outputs, or a chain end on a free-running flop.
+- Thin margins: flat setup +7.1 ps at `ing0_fc_valid` in the base (from the core synchronizer, clocked at 460 ps, through the ingress gate and four delay cells of the output's hold padding); hold +11.9 ps in the partition, +10.1 ps at the top and +9.7 ps flat at FF, and +9.8 ps at the grade's top. The partition's IR drop is 0.745% (VDD) against its 0.75% share. The `rst_n` fall reaches the ports' handshake outputs asynchronously within one period less their output budget (`doc/constraints.rst`), so a fall later than that before an edge may not close them at that edge.
+- Delay cells for hold rose with this layout, not traced path by path: 3,480 in the partition (2,542 in release 1.3) and 2,827 at the top (1,208).
 - The workload's power has no target of its own: release 1.2's target was set and met at the workload of that time, and release 1.1 was not measured at this one.
 - Candidates of the power record not taken, with their bounds: gating of the registers clocked in every cycle, threshold voltages, hold padding and the clock tree.
-- Not run: the release bars of `ntb_cluster_1200` and `ntb_cluster_ido`, and the end of `ntb_cluster`'s (stopped for time before `drc`); the deck's windows beyond one draw at each level of these layouts. SRAM timing and power rest on typical-only views and the specification's power figures, so paths through SRAMs, power and IR drop are estimates.
+- Not run: the release bars of the three tops (`make release-ntb_cluster` and the others) and of `ntb_port_ido`; the deck's windows beyond one draw at each level of these layouts. SRAM timing and power rest on typical-only views and the specification's power figures, so paths through SRAMs, power and IR drop are estimates.
 - The ECO runs' survivors of release 1.1 (doc/testbench.rst), each argued equivalent at the ports and not proved.
 - Weaknesses listed: the model of the messages holds at most three TLPs at once and the release model one cache entry (`doc/models.rst`); equivalence of the restructured and reference release logic rests on simulation, not proof, and so does that of the two ECO formulations (R50); the reset pulse test covers posted writes on one key per port, with no miss, walk or APB access pending across the reset, one pulse phase per case, and cannot see the partitions' inputs in the edge before their reset; the top's chains 7 and 14 hold about 2,815 flops against about 1,980 for the others, which sets the shift time, and balancing them needs a lockup latch between the two clock domains (runs/ntb_cluster/chains.rst).
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the cycle-match test, the reset pulse test on both revisions, synthesis of both levels, the partition's flow with equivalence of the placed partition and its views for the top's placement, the early sign-off on both placed levels, and the floorplan, scan and bump-point checks; then, for the 1.2 GHz grade, synthesis of both levels, the partition's flow to its views, the top's placement on them and the early sign-off on both. The grade's `lock`, `design`, `bench`, `coverage` and `mutants` groups are not in CI: they read the same RTL and bench as the base's, with the bench's clock at 833.3 ps, and run in `make signoff`. The two sign-off groups run in the background beside the flow's steps, each with its log in `build/ci`. It ends with a line `N passed, M failed`. On a clean clone of commit c2563b1, `.ci/run` passed 22 of 22 steps in 16 minutes 41 seconds, beside a release-bar run of the top; the top's background sign-off group, 909 s, is the long pole.
+The test command is `make ci`, which `.ci/run` calls: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the cycle-match test, the reset pulse test on both revisions, synthesis of both levels, the partition's flow with equivalence of the placed partition and its views for the top's placement, the early sign-off on both placed levels, and the floorplan, scan and bump-point checks; then, for the 1.2 GHz grade, synthesis of both levels, the partition's flow to its views, the top's placement on them and the early sign-off on both. The grade's `lock`, `design`, `bench`, `coverage` and `mutants` groups are not in CI: they read the same RTL and bench as the base's, with the bench's clock at 833.3 ps, and run in `make signoff`. The two sign-off groups run in the background beside the flow's steps, each with its log in `build/ci`. It ends with a line `N passed, M failed`. On a clean clone of commit 828859d, `.ci/run` passed 22 of 22 steps in 37 minutes 50 seconds, run at low priority beside three sign-off runs; on commit c2563b1 it took 16 minutes 41 seconds beside one. The top's background sign-off group is the long pole.
 
-`make signoff` builds the layouts of both revisions (both levels to GDS and their views, then the ECO revision's partition in the base's routed database and its top) and of the 1.2 GHz grade, and then judges them in three lanes side by side: the base lane checks the routed partition's floorplan, runs the sign-off command on both levels, the scan, reset and reset pulse simulations with their self-tests, the project's checks and their self-test; the ECO lane proves the ECO netlist equal to the patched RTL, runs the reset pulse test on the ECO sources, the sign-off command on both ECO levels and the project's scan, reset and physical checks on them; the grade's lane runs the routed partition's floorplan check, the sign-off command on both grade levels, the scan and reset simulations, the project's checks with the grade's constraints and their self-test. The tops' sign-off runs take turns, since two at once may not fit in memory. Last it gathers the three hand-off folders. It runs outside CI. At commit 2fda5da, from an empty build folder beside the specification's lock, it took 203 minutes and ended with the layouts built (7 of 7 steps, and 3 of 3 for the grade), the base lane at 10 of 10 steps, the grade's lane at 5 of 6 (the project's flat setup check misses, Status), the ECO lane at 3 of 6 (the ECO partition's sign-off fails; the ECO top's run was stopped in its turn and run by hand beside the base top, and its project checks after it, with the results of runs/release.rst), and the three hand-off folders gathered (59 files each). At commit cf7466c (release 1.1) it took 140 minutes with every lane passing. `make release` then applies the sign-off command's release bars to the six configurations, each in `build/release/<name>`, and `make bench-ido-wrap` runs the ECO bench's wrap case at 28 posted header credits, where it must trip the header store's assertion.
+`make signoff` builds the layouts of both revisions (both levels to GDS and their views, then the ECO revision's partition in the base's routed database and its top) and of the 1.2 GHz grade, and then judges them in three lanes side by side: the base lane checks the routed partition's floorplan, runs the sign-off command on both levels, the scan, reset and reset pulse simulations with their self-tests, the project's checks and their self-test; the ECO lane proves the ECO netlist equal to the patched RTL, runs the reset pulse test on the ECO sources, the sign-off command on both ECO levels and the project's scan, reset and physical checks on them; the grade's lane runs the routed partition's floorplan check, the sign-off command on both grade levels, the scan and reset simulations, the project's checks with the grade's constraints and their self-test. The tops' sign-off runs take turns, since two at once may not fit in memory. Last it gathers the three hand-off folders. It runs outside CI. For release 1.4 its layouts were built in the working build on commit 1a0b890 and its lanes run on commit 828859d, partly by hand after stops that runs/release.rst (Release 1.4) lists; at commit 2fda5da (release 1.3), from an empty build folder beside the specification's lock, it took 203 minutes. At commit cf7466c (release 1.1) it took 140 minutes with every lane passing. `make release` then applies the sign-off command's release bars to the six configurations, each in `build/release/<name>`, and `make bench-ido-wrap` runs the ECO bench's wrap case at 28 posted header credits, where it must trip the header store's assertion.
 
 Every flow, sign-off, check and hand-off target of the base takes the speed grade with `GRADE=1200` on the command line (`flow/grade.mk`): for example `make views-ntb_cluster GRADE=1200` builds the grade's partition and top into `build/1200`, `make signoff-ntb_port GRADE=1200` runs `signoff/ntb_port_1200.toml`, and `make own-checks GRADE=1200` runs the project's checks on the grade's layouts with the grade's constraints. `make path-classes-ntb_port` and `make path-classes-ntb_cluster` group each stage's near-critical paths by class (`flow/path_classes.py`).
 
@@ -118,6 +120,21 @@ A stage runs again only when the content of its inputs changes. `build/` may be 
 | SDC | `constraints/ntb_cluster/{func,shift}.sdc`, `constraints/ntb_port/{func,shift}.sdc` |
 
 These are the base revision's. The ECO revision's are the same files under `build/ido/ntb_port` and `build/ido/ntb_cluster` (its partition's LEF equals the base's). `make handoff` gathers each revision's files with the databases, the sign-off reports of timing, clocks and IR drop, the flat clock, timing and IR reports over both levels and the cycle-match logs into `build/handoff/base` and `build/handoff/ido`, each with a `MANIFEST` of its files. The 1.2 GHz grade's are the same files under `build/1200/ntb_port` and `build/1200/ntb_cluster`, with the SDC of `constraints/ntb_port_1200` and `constraints/ntb_cluster_1200`; `make handoff-1200 GRADE=1200` gathers them into `build/handoff/1200`. What chip integration must match, and how the revisions differ, is in `doc/integration.rst`.
+
+## Release 1.4
+
+Release 1.4 is the base revision and its 1.2 GHz grade of the tables above: release 1.3 with egress's output stage (R60) and the egress reset synchronizers at the north edge (R61), in new outlines (partition 85.104 x 196.83 um, top 452.304 x 229.77 um) with the same pins in the same order. The mends went into a new layout run of every level, not an ECO on release 1.3's databases, so no ECO script of theirs stands in the tree. The layouts are those of commit 1a0b890, built in the working build; the sign-off runs ran on commit 828859d (runs/release.rst, Release 1.4). The commits after 828859d change documents, run records, pictures, `tb/pending` and `runs/signoff.csv` only.
+
+| Configuration | Sign-off | Release bars (`make release-<configuration>`) | Open |
+|---|---|---|---|
+| `ntb_port` | SIGNOFF PASS, 28 checks passed, `lock` included | SIGNOFF PASS, 29 checks passed | |
+| `ntb_cluster` | SIGNOFF PASS, 29 checks passed, `lock` included | not run | |
+| `ntb_port_1200` | SIGNOFF PASS, 28 checks passed, `lock` included | SIGNOFF PASS, 29 checks passed | |
+| `ntb_cluster_1200` | SIGNOFF PASS, 29 checks passed, `lock` included | not run | |
+| `ntb_port_ido` | SIGNOFF FAIL on `slack`, `goals` open, 27 checks passed | not run | the ECO on this base (Status, Open) |
+| `ntb_cluster_ido` | SIGNOFF FAIL on `slack` (`min_period` of the ECO partition) and `levels`, 27 checks passed | not run | follows the partition |
+
+The ECO revision is not part of release 1.4: patched on this base it misses setup and its cell bound (Status, Open), and the ECO revision delivered stays release 1.1's, without release 1.3's repairs and in release 1.1's outlines.
 
 ## Release 1.3
 
