@@ -8,6 +8,9 @@ SYNTH_SUMMARY := -e 'FLOW-040' -e '^cells'
 
 # place and route
 PNR := laypnr -exit -no_init
+# laypnr's hold repair pads by default also ends that already meet the margin; this option pads only those under it.
+# The top's routing stage gives it to its hold repairs (flow/ntb_cluster/route.tcl, FLOW_HOLD_OPTIONS).
+PNR_HOLD_UNDER_MARGIN_ONLY := -hold_missed_only
 
 # simulation
 SIM := poppy sim
