@@ -55,6 +55,7 @@ The partition's budgets are derived from the top's. Three figures enter the deri
 
 * The top path between a top pin and the partition pin above or below it is 40 ps: the port buffer that the top places at the pin, and under 30 um of wire in the south channel or the north strip.
 * The path between a partition pin and the top's pipeline flop is 150 ps, for up to 200 um of buffered wire between the outermost partition and the central column. A flop placed next to the partition pin shortens it. The flop adds 60 ps of clock-to-output delay or 40 ps of setup at SS.
+* The path between a partition's chain output and the top's west edge, where the top's chains leave, is 180 ps, for up to 450 um of buffered wire from the easternmost partition across the die. The 1.2 GHz grade's top of release 1.4 took 168.2 ps at SS from ``u_port3/scan_out[7]`` to ``scan_out[14]`` through five repeaters.
 * The top's own registers and the partitions' registers are clocked within one window of 100 ps, so the mean arrival of one level can lie up to 50 ps from that of the other. This allowance is added to every partition budget.
 
 .. list-table::
@@ -102,15 +103,22 @@ The partition's budgets are derived from the top's. Three figures enter the deri
      - 150
      - 50
      - 260
-   * - ``mreq_*`` outputs, ``scan_out``
+   * - ``mreq_*`` outputs
      - out
      - pipeline flop, setup
      - 40
      - 150
      - 50
      - 240
+   * - ``scan_out``
+     - out
+     - top pin at the west edge
+     - 300
+     - 180
+     - 50
+     - 530
 
-The chain outputs are budgeted like the miss requests, since they run in the same channel to the top's chains or pins. After uncertainty, the partition keeps 461 ps for an ingress path, 327 ps for an egress path and over 600 ps for a path to or from the top's pipeline flops.
+Every chain output is budgeted as the farthest one, since the partition is placed four times and in each copy some of its chains end at a top pin (``u_port3``'s chains 0, 2, 4 and 7 among them). After uncertainty, the partition keeps 461 ps for an ingress path, 327 ps for an egress path, 332 ps for a chain output and over 600 ps for a path to or from the top's pipeline flops.
 
 Hold across the boundary depends on the real offset between the two levels' clocks, which only the flat timing of both levels shows. Hold misses there are repaired in the top's channel buffers, since the partition is placed four times.
 
@@ -157,9 +165,10 @@ the specification's limits of the grade give them. The grade's flow, sign-off an
 ``make ... GRADE=1200`` (the README's Speed grades section).
 
 The partition's budgets, derived again for 833.3 ps, come out as the base's, because none of the three figures that
-enter them depends on the period: the far end is the top's budget, fixed in ps by the specification; the top path is
-a port buffer and under 30 um of wire (40 ps), or a channel wire to the top's pipeline flop (150 ps) and that flop's
-clock-to-output (60 ps) or setup (40 ps); and the clock allowance is half the skew target of 100 ps (50 ps). What the
+enter them depends on the period: the far end is the top's budget, fixed in ps by the specification (for the chain outputs, by the
+top's own constraints); the top path is
+a port buffer and under 30 um of wire (40 ps), a channel wire to the top's pipeline flop (150 ps) and that flop's
+clock-to-output (60 ps) or setup (40 ps), or the buffered wire across the die to the west edge (180 ps); and the clock allowance is half the skew target of 100 ps (50 ps). What the
 faster clock changes is the partition's share of the period:
 
 .. list-table::
@@ -181,10 +190,14 @@ faster clock changes is the partition's share of the period:
      - 260
      - 602
      - 546
-   * - ``mreq_*`` out, ``scan_out``
+   * - ``mreq_*`` out
      - 240
      - 622
      - 566
+   * - ``scan_out``
+     - 530
+     - 332
+     - 276
 
 The figures are the period less the setup uncertainty and the budget. Taking the 55.5 ps from the top's side instead
 would not serve: the top's share of an ingress or egress path is a port buffer and a short wire, which the grade's

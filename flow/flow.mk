@@ -174,11 +174,12 @@ $(NTB_CLUSTER_BUILD)/clock/inputs.sha: $(NTB_CLUSTER_BUILD)/place/inputs.sha flo
 $(NTB_CLUSTER_BUILD)/clock/ntb_cluster.odb: $(NTB_CLUSTER_BUILD)/clock/inputs.sha | $(NTB_CLUSTER_BUILD)/place/ntb_cluster.odb
 	$(call run_stage,flow/ntb_cluster/clock.tcl,$(NTB_CLUSTER_BUILD),,$(NTB_CLUSTER_SDC),$(NTB_CLUSTER_ENV))
 
-$(NTB_CLUSTER_BUILD)/route/inputs.sha: $(NTB_CLUSTER_BUILD)/clock/inputs.sha flow/ntb_cluster/route.tcl FORCE
+$(NTB_CLUSTER_BUILD)/route/inputs.sha: $(NTB_CLUSTER_BUILD)/clock/inputs.sha flow/ntb_cluster/route.tcl tools/tools.mk FORCE
 	$(stamp)
 
 $(NTB_CLUSTER_BUILD)/route/ntb_cluster.odb: $(NTB_CLUSTER_BUILD)/route/inputs.sha | $(NTB_CLUSTER_BUILD)/clock/ntb_cluster.odb
-	$(call run_stage,flow/ntb_cluster/route.tcl,$(NTB_CLUSTER_BUILD),,$(NTB_CLUSTER_SDC),$(NTB_CLUSTER_ENV))
+	$(call run_stage,flow/ntb_cluster/route.tcl,$(NTB_CLUSTER_BUILD),,$(NTB_CLUSTER_SDC),\
+	  $(NTB_CLUSTER_ENV) FLOW_HOLD_OPTIONS='$(PNR_HOLD_UNDER_MARGIN_ONLY)')
 
 $(NTB_CLUSTER_BUILD)/final/inputs.sha: $(NTB_CLUSTER_BUILD)/route/inputs.sha flow/ntb_cluster/finish.tcl flow/lib/stream.py \
     $(NTB_PORT_BUILD)/final/inputs.sha FORCE

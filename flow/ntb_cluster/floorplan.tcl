@@ -134,7 +134,8 @@ foreach strip_west $strip_x0 {
 fence_block walker $walker_boxes {u_walker.*}
 
 # Each port's egress reset synchronizer and reset flop stand in the north strip over its partition, beside the gate
-# of egr<p>_valid, so that the release of that output starts at the north edge and the pin's fall reaches it directly.
+# of egr<p>_valid, so that the release of that output starts at the north edge. The pin's fall reaches them by a
+# spine and feed buffers of their own (place.tcl).
 set north_y0 [expr {$die_height - $north_height}]
 for {set port 0} {$port < 4} {incr port} {
   set x0 [lindex $partition_x $port]

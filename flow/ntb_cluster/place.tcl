@@ -18,6 +18,101 @@ stitch_top_scan_chains 16 8
 
 global_placement -timing_driven -routability_driven -density 0.6
 
+# The pin's fall must reach each port's egress synchronizer and its test-mode select, which drives the reset flop and
+# the gate of egr<p>_valid, in the north strip over the port's partition within the rst_n bound less the output budget
+# (doc/constraints.rst). Left to repair, the reset net's buffers ran east along the south channel, up the central
+# column and back west along the north strip, 565 um and 13 buffers to the select of port 0, whose pin stands at the
+# west end of the south channel; fed straight up from the south channel, port 3's select still lay behind 15 small
+# buffers spaced 25 um along the channel, 303 ps of the 444 ps. So the pin drives a spine of its own along the south
+# channel, one buffer below each port's synchronizer, and each of these a feed buffer whose net crosses the partition
+# straight on M7, the one layer over it, to the synchronizer's flops and the select. Spine and feed nets are left as
+# they are by repair. The select, which global placement may leave in the south channel, joins the synchronizer's
+# flops. The core synchronizer stays on the pin's own net.
+
+# The loads of a net and of the buffers below it, which timing-driven placement may already have put on it.
+proc buffered_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend loads {*}[buffered_loads [[$inst findITerm Y] getNet]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc reset_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+proc feed_north_resets {pin} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set pin_net [[$block findBTerm $pin] getNet]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  set loads [buffered_loads $pin_net]
+  set old_nets {}
+  set input $pin_net
+  set spine_nets {}
+  for {set port 0} {$port < 4} {incr port} {
+    set flops {}
+    set selects {}
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {[string match "u_egr${port}_reset_sync.*" [$inst getName]]} {
+        lappend flops $iterm
+        continue
+      }
+      foreach load [buffered_loads [[net_driver_of $inst] getNet]] {
+        set name [string map {\\ {}} [[$load getInst] getName]]
+        if {[string first "egr_rst_n\[$port\]" $name] == 0} {
+          lappend selects $iterm
+          break
+        }
+      }
+    }
+    if {[llength $flops] != 2 || [llength $selects] == 0} {
+      error "place: port $port's egress synchronizer takes [llength $flops] flops and [llength $selects] select pins from $pin"
+    }
+    set xs [lmap iterm $flops {lindex [inst_centre [$iterm getInst]] 0}]
+    set ys [lmap iterm $flops {lindex [inst_centre [$iterm getInst]] 1}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / 2.0)}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / 2.0)}]
+    foreach inst [lsort -unique [lmap iterm $selects {$iterm getInst}]] {
+      $inst setLocation $x $y
+    }
+    set south [[[$block findInst u_port$port] getBBox] yMin]
+    set spine [reset_buffer ${pin}_spine$port $master $x [expr {$south / 3}] $input]
+    set feed [reset_buffer ${pin}_feed$port $master $x [expr {2 * $south / 3}] $spine]
+    foreach iterm [concat $flops $selects] {
+      lappend old_nets [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    lappend spine_nets $spine $feed
+    set input $spine
+    puts "place: ${pin}_spine$port and ${pin}_feed$port at x [format %.1f [expr {double($x) / $dbu}]] um feed\
+      [lmap iterm [concat $flops $selects] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]"
+  }
+  foreach net $spine_nets {
+    set_dont_touch [get_nets [$net getName]]
+  }
+  puts "place: [remove_idle_buffers [lsort -unique $old_nets]] buffers of $pin left without a load removed"
+}
+feed_north_resets rst_n
+
 # The fences have placed the APB block and the walker. They go before repair, whose buffers join no fence and would
 # be pushed out of it, far from the cells they serve. Their boxes and registers are kept for the last legalization.
 set fences {}

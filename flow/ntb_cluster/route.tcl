@@ -14,5 +14,9 @@ set_wire_rc -clock -layer M5
 # The partitions route M1 to M6, so the top crosses them on M7 alone.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The top has no hold stage of its own, so hold under 10 ps on the extracted routes is repaired here.
-route_and_repair M2-M7 10 10
+# The top has no hold stage of its own, so hold under 10 ps on the extracted routes is repaired here. By default the
+# repair also pads ends that already meet the margin, and at the top those are the output ports that the partitions'
+# egress registers drive: on the 1.2 GHz grade it put 2,073 delay cells on 64 ends under the margin, four on each of
+# some 490 egr<p>_data outputs, which took their setup slack from +37 ps and more down to +1.4 ps. FLOW_HOLD_OPTIONS
+# holds the layout tool's option that pads only the ends under the margin.
+route_and_repair M2-M7 10 10 $::env(FLOW_HOLD_OPTIONS)
