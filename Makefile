@@ -192,7 +192,7 @@ FLOORPLAN_CHECK ?= check-floorplan-ntb_port check-floorplan-ntb_cluster
 CI_BACKGROUND := $(LEVELS:%=ci-signoff-%)
 CI_GRADE_STEPS := $(LEVELS:%=synth-%) views-ntb_port place-ntb_cluster $(LEVELS:%=early-%)
 CI_STEPS := cycle-match reset-pulse reset-pulse-ido $(LEVELS:%=synth-%) place-ntb_port equiv-ntb_port views-ntb_port \
-	place-ntb_cluster check-bump-sources $(LEVELS:%=early-%) $(FLOORPLAN_CHECK) \
+	check-supply-sources place-ntb_cluster check-bump-sources $(LEVELS:%=early-%) $(FLOORPLAN_CHECK) \
 	$(foreach grade,$(GRADES),$(CI_GRADE_STEPS:%=grade-$(grade)-%))
 
 .PHONY: ci

@@ -223,6 +223,10 @@ clock-record-ntb_cluster: $(NTB_CLUSTER_BUILD)/final/ntb_cluster.odb
 check-bump-sources: $(NTB_CLUSTER_BUILD)/floorplan/ntb_cluster.odb
 	python3 flow/ntb_cluster/bump_sources.py $(NTB_CLUSTER_BUILD)/floorplan/bump_sources.toml signoff/ntb_cluster.common.toml --check
 
+# the partition's sign-off feed points against the M6 supply straps of its abstract
+check-supply-sources: $(NTB_PORT_VIEWS)/ntb_port.lef
+	python3 flow/ntb_port/supply_sources.py $(NTB_PORT_VIEWS)/ntb_port.lef signoff/ntb_port.common.toml
+
 # floorplan and scan targets on the placed top
 check-floorplan-ntb_cluster: $(NTB_CLUSTER_BUILD)/place/ntb_cluster.odb
 	CHECK_DEF=$(NTB_CLUSTER_BUILD)/place/ntb_cluster.def CHECK_PARTITION_LEF=$(NTB_PORT_VIEWS)/ntb_port.lef \
@@ -258,6 +262,6 @@ path-classes-ntb_port path-classes-ntb_cluster: path-classes-%:
 .PHONY: floorplan-ntb_port place-ntb_port check-floorplan-ntb_port pictures-ntb_port views-ntb_port \
   clock-ntb_port route-ntb_port eco-ntb_port final-ntb_port check-routed-ntb_port pictures-route-ntb_port \
   floorplan-ntb_cluster place-ntb_cluster clock-ntb_cluster route-ntb_cluster final-ntb_cluster views-ntb_cluster \
-  check-floorplan-ntb_cluster check-bump-sources pictures-ntb_cluster pictures-route-ntb_cluster clock-record-ntb_cluster \
+  check-floorplan-ntb_cluster check-bump-sources check-supply-sources pictures-ntb_cluster pictures-route-ntb_cluster clock-record-ntb_cluster \
   FORCE
 FORCE:

@@ -24,6 +24,7 @@ sources.VDD = [
   ["M6", 7.400, 169.560], ["M6", 18.200, 169.560], ["M6", 29.000, 169.560], ["M6", 39.800, 169.560], ["M6", 50.600, 169.560], ["M6", 61.400, 169.560], ["M6", 72.200, 169.560], ["M6", 83.000, 169.560],
   ["M6", 7.400, 178.200], ["M6", 18.200, 178.200], ["M6", 29.000, 178.200], ["M6", 39.800, 178.200], ["M6", 50.600, 178.200], ["M6", 61.400, 178.200], ["M6", 72.200, 178.200], ["M6", 83.000, 178.200],
   ["M6", 7.400, 186.840], ["M6", 18.200, 186.840], ["M6", 29.000, 186.840], ["M6", 39.800, 186.840], ["M6", 50.600, 186.840], ["M6", 61.400, 186.840], ["M6", 72.200, 186.840], ["M6", 83.000, 186.840],
+  ["M6", 7.400, 195.480], ["M6", 18.200, 195.480], ["M6", 29.000, 195.480], ["M6", 39.800, 195.480], ["M6", 50.600, 195.480], ["M6", 61.400, 195.480], ["M6", 72.200, 195.480], ["M6", 83.000, 195.480],
 ]
 sources.VSS = [
   ["M6", 2.000, 1.080], ["M6", 12.800, 1.080], ["M6", 23.600, 1.080], ["M6", 34.400, 1.080], ["M6", 45.200, 1.080], ["M6", 56.000, 1.080], ["M6", 66.800, 1.080], ["M6", 77.600, 1.080],

@@ -43,17 +43,11 @@ set_input_delay {*}$core -min 0 $egress_in
 set_output_delay {*}$core -max 535 $egress_out
 set_output_delay {*}$core -min 0 $egress_out
 
-# miss requests, fills, configuration and reset, to and from the top's flops
-# across the south channel
+# miss requests, fills, configuration, reset and chain ends, to and from the
+# top's flops across the south channel
 set walker_in [get_ports {rst_n mreq_credit mfill_* cfg_ro_enable}]
-set walker_out [get_ports {mreq_valid mreq_kind mreq_func[*] mreq_window[*] mreq_page[*] mreq_entry[*]}]
+set walker_out [get_ports {mreq_valid mreq_kind mreq_func[*] mreq_window[*] mreq_page[*] mreq_entry[*] scan_out[*]}]
 set_input_delay {*}$core -max 260 $walker_in
 set_input_delay {*}$core -min 0 $walker_in
 set_output_delay {*}$core -max 240 $walker_out
 set_output_delay {*}$core -min 0 $walker_out
-
-# chain ends: in the top's chains some of them leave at the top's west edge,
-# from the farthest partition across the die
-set chain_out [get_ports {scan_out[*]}]
-set_output_delay {*}$core -max 530 $chain_out
-set_output_delay {*}$core -min 0 $chain_out

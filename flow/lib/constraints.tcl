@@ -26,8 +26,9 @@ proc write_filtered_sdc {source target patterns} {
 # variable holding the ports, then the one holding their clock) are repaired as if they came 10 ps early, because
 # sign-off's extraction and the top's own drivers read input hold up to 6 ps below the flow's figure.
 # Chain inputs count from clk, except those that scan_input_clocks names with their clock. Counted from clk, an
-# input of another clock's chain would be timed as a crossing, whose hold the constraints never check.
-proc write_repair_sdc {source target {early_inputs {}} {scan_input_clocks {}}} {
+# input of another clock's chain would be timed as a crossing, whose hold the constraints never check. They are
+# repaired as if they came scan_early ps early.
+proc write_repair_sdc {source target {early_inputs {}} {scan_input_clocks {}} {scan_early 0}} {
   write_filtered_sdc $source $target \
     {{^set_case_analysis\s+0\s+\[get_ports scan_en\]} {^set_case_analysis\s+0\s+\[get_ports \{scan_in}}
   set scan_in {[get_ports {scan_in[*]}]}
@@ -35,13 +36,13 @@ proc write_repair_sdc {source target {early_inputs {}} {scan_input_clocks {}}} {
   foreach {ports clock} $scan_input_clocks {
     set scan_in "\[delete_from_list $scan_in \[get_ports {$ports}\]\]"
     append other_scan_in "set_input_delay {*}\$$clock -max 260 \[get_ports {$ports}\]
-set_input_delay {*}\$$clock -min 0 \[get_ports {$ports}\]
+set_input_delay {*}\$$clock -min [expr {-$scan_early}] \[get_ports {$ports}\]
 "
   }
   set text "[read_file_text $target]
 # chain inputs, for hold in shift
 set_input_delay {*}\$core -max 260 $scan_in
-set_input_delay {*}\$core -min 0 $scan_in
+set_input_delay {*}\$core -min [expr {-$scan_early}] $scan_in
 $other_scan_in"
   if {[llength $early_inputs] > 0} {
     append text "\n# data inputs, repaired with a wider hold margin\n"

@@ -3,7 +3,8 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $::env(FLOW_RESULTS)/place/ntb_cluster.odb
 set_dont_use $dont_use
-set sdc [write_repair_sdc $::env(FLOW_SDC) [stage_dir clock]/repair.sdc $early_inputs $scan_input_clocks]
+set sdc [write_repair_sdc $::env(FLOW_SDC) [stage_dir clock]/repair.sdc $early_inputs $scan_input_clocks \
+  $scan_input_early]
 set_mode func
 read_constraints $sdc
 set_wire_values

@@ -6,7 +6,8 @@ set_dont_use $dont_use
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set ::clock_tree_built 1
 set_mode func
-read_constraints [write_repair_sdc $::env(FLOW_SDC) [stage_dir route]/repair.sdc $early_inputs $scan_input_clocks]
+read_constraints [write_repair_sdc $::env(FLOW_SDC) [stage_dir route]/repair.sdc $early_inputs $scan_input_clocks \
+  $scan_input_early]
 read_shift_mode
 set_wire_values
 set_wire_rc -clock -layer M5

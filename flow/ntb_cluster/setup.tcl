@@ -27,6 +27,12 @@ set early_inputs {ingress_in core egress_in core apb_in apb}
 # the apb_pclk chain's input, with its clock's SDC variable
 set scan_input_clocks {scan_in[15] apb}
 
+# Chain inputs are repaired for hold as if they came 15 ps early. Flat timing over both levels counts their input
+# delay from the mean clock arrival of all registers, partitions' included, which stands earlier than the top's
+# own: with the routed hold repair padding only ends under its margin, the first flops of the chains read 12.6 ps
+# less hold flat than at the flow's end (-1.5 ps at port_mfill_page[28] from scan_in[3], shift at FF).
+set scan_input_early 15
+
 # The stages from the clock tree on repair and report the shift mode of the test plan beside func, each at both
 # corners, as sign-off judges both: shift times the reset synchronizers' bypass, which func leaves out. The func
 # constraints are read first, into the mode named func.
