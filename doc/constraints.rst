@@ -120,6 +120,8 @@ The partition's budgets are derived from the top's. Three figures enter the deri
 
 Every chain output is budgeted as the farthest one, since the partition is placed four times and in each copy some of its chains end at a top pin (``u_port3``'s chains 0, 2, 4 and 7 among them). After uncertainty, the partition keeps 461 ps for an ingress path, 327 ps for an egress path, 332 ps for a chain output and over 600 ps for a path to or from the top's pipeline flops.
 
+The 1.2 GHz grade's constraints give the chain outputs this budget. The base revision's constraints keep the 240 ps of the miss requests on them: the base's routed partition is where the ECO revision starts, and laid out again with 530 ps it gave the ECO patch 1,067 cells instead of 245 (in that layout the patch's take-over of ``release_cls[0]`` and ``release_cls[1]`` took ``release_take[1]`` and ``release_take[2]`` with them, and 290 endpoints needed copies of their logic), against a cell bound that the ECO revision already misses. The base's chain outputs meet the top's budget as laid out: CHAIN_FLAT_PLACEHOLDER
+
 Hold across the boundary depends on the real offset between the two levels' clocks, which only the flat timing of both levels shows. Hold misses there are repaired in the top's channel buffers, since the partition is placed four times.
 
 Exceptions
@@ -195,8 +197,8 @@ faster clock changes is the partition's share of the period:
      - 622
      - 566
    * - ``scan_out``
-     - 530
-     - 332
+     - 240 in the base, 530 in the grade
+     - 622
      - 276
 
 The figures are the period less the setup uncertainty and the budget. Taking the 55.5 ps from the top's side instead

@@ -462,3 +462,30 @@ and by the 1.2 GHz grade's flat timing. They are mended in both revisions and in
      - fault (minor)
      - Each port's ``egr_valid`` gate takes a reset synchronizer and a copy of the partition's reset flop of its own, fenced in the north strip over the partition, which release at the same edges as the core synchronizer and the partition's reset; ``ing_ready`` and ``ing_fc_valid``, at the south edge beside the core synchronizer, keep its output. The closed window is unchanged. A first trial with one synchronizer a port for all three outputs, unfenced, was placed in the south channel by the placer, and at the flow's end the grade missed the ``rst_n`` bound at ``egr0_valid`` by 43.3 ps.
      - ``make own-checks GRADE=1200`` (flat setup), ``make reset-pulse``, ``make reset-pulse-ido``
+
+Faults found after release 1.4
+------------------------------
+
+Two faults of the plan were found by the 1.2 GHz grade's flat timing on the layouts of release 1.4 and on the first
+layouts made to mend it. Both are mended in the constraints and the top's flow, for both revisions and the grade;
+the RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R62
+     - The partition's chain outputs were budgeted like the miss requests, to a pipeline flop of the top (240 ps), but in each copy some chains end at the top's west edge, across the die from the easternmost partition. The grade's flat setup missed by 3.9 ps at ``scan_out[14]``, from ``u_port3``'s chain 7, whose last flop lay far from its pin; the partition's own timing passed it with 237 ps to spare.
+     - fault (minor)
+     - The chain outputs take a budget of their own, 530 ps: the top's 300 ps, 180 ps of buffered wire across the die and the 50 ps clock allowance (:doc:`constraints`).
+     - ``make own-checks GRADE=1200`` (flat setup), sign-off ``slack`` of the partition
+   * - R63
+     - R61 puts each port's egress synchronizer and its test-mode select in the north strip over the partition, but the ``rst_n`` pin stands at the west end of the south channel, and the channels between partitions hold no cells. Repair's buffer tree took the pin's fall along the south channel, up the central column and back along the north strip (565 um to port 0's select), and the ``rst_n`` bound to ``egr<p>_valid`` depended on that tree: +49.8 ps flat on release 1.4's grade, +0.5 ps at the flow's end on the grade's next layout. A feed buffer alone, straight up from the south channel, left port 3's select behind 15 small channel buffers, -0.5 ps on the base.
+     - fault (minor)
+     - The top's placement gives the pin a spine of buffers along the south channel, one below each port, and each of these a feed buffer whose net crosses the partition straight on M7 to the port's synchronizer and select; repair leaves both nets as they are (``flow/ntb_cluster/place.tcl``).
+     - ``make own-checks GRADE=1200`` and ``make own-checks`` (flat setup of the ``rst_n`` bound, removal in ``shift``), sign-off ``slack`` of the top
