@@ -46,12 +46,13 @@ proc buffered_loads {net} {
   return $loads
 }
 
+# A buffer and the net it drives, named NAME and NAME_net: a netlist cannot give a cell and a wire one name.
 proc reset_buffer {name master x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
   return $net
