@@ -120,7 +120,7 @@ The partition's budgets are derived from the top's. Three figures enter the deri
 
 Every chain output is budgeted as the farthest one, since the partition is placed four times and in each copy some of its chains end at a top pin (``u_port3``'s chains 0, 2, 4 and 7 among them). After uncertainty, the partition keeps 461 ps for an ingress path, 327 ps for an egress path, 332 ps for a chain output and over 600 ps for a path to or from the top's pipeline flops.
 
-The 1.2 GHz grade's constraints give the chain outputs this budget. The base revision's constraints keep the 240 ps of the miss requests on them: the base's routed partition is where the ECO revision starts, and laid out again with 530 ps it gave the ECO patch 1,067 cells instead of 245 (in that layout the patch's take-over of ``release_cls[0]`` and ``release_cls[1]`` took ``release_take[1]`` and ``release_take[2]`` with them, and 290 endpoints needed copies of their logic), against a cell bound that the ECO revision already misses. The base's chain outputs meet the top's budget as laid out: CHAIN_FLAT_PLACEHOLDER
+The 1.2 GHz grade's constraints give the chain outputs this budget. The base revision's constraints keep the 240 ps of the miss requests on them: the base's routed partition is where the ECO revision starts, and laid out again with 530 ps it gave the ECO patch 1,067 cells instead of 245 (in that layout the patch's take-over of ``release_cls[0]`` and ``release_cls[1]`` took ``release_take[1]`` and ``release_take[2]`` with them, and 290 endpoints needed copies of their logic), against a cell bound that the ECO revision already misses. The base's chain outputs meet the top's budget as laid out: +39.0 ps at ``scan_out[14]``, the worst of them, in the flat timing of release 1.5's base (``make own-checks``; the grade's worst is +63.0 ps, also at ``scan_out[14]``).
 
 Hold across the boundary depends on the real offset between the two levels' clocks, which only the flat timing of both levels shows. Hold misses there are repaired in the top's channel buffers, since the partition is placed four times.
 
@@ -158,15 +158,16 @@ Speed grades
 
 The 1.2 GHz speed grade (configurations ``ntb_port_1200`` and ``ntb_cluster_1200``) is the base revision's RTL, bench,
 outlines and partition pins closed at a faster core clock. Its constraints stand in ``constraints/ntb_port_1200`` and
-``constraints/ntb_cluster_1200``, one file per mode, and differ from the base's in three places only: ``clk`` has a
-period of 833.3 ps in ``func``, and at the top the reset pin ``rst_n`` and both directions of the APB crossing are
-bounded to that period (in ``func``, and the crossing also in ``shift``), since each bound is one core period. The
+``constraints/ntb_cluster_1200``, one file per mode, and differ from the base's in four places only: ``clk`` has a
+period of 833.3 ps in ``func``; at the top the reset pin ``rst_n`` and both directions of the APB crossing are
+bounded to that period (in ``func``, and the crossing also in ``shift``), since each bound is one core period; and
+the partition's chain outputs take their own budget of 530 ps (above), which the base does not. The
 APB clock (10 ns, asynchronous), the shift clock (10 ns), the uncertainty (27 ps setup, 10 ps hold), the derates, the
 drive and load, and the top's port budgets in ps (ingress 310, egress and credits 445, APB 4 ns) are the base's, as
 the specification's limits of the grade give them. The grade's flow, sign-off and checks read these files through
 ``make ... GRADE=1200`` (the README's Speed grades section).
 
-The partition's budgets, derived again for 833.3 ps, come out as the base's, because none of the three figures that
+The partition's budgets, derived again for 833.3 ps, come out as the base's derivation, because none of the three figures that
 enter them depends on the period: the far end is the top's budget, fixed in ps by the specification (for the chain outputs, by the
 top's own constraints); the top path is
 a port buffer and under 30 um of wire (40 ps), a channel wire to the top's pipeline flop (150 ps) and that flop's

@@ -482,7 +482,7 @@ the RTL is unchanged.
    * - R62
      - The partition's chain outputs were budgeted like the miss requests, to a pipeline flop of the top (240 ps), but in each copy some chains end at the top's west edge, across the die from the easternmost partition. The grade's flat setup missed by 3.9 ps at ``scan_out[14]``, from ``u_port3``'s chain 7, whose last flop lay far from its pin; the partition's own timing passed it with 237 ps to spare.
      - fault (minor)
-     - The chain outputs take a budget of their own, 530 ps: the top's 300 ps, 180 ps of buffered wire across the die and the 50 ps clock allowance (:doc:`constraints`).
+     - The chain outputs take a budget of their own, 530 ps: the top's 300 ps, 180 ps of buffered wire across the die and the 50 ps clock allowance (:doc:`constraints`). The grade's constraints give it. The base keeps 240 ps, since its routed partition is the ECO revision's start and a new base layout took the ECO patch from 245 to 1,067 cells; its chain outputs meet the top's budget as laid out.
      - ``make own-checks GRADE=1200`` (flat setup), sign-off ``slack`` of the partition
    * - R63
      - R61 puts each port's egress synchronizer and its test-mode select in the north strip over the partition, but the ``rst_n`` pin stands at the west end of the south channel, and the channels between partitions hold no cells. Repair's buffer tree took the pin's fall along the south channel, up the central column and back along the north strip (565 um to port 0's select), and the ``rst_n`` bound to ``egr<p>_valid`` depended on that tree: +49.8 ps flat on release 1.4's grade, +0.5 ps at the flow's end on the grade's next layout. A feed buffer alone, straight up from the south channel, left port 3's select behind 15 small channel buffers, -0.5 ps on the base.

@@ -686,3 +686,83 @@ One row per run that decided something, newest last. Timing is at SS with 5% OCV
      - 0
      - 32,007 placed cells (partition)
      - ``ntb_port/eco_provisions.rst``
+   * - The grade's partition with the chain outputs at 530 ps, tops unchanged in flow (working build, commit 83ec981 before the spine)
+     - ``ntb_cluster_1200``
+     - flow end; flat timing on the flow's extraction
+     - +0.5 (``rst_n`` bound to ``egr0_valid``); flat -1.5 at ``egr0_data[14]``
+     -
+     - +12.8
+     - 0
+     - 0
+     - 3,259 delay cells, 1,951 of them on output ports
+     - ``release.rst``, Release 1.5
+   * - The same with the top's routed hold repair on ends under its margin only (scratch run)
+     - ``ntb_cluster_1200``
+     - routed
+     - +0.8; ``egr<p>_data`` +37.1 and more (was +1.4)
+     -
+     - +10.8
+     - 0
+     -
+     - 69 hold cells in the routed repair, against 2,073
+     - ``release.rst``, Release 1.5
+   * - The base with the chain outputs at 530 ps and a feed buffer per port (working build)
+     - ``ntb_cluster``
+     - flow end
+     - -0.5 (``rst_n`` bound to ``egr3_valid``, 15 channel buffers ahead of the feed)
+     -
+     -
+     - 0
+     - 0
+     -
+     - ``release.rst``, Release 1.5
+   * - The same, ECO revision on that base
+     - ``ntb_port_ido``
+     - ECO stage
+     -
+     -
+     -
+     - 0
+     - 0
+     - 1,067-cell patch, 1,149 cells added; the base went back to 240 ps on its chain outputs
+     - ``release.rst``, Release 1.5
+   * - The same with spine and feeds, grade partition's sign-off
+     - ``ntb_port_1200``
+     - sign-off, SIGNOFF FAIL on ``ir`` (0.812% at the north-west corner; the VDD feed row at 195.48 um was missing)
+     - +26.9
+     - 0
+     - +12.0
+     - 0
+     - 0
+     -
+     - ``release.rst``, Release 1.5
+   * - Release 1.5: the grade's chain-output budget, the reset spine, the top's hold repair (layouts of commit ad72de1)
+     - ``ntb_port``, ``ntb_cluster``
+     - sign-off, SIGNOFF PASS on both; every project check passes (flat setup +38.8 ps)
+     - +45.1, +43.6
+     - 0
+     - +11.9, +10.2
+     - 0
+     - 0
+     - 31,826 and 13,883 placed cells, 3,480 and 1,194 delay cells
+     - ``release.rst``, Release 1.5
+   * - The same, 1.2 GHz grade
+     - ``ntb_port_1200``, ``ntb_cluster_1200``
+     - sign-off, SIGNOFF PASS on both; every project check passes (flat setup +32.8 ps, ``scan_out[14]`` +63.0 ps)
+     - +26.9, +31.4
+     - 0
+     - +12.0, +10.8
+     - 0
+     - 0
+     - 31,734 and 13,953 placed cells, 3,124 and 935 delay cells
+     - ``release.rst``, Release 1.5
+   * - The same, ECO revision
+     - ``ntb_port_ido``, ``ntb_cluster_ido``
+     - sign-off, SIGNOFF OPEN on ``slack`` and ``goals`` (partition, listed), SIGNOFF OPEN on ``slack`` and ``levels`` (top, listed)
+     - -82.6, +31.3 (top's own)
+     -
+     - +11.2, +10.2
+     - 0
+     - 0
+     - 181 cells added (partition, release 1.4's ECO layout)
+     - ``ntb_port/eco_provisions.rst``

@@ -329,3 +329,28 @@ partition is not signed off; the top's own setup is +33.4 ps, against -161.2 ps 
 partition on release 1.3's base. ``make own-checks-ido`` fails flat setup with the partition's class (-83.13 ps at
 ``u_port3/u_egress.g_command[1].page_q[25]``, 1,072 of 71,514 endpoints) and passes the rest. Each miss stands in
 ``tb/pending``.
+
+In release 1.5
+--------------
+
+Release 1.5 keeps the base partition of release 1.4 byte for byte, so the patch (245 cells), the ECO stage's result
+(181 cells added, 106 spares taken) and the ECO partition's layout are the same files. A trial that laid the base
+partition out again with the 1.2 GHz grade's 530 ps budget on the chain outputs (``doc/constraints.rst``) gave the
+patch 1,067 cells: in that layout the take-over of ``release_cls[0]`` and ``release_cls[1]`` took ``release_take[1]``
+and ``release_take[2]`` with them (17 nets taken over against 13), and 290 endpoints needed copies of their logic
+against 24, so that the stage added 1,149 cells. The base therefore keeps 240 ps on its chain outputs.
+
+.. code-block:: text
+
+   sat patch: 245 cells created, 59634 proofs in all
+   eco: 106 spare cells taken, 139 of the patch's 245 cells added
+   eco: 181 cells more than the base, fill aside
+   fail setup/func/SS: -0.082602 ns (at least 0), u_order_lists.ring_count[1]$_SDFFE_PP0P_/QN to u_egress.g_command[1].page_q[25]$_SDFF_PP0_/D; 259 of 16497 endpoints miss, by 7.538 ns in all
+   fail eco_cells: 181 (at most 150)
+   SIGNOFF OPEN ntb_port_ido (not signed off): 27 passed; open: slack, goals
+
+The partition's sign-off now feeds its top VDD strap (``signoff/ntb_port.common.toml``): its IR drop is 0.581% at the
+worse rail. The ECO top, on release 1.5's top with the reset spine, fails ``min_period`` at the ECO partitions'
+clock pins by the same -101.6 ps, and ``levels``; its own setup is +31.3 ps, with no failing path from
+``egr<p>_ready``. ``make own-checks-ido`` fails flat setup with the partition's class (-83.13 ps, 1,073 of 71,514
+endpoints) and passes the rest (``runs/release.rst``, Release 1.5).
