@@ -197,10 +197,12 @@ signoff-ntb_cluster_ido:
 # levels, then scan shift through the lengthened chains and the four-state reset runs, each in folders of their own.
 ECO_CHECKS_VARS = CHECKS_BUILD=$(ECO_BUILD)/checks \
   CHECKS_TOP_NETLIST=$(ECO_TOP)/final/ntb_cluster.v CHECKS_TOP_PARASITICS=$(ECO_TOP)/signoff/parasitics \
-  CHECKS_TOP_DEF=$(ECO_TOP)/final/ntb_cluster.def CHECKS_TOP_IR=$(ECO_TOP)/signoff/ir \
+  CHECKS_TOP_DEF=$(ECO_TOP)/final/ntb_cluster.def CHECKS_TOP_GDS=$(ECO_TOP)/final/ntb_cluster.gds \
+  CHECKS_TOP_IR=$(ECO_TOP)/signoff/ir \
   CHECKS_TOP_REPORT=$(ECO_TOP)/signoff/report.json \
   CHECKS_PARTITION_NETLIST=$(ECO_PARTITION)/final/ntb_port.v CHECKS_PARTITION_PARASITICS=$(ECO_PARTITION)/signoff/parasitics \
-  CHECKS_PARTITION_DEF=$(ECO_PARTITION)/final/ntb_port.def CHECKS_PARTITION_LEF=$(ECO_PARTITION_VIEWS)/ntb_port.lef \
+  CHECKS_PARTITION_DEF=$(ECO_PARTITION)/final/ntb_port.def CHECKS_PARTITION_GDS=$(ECO_PARTITION)/final/ntb_port.gds \
+  CHECKS_PARTITION_LEF=$(ECO_PARTITION_VIEWS)/ntb_port.lef \
   CHECKS_PARTITION_IR=$(ECO_PARTITION)/signoff/ir CHECKS_PARTITION_REPORT=$(ECO_PARTITION)/signoff/report.json
 ECO_SCAN_VARS = SCAN_BUILD=$(ECO_BUILD)/scan SCAN_NETLIST_ntb_port=$(ECO_PARTITION)/final/ntb_port.v \
   SCAN_NETLIST_ntb_cluster=$(ECO_TOP)/final/ntb_cluster.v \

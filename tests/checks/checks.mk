@@ -6,6 +6,7 @@ CHECKS_MAKE = $(MAKE) -j1 -f $(firstword $(MAKEFILE_LIST)) --no-print-directory
 CHECKS_TOP_NETLIST ?= build/ntb_cluster/final/ntb_cluster.v
 CHECKS_TOP_PARASITICS ?= build/ntb_cluster/signoff/parasitics
 CHECKS_TOP_DEF ?= build/ntb_cluster/final/ntb_cluster.def
+CHECKS_TOP_GDS ?= build/ntb_cluster/final/ntb_cluster.gds
 CHECKS_TOP_IR ?= build/ntb_cluster/signoff/ir
 CHECKS_TOP_REPORT ?= build/ntb_cluster/signoff/report.json
 CHECKS_SDC_DIR ?= constraints/ntb_cluster
@@ -14,6 +15,7 @@ CHECKS_CLOCK_PERIOD ?= 888.8
 CHECKS_PARTITION_NETLIST ?= build/ntb_port/final/ntb_port.v
 CHECKS_PARTITION_PARASITICS ?= build/ntb_port/signoff/parasitics
 CHECKS_PARTITION_DEF ?= build/ntb_port/final/ntb_port.def
+CHECKS_PARTITION_GDS ?= build/ntb_port/final/ntb_port.gds
 CHECKS_PARTITION_LEF ?= build/ntb_port/views/ntb_port.lef
 CHECKS_PARTITION_IR ?= build/ntb_port/signoff/ir
 CHECKS_PARTITION_REPORT ?= build/ntb_port/signoff/report.json
@@ -59,7 +61,7 @@ $(CHECKS_FLAT)/%/session.tsv: tests/checks/flat_timing.tcl $(CHECKS_GATE_VIEWS) 
 
 $(CHECKS_FLAT)/shift/session.tsv: | $(CHECKS_FLAT)/func/session.tsv
 
-.PHONY: check-flat-timing check-clock-tree check-slvt check-utilization check-channels check-ir own-checks \
+.PHONY: check-flat-timing check-clock-tree check-slvt check-utilization check-channels check-ir check-metal-gaps own-checks \
   checks-selftest FORCE
 FORCE:
 
@@ -96,8 +98,16 @@ check-ir:
 	@set -o pipefail; $(CHECKS_PYTHON) tests/checks/ir_sum.py --partition $(CHECKS_PARTITION_IR) --top $(CHECKS_TOP_IR) \
 	  --supply $(CHECKS_IR_SUPPLY_V) --limit $(CHECKS_IR_PCT) | tee $(CHECKS_BUILD)/$@.log
 
+# every metal gap of both levels' GDS over the whole die, against each layer's least spacing
+CHECKS_GAP_LAYOUTS ?= ntb_port=$(CHECKS_PARTITION_GDS) ntb_cluster=$(CHECKS_TOP_GDS)
+
+check-metal-gaps:
+	@mkdir -p $(CHECKS_BUILD)
+	@set -o pipefail; $(CHECKS_PYTHON) tests/checks/metal_gaps.py --threads $(CHECKS_THREADS) \
+	  $(CHECKS_GAP_LAYOUTS:%=--layout %) | tee $(CHECKS_BUILD)/$@.log
+
 # Every check runs, also after a failure. The flat sessions are shared by the two checks that read them.
-OWN_CHECKS := check-flat-timing check-clock-tree check-slvt check-utilization check-channels check-ir
+OWN_CHECKS := check-flat-timing check-clock-tree check-slvt check-utilization check-channels check-ir check-metal-gaps
 
 own-checks:
 	@mkdir -p $(CHECKS_BUILD)
@@ -116,6 +126,6 @@ DOCTOR := $(CHECKS_PYTHON) tests/checks/doctor.py
 checks-selftest:
 	@rm -rf $(CHECKS_SELFTEST); mkdir -p $(CHECKS_SELFTEST)
 	@CHECKS_SELFTEST=$(CHECKS_SELFTEST) DOCTOR='$(DOCTOR)' MAKE='$(CHECKS_MAKE)' bash tests/checks/selftest.sh \
-	  TOP_DEF=$(CHECKS_TOP_DEF) PARTITION_PARASITICS=$(CHECKS_PARTITION_PARASITICS) PARTITION_DEF=$(CHECKS_PARTITION_DEF) \
+	  TOP_DEF=$(CHECKS_TOP_DEF) PARTITION_GDS=$(CHECKS_PARTITION_GDS) PARTITION_PARASITICS=$(CHECKS_PARTITION_PARASITICS) PARTITION_DEF=$(CHECKS_PARTITION_DEF) \
 	  PARTITION_IR=$(CHECKS_PARTITION_IR) SDC_DIR=$(CHECKS_SDC_DIR) \
 	  PERIOD=$(CHECKS_CLOCK_PERIOD)

@@ -193,6 +193,64 @@ def arrivals(arguments):
         csv.writer(text, delimiter="\t", lineterminator="\n").writerows([header] + body)
 
 
+def gds_gap(arguments):
+    # Adds a bar of minimum width and 90 nm length across the line end of the first free wire of the layer, so that
+    # the bar and the wire's end face each other at the gap asked for: a gap at a short edge, as the router left one
+    # at the top. The wire must run in the layer's direction, and nothing else may lie within 40 nm of the bar.
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(arguments.source)
+    top = layout.cell(arguments.top)
+    if top is None:
+        fail(f"{arguments.source} has no cell {arguments.top}")
+    nm = lambda value: round(value / 1000.0 / layout.dbu)
+    metal = db.Region()
+    for datatype in (0, 251):
+        index = layout.find_layer(arguments.layer, datatype)
+        if index is not None:
+            metal += db.Region(top.begin_shapes_rec(index))
+    metal.merge()
+    width, gap, length, clear = nm(arguments.width), nm(arguments.gap), nm(90), nm(40)
+    for polygon in sorted(metal.each(), key=lambda polygon: (polygon.bbox().left, polygon.bbox().bottom)):
+        box = polygon.bbox()
+        if not polygon.is_box():
+            continue
+        if arguments.vertical and box.width() == width and box.height() >= 4 * width:
+            middle = box.center().x
+            bar = db.Box(middle - length // 2, box.top + gap, middle + length // 2, box.top + gap + width)
+        elif not arguments.vertical and box.height() == width and box.width() >= 4 * width:
+            middle = box.center().y
+            bar = db.Box(box.right + gap, middle - length // 2, box.right + gap + width, middle + length // 2)
+        else:
+            continue
+        if not (metal.interacting(db.Region(bar.enlarged(clear, clear))) - db.Region(polygon)).is_empty():
+            continue
+        top.shapes(layout.layer(arguments.layer, 0)).insert(bar)
+        layout.write(arguments.target)
+        centre = bar.to_dtype(layout.dbu).center()
+        print(f"bar on {arguments.layer}/0 at ({centre.x:.3f}, {centre.y:.3f}) um, {arguments.gap:g} nm from a line end")
+        return
+    fail(f"no free wire end on layer {arguments.layer} of {arguments.source}")
+
+
+def gds_drop(arguments):
+    # the same layout without one layer's drawn and pin shapes
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(arguments.source)
+    dropped = 0
+    for index in list(layout.layer_indexes()):
+        info = layout.get_info(index)
+        if info.layer == arguments.layer and info.datatype in (0, 251):
+            layout.delete_layer(index)
+            dropped += 1
+    if not dropped:
+        fail(f"{arguments.source} has no layer {arguments.layer}")
+    layout.write(arguments.target)
+
+
 parser = argparse.ArgumentParser(description="doctored copies of the checks' inputs")
 commands = parser.add_subparsers(required=True)
 
@@ -257,6 +315,22 @@ command.add_argument("target")
 command.add_argument("--match", default="")
 command.add_argument("--shift", type=float, default=0.0)
 command.set_defaults(run=arrivals)
+
+command = commands.add_parser("gds-gap")
+command.add_argument("source")
+command.add_argument("target")
+command.add_argument("--top", required=True)
+command.add_argument("--layer", type=int, required=True, help="GDS layer")
+command.add_argument("--width", type=float, required=True, help="the layer's wire width, nm")
+command.add_argument("--gap", type=float, required=True, help="nm")
+command.add_argument("--vertical", action="store_true", help="the layer's wires run north to south")
+command.set_defaults(run=gds_gap)
+
+command = commands.add_parser("gds-drop")
+command.add_argument("source")
+command.add_argument("target")
+command.add_argument("--layer", type=int, required=True, help="GDS layer")
+command.set_defaults(run=gds_drop)
 
 arguments = parser.parse_args()
 arguments.run(arguments)

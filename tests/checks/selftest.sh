@@ -102,6 +102,25 @@ expect ir-garbled "^FAIL ir_sum: cannot run: .*unreadable number" check-ir CHECK
   CHECKS_TOP_IR=$PARTITION_IR
 expect ir-no-top "^FAIL ir_sum: cannot run: .*missing/VDD.voltage.csv" check-ir CHECKS_TOP_IR=$here/missing
 
+# metal gaps, on the partition's GDS alone, each with one bar added across a wire's line end: on M3 at 14 nm (edges
+# of 90 and 18 nm, as the router left one at the top), on M3 at 21 nm (over S.1's 18 nm, under S.2's 25 nm for a
+# line end) and on M5 at 30 nm (over S.1's 24 nm, under S.2's 40 nm between line ends)
+doctor gds-gap $PARTITION_GDS $here/gap-m3.gds --top ntb_port --layer 30 --width 18 --gap 14 --vertical
+doctor gds-gap $PARTITION_GDS $here/gap-m3-end.gds --top ntb_port --layer 30 --width 18 --gap 21 --vertical
+doctor gds-gap $PARTITION_GDS $here/gap-m5-end.gds --top ntb_port --layer 50 --width 24 --gap 30 --vertical
+doctor gds-drop $PARTITION_GDS $here/no-m3.gds --layer 30
+control gaps-partition check-metal-gaps CHECKS_GAP_LAYOUTS=ntb_port=$PARTITION_GDS
+expect gaps-m3 "^FAIL M3 ntb_port: 1 gaps under the rule \(S\.2\)" check-metal-gaps \
+  CHECKS_GAP_LAYOUTS=ntb_port=$here/gap-m3.gds
+expect gaps-m3-end "^FAIL M3 ntb_port: 1 gaps under the rule \(S\.2\)" check-metal-gaps \
+  CHECKS_GAP_LAYOUTS=ntb_port=$here/gap-m3-end.gds
+expect gaps-m5-end "^FAIL M5 ntb_port: 1 gaps under the rule \(S\.2\)" check-metal-gaps \
+  CHECKS_GAP_LAYOUTS=ntb_port=$here/gap-m5-end.gds
+expect gaps-no-m3 "^FAIL metal_gaps: cannot run: .*no shape on M3" check-metal-gaps \
+  CHECKS_GAP_LAYOUTS=ntb_port=$here/no-m3.gds
+expect gaps-no-top "^FAIL metal_gaps: cannot run: .*has no cell ntb_cluster" check-metal-gaps \
+  CHECKS_GAP_LAYOUTS=ntb_cluster=$PARTITION_GDS
+
 if [ -n "$missed" ]; then
   echo "checks-selftest: FAIL,$missed of $cases cases"
   exit 1
