@@ -253,11 +253,34 @@ proc leaf_walk {strip} {
   return [lmap entry $walk {lindex $entry 0}]
 }
 
+# The first stage of a two-flop synchronizer (the project's ntb_sync names it stage1) may drive its second stage
+# alone. Inside a chain its output also drives the next flop's scan input, which scan_en deselects in every mode but
+# shift; at a chain's end it would drive the chain's output or a partition's chain input as well. So where a walk
+# ends on one, the last flop before it that is no first stage moves to the end.
+proc synchronizer_first_stage {inst} {
+  return [string match {*_sync.stage1*} [$inst getName]]
+}
+
+proc first_stages_inside {walk} {
+  if {[llength $walk] == 0 || ![synchronizer_first_stage [lindex $walk end]]} {
+    return $walk
+  }
+  for {set index [expr {[llength $walk] - 1}]} {$index >= 0} {incr index -1} {
+    set flop [lindex $walk $index]
+    if {![synchronizer_first_stage $flop]} {
+      puts "scan: [$flop getName] ends its chain in place of [[lindex $walk end] getName], a synchronizer's first stage"
+      return [concat [lreplace $walk $index $index] [list $flop]]
+    }
+  }
+  error "scan: every flop of a walk is a synchronizer's first stage"
+}
+
 # Hangs the flops of a walk between the net at the chain's head and the input pin at its tail, and returns the nets
-# that they and the tail leave.
+# that they and the tail leave. No chain ends on a synchronizer's first stage.
 proc stitch_walk {head walk tail} {
   set old_nets {}
   set net $head
+  set walk [first_stages_inside $walk]
   foreach flop $walk {
     set si [$flop findITerm SI]
     lappend old_nets [$si getNet]
