@@ -121,7 +121,8 @@ proc hang_sram_clocks {pins leaves} {
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again before the repairs.
 # more_modes, if given, is a command that reads further modes after them, so that the repairs see those too.
-proc repair_after_tree {sdc {more_modes ""}} {
+# kept_nets, if given, is a command that returns the names of nets that hold repair leaves as they are.
+proc repair_after_tree {sdc {more_modes ""} {kept_nets ""}} {
   set ::clock_tree_built 1
   read_constraints $sdc
   if {$more_modes ne ""} {
@@ -139,12 +140,12 @@ proc repair_after_tree {sdc {more_modes ""}} {
   # alone need 50 ps each at every corner.
   unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   report_hold_classes [stage_dir clock]/hold_classes.rpt 12
-  repair_timing -hold -hold_margin 12
+  repair_hold_keeping 12 {} $kept_nets
 
   # A hold cell can land on a long net, such as an address shared by a west and an east SRAM. The repair of its
   # slew takes some of the hold slack back, so hold is repaired once more.
   repair_design
-  repair_timing -hold -hold_margin 12
+  repair_hold_keeping 12 {} $kept_nets
   detailed_placement
   check_placement
 

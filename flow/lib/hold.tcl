@@ -126,3 +126,19 @@ proc count_hold_cells {file {skip {}}} {
   puts $out [format "%-70s %6d" total $total]
   close $out
 }
+
+# Hold repair with the nets that the command kept_nets names left as they are for its length.
+proc repair_hold_keeping {margin options kept_nets} {
+  set kept {}
+  if {$kept_nets ne ""} {
+    set kept [{*}$kept_nets]
+    foreach name $kept {
+      set_dont_touch [get_nets $name]
+    }
+    puts "hold: repair leaves [llength $kept] nets as they are: $kept"
+  }
+  repair_timing -hold -hold_margin $margin {*}$options
+  foreach name $kept {
+    unset_dont_touch [get_nets $name]
+  }
+}

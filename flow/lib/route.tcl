@@ -1,7 +1,8 @@
 # Global route, repair on the global routes, detailed route, and one more repair round on the extracted routes where
 # setup misses or hold is under hold_floor. The routing layers are set by the caller; layers names the signal layers
-# for the global router's adjustment. hold_options go to each hold repair.
-proc route_and_repair {layers hold_floor hold_margin {hold_options {}}} {
+# for the global router's adjustment. hold_options go to each hold repair. kept_nets, if given, is a command that
+# returns the names of nets that hold repair must leave as they are; it is called before each hold repair.
+proc route_and_repair {layers hold_floor hold_margin {hold_options {}} {kept_nets {}}} {
   global platform_dir
   set name [[ord::get_db_block] getName]
 
@@ -19,7 +20,7 @@ proc route_and_repair {layers hold_floor hold_margin {hold_options {}}} {
   repair_design
   repair_timing -setup -setup_margin 5
   report_hold_classes [stage_dir route]/hold_classes.rpt 10
-  repair_timing -hold -hold_margin 10 {*}$hold_options
+  repair_hold_keeping 10 $hold_options $kept_nets
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion
   estimate_parasitics -global_routing
@@ -46,7 +47,7 @@ proc route_and_repair {layers hold_floor hold_margin {hold_options {}}} {
     report_hold_classes [stage_dir route]/detailed_hold_classes.rpt $hold_margin
     global_route -start_incremental
     repair_timing -setup
-    repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+    repair_hold_keeping $hold_margin $hold_options $kept_nets
     detailed_placement
     global_route -end_incremental -congestion_report_file $congestion
     detailed_route -output_drc [stage_dir route]/drc.rpt -droute_end_iter 64 -verbose 1

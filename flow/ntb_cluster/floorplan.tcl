@@ -133,14 +133,28 @@ foreach strip_west $strip_x0 {
 }
 fence_block walker $walker_boxes {u_walker.*}
 
-# Each port's egress reset synchronizer and reset flop stand in the north strip over its partition, beside the gate
-# of egr<p>_valid, so that the release of that output starts at the north edge. The pin's fall reaches them by a
-# spine and feed buffers of their own (place.tcl).
+# Each port's egress reset synchronizer and reset flop stand in the north strip over its partition with the gate of
+# egr<p>_valid, so that the release of that output starts at the north edge. The gate is the cell that drives the
+# output and the logic that feeds it alone: the select between the synchronizer and rst_n, the inverter and the AND
+# with the partition's egr_valid. Left out of the fence, global placement put some of it in the south channel on the
+# 1.2 GHz grade, and the gate's path crossed the partition twice: -137.8 ps from the synchronizer to egr0_valid at
+# the flow's end. The pin's fall reaches the fence by a spine and feed buffers of its own (place.tcl).
+proc output_driver {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [string map {\\ {}} [[$iterm getInst] getName]]
+    }
+  }
+  error "floorplan: nothing drives $port"
+}
+
 set north_y0 [expr {$die_height - $north_height}]
 for {set port 0} {$port < 4} {incr port} {
   set x0 [lindex $partition_x $port]
+  set gate [output_driver egr${port}_valid]
   fence_block egr${port}_reset [list [list $x0 $north_y0 [expr {$x0 + $partition_width}] $die_height]] \
-    [list "u_egr${port}_reset_sync.*" "egr_rst_n\\\[${port}\\\]*"]
+    [list "u_egr${port}_reset_sync.*" "egr_rst_n\\\[${port}\\\]*" [string map {* \\* ? \\? [ \\[ ] \\]} $gate]]
 }
 
 check_macros

@@ -20,4 +20,5 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # egress registers drive: on the 1.2 GHz grade it put 2,073 delay cells on 64 ends under the margin, four on each of
 # some 490 egr<p>_data outputs, which took their setup slack from +37 ps and more down to +1.4 ps. FLOW_HOLD_OPTIONS
 # holds the layout tool's option that pads only the ends under the margin.
-route_and_repair M2-M7 10 10 $::env(FLOW_HOLD_OPTIONS)
+# Hold repair leaves the rst_n pin's trunk as it is (reset_trunk_nets, setup.tcl).
+route_and_repair M2-M7 10 10 $::env(FLOW_HOLD_OPTIONS) reset_trunk_nets

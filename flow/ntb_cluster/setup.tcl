@@ -46,3 +46,38 @@ proc read_shift_mode {} {
   global corners
   read_mode shift $::env(FLOW_SHIFT_SDC) $corners top_corner_files
 }
+
+# The rst_n pin's net runs through repair's buffers to the reset spine, whose nets repair leaves as they are (R63).
+# Hold repair padded that trunk on the 1.2 GHz grade, for the removal of port 0's egress synchronizer in shift (+1.6
+# ps before the delay cell, against the repairs' margins), and so delayed the rst_n bound to all four egress gates by
+# 32 ps: -8.6 ps at egr2_valid in sign-off. The hold repairs after the tree and on the routes leave the trunk as it
+# is too; in shift, test_mode passes rst_n around the synchronizers, whose removal then has no effect on any register
+# or output (rtl/ntb_reset_sync.sv).
+proc reset_trunk_nets {} {
+  set block [ord::get_db_block]
+  set target [[$block findInst rst_n_spine0] findITerm A]
+  set nets [trunk_path [[$block findBTerm rst_n] getNet] $target]
+  if {[llength $nets] == 0} {
+    error "route: no path of buffers from rst_n to rst_n_spine0"
+  }
+  return [lmap net $nets {$net getName}]
+}
+
+# the nets from net through buffers to the input pin target, or none
+proc trunk_path {net target} {
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $target} {
+      return [list $net]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set rest [trunk_path [[$inst findITerm Y] getNet] $target]
+      if {[llength $rest] > 0} {
+        return [concat [list $net] $rest]
+      }
+    }
+  }
+  return {}
+}
