@@ -71,4 +71,4 @@ source [file join [file dirname [info script]] scan.tcl]
 restitch_top_scan_chains 16 8
 detailed_placement
 
-repair_after_tree $sdc read_shift_mode reset_trunk_nets
+repair_after_tree $sdc [list read_shift_mode [stage_dir clock]/shift_repair.sdc] reset_trunk_nets

@@ -25,9 +25,11 @@ global_placement -timing_driven -routability_driven -density 0.6
 # west end of the south channel; fed straight up from the south channel, port 3's select still lay behind 15 small
 # buffers spaced 25 um along the channel, 303 ps of the 444 ps. So the pin drives a spine of its own along the south
 # channel, one buffer below each port's synchronizer, and each of these a feed buffer whose net crosses the partition
-# straight on M7, the one layer over it, to the synchronizer's flops and the select. Spine and feed nets are left as
-# they are by repair. The select, which global placement may leave in the south channel, joins the synchronizer's
-# flops. The core synchronizer stays on the pin's own net.
+# straight on M7, the one layer over it, to the select and a buffer beside the synchronizer that drives its flops.
+# Spine and feed nets are left as they are by repair. The synchronizer's own buffer is not: in shift the tester drives
+# rst_n past the synchronizer, and the flops' removal there needs delay that the gate's path must not take (R66).
+# The select, which global placement may leave in the south channel, joins the synchronizer's flops. The core
+# synchronizer stays on the pin's own net.
 
 # The loads of a net and of the buffers below it, which timing-driven placement may already have put on it.
 proc buffered_loads {net} {
@@ -63,6 +65,7 @@ proc feed_north_resets {pin} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set pin_net [[$block findBTerm $pin] getNet]
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  set sync_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
   set loads [buffered_loads $pin_net]
   set old_nets {}
   set input $pin_net
@@ -97,7 +100,13 @@ proc feed_north_resets {pin} {
     set south [[[$block findInst u_port$port] getBBox] yMin]
     set spine [reset_buffer ${pin}_spine$port $master $x [expr {$south / 3}] $input]
     set feed [reset_buffer ${pin}_feed$port $master $x [expr {2 * $south / 3}] $spine]
-    foreach iterm [concat $flops $selects] {
+    set clear [reset_buffer ${pin}_sync$port $sync_master $x $y $feed]
+    foreach iterm $flops {
+      lappend old_nets [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $clear
+    }
+    foreach iterm $selects {
       lappend old_nets [$iterm getNet]
       $iterm disconnect
       $iterm connect $feed
@@ -105,7 +114,8 @@ proc feed_north_resets {pin} {
     lappend spine_nets $spine $feed
     set input $spine
     puts "place: ${pin}_spine$port and ${pin}_feed$port at x [format %.1f [expr {double($x) / $dbu}]] um feed\
-      [lmap iterm [concat $flops $selects] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]"
+      [lmap iterm $selects {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] and ${pin}_sync$port,\
+      which feeds [lmap iterm $flops {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]"
   }
   foreach net $spine_nets {
     set_dont_touch [get_nets [$net getName]]

@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 set_mode func
 read_constraints [write_repair_sdc $::env(FLOW_SDC) [stage_dir route]/repair.sdc $early_inputs $scan_input_clocks \
   $scan_input_early]
-read_shift_mode
+read_shift_mode [stage_dir route]/shift_repair.sdc
 set_wire_values
 set_wire_rc -clock -layer M5
 

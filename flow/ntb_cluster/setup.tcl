@@ -42,17 +42,30 @@ proc top_corner_files {corner} {
     [list $partition_views/ntb_port_[string toupper $corner].lib]]
 }
 
-proc read_shift_mode {} {
-  global corners
-  read_mode shift $::env(FLOW_SHIFT_SDC) $corners top_corner_files
+# The repairs read shift with rst_n 20 ps early for hold, for the same reason as the chain inputs: in shift the tester
+# drives rst_n past the reset synchronizers, and flat timing read the removal of port 0's egress synchronizer 18.5 ps
+# below the top's own timing (-5.2 ps at SS against +13.3 ps). The reports read the mode as it is.
+set reset_early 20
+
+proc read_shift_mode {{repair_sdc ""}} {
+  global corners reset_early
+  set sdc $::env(FLOW_SHIFT_SDC)
+  if {$repair_sdc ne ""} {
+    write_file_text $repair_sdc "[read_file_text $sdc]
+# rst_n, for hold in the repairs
+set_input_delay {*}\$core -min [expr {-$reset_early}] \[get_ports rst_n\]
+"
+    set sdc $repair_sdc
+  }
+  read_mode shift $sdc $corners top_corner_files
 }
 
 # The rst_n pin's net runs through repair's buffers to the reset spine, whose nets repair leaves as they are (R63).
 # Hold repair padded that trunk on the 1.2 GHz grade, for the removal of port 0's egress synchronizer in shift (+1.6
 # ps before the delay cell, against the repairs' margins), and so delayed the rst_n bound to all four egress gates by
 # 32 ps: -8.6 ps at egr2_valid in sign-off. The hold repairs after the tree and on the routes leave the trunk as it
-# is too; in shift, test_mode passes rst_n around the synchronizers, whose removal then has no effect on any register
-# or output (rtl/ntb_reset_sync.sv).
+# is; each synchronizer's flops hang on a buffer of their own below the feed (place.tcl), where the repair pads their
+# removal without delaying the gates.
 proc reset_trunk_nets {} {
   set block [ord::get_db_block]
   set target [[$block findInst rst_n_spine0] findITerm A]
