@@ -489,3 +489,43 @@ the RTL is unchanged.
      - fault (minor)
      - The top's placement gives the pin a spine of buffers along the south channel, one below each port, and each of these a feed buffer whose net crosses the partition straight on M7 to the port's synchronizer and select; repair leaves both nets as they are (``flow/ntb_cluster/place.tcl``).
      - ``make own-checks GRADE=1200`` and ``make own-checks`` (flat setup of the ``rst_n`` bound, removal in ``shift``), sign-off ``slack`` of the top
+
+Faults found after release 1.5
+------------------------------
+
+One fault of the flow was found in the top's GDS of release 1.5, outside the sign-off's deck: a gap of 14 nm on M3
+under ``u_port0`` at (56.673, 24.006) um, against the kit's 18 nm. The sign-off's deck ran on some windows of the die
+only, and its M3 spacing rules drop every marker that touches an edge outside their edge lengths, so a gap at a line
+end is judged by none of them (R64). The tops laid out again with the mended abstract showed three more faults of
+the top's flow on the 1.2 GHz grade, each hidden by the earlier layouts' placement (R65 to R67). The RTL, the
+constraints and the partitions' layouts are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R64
+     - The partition's abstract closed every metal layer over the outline and was cut back to it, but the partition's supply metal stands beyond the outline: the cell rails on its south and north edges (9 nm on M1 and M2), and on those rails the via stacks up to each M5 strap and the straps' ends, whose M3, M4 and M5 reach 17, 12 and 23 nm out. The top's router saw none of it and ended an M3 wire with a via 14 nm below a stack's M3 pad; the facing edges were 90 nm (the pad) and 18 nm (the wire's end).
+     - fault (major)
+     - The abstract marks the partition's supply metal beyond the outline as obstructions of its own (``flow/lib/abstract.tcl``), 1 nm short of the outline, since the router joins touching obstructions into one polygon and cuts it again into rectangles whose new edges stood beside pins (4 M3 spacing faults and 24 M6 shorts at the first trial). The top's own abstract marks its supply metal beyond its die in the same way. A project check measures every metal gap of both levels over the whole die by the kit's spacing rules, with the edge lengths that select them (:doc:`own_checks`, Metal gaps).
+     - ``make own-checks`` (``check-metal-gaps``), ``make checks-selftest``, sign-off ``drc`` of the top
+   * - R65
+     - The top's chains are stitched again leaf by leaf after the tree, and nothing kept a synchronizer's first stage off a chain's end. On the grade's first new layout the ``apb_pclk`` chain ended on ``u_apb_regs.u_core_sync.stage1[2]``, which then drove ``scan_out[15]`` beside its second stage: sign-off ``crossings`` failed.
+     - fault (major)
+     - Where a walk of a chain ends on a synchronizer's first stage (``*_sync.stage1``), the last flop before it that is none moves to the end (``flow/lib/scan.tcl``). The partitions hold no such synchronizer.
+     - sign-off ``crossings`` of the tops; the flow's log names each moved end
+   * - R66
+     - Hold repair padded the ``rst_n`` pin's trunk ahead of the spine (R63), whose nets it may not touch, for the removal of port 0's egress synchronizer in ``shift``, where the tester drives ``rst_n`` past the synchronizer (+1.6 ps before the delay cell, against the repair's margin). The delay cell delayed the ``rst_n`` bound to all four egress gates by 32 ps: -8.6 ps at ``egr2_valid`` in the grade's sign-off. With the trunk left alone, flat timing read that removal at -5.2 ps at SS on the base, 18.5 ps below the top's own timing, since it counts the input's delay from the mean arrival of both levels' registers.
+     - fault (minor)
+     - Each port's synchronizer flops hang on a buffer of their own below the feed, which repair may pad, and the select stays on the feed (``flow/ntb_cluster/place.tcl``); the hold repairs leave the trunk from the pin to the spine as it is (``reset_trunk_nets``, ``repair_hold_keeping``), and read ``shift`` with ``rst_n`` 20 ps early for hold, as the chain inputs 15 ps (``flow/ntb_cluster/setup.tcl``).
+     - sign-off ``slack`` (``output_setup``, removal in ``shift``) of the tops; ``make own-checks`` flat hold in ``shift``
+   * - R67
+     - The fence of each port's egress synchronizer held its flops and the reset flop but not the gate of ``egr<p>_valid``, and on the grade's second new layout global placement put the gate's inverter and AND in the south channel: the path from the synchronizer to ``egr0_valid`` crossed the partition twice, -137.8 ps at the flow's end.
+     - fault (major)
+     - The fence also takes the cell that drives ``egr<p>_valid`` and the logic that feeds it alone (``flow/ntb_cluster/floorplan.tcl``): four more cells a port.
+     - sign-off ``slack`` of the tops, ``make own-checks`` flat setup

@@ -93,6 +93,12 @@ layers (M3 and M5), so that the transaction layers sit south of the block and th
 reset, test and scan pins and ``apb_pclk`` are on the west edge at the south end, on M4 and M6. The LEF gives every
 pin's shape.
 
+The LEF's obstructions close every metal layer up to M9 over the outline, and mark the block's supply metal that
+stands beyond it as obstructions of their own, 1 nm apart from the outline's: the cell rails on the die's south and
+north edges (9 nm out on M1 and M2), the via stacks and strap ends on them (up to 17 nm on M3, 12 nm on M4 and 23 nm
+on M5) and the M9 straps' ends (9 nm). The partition's LEF does the same for its own edges. Wires of the level above
+must keep the kit's spacing from these shapes as from the outline's (design review, R64).
+
 Power
 -----
 
@@ -113,7 +119,7 @@ Test
 ``scan_en`` selects shift and ``test_mode`` bypasses the reset synchronizers, so that the reset pins act directly in
 test. In functional use both must be held low. The block has sixteen chains. Chains 0 to 14 are in the ``clk`` domain
 and run from ``scan_in[k]`` through a strip of the top's flops and two or three of the partitions' chains to
-``scan_out[k]``, 2,054 to 2,927 flops long in the base revision and the grade (``make scan-checks``, release 1.5), and a few flops longer in the ECO revision, whose new flops join existing chains (Revisions). Chain 15 holds the 220 flops of the ``apb_pclk`` domain and is shifted on
+``scan_out[k]``, 2,054 to 2,927 flops long in the base revision and the grade (``make scan-checks``, release 1.6), and a few flops longer in the ECO revision, whose new flops join existing chains (Revisions). Chain 15 holds the 220 flops of the ``apb_pclk`` domain and is shifted on
 ``apb_pclk``. Every scan flop inverts, so a chain of an odd length inverts its data. No chain crosses a clock domain,
 so none needs a lockup latch at the block's edge, and the chip's test controller must shift chain 15 on
 ``apb_pclk``. ``scan_en`` reaches every flop through the repair's buffer tree and needs no earlier arrival than a
@@ -280,7 +286,7 @@ release 1.2's layout, whose own-checks put the grade's register mean at 391.5 ps
      - 113.9
      - 95.9
 
-Its power at the workload, simulated at 1.2 GHz, is 39.67 mW a partition (38.18 in the base) and 190.23 mW in the top's
-sign-off figure, which counts the four partitions with their own runs (184.06 in the base), in release 1.5's sign-off
+Its power at the workload, simulated at 1.2 GHz, is 39.67 mW a partition (38.18 in the base) and 190.30 mW in the top's
+sign-off figure, which counts the four partitions with their own runs (184.12 in the base), in release 1.6's sign-off
 runs. Its static IR drop over both levels is 2.04% for VDD and 2.05% for VSS, inside the same shares.
 Its chains have the base's lengths and polarities (``make scan-checks GRADE=1200``).

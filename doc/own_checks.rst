@@ -1,7 +1,7 @@
 Physical checks across both levels
 ==================================
 
-Ambato-NTB is built in two levels: the partition ``ntb_port``, hardened once and placed four times as ``u_port0`` to ``u_port3``, and the top ``ntb_cluster``. The sign-off command judges each level alone, and at the top it sees the partition only through its abstract and timing views. Six targets of the requirements either span both levels or are not measured by the command, and the scripts in ``tests/checks`` cover them. Each script prints its figures, a PASS or FAIL line against each limit and a last line with the verdict, and it exits non-zero on a miss. A missing file, a line that the script cannot read or a report without the expected section also ends in FAIL, never in a pass or a zero.
+Ambato-NTB is built in two levels: the partition ``ntb_port``, hardened once and placed four times as ``u_port0`` to ``u_port3``, and the top ``ntb_cluster``. The sign-off command judges each level alone, and at the top it sees the partition only through its abstract and timing views. Six targets of the requirements either span both levels or are not measured by the command, and the scripts in ``tests/checks`` cover them. A seventh check stands in where the command's deck cannot serve the design: it measures the metal gaps of both levels' GDS over the whole die, with the edge lengths that select the kit's spacing rules. Each script prints its figures, a PASS or FAIL line against each limit and a last line with the verdict, and it exits non-zero on a miss. A missing file, a line that the script cannot read or a report without the expected section also ends in FAIL, never in a pass or a zero.
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +34,10 @@ Ambato-NTB is built in two levels: the partition ``ntb_port``, hardened once and
      - static IR drop of the partition and the top added, per rail
      - 3% of the supply
      - the requirements, Targets, and the architecture plan, Clock and power
+   * - ``check-metal-gaps``
+     - every gap between shapes of one metal layer, M1 to M9, in the GDS of the partition and of the top, over the whole die
+     - the kit's spacing rule that the facing edges select (18 to 40 nm)
+     - the kit's rules, as the flow's deck states them
 
 The limits are make variables in ``tests/checks/checks.mk`` (``CHECKS_INSERTION_PS`` and the like), set once there.
 
@@ -43,7 +47,7 @@ results, and the flat sessions at the grade's constraints (``constraints/ntb_clu
 at 833.3 ps; the limits are unchanged, since the grade's targets other than the clock are the base's. The one
 parameter that the grade adds is the core clock's period in those constraints (``CHECKS_CLOCK_PERIOD``, 888.8 for the
 base and 833.3 for the grade), which the self-test's case ``flat-period`` doctors to 500 ps: ``make checks-selftest
-GRADE=1200`` runs all 22 cases on the grade's layouts and constraints, and the doctored period fails flat setup there
+GRADE=1200`` runs all 28 cases on the grade's layouts and constraints, and the doctored period fails flat setup there
 as on the base.
 
 Flat timing
@@ -129,10 +133,52 @@ The top's worst node is taken wherever it lies, which is conservative. The top's
 
 The drop is a share of the supply at SS, the corner of ``[power]`` in both sign-off configurations, where the kit's supply is 0.63 V (the SRAMs' typical view declares 0.7 V, which the analysis does not use). A node beyond its rail, or a best node more than 1% of the supply away from it, stops the check, so that a supply other than the one the analysis used cannot pass unnoticed.
 
+Metal gaps
+----------
+
+The sign-off's ``drc`` runs the flow's KLayout deck on windows of 10 um: 36 of them or a fifth of the die, whichever
+is more, drawn by the run's seed. On a die of 452 by 230 um that is 212 windows of 1,058. On M1 to M3 the deck's
+spacing rules S.1 to S.5 each drop every marker that touches an edge outside their edge lengths (S.1 drops those
+touching an edge of 36 nm or less, S.2 those touching one over 36 nm, and so on), so that a gap between a line end
+and a long edge, or between two line ends, is judged by none of them. The top of release 1.5 held one such gap, 14 nm
+between an M3 wire's end (18 nm) and a partition's via pad (90 nm), which the deck did not report (design review,
+R64).
+
+``tests/checks/metal_gaps.py`` reads each layout's GDS with KLayout, drawn and pin shapes alike as the sign-off does,
+merges each metal layer of the whole die (deep regions, so the kit's cells are read once) and measures every gap.
+Each gap is judged by the rule that the facing edges select:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Rules
+   * - M1 to M3
+     - between facing edges: 18 nm when both are over 36 nm (S.1), 25 nm when one is (S.2), 27 nm when both lie
+       within 24 to 36 nm (S.3), 31 nm when both are 24 nm or shorter (S.4-5); one edge under 24 nm facing one of 24
+       to 36 nm, which the rules leave open, is judged at 27 nm. On M2 and M3, 20 nm corner to corner (S.6).
+   * - M4 to M7
+     - between facing edges across the routing direction 24 nm (M4, M5) or 32 nm (M6, M7) (S.1), and between line
+       ends 40 nm (S.2)
+   * - M8, M9
+     - 40 nm between facing edges (S.1)
+
+Two of the kit's rules are not judged, since the kit's own cells or stock blocks break them and the sign-off counts
+them as stock: M1.S.6, which the cells break inside themselves (18.5 nm between corners), and M8.S.3 and M9.S.3, 46
+nm between edges under 80 nm. A layout without shapes on any of M1 to M5, a missing file or a GDS without the named
+top cell stops the check. Layers above the partition's M6 hold no shapes there and are noted, not judged. The check
+reads the partition's GDS alone and the top's GDS, which holds the four partitions; it takes about five minutes for
+both.
+
+On release 1.5's tops, rebuilt, the check's first form (every gap on M1 to M3 against 18 nm) found the one gap of
+R64 in the base and the ECO revision's top and none in the grade's. The layouts of release 1.6 pass it at both
+levels of the base, the grade and the ECO revision, as does the ECO revision delivered from release 1.1, rebuilt
+from its commit (``runs/release.rst``, Release 1.6).
+
 Running the checks
 ------------------
 
-``make own-checks`` runs all six, also after a failure, and prints each verdict. The inputs are make variables, and their defaults are the final files of both levels:
+``make own-checks`` runs all seven, also after a failure, and prints each verdict. The inputs are make variables, and their defaults are the final files of both levels:
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +193,9 @@ Running the checks
      - ``build/ntb_cluster/signoff/parasitics``, ``build/ntb_port/signoff/parasitics``
    * - ``CHECKS_PARTITION_LEF``
      - ``build/ntb_port/views/ntb_port.lef``
+   * - ``CHECKS_TOP_GDS``, ``CHECKS_PARTITION_GDS``
+     - ``build/ntb_cluster/final/ntb_cluster.gds``, ``build/ntb_port/final/ntb_port.gds``; ``CHECKS_GAP_LAYOUTS``
+       lists the layouts that ``check-metal-gaps`` reads, as ``TOP=GDS``
    * - ``CHECKS_TOP_IR``, ``CHECKS_PARTITION_IR``
      - ``build/ntb_cluster/signoff/ir``, ``build/ntb_port/signoff/ir``
    * - ``CHECKS_TOP_REPORT``, ``CHECKS_PARTITION_REPORT``
@@ -161,7 +210,7 @@ The parasitics are written by the sign-off runs of both levels, so the flat sess
 Self-test
 ---------
 
-``make checks-selftest`` gives each check doctored copies of its real inputs, made by ``tests/checks/doctor.py`` in ``build/checks/selftest``, and passes only when every check fails with the expected line. Three cases are controls that must pass. The flat cases also read the partition's sign-off report, since the flat check compares with it, and the doctored parasitic folders link to the real files of the corners that they leave as they are. The utilization cases keep the partition's cells and replace its rows and die with plain full-width rows whose box gives the figure asked for, within 0.05 points, so they keep their meaning when the partition is floorplanned again.
+``make checks-selftest`` gives each check doctored copies of its real inputs, made by ``tests/checks/doctor.py`` in ``build/checks/selftest``, and passes only when every check fails with the expected line. Four cases are controls that must pass. The flat cases also read the partition's sign-off report, since the flat check compares with it, and the doctored parasitic folders link to the real files of the corners that they leave as they are. The utilization cases keep the partition's cells and replace its rows and die with plain full-width rows whose box gives the figure asked for, within 0.05 points, so they keep their meaning when the partition is floorplanned again.
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +284,24 @@ Self-test
    * - ``ir-no-top``
      - no files for the top
      - ``FAIL ir_sum: cannot run``
+   * - ``gaps-partition`` (control)
+     - the partition's GDS as routed
+     - ``metal_gaps: PASS``
+   * - ``gaps-m3``
+     - the partition's GDS with an M3 bar of 90 nm across a wire's end, 14 nm from it (the top's fault of R64)
+     - ``FAIL M3 ntb_port`` under ``S.2``
+   * - ``gaps-m3-end``
+     - the same bar 21 nm from the wire's end: over S.1's 18 nm, under S.2's 25 nm
+     - ``FAIL M3 ntb_port`` under ``S.2``
+   * - ``gaps-m5-end``
+     - an M5 bar across a wire's end, 30 nm from it: over S.1's 24 nm, under S.2's 40 nm
+     - ``FAIL M5 ntb_port`` under ``S.2``
+   * - ``gaps-no-m3``
+     - the partition's GDS without M3
+     - ``FAIL metal_gaps: cannot run``
+   * - ``gaps-no-top``
+     - the partition's GDS named as the top's
+     - ``FAIL metal_gaps: cannot run``
 
 Results
 -------

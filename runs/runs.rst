@@ -766,3 +766,103 @@ One row per run that decided something, newest last. Timing is at SS with 5% OCV
      - 0
      - 181 cells added (partition, release 1.4's ECO layout)
      - ``ntb_port/eco_provisions.rst``
+   * - Release 1.5's tops measured by the project's metal-gap check (its first form: every gap on M1 to M3 against 18 nm, the whole die)
+     - ``ntb_cluster``, ``ntb_cluster_ido``, ``ntb_cluster_1200``
+     - GDS of commit 1ae6b77, rebuilt
+     -
+     -
+     -
+     -
+     - 1 gap on M3 in the base and the ECO top (14.0 nm between edges of 90 and 18 nm, at (56.700, 24.006) um), none in the grade's
+     -
+     - ``release.rst``, Release 1.6
+   * - The abstract with the partition's supply metal beyond its outline, touching the outline's obstruction (trial)
+     - ``ntb_cluster``, ``ntb_cluster_1200``
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - router: 28 (24 M6 shorts, 4 M3 spacing) on each
+     -
+     - ``release.rst``, Release 1.6
+   * - The same on M3 and M4 only, and with every layer 1 nm short of the outline (trials at 4 threads)
+     - ``ntb_cluster``
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - router: 4 (M3 spacing beside ``egr_data[117]``'s pin); 0 with the 1 nm gap
+     -
+     - ``release.rst``, Release 1.6
+   * - The abstract of commit 9fb327a (1 nm short of the outline), the grade
+     - ``ntb_cluster_1200``
+     - sign-off, SIGNOFF FAIL on ``slack`` (``rst_n`` to ``egr2_valid`` -8.6 ps, ``egr1_ready`` to ``u_port1`` -9.1 ps) and ``crossings`` (a chain ending on ``u_apb_regs.u_core_sync.stage1[2]``)
+     - -9.1
+     -
+     -
+     - 0
+     - router 0
+     -
+     - ``release.rst``, Release 1.6
+   * - The same with no chain ending on a synchronizer's first stage, and the ``rst_n`` trunk kept from the routed hold repair
+     - ``ntb_cluster_1200``
+     - flow end
+     - -137.8 (from ``u_egr0_reset_sync.stage2`` to ``egr0_valid``, the gate's inverter and AND in the south channel)
+     - -411.0
+     -
+     - 0
+     - router 0
+     -
+     - ``release.rst``, Release 1.6
+   * - The egress gates fenced with their synchronizers, and the ``rst_n`` trunk kept from every hold repair (commit 25e6861)
+     - ``ntb_cluster``, ``ntb_cluster_1200``
+     - sign-off, SIGNOFF PASS on the base's top (+57.1 ps, +10.1 ps) and ``slack`` and ``crossings`` passing on the grade's (stopped before its end); ``make own-checks`` fails flat hold in ``shift`` at SS on the base: -5.2 ps at the removal of ``u_egr0_reset_sync.stage1``, 18.5 ps below the top's own timing
+     - +57.1, +38.4 (flow end +58.7, +33.6)
+     - 0
+     - +10.1, -5.2 flat
+     - 0
+     - router 0
+     - 971 and 869 delay cells in the tops
+     - ``release.rst``, Release 1.6
+   * - Release 1.6: the partitions' supply metal beyond the outline in their abstracts, the top's flow mended (layouts of commit 61e04eb)
+     - ``ntb_port``, ``ntb_cluster``
+     - sign-off, SIGNOFF PASS on both; every project check passes (flat setup +32.5 ps at ``egr1_data[98]``, flat hold +9.4 ps, metal gaps 0)
+     - +45.1, +51.4
+     - 0
+     - +11.9, +9.5
+     - 0
+     - 0
+     - 31,826 and 14,773 placed cells, 3,480 and 1,348 delay cells
+     - ``release.rst``, Release 1.6
+   * - The same, 1.2 GHz grade
+     - ``ntb_port_1200``, ``ntb_cluster_1200``
+     - sign-off, SIGNOFF PASS on both; every project check passes (flat setup +35.4 ps, flat hold +9.8 ps, metal gaps 0)
+     - +26.9, +36.1
+     - 0
+     - +12.0, +9.8
+     - 0
+     - 0
+     - 31,734 and 14,105 placed cells, 3,124 and 817 delay cells
+     - ``release.rst``, Release 1.6
+   * - The same, ECO revision
+     - ``ntb_port_ido``, ``ntb_cluster_ido``
+     - sign-off, SIGNOFF OPEN on ``slack`` and ``goals`` (partition, listed), SIGNOFF OPEN on ``slack`` and ``levels`` (top, listed); ``make own-checks-ido`` fails flat setup only (-83.1 ps, listed), metal gaps 0
+     - -82.6, +44.6 (top's own)
+     -
+     - +11.2, +9.5
+     - 0
+     - 0
+     - 181 cells added (partition, release 1.4's ECO layout)
+     - ``ntb_port/eco_provisions.rst``, ``release.rst``, Release 1.6
+   * - The ECO revision delivered (release 1.1, commit 01b7440), laid out again, measured by the metal-gap check of commit 61e04eb
+     - ``ntb_port_ido``, ``ntb_cluster_ido`` of release 1.1
+     - GDS of both levels equal to release 1.1's record
+     -
+     -
+     -
+     -
+     - metal gaps 0 on M1 to M6 of the partition and M1 to M9 of the top
+     -
+     - ``release.rst``, Release 1.6

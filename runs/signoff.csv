@@ -5,38 +5,38 @@ ntb_cluster,bench_miss_latency_cycles,17
 ntb_cluster,bench_sustained_beats_per_cycle,1
 ntb_cluster,bench_traffic_end_ns,15545.3
 ntb_cluster,bench_traffic_start_ns,1313.3
-ntb_cluster,cell_area_um2,1635.67
+ntb_cluster,cell_area_um2,1717.63
 ntb_cluster,core_area_um2,103926
 ntb_cluster,die_area_um2,103926
 ntb_cluster,excepted_endpoints,1318
 ntb_cluster,exceptions,17
-ntb_cluster,hold_slack_ns,0.01018
+ntb_cluster,hold_slack_ns,0.009464
 ntb_cluster,max_delays_ns,10.8888
 ntb_cluster,period_ns,0.8888
-ntb_cluster,power_mw,184.062
-ntb_cluster,setup_slack_ns,0.043622
+ntb_cluster,power_mw,184.119
+ntb_cluster,setup_slack_ns,0.051414
 ntb_cluster,synth_cells,4796
 ntb_cluster,timed_endpoints,13944
-ntb_cluster,wire_length_um,405614
+ntb_cluster,wire_length_um,413787
 ntb_cluster_1200,bench_cycles,17673
 ntb_cluster_1200,bench_hit_latency_cycles,9
 ntb_cluster_1200,bench_miss_latency_cycles,17
 ntb_cluster_1200,bench_sustained_beats_per_cycle,1
 ntb_cluster_1200,bench_traffic_end_ns,14679.2
 ntb_cluster_1200,bench_traffic_start_ns,1313.3
-ntb_cluster_1200,cell_area_um2,1674.98
+ntb_cluster_1200,cell_area_um2,1688.17
 ntb_cluster_1200,core_area_um2,103926
 ntb_cluster_1200,die_area_um2,103926
 ntb_cluster_1200,excepted_endpoints,1318
 ntb_cluster_1200,exceptions,17
-ntb_cluster_1200,hold_slack_ns,0.010819
+ntb_cluster_1200,hold_slack_ns,0.009794
 ntb_cluster_1200,max_delays_ns,10.8333
 ntb_cluster_1200,period_ns,0.8333
-ntb_cluster_1200,power_mw,190.233
-ntb_cluster_1200,setup_slack_ns,0.031431
+ntb_cluster_1200,power_mw,190.296
+ntb_cluster_1200,setup_slack_ns,0.03607
 ntb_cluster_1200,synth_cells,4804
 ntb_cluster_1200,timed_endpoints,13944
-ntb_cluster_1200,wire_length_um,405080
+ntb_cluster_1200,wire_length_um,410123
 ntb_cluster_ido,bench_cycles,19462
 ntb_cluster_ido,bench_hit_latency_cycles,9
 ntb_cluster_ido,bench_ido_bypasses,107
@@ -44,19 +44,19 @@ ntb_cluster_ido,bench_miss_latency_cycles,17
 ntb_cluster_ido,bench_sustained_beats_per_cycle,1
 ntb_cluster_ido,bench_traffic_end_ns,15545.3
 ntb_cluster_ido,bench_traffic_start_ns,1313.3
-ntb_cluster_ido,cell_area_um2,1635.67
+ntb_cluster_ido,cell_area_um2,1717.63
 ntb_cluster_ido,core_area_um2,103926
 ntb_cluster_ido,die_area_um2,103926
 ntb_cluster_ido,excepted_endpoints,1318
 ntb_cluster_ido,exceptions,17
-ntb_cluster_ido,hold_slack_ns,0.01018
+ntb_cluster_ido,hold_slack_ns,0.009464
 ntb_cluster_ido,max_delays_ns,10.8888
 ntb_cluster_ido,period_ns,0.8888
-ntb_cluster_ido,power_mw,184.297
-ntb_cluster_ido,setup_slack_ns,0.031253
+ntb_cluster_ido,power_mw,184.353
+ntb_cluster_ido,setup_slack_ns,0.044644
 ntb_cluster_ido,synth_cells,4796
 ntb_cluster_ido,timed_endpoints,13944
-ntb_cluster_ido,wire_length_um,405614
+ntb_cluster_ido,wire_length_um,413787
 ntb_port,bench_cycles,17579
 ntb_port,bench_hit_latency_cycles,9
 ntb_port,bench_miss_latency_cycles,17

@@ -354,3 +354,13 @@ worse rail. The ECO top, on release 1.5's top with the reset spine, fails ``min_
 clock pins by the same -101.6 ps, and ``levels``; its own setup is +31.3 ps, with no failing path from
 ``egr<p>_ready``. ``make own-checks-ido`` fails flat setup with the partition's class (-83.13 ps, 1,073 of 71,514
 endpoints) and passes the rest (``runs/release.rst``, Release 1.5).
+
+In release 1.6
+--------------
+
+Release 1.6 keeps the partitions of release 1.5, so the ECO partition is the same files again, with the same
+sign-off verdict (``ntb_port_ido`` OPEN on ``slack`` at -82.6 ps and ``goals`` at 181 cells); its LEF gains the
+obstructions of the supply metal beyond the outline, as the base's. The ECO top, on release 1.6's top, fails
+``min_period`` at the ECO partitions' clock pins by the same -101.6 ps, and ``levels``; its own setup is +44.6 ps.
+``make own-checks-ido`` fails flat setup with the partition's class (-83.13 ps, 1,073 of 71,514 endpoints) and
+passes the rest, the metal-gap check included (``runs/release.rst``, Release 1.6).
