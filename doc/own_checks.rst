@@ -47,7 +47,7 @@ results, and the flat sessions at the grade's constraints (``constraints/ntb_clu
 at 833.3 ps; the limits are unchanged, since the grade's targets other than the clock are the base's. The one
 parameter that the grade adds is the core clock's period in those constraints (``CHECKS_CLOCK_PERIOD``, 888.8 for the
 base and 833.3 for the grade), which the self-test's case ``flat-period`` doctors to 500 ps: ``make checks-selftest
-GRADE=1200`` runs all 28 cases on the grade's layouts and constraints, and the doctored period fails flat setup there
+GRADE=1200`` runs all 32 cases on the grade's layouts and constraints, and the doctored period fails flat setup there
 as on the base.
 
 Flat timing
@@ -146,7 +146,7 @@ R64).
 
 ``tests/checks/metal_gaps.py`` reads each layout's GDS with KLayout, drawn and pin shapes alike as the sign-off does,
 merges each metal layer of the whole die (deep regions, so the kit's cells are read once) and measures every gap.
-Each gap is judged by the rule that the facing edges select:
+Each gap is judged by the rule that the lengths of the two facing edges select:
 
 .. list-table::
    :header-rows: 1
@@ -161,19 +161,29 @@ Each gap is judged by the rule that the facing edges select:
      - between facing edges across the routing direction 24 nm (M4, M5) or 32 nm (M6, M7) (S.1), and between line
        ends 40 nm (S.2)
    * - M8, M9
-     - 40 nm between facing edges (S.1)
+     - between facing edges: 40 nm when both are 80 nm or longer (S.1), 43 nm when one is under 80 nm and the other
+       not (S.2), 60 nm when one is 60 to 80 nm long (S.4), 80 nm when one is 80 to 120 nm long (S.5); where several
+       apply, the largest
 
-Two of the kit's rules are not judged, since the kit's own cells or stock blocks break them and the sign-off counts
-them as stock: M1.S.6, which the cells break inside themselves (18.5 nm between corners), and M8.S.3 and M9.S.3, 46
-nm between edges under 80 nm. A layout without shapes on any of M1 to M5, a missing file or a GDS without the named
-top cell stops the check. Layers above the partition's M6 hold no shapes there and are noted, not judged. The check
-reads the partition's GDS alone and the top's GDS, which holds the four partitions; it takes about five minutes for
-both.
+The SRAMs have no layout of their own, and the GDS holds their cells empty. As the sign-off's ``drc`` does, the
+check draws each such cell as its LEF pins, every rectangle of every pin's ports, supplies included
+(``CHECKS_GAP_LEFS``: the three SRAMs' LEFs in the kit), so that the gaps between the layout's wires and the SRAMs'
+pins are measured. A gap whose two facing edges both lie along pins of one SRAM is that SRAM's abstract's (its
+signal pins stand 24 nm from its own supply straps on M4) and is left out, as the sign-off leaves out its markers
+among one black box's pins, and the count left out is printed. The check stops when an empty cell has no LEF, or
+when no drawn pin meets any of the layout's metal on its layer, since then the LEF is not the layout's.
 
-On release 1.5's tops, rebuilt, the check's first form (every gap on M1 to M3 against 18 nm) found the one gap of
-R64 in the base and the ECO revision's top and none in the grade's. The layouts of release 1.6 pass it at both
-levels of the base, the grade and the ECO revision, as does the ECO revision delivered from release 1.1, rebuilt
-from its commit (``runs/release.rst``, Release 1.6).
+Not judged are the kit's rules that the sign-off counts as stock, since the kit's own cells or stock blocks break
+them: M1.S.6 (the cells hold 18.5 nm between corners inside themselves); M8.S.3 and M9.S.3, 46 nm between two edges
+under 80 nm (the gaps under 46 nm that only these or S.6 to S.8 would judge are counted and printed); M8.S.6 to S.8
+and M9.S.6 to S.8, 120 nm to 1 um beside edges of 120 nm or more. Nor are rules other than spacing judged: vias,
+width, area, enclosure and M4 to M7's S.3 to S.5, which only the deck's windows judge. A layout without shapes on any
+of M1 to M5, a missing file or a GDS without the named top cell stops the check. Layers above the partition's M6 hold
+no shapes there and are noted, not judged. The check reads the partition's GDS alone and the top's GDS, which holds
+the four partitions and draws the SRAMs in all of them; it takes about four minutes for both.
+
+Its results on release 1.6's layouts, of the base, the grade, the ECO revision on this base and the ECO revision
+delivered from release 1.1, are in ``runs/release.rst``, Release 1.6.
 
 Running the checks
 ------------------
@@ -195,7 +205,8 @@ Running the checks
      - ``build/ntb_port/views/ntb_port.lef``
    * - ``CHECKS_TOP_GDS``, ``CHECKS_PARTITION_GDS``
      - ``build/ntb_cluster/final/ntb_cluster.gds``, ``build/ntb_port/final/ntb_port.gds``; ``CHECKS_GAP_LAYOUTS``
-       lists the layouts that ``check-metal-gaps`` reads, as ``TOP=GDS``
+       lists the layouts that ``check-metal-gaps`` reads, as ``TOP=GDS``, and ``CHECKS_GAP_LEFS`` the LEFs of the
+       cells that they hold empty (the kit's ``fakeram_256x128``, ``fakeram7_64x256`` and ``fakeram7_256x32``)
    * - ``CHECKS_TOP_IR``, ``CHECKS_PARTITION_IR``
      - ``build/ntb_cluster/signoff/ir``, ``build/ntb_port/signoff/ir``
    * - ``CHECKS_TOP_REPORT``, ``CHECKS_PARTITION_REPORT``
@@ -296,6 +307,20 @@ Self-test
    * - ``gaps-m5-end``
      - an M5 bar across a wire's end, 30 nm from it: over S.1's 24 nm, under S.2's 40 nm
      - ``FAIL M5 ntb_port`` under ``S.2``
+   * - ``gaps-sram-pin``
+     - the partition's GDS with the M4 wire onto an SRAM pin cut back to end 30 nm short of the pin's end: over S.1's
+       24 nm, under S.2's 40 nm between line ends
+     - ``FAIL M4 ntb_port`` under ``S.2``
+   * - ``gaps-no-lef``
+     - the partition's GDS with no SRAM LEF given
+     - ``FAIL metal_gaps: cannot run``
+   * - ``gaps-lef-off``
+     - the SRAMs' LEFs with every pin moved 1 mm east, off the die
+     - ``FAIL metal_gaps: cannot run``
+   * - ``gaps-m8``
+     - the top's GDS with an M8 bar of 50 x 500 nm at x 200.000 to 200.050 um, its end 41 nm above the top edge of
+       the supply strap at y 116.5 to 118.5 um: over S.1's 40 nm, under S.2's 43 nm
+     - ``FAIL M8 ntb_cluster`` under ``S.2``
    * - ``gaps-no-m3``
      - the partition's GDS without M3
      - ``FAIL metal_gaps: cannot run``

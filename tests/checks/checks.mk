@@ -98,13 +98,15 @@ check-ir:
 	@set -o pipefail; $(CHECKS_PYTHON) tests/checks/ir_sum.py --partition $(CHECKS_PARTITION_IR) --top $(CHECKS_TOP_IR) \
 	  --supply $(CHECKS_IR_SUPPLY_V) --limit $(CHECKS_IR_PCT) | tee $(CHECKS_BUILD)/$@.log
 
-# every metal gap of both levels' GDS over the whole die, against each layer's least spacing
+# every metal gap of both levels' GDS over the whole die, by the kit's spacing rules, with the SRAMs (empty in the GDS)
+# drawn as their LEF pins
 CHECKS_GAP_LAYOUTS ?= ntb_port=$(CHECKS_PARTITION_GDS) ntb_cluster=$(CHECKS_TOP_GDS)
+CHECKS_GAP_LEFS ?= $(foreach sram,fakeram_256x128 fakeram7_64x256 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef)
 
 check-metal-gaps:
 	@mkdir -p $(CHECKS_BUILD)
 	@set -o pipefail; $(CHECKS_PYTHON) tests/checks/metal_gaps.py --threads $(CHECKS_THREADS) \
-	  $(CHECKS_GAP_LAYOUTS:%=--layout %) | tee $(CHECKS_BUILD)/$@.log
+	  $(CHECKS_GAP_LEFS:%=--lef %) $(CHECKS_GAP_LAYOUTS:%=--layout %) | tee $(CHECKS_BUILD)/$@.log
 
 # Every check runs, also after a failure. The flat sessions are shared by the two checks that read them.
 OWN_CHECKS := check-flat-timing check-clock-tree check-slvt check-utilization check-channels check-ir check-metal-gaps
@@ -126,6 +128,7 @@ DOCTOR := $(CHECKS_PYTHON) tests/checks/doctor.py
 checks-selftest:
 	@rm -rf $(CHECKS_SELFTEST); mkdir -p $(CHECKS_SELFTEST)
 	@CHECKS_SELFTEST=$(CHECKS_SELFTEST) DOCTOR='$(DOCTOR)' MAKE='$(CHECKS_MAKE)' bash tests/checks/selftest.sh \
-	  TOP_DEF=$(CHECKS_TOP_DEF) PARTITION_GDS=$(CHECKS_PARTITION_GDS) PARTITION_PARASITICS=$(CHECKS_PARTITION_PARASITICS) PARTITION_DEF=$(CHECKS_PARTITION_DEF) \
+	  TOP_DEF=$(CHECKS_TOP_DEF) TOP_GDS=$(CHECKS_TOP_GDS) GAP_LEFS='$(CHECKS_GAP_LEFS)' \
+	  PARTITION_GDS=$(CHECKS_PARTITION_GDS) PARTITION_PARASITICS=$(CHECKS_PARTITION_PARASITICS) PARTITION_DEF=$(CHECKS_PARTITION_DEF) \
 	  PARTITION_IR=$(CHECKS_PARTITION_IR) SDC_DIR=$(CHECKS_SDC_DIR) \
 	  PERIOD=$(CHECKS_CLOCK_PERIOD)

@@ -6,6 +6,7 @@ import shutil
 import sys
 
 import layout
+from layout import read_pins as layout_pins
 
 
 def fail(message):
@@ -234,6 +235,96 @@ def gds_gap(arguments):
     fail(f"no free wire end on layer {arguments.layer} of {arguments.source}")
 
 
+def gds_box(arguments):
+    # Adds one shape on a layer's drawn datatype at the place given in um.
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(arguments.source)
+    top = layout.cell(arguments.top)
+    if top is None:
+        fail(f"{arguments.source} has no cell {arguments.top}")
+    top.shapes(layout.layer(arguments.layer, 0)).insert(db.DBox(*arguments.box))
+    layout.write(arguments.target)
+    print(f"box on {arguments.layer}/0 at {' '.join(f'{value:.3f}' for value in arguments.box)} um")
+
+
+def gds_pin_gap(arguments):
+    # Cuts back the M4 wire that runs onto a black box's signal pin, so that the wire's end stops the gap asked for
+    # short of the pin's outer end: a wire end short of an SRAM pin's end. The first pin on the west side of a black
+    # box's own terms is taken, in the order of the placed boxes and their LEF, whose wire is one shape of the top
+    # cell and whose cut part holds no via, with no other metal within 40 nm of the gap.
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(arguments.source)
+    top = layout.cell(arguments.top)
+    if top is None:
+        fail(f"{arguments.source} has no cell {arguments.top}")
+    nm = lambda value: round(value / 1000.0 / layout.dbu)
+    um = lambda value: round(value / layout.dbu)
+    pins = layout_pins(arguments.lef)
+    index = layout.find_layer(40, 0)
+    if index is None:
+        fail(f"{arguments.source} has no M4")
+    metal = db.Region(top.begin_shapes_rec(index))
+    search = top.begin_instances_rec()
+    search.targets = "{" + ",".join(sorted(pins)) + "}"
+    gap, clear = nm(arguments.gap), nm(40)
+    for found in search.each():
+        cell = found.inst_cell()
+        if not cell.is_empty() or cell.name not in pins:
+            continue
+        transformation = found.trans() * found.inst_trans()
+        for pin, level, (left, bottom, right, upper) in pins[cell.name]:
+            if level != "M4" or pin in ("VDD", "VSS") or left != 0.0:
+                continue
+            box = db.Box(um(left), um(bottom), um(right), um(upper)).transformed(transformation)
+            outer = (transformation * db.Point(0, um(bottom))).x
+            wires = list(top.shapes(index).each_overlapping(box))
+            if len(wires) != 1:
+                continue
+            if outer == box.left:
+                cut = db.Box(box.left - gap, box.bottom, box.right, box.top)
+            elif outer == box.right:
+                cut = db.Box(box.left, box.bottom, box.right + gap, box.top)
+            else:
+                continue
+            wire = db.Region(wires[0].polygon)
+            kept = wire - db.Region(cut.enlarged(0, nm(100)))
+            others = metal - wire
+            if kept.count() != 1 or not others.interacting(db.Region(cut.enlarged(clear, clear))).is_empty():
+                continue
+            top.shapes(index).erase(wires[0])
+            top.shapes(index).insert(kept)
+            layout.update()
+            layout.write(arguments.target)
+            centre = cut.to_dtype(layout.dbu).center()
+            print(f"M4 wire cut back at ({centre.x:.3f}, {centre.y:.3f}) um to {arguments.gap:g} nm short of pin "
+                  f"{pin} of a {cell.name}")
+            return
+    fail(f"no wire onto a black box's pin in {arguments.source} can be cut back")
+
+
+def lef_shift(arguments):
+    # the same LEF with every RECT moved east by the distance asked for, so that its pins stand off the layout's wires
+    pattern = re.compile(r"^(\s*RECT\s+)(\S+)(\s+)(\S+)(\s+)(\S+)(\s+)(\S+)(.*)$")
+    moved = 0
+    with open(arguments.source) as text, open(arguments.target, "w") as out:
+        for line in text:
+            match = pattern.match(line.rstrip("\n"))
+            if match:
+                parts = list(match.groups())
+                for at in (1, 5):
+                    parts[at] = f"{float(parts[at]) + arguments.east:.3f}"
+                line = "".join(parts) + "\n"
+                moved += 1
+            out.write(line)
+    if not moved:
+        fail(f"no RECT in {arguments.source}")
+    print(f"moved {moved} RECTs by {arguments.east:g} um")
+
+
 def gds_drop(arguments):
     # the same layout without one layer's drawn and pin shapes
     import klayout.db as db
@@ -325,6 +416,29 @@ command.add_argument("--width", type=float, required=True, help="the layer's wir
 command.add_argument("--gap", type=float, required=True, help="nm")
 command.add_argument("--vertical", action="store_true", help="the layer's wires run north to south")
 command.set_defaults(run=gds_gap)
+
+command = commands.add_parser("gds-box")
+command.add_argument("source")
+command.add_argument("target")
+command.add_argument("--top", required=True)
+command.add_argument("--layer", type=int, required=True, help="GDS layer")
+command.add_argument("--box", type=float, nargs=4, required=True, metavar=("LEFT", "BOTTOM", "RIGHT", "TOP"),
+                     help="um")
+command.set_defaults(run=gds_box)
+
+command = commands.add_parser("gds-pin-gap")
+command.add_argument("source")
+command.add_argument("target")
+command.add_argument("--top", required=True)
+command.add_argument("--lef", action="append", required=True, help="a black box's LEF; repeat for each")
+command.add_argument("--gap", type=float, required=True, help="nm between the wire's end and the pin's")
+command.set_defaults(run=gds_pin_gap)
+
+command = commands.add_parser("lef-shift")
+command.add_argument("source")
+command.add_argument("target")
+command.add_argument("--east", type=float, required=True, help="um")
+command.set_defaults(run=lef_shift)
 
 command = commands.add_parser("gds-drop")
 command.add_argument("source")

@@ -99,6 +99,49 @@ def read_lef(paths):
     return masters, sites
 
 
+def read_pins(paths):
+    """{macro: [(pin, LEF layer, (left, bottom, right, top) in um)]}: every RECT of every PORT of every PIN, supplies
+    included; obstructions are left out."""
+    pins = {}
+    for path in paths:
+        with open(path) as lef:
+            macro = pin = layer = None
+            in_port = False
+            for number, line in enumerate(lef, 1):
+                words = line.replace(";", " ; ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) == 2:
+                    macro, pin = words[1], None
+                    pins.setdefault(macro, [])
+                elif macro and words[0] == "PIN" and len(words) == 2:
+                    pin, layer, in_port = words[1], None, False
+                elif pin and words[0] == "PORT":
+                    in_port, layer = True, None
+                elif in_port and words[0] == "LAYER":
+                    layer = words[1]
+                elif in_port and words[0] == "RECT":
+                    values = [word for word in words[1:] if word != ";"]
+                    if layer is None or len(values) != 4:
+                        raise CheckError(f"{path}:{number}: unreadable RECT line")
+                    try:
+                        box = tuple(float(value) for value in values)
+                    except ValueError:
+                        raise CheckError(f"{path}:{number}: unreadable RECT line")
+                    pins[macro].append((pin, layer, box))
+                elif in_port and words[0] in ("POLYGON", "VIA", "ITERATE"):
+                    raise CheckError(f"{path}:{number}: {words[0]} in a pin's port is not read")
+                elif in_port and words[0] == "END" and len(words) == 1:
+                    in_port = False
+                elif pin and words[0] == "END" and len(words) == 2 and words[1] == pin:
+                    pin = None
+                elif macro and words[0] == "END" and len(words) == 2 and words[1] == macro:
+                    macro = None
+    if not any(pins.values()):
+        raise CheckError(f"no pin in {' '.join(paths)}")
+    return pins
+
+
 # Keywords of a component statement and the number of words that follow each.
 COMPONENT_OPTIONS = {
     "SOURCE": 1, "PLACED": 5, "FIXED": 5, "COVER": 5, "UNPLACED": 0, "WEIGHT": 1, "REGION": 1,

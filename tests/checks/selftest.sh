@@ -116,6 +116,29 @@ expect gaps-m3-end "^FAIL M3 ntb_port: 1 gaps under the rule \(S\.2\)" check-met
   CHECKS_GAP_LAYOUTS=ntb_port=$here/gap-m3-end.gds
 expect gaps-m5-end "^FAIL M5 ntb_port: 1 gaps under the rule \(S\.2\)" check-metal-gaps \
   CHECKS_GAP_LAYOUTS=ntb_port=$here/gap-m5-end.gds
+# the SRAMs' pins, which the GDS leaves empty: the wire onto an SRAM pin cut back to end 30 nm short of the pin's end
+# (over S.1's 24 nm, under S.2's 40 nm between line ends); without the LEFs, the SRAM cells stop the check; with the
+# LEF's pins moved 1 mm east, off the die, no pin meets a wire and the check stops
+gap_lefs=($GAP_LEFS)
+doctor gds-pin-gap $PARTITION_GDS $here/pin-gap.gds --top ntb_port --gap 30 ${gap_lefs[@]/#/--lef=}
+shifted=""
+for lef in ${gap_lefs[@]}; do
+  doctor lef-shift $lef $here/shifted-$(basename $lef) --east 1000
+  shifted="$shifted $here/shifted-$(basename $lef)"
+done
+expect gaps-sram-pin "^FAIL M4 ntb_port: 1 gaps under the rule \(S\.2\)" check-metal-gaps \
+  CHECKS_GAP_LAYOUTS=ntb_port=$here/pin-gap.gds
+expect gaps-no-lef "^FAIL metal_gaps: cannot run: .*is empty in the GDS and no --lef gives its pins" check-metal-gaps \
+  CHECKS_GAP_LAYOUTS=ntb_port=$PARTITION_GDS CHECKS_GAP_LEFS=
+expect gaps-lef-off "^FAIL metal_gaps: cannot run: .*no pin of the black boxes .* meets its metal" check-metal-gaps \
+  CHECKS_GAP_LAYOUTS=ntb_port=$PARTITION_GDS "CHECKS_GAP_LEFS=$shifted"
+
+# M8, on the top's GDS: a bar of 50 x 500 nm whose end stands 41 nm above the top edge of the supply strap at y 116.5
+# to 118.5 um (S.2 asks 43 nm between an edge under 80 nm and one of 80 nm or more)
+doctor gds-box $TOP_GDS $here/bar-m8.gds --top ntb_cluster --layer 80 --box 200.000 118.541 200.050 119.041
+expect gaps-m8 "^FAIL M8 ntb_cluster: 1 gaps under the rule \(S\.2\)" check-metal-gaps \
+  CHECKS_GAP_LAYOUTS=ntb_cluster=$here/bar-m8.gds
+
 expect gaps-no-m3 "^FAIL metal_gaps: cannot run: .*no shape on M3" check-metal-gaps \
   CHECKS_GAP_LAYOUTS=ntb_port=$here/no-m3.gds
 expect gaps-no-top "^FAIL metal_gaps: cannot run: .*has no cell ntb_cluster" check-metal-gaps \
