@@ -194,10 +194,8 @@ def arrivals(arguments):
         csv.writer(text, delimiter="\t", lineterminator="\n").writerows([header] + body)
 
 
-def gds_gap(arguments):
-    # Adds a bar of minimum width and 90 nm length across the line end of the first free wire of the layer, so that
-    # the bar and the wire's end face each other at the gap asked for: a gap at a short edge, as the router left one
-    # at the top. The wire must run in the layer's direction, and nothing else may lie within 40 nm of the bar.
+def read_gds(arguments):
+    # (the layout module, the layout of arguments.source, its cell arguments.top)
     import klayout.db as db
 
     layout = db.Layout()
@@ -205,6 +203,14 @@ def gds_gap(arguments):
     top = layout.cell(arguments.top)
     if top is None:
         fail(f"{arguments.source} has no cell {arguments.top}")
+    return db, layout, top
+
+
+def gds_gap(arguments):
+    # Adds a bar of minimum width and 90 nm length across the line end of the first free wire of the layer, so that
+    # the bar and the wire's end face each other at the gap asked for: a gap at a short edge, as the router left one
+    # at the top. The wire must run in the layer's direction, and nothing else may lie within 40 nm of the bar.
+    db, layout, top = read_gds(arguments)
     nm = lambda value: round(value / 1000.0 / layout.dbu)
     metal = db.Region()
     for datatype in (0, 251):
@@ -237,13 +243,7 @@ def gds_gap(arguments):
 
 def gds_box(arguments):
     # Adds one shape on a layer's drawn datatype at the place given in um.
-    import klayout.db as db
-
-    layout = db.Layout()
-    layout.read(arguments.source)
-    top = layout.cell(arguments.top)
-    if top is None:
-        fail(f"{arguments.source} has no cell {arguments.top}")
+    db, layout, top = read_gds(arguments)
     top.shapes(layout.layer(arguments.layer, 0)).insert(db.DBox(*arguments.box))
     layout.write(arguments.target)
     print(f"box on {arguments.layer}/0 at {' '.join(f'{value:.3f}' for value in arguments.box)} um")
@@ -254,13 +254,7 @@ def gds_pin_gap(arguments):
     # short of the pin's outer end: a wire end short of an SRAM pin's end. The first pin on the west side of a black
     # box's own terms is taken, in the order of the placed boxes and their LEF, whose wire is one shape of the top
     # cell and whose cut part holds no via, with no other metal within 40 nm of the gap.
-    import klayout.db as db
-
-    layout = db.Layout()
-    layout.read(arguments.source)
-    top = layout.cell(arguments.top)
-    if top is None:
-        fail(f"{arguments.source} has no cell {arguments.top}")
+    db, layout, top = read_gds(arguments)
     nm = lambda value: round(value / 1000.0 / layout.dbu)
     um = lambda value: round(value / layout.dbu)
     pins = layout_pins(arguments.lef)
