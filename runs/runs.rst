@@ -866,3 +866,13 @@ One row per run that decided something, newest last. Timing is at SS with 5% OCV
      - metal gaps 0 on M1 to M6 of the partition and M1 to M9 of the top
      -
      - ``release.rst``, Release 1.6
+   * - The metal-gap check of commit 117b284 (M8 and M9 by S.1, S.2, S.4 and S.5, SRAMs drawn as their LEF pins) on release 1.6's layouts of the base, the grade and the ECO revision on this base, and on the ECO revision delivered
+     - both levels of each
+     - GDS as built on commit 61e04eb (the delivered ECO revision's on 01b7440)
+     -
+     -
+     -
+     -
+     - metal gaps 0 on M1 to M6 of each partition and M1 to M9 of each top; 268 and 1,646 gaps between pins of one SRAM left out
+     -
+     - ``release.rst``, Release 1.6

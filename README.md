@@ -6,7 +6,7 @@ Ambato-NTB is the receive buffer of four non-transparent ports of a PCIe Gen5 sw
 
 *Left: the top `ntb_cluster` routed, four partitions in a row beside the column of descriptor and requester-ID SRAMs. Middle: the partition `ntb_port` routed, with the data SRAMs in two stacks at the sides and the header SRAM in the spine. Right: the 181 cells that the ECO revision adds to the routed partition. The top is the layout of commit 61e04eb and the partitions are release 1.4's layouts, which releases 1.5 and 1.6 keep, as the sign-off runs of release 1.6 judged them (runs/release.rst, Release 1.6); the 1.2 GHz grade's layouts, in the same outlines, are pictured in runs/1200.*
 
-Release 1.6 is release 1.5 with a fault of the top's GDS mended that the sign-off command did not show: an M3 gap of 14 nm, against the kit's 18 nm, between a top wire's end and the M3 pad of a partition's via stack, which stands 17 nm beyond the partition's outline where its abstract showed nothing (design review R64). The partitions' abstracts now mark their supply metal beyond the outline, and the project's checks measure every metal gap of both levels over the whole die by the kit's spacing rules (`check-metal-gaps`), which the sign-off's deck judges only on some windows and, at line ends on M1 to M3, not at all. The tops laid out again brought out three faults of the top's flow on the 1.2 GHz grade, each mended (R65 to R67): a scan chain could end on a synchronizer's first stage, hold repair padded the `rst_n` trunk that all four egress gates share, and the egress gates stood outside their synchronizers' fence. The sign-off command gives SIGNOFF PASS on `ntb_port`, `ntb_cluster`, `ntb_port_1200` and `ntb_cluster_1200`, and every project check passes on the base and on the grade, the new one included. The RTL, the constraints and the partitions' layouts are release 1.5's. The ECO revision delivered is still release 1.1's, which passes the new check. See [Status](#status) and [Release 1.6](#release-16).
+Release 1.6 is release 1.5 with a fault of the top's GDS mended that the sign-off command did not show: an M3 gap of 14 nm, against the kit's 18 nm, between a top wire's end and the M3 pad of a partition's via stack, which stands 17 nm beyond the partition's outline where its abstract showed nothing (design review R64). The partitions' abstracts now mark their supply metal beyond the outline, and the project's checks measure every metal gap of both levels over the whole die by the kit's spacing rules (`check-metal-gaps`), which the sign-off's deck judges only on some windows and, at short edges on M1 to M3, M8 and M9, not at all, with the SRAMs drawn as their LEF pins. The tops laid out again brought out three faults of the top's flow on the 1.2 GHz grade, each mended (R65 to R67): a scan chain could end on a synchronizer's first stage, hold repair padded the `rst_n` trunk that all four egress gates share, and the egress gates stood outside their synchronizers' fence. The sign-off command gives SIGNOFF PASS on `ntb_port`, `ntb_cluster`, `ntb_port_1200` and `ntb_cluster_1200`, and every project check passes on the base and on the grade, the new one included. The RTL, the constraints and the partitions' layouts are release 1.5's. The ECO revision delivered is still release 1.1's, which passes the new check. See [Status](#status) and [Release 1.6](#release-16).
 
 ## Targets and results
 
@@ -51,9 +51,9 @@ Closed:
 - Self-checking testbench with twelve runs, passing the sign-off `design`, `bench`, `coverage` and `mutants` checks at both levels. The survivors (partition 107, top 106) cannot be caught at the ports, with the reason for each in `doc/testbench.rst`.
 - Power recovery of release 1.2 (runs/power/power_record.rst): both targets met at that workload by the SRAM clock gates; this release's power at the new workload is recorded there by group, without a target.
 - Hold padding by cause (runs/ntb_port/hold.rst), ECO provisions in the base partition (runs/ntb_port/eco_provisions.rst), and the ECO revision's second formulation with its review, assertions and wrap check (`make bench-ido-wrap`, `make cycle-match-ido`).
-- Both levels of the base revision and of the 1.2 GHz grade from synthesis to GDS with `make`, SIGNOFF PASS inside their die-area goals (runs/release.rst, Release 1.6), `lock` included, with the project's checks, each seen to fail on a doctored input (`make checks-selftest`, 28 cases) and each passing on the base's layouts and on the grade's: flat timing over both levels in both modes on the sign-off's parasitics, clock insertion and skew, SLVT share, partition utilization held to 54% within a point, channel widths, IR drop of both levels added, metal gaps of both levels over the whole die by the kit's spacing rules, scan shift through every chain, and four-state reset simulation.
+- Both levels of the base revision and of the 1.2 GHz grade from synthesis to GDS with `make`, SIGNOFF PASS inside their die-area goals (runs/release.rst, Release 1.6), `lock` included, with the project's checks, each seen to fail on a doctored input (`make checks-selftest`, 32 cases) and each passing on the base's layouts and on the grade's: flat timing over both levels in both modes on the sign-off's parasitics, clock insertion and skew, SLVT share, partition utilization held to 54% within a point, channel widths, IR drop of both levels added, metal gaps of both levels over the whole die by the kit's spacing rules with the SRAMs drawn as their LEF pins, scan shift through every chain, and four-state reset simulation.
 - The top's placement: each fence is made again for the last legalization with every cell that stands in it, so that legalization moves nothing (release 1.2's regression: 23.7 um on average, 3,400 more cells, top setup +32.1 ps; mended in release 1.3). The fences now include the egress reset synchronizers in the north strip with the gate of each `egr<p>_valid` and the logic that feeds it alone (R67), which the `rst_n` pin reaches by a spine of buffers along the south channel and a feed across each partition on M7 (R63); each synchronizer's flops hang on a buffer of their own below the feed. The hold repairs leave the `rst_n` trunk from the pin to the spine as it is (R66), and no scan chain ends on a synchronizer's first stage (R65). The top's routed hold repair pads only ends under its margin (`tools/tools.mk`), and repairs the chain inputs' hold as if they came 15 ps early and `rst_n`'s 20 ps early, since flat timing counts their input delay from the mean arrival of both levels' registers.
-- The partitions' supply metal beyond their outline (R64): the abstracts mark the edge rails, the via stacks on them and the strap ends, which stand up to 23 nm beyond the outline, as obstructions of their own, so that the top's router keeps its spacing from them; the M3 gap of 14 nm that release 1.5's top held at (56.673, 24.006) um is gone, and `make check-metal-gaps` (in `make own-checks`) measures every metal gap of both levels over the whole die, line ends included, which the sign-off's deck judges only on some windows and, on M1 to M3 at line ends, not at all. It passes on the base, the grade, the ECO revision on this base and the ECO revision delivered (release 1.1's, laid out again from its commit).
+- The partitions' supply metal beyond their outline (R64): the abstracts mark the edge rails, the via stacks on them and the strap ends, which stand up to 23 nm beyond the outline, as obstructions of their own, so that the top's router keeps its spacing from them; the M3 gap of 14 nm that release 1.5's top held at (56.673, 24.006) um is gone, and `make check-metal-gaps` (in `make own-checks`) measures every metal gap of both levels over the whole die, line ends included, which the sign-off's deck judges only on some windows and, on M1 to M3 and M8 to M9 at short edges, not at all: each gap by the rule that the lengths of its facing edges select (on M8 and M9, S.1, S.2, S.4 and S.5), with each SRAM, empty in the GDS, drawn as its LEF pins as the sign-off draws it. It passes on the base, the grade, the ECO revision on this base and the ECO revision delivered (release 1.1's, laid out again from its commit; runs/release.rst, Release 1.6).
 - The partition's sign-off feed points against the M6 supply straps of its abstract (`make check-supply-sources`, in CI; it fails on release 1.4's configuration, which lacked the VDD row at 195.48 um).
 - The top's clock tree over both levels (runs/ntb_cluster/clock_tree.rst), the 1.2 GHz speed grade (`ntb_port_1200`, `ntb_cluster_1200`, `make ... GRADE=1200`), and the hand-off of the base revision and the grade (`make handoff`, `make handoff-1200 GRADE=1200`).
 
@@ -65,7 +65,7 @@ Open:
 - Delay cells for hold in the partition, 3,480 (2,542 in release 1.3), not traced path by path; part of them is the routed repair's padding of ends that meet its margin, which the partition keeps (the top no longer does). The top's rose from 1,194 to 1,348 on the new layout (the grade's fell from 935 to 817), not traced.
 - The workload's power has no target of its own: release 1.2's target was set and met at the workload of that time, and release 1.1 was not measured at this one.
 - Candidates of the power record not taken, with their bounds: gating of the registers clocked in every cycle, threshold voltages, hold padding and the clock tree.
-- Not run: the release bars of the three tops and of `ntb_port_ido` on release 1.6's layouts (both partitions' pass on these layouts, byte for byte release 1.5's); the deck's windows beyond the sign-off's draw at each level of these layouts and, at the base's top, a second draw (`signoff run signoff/ntb_cluster.toml --only drc --seed 2`, which passes on its 212 windows; runs/release.rst, Release 1.6). The project's metal-gap check measures spacing on M1 to M9 over the whole die, but not M1.S.6 (the kit's cells break it), M8.S.3 and M9.S.3 (46 nm between edges under 80 nm), nor any rule of vias, width, area or enclosure, which only the deck's windows judge. SRAM timing and power rest on typical-only views and the specification's power figures, so paths through SRAMs, power and IR drop are estimates.
+- Not run: the release bars of the three tops and of `ntb_port_ido` on release 1.6's layouts (both partitions' pass on these layouts, byte for byte release 1.5's); the deck's windows beyond the sign-off's draw at each level of these layouts and, at the base's top, a second draw (`signoff run signoff/ntb_cluster.toml --only drc --seed 2`, which passes on its 212 windows; runs/release.rst, Release 1.6). The project's metal-gap check measures spacing on M1 to M9 over the whole die, the SRAMs' LEF pins included, but not the spacing rules that the sign-off counts as stock (M1.S.6, which the kit's cells break; M4 to M7's S.3 to S.5; M8's and M9's S.3, 46 nm between edges under 80 nm, and S.6 to S.8, beside edges of 120 nm or more), nor gaps between pins of one SRAM (its abstract's, left out as the sign-off leaves them), nor any rule of vias, width, area or enclosure, which only the deck's windows judge. SRAM timing and power rest on typical-only views and the specification's power figures, so paths through SRAMs, power and IR drop are estimates.
 - The ECO runs' survivors of release 1.1 (doc/testbench.rst), each argued equivalent at the ports and not proved.
 - Weaknesses listed: the model of the messages holds at most three TLPs at once and the release model one cache entry (`doc/models.rst`); equivalence of the restructured and reference release logic rests on simulation, not proof, and so does that of the two ECO formulations (R50); the reset pulse test covers posted writes on one key per port, with no miss, walk or APB access pending across the reset, one pulse phase per case, and cannot see the partitions' inputs in the edge before their reset; the top's chains 7 and 14 hold 2,926 and 2,927 flops against 2,054 and 2,055 for the others, which sets the shift time, and balancing them needs a lockup latch between the two clock domains (runs/ntb_cluster/chains.rst).
 
@@ -124,7 +124,7 @@ These are the base revision's. The ECO revision's are the same files under `buil
 
 ## Release 1.6
 
-Release 1.6 is the base revision and its 1.2 GHz grade of the tables above: release 1.5's RTL, constraints, outlines, pins and partition layouts, with the partitions' supply metal beyond their outline marked in their LEF views (R64), the top laid out afresh on them with three faults of the top's flow mended (R65 to R67), and the project's metal-gap check over the whole die. The partitions are release 1.5's layouts byte for byte; the three tops were laid out afresh, not changed by ECO, so no ECO script stands in the tree for them. The layouts and every run are of commit 61e04eb (runs/release.rst, Release 1.6). The commits after 61e04eb change documents, run records, pictures, `tb/pending` and `runs/signoff.csv` only.
+Release 1.6 is the base revision and its 1.2 GHz grade of the tables above: release 1.5's RTL, constraints, outlines, pins and partition layouts, with the partitions' supply metal beyond their outline marked in their LEF views (R64), the top laid out afresh on them with three faults of the top's flow mended (R65 to R67), and the project's metal-gap check over the whole die. The partitions are release 1.5's layouts byte for byte; the three tops were laid out afresh, not changed by ECO, so no ECO script stands in the tree for them. The layouts and every run are of commit 61e04eb (runs/release.rst, Release 1.6). The commits after 61e04eb change documents, run records, pictures, `tb/pending` and `runs/signoff.csv`, and the metal-gap check and its self-test cases (`tests/checks`), which were run again on these layouts (runs/release.rst, Release 1.6).
 
 | Configuration | Sign-off | Release bars (`make release-<configuration>`) | Open |
 |---|---|---|---|
