@@ -140,9 +140,10 @@ The sign-off's ``drc`` runs the flow's KLayout deck on windows of 10 um: 36 of t
 is more, drawn by the run's seed. On a die of 452 by 230 um that is 212 windows of 1,058. On M1 to M3 the deck's
 spacing rules S.1 to S.5 each drop every marker that touches an edge outside their edge lengths (S.1 drops those
 touching an edge of 36 nm or less, S.2 those touching one over 36 nm, and so on), so that a gap between a line end
-and a long edge, or between two line ends, is judged by none of them. The top of release 1.5 held one such gap, 14 nm
-between an M3 wire's end (18 nm) and a partition's via pad (90 nm), which the deck did not report (design review,
-R64).
+and a long edge, or between two line ends, is judged by none of them. On M8 and M9 the deck's S.2 (43 nm between
+an edge under 80 nm and one of 80 nm or more) drops every marker that touches an edge of 80 nm or more, so that it
+never judges the case that it names. The top of release 1.5 held one such gap on M3, 14 nm between an M3 wire's end
+(18 nm) and a partition's via pad (90 nm), which the deck did not report (design review, R64).
 
 ``tests/checks/metal_gaps.py`` reads each layout's GDS with KLayout, drawn and pin shapes alike as the sign-off does,
 merges each metal layer of the whole die (deep regions, so the kit's cells are read once) and measures every gap.
@@ -169,18 +170,20 @@ The SRAMs have no layout of their own, and the GDS holds their cells empty. As t
 check draws each such cell as its LEF pins, every rectangle of every pin's ports, supplies included
 (``CHECKS_GAP_LEFS``: the three SRAMs' LEFs in the kit), so that the gaps between the layout's wires and the SRAMs'
 pins are measured. A gap whose two facing edges both lie along pins of one SRAM is that SRAM's abstract's (its
-signal pins stand 24 nm from its own supply straps on M4) and is left out, as the sign-off leaves out its markers
-among one black box's pins, and the count left out is printed. The check stops when an empty cell has no LEF, or
+signal pins stand 24 nm from its own supply straps on M4) and is left out, and the count left out is printed. The
+sign-off leaves out more: every marker that lies within the bounds of one black box's pins on their layer, a wire's
+gap to a pin there included, which this check judges. The check stops when an empty cell has no LEF, or
 when no drawn pin meets any of the layout's metal on its layer, since then the LEF is not the layout's.
 
 Not judged are the kit's rules that the sign-off counts as stock, since the kit's own cells or stock blocks break
-them: M1.S.6 (the cells hold 18.5 nm between corners inside themselves); M8.S.3 and M9.S.3, 46 nm between two edges
-under 80 nm (the gaps under 46 nm that only these or S.6 to S.8 would judge are counted and printed); M8.S.6 to S.8
-and M9.S.6 to S.8, 120 nm to 1 um beside edges of 120 nm or more. Nor are rules other than spacing judged: vias,
-width, area, enclosure and M4 to M7's S.3 to S.5, which only the deck's windows judge. A layout without shapes on any
+them: M1.S.6 (the cells hold 18.5 nm between corners inside themselves); M4 to M7's S.3 to S.5 (tip to tip on
+adjacent tracks, and the least parallel run); M8.S.3 and M9.S.3, 46 nm between two edges under 80 nm (the gaps under
+46 nm that only these or S.6 to S.8 would judge are counted and printed); M8.S.6 to S.8 and M9.S.6 to S.8, 120 nm to
+1 um beside edges of 120 nm or more. Nor are rules other than spacing judged: vias, width, area and enclosure, which
+only the deck's windows judge. A layout without shapes on any
 of M1 to M5, a missing file or a GDS without the named top cell stops the check. Layers above the partition's M6 hold
 no shapes there and are noted, not judged. The check reads the partition's GDS alone and the top's GDS, which holds
-the four partitions and draws the SRAMs in all of them; it takes about four minutes for both.
+the four partitions and draws the SRAMs in all of them; it takes about three and a half minutes for both.
 
 Its results on release 1.6's layouts, of the base, the grade, the ECO revision on this base and the ECO revision
 delivered from release 1.1, are in ``runs/release.rst``, Release 1.6.
