@@ -71,7 +71,7 @@ Open:
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the cycle-match test, the reset pulse test on both revisions, synthesis of both levels, the partition's flow with equivalence of the placed partition and its views for the top's placement, the early sign-off on both placed levels, and the floorplan, scan, bump-point and partition feed-point checks; then, for the 1.2 GHz grade, synthesis of both levels, the partition's flow to its views, the top's placement on them and the early sign-off on both. The grade's `lock`, `design`, `bench`, `coverage` and `mutants` groups are not in CI: they read the same RTL and bench as the base's, with the bench's clock at 833.3 ps, and run in `make signoff`. The two sign-off groups run in the background beside the flow's steps, each with its log in `build/ci`. It ends with a line `N passed, M failed`. On a clean clone of commit 3c5deed, `.ci/run` passed 23 of 23 steps in 11 minutes 34 seconds, run at low priority on an otherwise idle machine (13 minutes 12 seconds on b740509 beside two release-bar runs, 19 minutes 38 seconds on b7663fa beside three sign-off runs); on commit c2563b1 it took 16 minutes 41 seconds beside one. The top's background sign-off group is the long pole.
+The test command is `make ci`, which `.ci/run` calls: the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on both levels, the cycle-match test, the reset pulse test on both revisions, synthesis of both levels, the partition's flow with equivalence of the placed partition and its views for the top's placement, the early sign-off on both placed levels, and the floorplan, scan, bump-point and partition feed-point checks; then, for the 1.2 GHz grade, synthesis of both levels, the partition's flow to its views, the top's placement on them and the early sign-off on both. The grade's `lock`, `design`, `bench`, `coverage` and `mutants` groups are not in CI: they read the same RTL and bench as the base's, with the bench's clock at 833.3 ps, and run in `make signoff`. The two sign-off groups run in the background beside the flow's steps, each with its log in `build/ci`. It ends with a line `N passed, M failed`. On a clean clone of commit 651825d, `.ci/run` passed 23 of 23 steps in 11 minutes 2 seconds, run at low priority on an otherwise idle machine (11 minutes 34 seconds on 3c5deed, 13 minutes 12 seconds on b740509 beside two release-bar runs, 19 minutes 38 seconds on b7663fa beside three sign-off runs); on commit c2563b1 it took 16 minutes 41 seconds beside one. The top's background sign-off group is the long pole.
 
 `make signoff` builds the layouts of both revisions (both levels to GDS and their views, then the ECO revision's partition in the base's routed database and its top) and of the 1.2 GHz grade, and then judges them in three lanes side by side: the base lane checks the routed partition's floorplan, runs the sign-off command on both levels, the scan, reset and reset pulse simulations with their self-tests, the project's checks and their self-test; the ECO lane proves the ECO netlist equal to the patched RTL, runs the reset pulse test on the ECO sources, the sign-off command on both ECO levels and the project's scan, reset and physical checks on them; the grade's lane runs the routed partition's floorplan check, the sign-off command on both grade levels, the scan and reset simulations, the project's checks with the grade's constraints and their self-test. The tops' sign-off runs take turns, since two at once may not fit in memory. Last it gathers the three hand-off folders. It runs outside CI. For release 1.6 its layouts were built on commit 61e04eb in an empty build folder on a new machine (20 minutes, both builds side by side) and its lanes run by hand (`make run-steps`) on the same commit, with the three tops' sign-off runs side by side, each with a lock file of its own; at a moment when all three tops' equivalence proofs ran at once memory ran out and the base top's run was killed, and it was run again alone (runs/release.rst, Release 1.6). For release 1.5 its layouts were built in the working build on commit ad72de1 and its lanes run by hand (`make run-steps`), the partitions' on commit b7663fa and the rest on ad72de1, with the three tops' sign-off runs side by side, each with a lock file of its own (32 of 47 GB at the most; runs/release.rst, Release 1.5); for release 1.4 on commits 1a0b890 and 828859d; at commit 2fda5da (release 1.3), from an empty build folder beside the specification's lock, it took 203 minutes. At commit cf7466c (release 1.1) it took 140 minutes with every lane passing. `make release` then applies the sign-off command's release bars to the six configurations, each in `build/release/<name>`, and `make bench-ido-wrap` runs the ECO bench's wrap case at 28 posted header credits, where it must trip the header store's assertion.
 
